@@ -1,0 +1,685 @@
+Interfaces and registers
+========================
+
+This document gives everything that can be seen at the pins of ``fsc_top`` and
+``fsc_core``: ports, transfer rules, the instruction word, the APB register map,
+and the outcome wherever two requests meet on one address or resource. Times
+are in ``clk`` cycles unless a ``pclk`` cycle is named.
+
+Cluster ports
+-------------
+
+Every wide bus enters or leaves the south edge of ``fsc_top``. Bit 0 of each bus
+is at the west end, and the buses are placed west to east in the order of this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``texret_valid``
+     - in
+     - 1
+     - ``clk``
+     - texture return beat
+   * - ``texret_data``
+     - in
+     - 72
+     - ``clk``
+     - ``[7:0]`` tag (core number ``[7:5]``, request slot ``[4:0]``), ``[71:8]`` texel (four FP16)
+   * - ``texret_credit``
+     - out
+     - 1
+     - ``clk``
+     - one pulse for each freed return-buffer entry
+   * - ``texreq_valid``
+     - out
+     - 1
+     - ``clk``
+     - texture request beat
+   * - ``texreq_ready``
+     - in
+     - 1
+     - ``clk``
+     - texture unit accepts
+   * - ``texreq_data``
+     - out
+     - 80
+     - ``clk``
+     - ``[7:0]`` tag, ``[71:8]`` coordinates (four FP16), ``[79:72]`` texture index
+   * - ``disp_valid``
+     - in
+     - 1
+     - ``clk``
+     - fragment beat
+   * - ``disp_ready``
+     - out
+     - 1
+     - ``clk``
+     - cluster accepts
+   * - ``disp_data``
+     - in
+     - 128
+     - ``clk``
+     - fragment, see `Fragment word`_
+   * - ``pload_valid``
+     - in
+     - 1
+     - ``clk``
+     - program load beat
+   * - ``pload_ready``
+     - out
+     - 1
+     - ``clk``
+     - cluster accepts
+   * - ``pload_data``
+     - in
+     - 64
+     - ``clk``
+     - header or data beat, see `Program load`_
+   * - ``color_valid``
+     - out
+     - 1
+     - ``clk``
+     - color beat
+   * - ``color_ready``
+     - in
+     - 1
+     - ``clk``
+     - tile buffer accepts
+   * - ``color_data``
+     - out
+     - 96
+     - ``clk``
+     - see `Color word`_
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits ``[1:0]`` ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - APB3 response
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - 
+     - core clock and its reset, asynchronous assertion, active low
+   * - ``pclk``, ``presetn``
+     - in
+     - 1 each
+     - 
+     - APB clock and its reset, asynchronous assertion, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - 
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 33 each
+     - 
+     - chains 0 to 31 on ``clk``, chain 32 on ``pclk``
+
+Every south-edge input is captured in a register before any logic, and every
+output comes from a register.
+
+Valid and ready at the south edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``disp``, ``pload``, ``texreq`` and ``color`` use valid and ready. A transfer
+happens in every cycle in which both are high at the pins. The sender must hold
+valid and data until the transfer. ``disp_ready`` and ``pload_ready`` are low
+while ``rst_n`` is asserted and until every core has left reset.
+
+Texture return credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The return buffer has 16 entries. The texture unit may send a return only while
+it holds a credit, and every return uses one. ``texret_credit`` pulses once for
+each entry that the cluster frees. The texture unit clears its credit count
+whenever ``rst_n`` is asserted, since both sides share that reset. After the
+cluster leaves reset it sends 16 pulses, one per cycle. A return that arrives
+while ``rst_n`` is asserted is dropped.
+
+Fragment word
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - ``[63:0]``
+     - ``attr0``
+     - written to register r0 of the new thread (x in ``[15:0]``, w in ``[63:48]``)
+   * - ``[95:64]``
+     - ``attr1``
+     - written to components x and y of r1; z and w of r1 are not written
+   * - ``[107:96]``
+     - ``x``
+     - pixel column
+   * - ``[119:108]``
+     - ``y``
+     - pixel row
+   * - ``[127:120]``
+     - ``pc``
+     - program address of the first instruction
+
+The steering index of a fragment is ``{y[0], x[1:0]}``. The steering table maps
+it to a core. Fragments leave the south strip in arrival order, so a fragment
+whose core cannot take it holds back every later fragment.
+
+Color word
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:0]``
+     - color, four FP16 (the emitted register)
+   * - ``[75:64]``
+     - ``x`` of the fragment
+   * - ``[87:76]``
+     - ``y`` of the fragment
+   * - ``[95:88]``
+     - target, the ``imm`` field of the emitting instruction
+
+Colors of one pixel leave in dispatch order. Colors of different pixels leave in
+any order.
+
+Program load
+~~~~~~~~~~~~
+
+A load is one header beat followed by data beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[7:0]``
+     - core mask, bit n selects ``u_core<n>``; every selected core is written
+   * - ``[15:8]``
+     - first address
+   * - ``[23:16]``
+     - count minus one (1 to 256 words)
+   * - ``[24]``
+     - target, 0 for the program RAM, 1 for the uniform RAM
+   * - ``[63:25]``
+     - reserved, ignored
+
+For the program RAM each instruction takes two data beats, bits ``[63:0]`` first
+and ``[127:64]`` second. For the uniform RAM each beat is one uniform register,
+and address bits ``[7:6]`` are ignored. Addresses increment by one and wrap. A
+header with an empty core mask is consumed with its data beats and writes
+nothing. The load runs alongside a workload: each program RAM write takes one
+issue slot of that core (see `Program RAM port`_).
+
+Core ports
+----------
+
+``fsc_core`` is hardened once and placed eight times. Its ports are on the
+spine-facing edge. Every input is registered before any logic and every output
+comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the spine, active low
+   * - ``disp_valid``, ``disp_ready``, ``disp_data[127:0]``
+     - in, out, in
+     - 
+     - fragment link, `Fragment word`_
+   * - ``texreq_valid``, ``texreq_ready``, ``texreq_data[76:0]``
+     - out, in, out
+     - 
+     - ``[4:0]`` request slot, ``[68:5]`` coordinates, ``[76:69]`` texture index
+   * - ``texret_valid``, ``texret_ready``, ``texret_data[71:0]``
+     - in, out, in
+     - 
+     - as at the cluster pins; the core reads slot ``[4:0]`` and texel ``[71:8]``
+   * - ``color_valid``, ``color_ready``, ``color_data[95:0]``
+     - out, in, out
+     - 
+     - `Color word`_
+   * - ``pload_valid``, ``pload_ready``, ``pload_data[73:0]``
+     - in, out, in
+     - 
+     - ``[63:0]`` data, ``[64]`` upper half, ``[72:65]`` address, ``[73]`` target (1 uniform)
+   * - ``ctl_window[3:0]``
+     - in
+     - 4
+     - register window size in units of four registers, 0 means 64
+   * - ``ctl_status_clr[15:0]``
+     - in
+     - 16
+     - one-cycle write-one-to-clear pulses for ``sts_word``
+   * - ``sts_word[15:0]``
+     - out
+     - 16
+     - status word, `Core status word`_
+   * - ``sts_issue``
+     - out
+     - 1
+     - one pulse for each issued instruction
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 
+     - 
+     - four scan chains
+
+Credit links between core and spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because both sides register their inputs, the five links between a core and the
+spine use ``*_ready`` as a grant: a one-cycle pulse that allows the sender one
+transfer. A transfer is a cycle in which ``*_valid`` is high, and the receiver
+takes every transfer. The sender counts grants and clears its count while it is
+in reset. The receiver holds a buffer of two entries for each link, grants two
+transfers after its own reset ends, and one more each time an entry is freed.
+The spine delays its first grants of ``texreq`` and ``color`` by four cycles
+after its own reset ends, by when the core's pipelined reset has ended too. A
+``pload`` data beat goes to every core that the header selects, so the spine
+sends it only when every selected core holds a grant.
+
+Core status word
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+     - Set by
+   * - 0
+     - ``window_fault``
+     - sticky
+     - an operand, destination or send register index at or above the window size W
+   * - 1
+     - ``illegal``
+     - sticky
+     - an undefined ``vop``, ``sop`` or ``kind``, or more than one uniform operand
+   * - 2
+     - ``pixel_hold``
+     - sticky
+     - a fragment that waited for a resident thread of the same pixel
+   * - 8:3
+     - ``resident``
+     - live
+     - number of threads that are not free
+   * - 14:9
+     - ``tex_pending``
+     - live
+     - texture requests sent and not yet returned
+   * - 15
+     - ``fp16_overflow``
+     - sticky
+     - reserved for revision B0, reads 0 in A0
+
+A sticky bit is cleared by a ``ctl_status_clr`` pulse on its bit, and a set in
+the same cycle wins over the clear. Clear pulses on live bits have no effect.
+
+Instruction word
+----------------
+
+An instruction is 128 bits. It pairs one vector operation on four FP16 lanes with
+one scalar operation, and may end in a send (texture request or color). Each of
+the three sources is one register read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[16:0]``
+     - ``src0``
+     - source 0, layout below
+   * - ``[33:17]``
+     - ``src1``
+     - source 1
+   * - ``[50:34]``
+     - ``src2``
+     - source 2
+   * - ``[54:51]``
+     - ``vop``
+     - vector operation
+   * - ``[60:55]``
+     - ``vdst``
+     - vector destination register
+   * - ``[64:61]``
+     - ``vmask``
+     - vector write mask, bit 61 for x to bit 64 for w
+   * - ``[68:65]``
+     - ``sop``
+     - scalar operation
+   * - ``[72:69]``
+     - ``sa``
+     - scalar operand a: source ``[70:69]``, component ``[72:71]``
+   * - ``[76:73]``
+     - ``sb``
+     - scalar operand b, same layout
+   * - ``[80:77]``
+     - ``sc``
+     - scalar operand c, same layout
+   * - ``[86:81]``
+     - ``sdst``
+     - scalar destination register
+   * - ``[88:87]``
+     - ``scomp``
+     - scalar destination component
+   * - ``[89]``
+     - ``swe``
+     - scalar write enable
+   * - ``[91:90]``
+     - ``kind``
+     - 0 ALU, 1 TEX, 2 EMIT, 3 undefined
+   * - ``[99:92]``
+     - ``imm``
+     - texture index (TEX) or color target (EMIT)
+   * - ``[105:100]``
+     - ``tdst``
+     - destination of the texture return (TEX)
+   * - ``[106]``
+     - ``rnd``
+     - convert rounding select, ignored in A0 (B0: round to nearest even)
+   * - ``[127:107]``
+     - reserved
+     - ignored
+
+Source layout (bit offsets within the 17-bit field):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[5:0]``
+     - ``reg``
+     - register index
+   * - ``[6]``
+     - ``uni``
+     - 1 reads uniform ``reg`` instead of a temporary register
+   * - ``[14:7]``
+     - ``swz``
+     - swizzle: two bits for each lane, lane x in ``[8:7]`` to lane w in ``[14:13]``, each naming the source component (0 x, 1 y, 2 z, 3 w)
+   * - ``[15]``
+     - ``neg``
+     - invert the sign bit
+   * - ``[16]``
+     - ``abs``
+     - clear the sign bit (applied before ``neg``)
+
+The modifiers act on bit 15 of each 16-bit component and on nothing else, so
+they apply to integers as well. A scalar operand takes component ``comp`` of
+source ``src`` after the modifiers and without the swizzle; ``src`` 3 gives +0.
+At most one source of an instruction may be uniform. With two or more, the
+instruction sets ``illegal``, its uniform sources after the first read zero, and
+it otherwise executes.
+
+Vector operations, lane by lane on the swizzled sources a, b and c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``vop``
+     - Name
+     - Result
+   * - 0
+     - NOP
+     - no vector write
+   * - 1
+     - MAD
+     - a × b + c, fused, one rounding
+   * - 2
+     - MUL
+     - a × b, as MAD with c = −0
+   * - 3
+     - ADD
+     - a + b, as MAD of a × 1.0 + b
+   * - 4
+     - MIN
+     - the smaller of a and b
+   * - 5
+     - MAX
+     - the larger of a and b
+   * - 6
+     - SLT
+     - 1.0 if a < b, else 0.0
+   * - 7
+     - SGE
+     - 1.0 if a ≥ b, else 0.0
+   * - 8
+     - SEQ
+     - 1.0 if a = b, else 0.0
+   * - 9
+     - SNE
+     - 1.0 if a ≠ b, else 0.0
+   * - 10
+     - MOV
+     - a
+   * - 11
+     - SEL
+     - b if a ≥ 0, else c
+   * - 12 to 15
+     - 
+     - undefined: ``illegal`` set, no vector write
+
+Scalar operations on operands a, b and c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sop``
+     - Name
+     - Result
+   * - 0
+     - NOP
+     - no scalar write
+   * - 1
+     - MAD
+     - a × b + c, as the vector MAD
+   * - 2
+     - F2I
+     - FP16 a to a signed 16-bit integer, truncated toward zero
+   * - 3
+     - I2F
+     - signed 16-bit integer a to FP16
+   * - 4
+     - RCP
+     - 1 / a
+   * - 5
+     - RSQ
+     - 1 / √a
+   * - 6
+     - EX2
+     - 2 to the power a
+   * - 7
+     - LG2
+     - log2 a
+   * - 8
+     - MOV
+     - a
+   * - 9 to 15
+     - 
+     - undefined: ``illegal`` set, no scalar write
+
+The arithmetic, bit by bit, is given in the specification's section on
+arithmetic.
+
+Kinds. ALU does only the two operations. TEX also sends a texture request whose
+coordinates are register ``src0.reg`` of the thread, read after the
+instruction's own writes; the thread then sleeps until the return has been
+written to register ``tdst``. EMIT also sends register ``src0.reg`` as the color
+with target ``imm``, after the instruction's own writes, and ends the thread.
+For TEX and EMIT, ``src0.uni`` must be 0; a uniform there sets ``illegal`` and
+the send reads zero. ``kind`` 3 sets ``illegal`` and acts as ALU.
+
+Register windows. Every register index (``reg``, ``vdst``, ``sdst``, ``tdst``)
+must be below the window size W. An operand at or above W reads zero, a write to
+it is dropped, and ``window_fault`` is set. Uniform indexes are not checked.
+
+APB registers
+-------------
+
+The APB slave is APB3 with wait states. An access takes three to six ``clk``
+cycles plus four ``pclk`` cycles. Undefined addresses read zero and ignore
+writes, without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0xCF5C_0020
+     - ``[31:16]`` 0xCF5C, ``[7:0]`` THREADS
+   * - 0x004
+     - ``WINDOW``
+     - RW
+     - 4
+     - ``[3:0]`` window size in units of four registers, 0 means 64
+   * - 0x008
+     - ``STEER``
+     - RW
+     - 0xFAC688
+     - ``[3n+2:3n]`` core for steering index n (identity after reset)
+   * - 0x00C
+     - ``CLUSTER``
+     - RO, W1C
+     - 0
+     - ``[0]`` busy (live), ``[1]`` config write dropped (sticky, write one to clear)
+   * - 0x010
+     - ``SNAPSHOT``
+     - WO
+     - 
+     - a write copies the cycle counter and the eight issue counters
+   * - 0x014
+     - ``SNAP_CYCLES``
+     - RO
+     - 0
+     - cycle counter at the last snapshot
+   * - 0x020 + 4n
+     - ``STATUS<n>``
+     - RO, W1C
+     - 0
+     - ``[15:0]`` status word of core n
+   * - 0x040 + 4n
+     - ``SNAP_ISSUE<n>``
+     - RO
+     - 0
+     - issue counter of core n at the last snapshot
+
+The cycle counter and the issue counters are 32 bits, free-running from the end
+of ``rst_n`` and wrapping.
+
+``busy`` is high while any fragment is in the south strip, the spine or a core's
+input buffer, or any core has a resident thread. It falls only after all of
+these have been idle for eight consecutive cycles, which covers the register
+stages between a core and the register map. ``WINDOW`` and ``STEER`` may be written only while
+``busy`` is low. A write to either while ``busy`` is high has no effect and sets
+``config write dropped``.
+
+Clock crossing and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side raises a request with the address, write flag and data held, and
+the ``clk`` side performs the access in one ``clk`` cycle after its two-flop
+synchronizer sees the request, then raises an acknowledge that returns through
+two ``pclk`` flops. ``apb_pready`` is high for one ``pclk`` cycle at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - access while ``rst_n`` is asserted (as seen in ``clk``)
+     - no effect, read data zero, ``apb_pslverr`` high
+   * - ``rst_n`` asserted during an access
+     - the access either completes with no error or has no effect with an error; it never both fails and takes effect
+   * - ``presetn`` asserted during an access
+     - the APB side returns to idle; an access already seen in ``clk`` completes there, and its response is dropped
+   * - access in the first ``pclk`` cycle after ``presetn`` ends
+     - served normally
+   * - access in the first cycle after ``rst_n`` ends
+     - served normally once the ``clk`` side sees ``rst_n`` released; an access seen while the synchronized ``rst_n`` is still asserted gets the error
+   * - write to ``STATUS<n>`` in the cycle that sets a bit
+     - the bit stays set
+   * - snapshot while an instruction issues
+     - the issue is counted in the snapshot if it happened in an earlier cycle
+
+Meeting points inside a core
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - bank write port
+     - ALU vector write, ALU scalar write, texture return, dispatch
+     - each has its own cycle: for bank b, vector results in cycles ≡ b+3 (mod 4), scalar results in cycles ≡ b, returns and dispatch in cycles ≡ b+1 and b+2; a return goes before a dispatch in the same cycle
+   * - bank read port
+     - three source reads of an issued instruction, send reads
+     - sources in cycles 3 to 5 after the pick; sends use the fourth cycle, ≡ b+2 (mod 4)
+   * - program RAM port
+     - program load write, fetch
+     - a load write cancels the pick of the cycle before it; the thread stays ready and the round-robin pointer holds
+   * - uniform RAM
+     - uniform load write, operand read of the same address in the same cycle
+     - the read returns the old value
+   * - thread context
+     - fragment with the pixel of a resident thread
+     - the fragment waits until that thread has ended; ``pixel_hold`` is set
+   * - free contexts
+     - fragment with no free context
+     - the fragment waits; dispatch never refuses a fragment
+   * - texture returns
+     - returns in any order
+     - each goes to the thread of its slot; order is free
+   * - color port
+     - two threads ready to send
+     - order is free between different pixels

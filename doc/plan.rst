@@ -1,0 +1,362 @@
+Chiffchaff-FSC specification
+============================
+
+Chiffchaff-FSC is the fragment shader cluster of an automotive display GPU and
+the only shader array of its SoC. Eight shader cores stand in two columns beside
+a north-south spine. Each core barrel-issues 32 fragment threads and pairs every
+FP16 vec4 operation with a scalar operation. The cluster is built in ASAP7 and
+runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Ports, instruction word
+and registers are given in the interface document.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Copies
+     - Signal layers
+   * - ``fsc_core``
+     - one shader core with its six SRAMs, hardened
+     - 8, ``u_core0`` to ``u_core7``
+     - M1 to M5
+   * - ``fsc_top``
+     - south strip, spine, APB registers, the eight cores as hard blocks
+     - 1
+     - M1 to M7
+
+Core
+----
+
+Threads and banks
+~~~~~~~~~~~~~~~~~
+
+A core holds ``THREADS`` thread contexts (32; the design allows 24 to 40 in steps
+of four). Thread t lives in bank ``t mod 4`` as local context ``t div 4``, the
+interleaved mapping of *A Study on Multicomputer Systems for 3D Image Generation*,
+section 4.2. Each bank is a 128 x 64 register file with one read and one write
+port, and each 64-bit word holds one vec4 register of four FP16 components (x in
+bits 15:0).
+
+The register window W is ``4 * WINDOW`` registers (64 for 0). Each bank runs
+``C = min(THREADS/4, floor(128/W))`` contexts, and local context l holds its
+registers at bank addresses ``l*W`` to ``l*W + W - 1``. Fewer threads with more
+registers therefore share the same 512 registers. Contexts at or above C are
+never given a fragment. After reset W is 16, so all 32 threads run.
+
+Issue slots
+~~~~~~~~~~~
+
+Cycle n is an issue slot of bank ``n mod 4``. In its slot the scheduler picks one
+ready thread of that bank, round robin, and sends its program address to the
+program RAM. The ready vector and the program counters come from registers, so
+the pick and the address fit in one cycle.
+
+.. list-table:: Pipeline, counted from the pick
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - PICK
+     - round-robin pick among the slot bank's ready threads, program address out
+   * - 1
+     - FETCH
+     - program RAM read
+   * - 2
+     - DECODE
+     - decode, window check, bank addresses ``l*W + reg``
+   * - 3
+     - READ0
+     - source 0 read from the slot bank; the one uniform operand read
+   * - 4
+     - READ1
+     - source 1 read
+   * - 5
+     - READ2
+     - source 2 read
+   * - 6
+     - SWIZZLE
+     - modifiers, swizzle crossbar, scalar operand selects
+   * - 7 to 10
+     - EXECUTE
+     - four vector lanes and the scalar unit, every operation four cycles
+   * - 11
+     - WRITE
+     - vector result with its mask
+   * - 12
+     - WRITE
+     - scalar result to one component, by the bank's write mask
+
+Pick to last register write is 13 cycles, within the limit of 14.
+
+A bank is read in cycles 3 to 5 of its slot and is free in the fourth, so reads
+of consecutive slots of one bank never meet. Vector results of bank b are
+written in cycles ``≡ b+3 (mod 4)`` and scalar results in cycles ``≡ b``, so
+texture returns and fragments take the cycles ``≡ b+1`` and ``≡ b+2``, returns
+first.
+
+There is no forwarding. A thread picked in cycle n may be picked again in its
+bank's third slot after that, cycle n+12, whose first read (n+15) follows its
+last write (n+12). Three ready threads in a bank are enough for one issue a
+cycle, and four leave margin for program loads.
+
+Sends
+~~~~~
+
+A TEX or EMIT instruction issues like any other and also marks its thread for a
+send once the instruction's own writes are done. Sends read register
+``src0.reg`` in the bank's free read cycle (``≡ b+2``), from cycle n+14 on, and
+the word goes to the texture request register or the color register of the core
+as soon as that register and, for TEX, a request slot are free. Sends of one
+bank are served round robin. A thread that is waiting to send, or sleeping on a
+texture request, is not picked.
+
+A texture request carries a 5-bit request slot. Each core has 32 slots and a
+table from slot to thread, with the destination register. The return is written
+to ``tdst`` in a free write cycle of the thread's bank, and the thread is ready
+again in the following cycle.
+
+An EMIT send carries the color, the fragment's pixel and the target. The
+thread's context is free in the cycle after the color is taken by the color
+register.
+
+Fragments
+~~~~~~~~~
+
+A fragment waits in the core's input buffer until some context below C is free
+and no resident thread has the same pixel. It then goes to the lowest-numbered
+free thread, r0 is written with ``attr0`` and components x and y of r1 with
+``attr1``, in free write cycles of that bank, and the thread becomes ready with
+its program counter at ``pc``. The other registers of the window keep whatever
+an earlier thread left there.
+
+Program RAM port
+~~~~~~~~~~~~~~~~
+
+Program load and fetch share the single port of the program RAM. A load write is
+decided in the cycle before it and cancels that cycle's pick. The slot becomes a
+bubble, the thread stays ready and the round-robin pointer holds. Every issued
+instruction therefore keeps its write cycles 11 and 12. Uniform loads use the
+uniform RAM's own write port and cost no slot.
+
+Status
+~~~~~~
+
+``sts_issue`` pulses once for each issued instruction, two cycles after the
+pick. The status word is described in the interface document.
+
+Arithmetic
+----------
+
+Every FP16 value is IEEE 754 binary16. All arithmetic operations (MAD, MUL, ADD,
+MIN, MAX, the compares, the condition of SEL, and the scalar MAD, F2I, RCP, RSQ,
+EX2 and LG2) read a subnormal input as zero of the same sign. MOV and the values
+passed by SEL are not changed.
+
+Results of MAD, MUL, ADD and the scalar MAD are computed exactly and rounded once
+to 11 significant bits, nearest even, with an unbounded exponent. A rounded
+magnitude of 2^16 or more becomes infinity, and a nonzero magnitude below 2^-14
+becomes zero of the result's sign. An exact zero sum is +0, except that the sum
+of two −0 is −0. Every NaN result is 0x7E00. Infinity times zero gives NaN, and
+so does the sum of opposite infinities.
+
+MIN and MAX treat −0 as below +0, and return the other operand when one is NaN
+(0x7E00 when both are). The compares are false for a NaN operand, except SNE,
+which is true, and −0 equals +0.
+
+F2I truncates toward zero and saturates to −32768 and 32767; NaN gives 0. It
+also forms the guard bit (weight 1/2), round bit (weight 1/4) and sticky bit (OR
+of the lower bits) of the magnitude, and registers them with the ``rnd`` bit of
+the instruction at its final stage. In A0 they go no further. I2F rounds to
+nearest even.
+
+RCP, RSQ, EX2 and LG2 interpolate linearly between entries of a fixed table of 33
+values, held in logic. For an input with 10-bit fraction m, ``i = m >> 5`` and
+``f = m & 31``, and::
+
+    y = T[i] + (((T[i+1] - T[i]) * f) >> 5)
+
+where ``>>`` rounds toward minus infinity. Results are normalized as follows,
+with E the unbiased exponent of the input, and every result with an exponent
+below −14 becomes zero of its sign, and above 15 infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Table, k = 0 to 32
+     - Result
+   * - RCP
+     - ``T[k] = round(8192 / (1 + k/32))``
+     - m = 0: exactly ±2^-E. Otherwise sign of a, exponent −E−1, fraction ``(y − 4096) >> 2``
+   * - RSQ
+     - ``T0[k] = round(8192 / sqrt(1 + k/32))`` for even E, ``T1[k] = round(8192 / sqrt(2 + k/16))`` for odd E
+     - with ``q = floor(E/2)``: even E and m = 0 give exactly 2^-q; otherwise exponent −q−1, fraction ``(y − 4096) >> 2``
+   * - EX2
+     - ``T[k] = round(4096 * 2^(k/32))``
+     - with ``X = floor(a * 1024)``, ``n = X >> 10`` and ``g = X & 1023`` in place of m: exponent n, fraction ``(y − 4096) >> 2``
+   * - LG2
+     - ``T[k] = round(4096 * log2(1 + k/32))``
+     - ``(E * 4096 + y) / 4096`` rounded to FP16, nearest even; exactly 0 gives +0
+
+``round`` is to nearest, halves away from zero. Special inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - RCP
+     - RSQ
+     - EX2
+     - LG2
+   * - ±0
+     - ±inf
+     - ±inf
+     - 1.0
+     - −inf
+   * - +inf
+     - +0
+     - +0
+     - +inf
+     - +inf
+   * - −inf
+     - −0
+     - NaN
+     - +0
+     - NaN
+   * - negative, nonzero
+     - by the rule
+     - NaN
+     - by the rule
+     - NaN
+   * - NaN
+     - NaN
+     - NaN
+     - NaN
+     - NaN
+
+For EX2, a ≥ 16 gives +inf and a < −15 gives +0 before the table is used.
+
+The mantissa multipliers (11 by 11 bits) reduce their partial products with
+full adders wired in order of arrival, the method of *A Study on Multicomputer
+Systems for 3D Image Generation*, section 3.5: in each column the earliest
+signal is added with the pair that wastes least of the adder's delay, and the
+column's carries, with their arrival times, start the next column.
+
+Top
+---
+
+South strip
+~~~~~~~~~~~
+
+The south strip lies below the bottom row of cores. It holds a register at every
+south pin, the dispatch steering, the 16-entry return buffer and its credits, the
+program load header decoder, and the last texture request and color merge
+stages.
+
+Spine
+~~~~~
+
+The spine has one pipeline stage for each row of cores (row 0 at the bottom,
+cores ``u_core<2r>`` on the west and ``u_core<2r+1>`` on the east). Fragments,
+program loads and texture returns climb as shared buses with a valid for each
+core. Texture requests and colors merge row by row on the way down: each row
+stage takes its two cores and the stage above in a round robin weighted by the
+number of cores behind each input (1, 1 and 2r' for the stage above, where r' is
+the number of rows above), so every core gets an equal share under full load. No
+combinational path climbs more than one row. The texture tag is formed at the
+row stage from the core number and the core's slot.
+
+APB registers
+~~~~~~~~~~~~~
+
+The registers sit in the ``clk`` domain. The APB side runs on ``pclk`` and
+reaches them over a four-phase request and acknowledge handshake with two-flop
+synchronizers. The address, write flag and data are held steady while the
+request is high. The ``clk`` end of the handshake is reset by ``presetn``
+synchronized into ``clk``, not by ``rst_n``, so it answers every request in one
+``clk`` cycle: with the access done and no error, or, while the synchronized
+``rst_n`` is asserted, with no effect and an error bit that becomes
+``apb_pslverr``.
+
+A snapshot copies the free-running cycle counter and the eight issue counters on
+one ``clk`` edge, so the issue rate can be measured from the ports.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 1.000 ns
+     - 10.0 ns
+   * - ``pclk``
+     - ``pclk``
+     - 10.0 ns, asynchronous to ``clk``
+     - 10.0 ns
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes.
+
+``rst_n`` and ``presetn`` are asserted asynchronously at the pins and released
+through two-flop synchronizers, each in its own domain. After that they act as
+synchronous resets, because the ASAP7 scan flops have no asynchronous reset. The
+synchronized ``rst_n`` resets the south strip directly and climbs the spine with
+one register per row; each core registers it once more.
+
+``rst_n`` alone resets every register of the ``clk`` domain (the cores, spine,
+strip, APB registers, counters and the return buffer) except the ``clk`` end of
+the APB handshake. The APB side keeps working and returns errors while the
+synchronized ``rst_n`` is asserted. Fragments, colors, requests and returns in
+flight are lost, and the texture unit clears its credits.
+
+``presetn`` alone resets the ``pclk`` end of the handshake, and its synchronized
+copy resets the ``clk`` end. An access already seen in the ``clk`` domain
+completes there, and its response is dropped. Nothing else is affected.
+
+The shortest ``rst_n`` pulse is 8 ``clk`` cycles: two for the synchronizer, five
+for the strip and the four spine rows, and one for the core's input register.
+Every part of the cluster is then in reset in one common cycle, so no transfer
+can pass from a part that has left reset to one that has not entered it. Every
+clock gate is enabled while its domain's reset is asserted, so gated registers
+see the reset.
+
+Modes and test
+--------------
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0; in ``shift`` both are 1. Scan
+is full: 4 chains in each core, and 33 at the top, 32 on ``clk`` (each one core
+chain and a share of the spine's flops) and one on ``pclk``. No chain crosses a
+clock domain. Clock gates are integrated gates behind one wrapper, enabled by the
+function, by the domain's reset, and by ``scan_en`` as test enable.
+
+Revision B0
+-----------
+
+B0 adds two functional changes to the routed A0 databases by script: rounding to
+nearest even in F2I when ``rnd`` is 1, and a sticky FP16 overflow flag in bit 15
+of each core's status word. A0 is built for them:
+
+- ``rnd`` (instruction bit 106) is carried to the final stage of F2I, where A0
+  ignores it;
+- A0 registers the guard, round and sticky bits at that stage, and the core's
+  input register for ``ctl_status_clr[15]``, all kept through synthesis;
+- bit 15 of ``sts_word`` is a port that reads 0 in A0 and is wired through the
+  top's register map;
+- the final stage of F2I keeps at least 250 ps of setup slack at the slow corner
+  in A0, the depth of a 16-bit increment, its carry select and the saturation
+  select;
+- each core carries about 120 spare gates in four groups near the scalar unit and
+  the status logic, inputs tied.
+
+At most 300 cells per core change. New flops join existing clock leaves and scan
+chains, and the SRAMs, pins and clock tree stay as they are.
