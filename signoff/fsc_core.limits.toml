@@ -1,0 +1,26 @@
+# Chiffchaff-FSC shader core (hardened partition), limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+macro_mw = { fakeregfile_128x64 = 1.5, fakeram_256x128 = 2.5, fakeregfile_64x64 = 0.8 }
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
