@@ -339,6 +339,366 @@ chain and a share of the spine's flops) and one on ``pclk``. No chain crosses a
 clock domain. Clock gates are integrated gates behind one wrapper, enabled by the
 function, by the domain's reset, and by ``scan_en`` as test enable.
 
+Floorplan
+---------
+
+Core outline
+~~~~~~~~~~~~
+
+The core is near square and is placed at 48% utilization, counted the way the
+sign-off figure ``utilisation_pct`` counts it: standard cells, taps and macros
+over the core area. The first outline follows from the macro area and the cell
+estimate.
+
+.. list-table:: First core outline (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Area (um²)
+   * - four banks, ``fakeregfile_128x64``
+     - 4 × 8.36 × 33.6 um
+     - 1,124
+   * - program RAM, ``fakeram_256x128``
+     - 16.72 × 84.0 um
+     - 1,404
+   * - uniform RAM, ``fakeregfile_64x64``
+     - 8.36 × 28.0 um
+     - 234
+   * - macros
+     -
+     - 2,762
+   * - standard cells
+     - 26,000 cells at about 0.17 um² each
+     - 4,500
+   * - core area at 48%
+     - (2,762 + 4,500) / 0.48
+     - 15,130, a square of 123 um
+
+The average cell area is an estimate. For scale, the kit's smallest two-input
+NAND is 0.06 um² and its scan flop 0.36 um². Taps (0.029 um² each) add well
+under 1%. The macros take 18% of the core and the cells about 36% of the area
+beside them. The low cell density leaves room for the wiring of the operand
+collector, which limits the core on M5. Once the core has been synthesized, its
+cell area replaces the estimate and the outline is recomputed by the same rule.
+
+Macros and units in the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Positions are given for the core in R0, with the spine to the west. Every pin of
+the kit's SRAM macros lies on the macro's west edge in R0, on M4, so the
+orientation of each macro follows from the side its pins must face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Orientation
+   * - port registers of ``disp``, ``texreq``, ``texret``, ``color`` and ``pload``
+     - along the west edge, next to their pins
+     -
+   * - banks ``u_bank0`` to ``u_bank3``
+     - two by two in the middle, pin edges facing the operand collector
+     - west pair MY, east pair R0
+   * - operand collector and swizzle crossbar
+     - between the two bank columns
+     -
+   * - vector lanes ``u_lane0`` to ``u_lane3``, scalar unit ``u_scalar``
+     - beside the collector
+     -
+   * - thread state, scheduler and decode
+     - between the program RAM and the banks
+     -
+   * - program RAM ``u_program_ram``
+     - upright on the east edge, pins toward scheduler and decode
+     - R0
+   * - uniform RAM ``u_uniform_ram``
+     - beside the program RAM, on the east edge
+     - R0
+
+The data flow sets this order. Fragments and texture returns enter at the west
+edge and go to the banks, operands leave the banks toward the collector and the
+lanes, and results return to the banks. Instructions travel west from the
+program RAM to decode and the read addresses, and the uniform operand joins the
+collector in cycle 3.
+
+Every core pin is on M4 along the spine-facing edge. The core has 506 signal
+pins, so on a 123 um edge there is one pin every 0.24 um, which is one M4 track
+in five (pitch 0.048 um).
+
+The core's supply straps run on M5, which the core also uses for signals. The
+macros block M1 to M4 and have their supply pins on M4, so the straps cross
+them and connect by vias.
+
+Die
+~~~
+
+The eight cores stand in two columns of four beside the spine, row 0 at the
+bottom. The west column (``u_core<2r>``) is mirrored (MY) and the east column
+(``u_core<2r+1>``) is placed R0, so the port edge of every core faces the spine.
+The channel between two rows is at most 12 um, and the south strip below row 0
+is at most 12 um high.
+
+.. list-table:: First die outline (estimate)
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Size
+   * - width
+     - 2 × 123 um of core + 30 to 40 um of spine
+     - 276 to 286 um, about 290 um
+   * - height
+     - 4 × 123 um of core + 3 × 12 um of channel + 12 um of strip
+     - 540 um
+
+The die then holds about 8 × 26,000 + 12,000 = 220,000 placed cells and 48
+macros. The 603 ports of ``fsc_top`` on the 290 um south edge leave 0.48 um of
+edge for each port.
+
+Spine width
+~~~~~~~~~~~
+
+The spine width is set by the wires that climb it at the cut just above the
+south strip, where the links of all eight cores cross. Texture requests and
+colors have merged by then into one link each.
+
+.. list-table:: Wires at the cut above the south strip (estimate)
+   :header-rows: 1
+
+   * - Group
+     - Wires
+     - Count
+   * - dispatch
+     - 128 data, a valid and a grant for each core
+     - 144
+   * - program load
+     - 74 data, a valid and a grant for each core
+     - 90
+   * - texture return
+     - 72 data, a valid and a grant for each core
+     - 88
+   * - texture request
+     - 80 data, valid, ready
+     - 82
+   * - color
+     - 96 data, valid, ready
+     - 98
+   * - control and status
+     - ``ctl_window``, synchronized ``rst_n``, and for each core ``ctl_status_clr``, ``sts_word`` and ``sts_issue``
+     - 269
+   * - scan
+     - input and output of the 32 ``clk`` chains
+     - 64
+   * - total
+     -
+     - 835
+
+Buses climb on M5 (pitch 0.048 um) and M7 (pitch 0.064 um), which give 20.8 and
+15.6 vertical tracks per um, 36.5 in all. A spine of width w therefore holds
+36.5 × w tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine width
+     - Vertical tracks on M5 and M7
+     - Share taken by the climb
+   * - 25 um
+     - 911
+     - 92%
+   * - 30 um
+     - 1,094
+     - 76%
+   * - 40 um
+     - 1,458
+     - 57%
+
+The tracks that the climb leaves serve the spine's own cells, the M7 straps of
+the top grid and the row stages' links into the cores. Buses may also run on M7
+over the cores, between the straps of the top grid. The spine is 30 to 40 um
+wide, and the global route of the top sets the width within that range. Its
+cells (about 12,000, near 2,000 um²) fill about a tenth of spine and strip, so
+the spine is sized by its wires.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin is at the middle of the south edge. The tree runs up the spine
+as a trunk, with a tap for each row that feeds that row's spine stage and the
+clock pins of its two cores. The south strip is clocked near the root.
+
+Each row's spine flops are clocked at the arrival time of the core's port
+registers, taken from the core's timing model, so that a spine stage and the
+port registers of its cores see the same edge. Flat timing holds the skew
+between a spine stage and its core's port registers to 30 ps at both the slow
+and the fast corner.
+
+Power grid
+~~~~~~~~~~
+
+The core's supply straps are on M5 and form its supply pins. The top grid runs
+on M6 and M7, joins the M5 straps of every core where its M6 straps cross them,
+and feeds the spine and the strip. The top's supply pins are its M7 straps.
+
+Timing budgets
+--------------
+
+Figures are for the slow corner and the ``func`` mode unless another is named.
+The period is 1.000 ns, and the uncertainty (30 ps setup, 8 ps hold) comes out
+of every share below.
+
+South edge
+~~~~~~~~~~
+
+Each interface is given an external delay, in and out, relative to ``clk`` (or
+``pclk`` for APB) at the pins. The cluster's share is the rest of the period.
+Every south pin is registered in the strip, so the cluster's share covers one
+register and a wire of at most 12 um. Each port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Cluster's share
+   * - ``texret_``, ``texreq_``
+     - 350 ps
+     - 650 ps
+   * - ``disp_``
+     - 400 ps
+     - 600 ps
+   * - ``pload_``
+     - 450 ps
+     - 550 ps
+   * - ``color_``
+     - 500 ps
+     - 500 ps
+   * - ``apb_``
+     - 4.0 ns
+     - 6.0 ns of the 10 ns ``pclk`` period
+
+In ``shift`` every port has 4.0 ns of the 10 ns period outside the cluster.
+
+Core boundary
+~~~~~~~~~~~~~
+
+Every core input is registered before any logic and every core output comes
+straight from a register, so each link between a spine stage and a core is a
+single register-to-register path that crosses the core's edge. Its period is
+split half and half. The core's constraints give every input an input delay and
+every output an output delay of half the period, relative to ``clk`` at the
+core's clock pin: 500 ps in ``func`` and 5.0 ns in ``shift``. The top's
+constraints give its side of every link the other half, from the spine flop to
+the core pin and from the core pin to the spine flop.
+
+For hold, the clock-to-output of the launching register and its wire across
+the edge must cover the 30 ps skew limit, the 8 ps hold uncertainty and the
+capturing register's hold time, at the fast corner.
+Hold buffers for these links go on the top's side, because the core is hardened
+once for all eight places.
+
+SRAM paths
+~~~~~~~~~~
+
+The SRAMs have typical timing only: 218 ps from clock to read data, and 50 ps of
+setup and of hold on every input. Figures that rest on them are estimates. A
+path from a macro's read data to a register has 1000 − 218 − 30 = 752 ps, less
+the register's setup. A path into a macro must arrive 50 + 30 = 80 ps before the
+edge, so the pick and the program address have 920 ps, less the clock-to-output
+of the ready registers. Data into a macro must stay stable for 50 + 8 = 58 ps
+after the edge at every corner, which the launching register's clock-to-output
+and its wire must cover.
+
+The setup reserve of the final F2I stage is given under `Revision B0`_.
+
+Power and IR drop
+-----------------
+
+The cluster has one supply, ``VDD`` and ``VSS``. Static IR drop is at most 3% of
+the supply on each rail. Because the drops of the two levels add, the limit is
+shared out between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured from
+     - To
+   * - ``fsc_core``
+     - 1%
+     - its M5 straps
+     - its cells and macros
+   * - ``fsc_top``
+     - 2%
+     - its M7 supply pins
+     - the cores' M5 straps and the cells of spine and strip
+
+Of the kit's nominal 0.70 V, these shares are 7 mV and 14 mV.
+
+The analysis assumes the following SRAM power. The power of the standard cells
+is taken from the activity of the sustained workload run on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Each
+     - Per core
+     - Cluster
+   * - ``fakeregfile_128x64``
+     - 1.5 mW
+     - 4, 6.0 mW
+     - 32, 48.0 mW
+   * - ``fakeram_256x128``
+     - 2.5 mW
+     - 1, 2.5 mW
+     - 8, 20.0 mW
+   * - ``fakeregfile_64x64``
+     - 0.8 mW
+     - 1, 0.8 mW
+     - 8, 6.4 mW
+   * - all SRAMs
+     -
+     - 9.3 mW
+     - 74.4 mW
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Checked by
+   * - utilization
+     - 48% of each core, as given under `Core outline`_
+     - the sign-off figure ``utilisation_pct``, and the outline check in CI
+   * - SLVT cells
+     - at most 35% of the standard cells of each level, counted by instance
+     - a script on each level's final netlist
+   * - static IR drop
+     - 1% in the core, 2% in the top, per rail
+     - sign-off
+   * - scan
+     - full scan, in the chains given under `Modes and test`_
+     - a shift simulation through every chain, and the outline check in CI
+   * - clock gating
+     - every gate an ``fsc_clock_gate``, enabled as given under `Modes and test`_
+     - the four-state simulation after reset
+   * - throughput
+     - one instruction per cycle in every core
+     - the sustained workload run, ``FIGURE issue_permille N``, N = 1000
+
+The workload run takes two snapshots while every core has four ready threads in
+each bank and prints ``1000 × I / (8 × C)``, rounded down, where I is the sum
+of the eight issue counters' increments and C the cycle counter's increment
+between the snapshots. Sign-off reads it as ``bench_issue_permille``.
+
 Revision B0
 -----------
 
