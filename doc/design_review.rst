@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and were given only the requirements and the
+plan. Each finding below is a concrete case that failed when it was worked
+through the plan. The specification carries every fix. Bench runs are those of
+the ``fsc_top`` testbench, selected by ``+test=NAME``. The last column says
+whether the covering test or run has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - DR-01
+     - A ``mad`` paired with a scalar ``rcp`` writes two registers of one bank,
+       but the ALU had one write cycle in four for each bank, so the scalar
+       result was lost or collided with a texture return.
+     - serious
+     - Two ALU write cycles, the vector result in cycle 11 and the scalar result
+       in cycle 12 with the write mask. Pick to last write is 13 cycles against
+       the limit of 14. Dispatch and returns take the other two cycles of four.
+     - ``pairing``, every vector and scalar pairing to one bank, back to back,
+       with texture returns to the same bank
+     - planned
+   * - DR-02
+     - A program load write took the single-port program RAM in a fetch cycle.
+       The repeated fetch moved that instruction's writes onto a cycle of
+       dispatch or returns, or, held to its bank slot, stretched pick to write
+       to 16 cycles.
+     - serious
+     - A load write is decided one cycle ahead and cancels that cycle's pick.
+       The slot is a bubble, the thread stays ready and the round-robin
+       pointer holds.
+     - ``pload``, programs loaded during a sustained workload, with an
+       assertion in the core that every issued instruction writes in cycles 11
+       and 12
+     - planned
+   * - DR-03
+     - With equal fixed windows at 40 threads, each thread had 12 registers. A
+       program that needed 16 was refused by holding ``disp_ready`` low, and
+       the one in-order dispatch stream stopped all eight cores.
+     - serious
+     - The window size W is an APB register, and each bank runs
+       min(THREADS/4, floor(128/W)) contexts. Dispatch waits for a free
+       context and never refuses. A register index at or above W sets
+       ``window_fault``, its write is dropped and its read gives zero.
+     - ``window``, two window sizes and an access outside the window
+     - planned
+   * - DR-04
+     - With dispatch steered by pixel bits, clearing one core's enable made the
+       first fragment steered to it block the stream, so the cluster hung or
+       its pixels never got a color.
+     - serious
+     - Core enables removed. An eight-entry steering table maps the pixel's
+       low bits to a core, is the identity after reset and is written only
+       while dispatch is idle.
+     - ``steer``, a steering table that leaves one core unused
+     - planned
+   * - DR-05
+     - ``mad r0, r1, c0, c1`` needs two reads of the uniform RAM, which has one
+       read port, and reads staggered from two slots could meet in one cycle.
+     - minor
+     - At most one uniform operand in an instruction, read in cycle 3.
+       Two or more set ``illegal``.
+     - ``arith``, a uniform operand in each source position and an
+       instruction with two
+     - planned
+   * - DR-06
+     - At 36 or 40 threads up to 320 texture requests could be outstanding,
+       but the 72-bit return holds only 8 tag bits beside the 64-bit texel.
+     - serious
+     - The tag is the core number and a 5-bit request slot. Each core allows
+       32 outstanding requests and maps each slot back to its thread.
+     - ``texture``, every thread waiting on a texture at once and returns out
+       of order
+     - planned
+   * - DR-07
+     - With synchronous resets, a register behind a clock gate whose enable is
+       held by the reset never saw an edge during reset and kept its power-up
+       value (X in a four-state run).
+     - serious
+     - The clock gate wrapper opens for the function, the domain's reset and
+       ``scan_en``. The specification gives the shortest ``rst_n`` pulse.
+     - the four-state simulation of the outputs after reset, and every bench
+       run on the netlists from random start states
+     - planned
+   * - DR-08
+     - ``rst_n`` asserted for a few ns during an APB write. The ``clk`` end
+       wrote, was reset, saw the request still high and wrote again, while the
+       APB side reported an error from its late copy of ``rst_n``, so one
+       access both failed and took effect.
+     - serious
+     - The ``clk`` end of the handshake is reset by ``presetn`` synchronized
+       into ``clk`` and answers every request in one cycle, done or with an
+       error bit taken from the synchronized ``rst_n``. ``apb_pslverr`` comes
+       only from that bit.
+     - ``reset_core`` and ``reset_apb``, each reset alone in mid-traffic and
+       an access in the first cycle after it ends, and ``apb``
+     - planned
+   * - DR-09
+     - A0 synthesis removed the unread reserved-bit pipeline, the guard and
+       sticky bits of the convert and the ``ctl_status_clr[15]`` register, so
+       B0 needed about a dozen new flops and sticky logic in the stage before
+       the last, on a path without reserve.
+     - serious
+     - A0 carries ``rnd`` to the final stage of F2I and registers guard, round
+       and sticky there, and the clear bit at the core's input, all kept
+       through synthesis.
+     - a netlist check that the kept registers exist, and the B0 ECO runs
+       with their sign-off
+     - planned
+   * - DR-10
+     - Rounding to nearest even in B0 adds a 16-bit increment, a carry select
+       and a saturation select after the truncated value, about 230 ps at the
+       slow corner, against a reserve of 100 ps.
+     - serious
+     - The final stage of F2I keeps at least 250 ps of setup slack at the slow
+       corner in A0.
+     - the slack report of the final F2I stage, on every routed run
+     - planned
+   * - DR-11
+     - At the cut above the south strip about 2,100 wires climbed a 25 um spine
+       that holds about 910 vertical tracks on M5 and M7.
+     - serious
+     - Texture requests and colors merge row by row in a weighted round robin.
+       Dispatch, program load and texture return climb as shared buses, and
+       buses may use M7 over the cores. The spine width comes from the climb's
+       track count, 30 to 40 um.
+     - global-route overflow and congestion map of the top, in the first full
+       pass
+     - planned
+   * - DR-12
+     - A spine flop fed a core's port register directly, and the core's flops
+       sit behind its own tree (85 ps late on this kit), so hold failed by
+       about 60 ps at the fast corner on every core input.
+     - serious
+     - Each row's spine flops are clocked at the arrival of the core's port
+       registers, taken from the core's timing model. Flat timing holds that
+       skew to 30 ps at both corners.
+     - the flat timing script across the hierarchy, at both corners
+     - planned
+   * - DR-13
+     - The plan counted utilization without macros, while the sign-off figure
+       counts cells, taps and macros over the core, so 48% by the plan was 60%
+       by sign-off.
+     - serious
+     - 48% is counted as the sign-off figure counts it at the core level. The
+       first core outline is about 123 um square and the die about 290 by
+       540 um.
+     - the core's sign-off figure ``utilisation_pct``, and the outline check
+       script
+     - planned
