@@ -385,8 +385,8 @@ cell area replaces the estimate and the outline is recomputed by the same rule.
 Macros and units in the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Positions are given for the core in R0, with the spine to the west. Every pin of
-the kit's SRAM macros lies on the macro's west edge in R0, on M4, so the
+Positions are given for the core in R0, with the spine to the west. Every signal
+pin of the kit's SRAM macros lies on the macro's west edge in R0, on M4, so the
 orientation of each macro follows from the side its pins must face.
 
 .. list-table::
