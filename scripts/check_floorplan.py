@@ -3,7 +3,7 @@
 Run inside OpenROAD's Python:
 
     openroad -python -exit scripts/check_floorplan.py --def build/fsc_core/3_place.def \
-        --settings flow/fsc_core.mk [--targets scripts/floorplan_targets.toml]
+        --settings flow/common.tcl flow/fsc_core/*.tcl [--targets scripts/floorplan_targets.toml]
 
 Exit status: 0 when every target is met, 1 when one is missed, 2 when the check cannot run.
 """
@@ -44,25 +44,12 @@ def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
 
-def read_settings(path):
-    # plain make assignments only; a value that still holds a reference is kept as written
-    settings = {}
-    assignment = re.compile(r"^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|::=|\+=|=)\s*(.*?)\s*$")
-    with open(path) as handle:
-        text = handle.read().replace("\\\n", " ")
-    for line in text.splitlines():
-        line = line.split("#", 1)[0]
-        found = assignment.match(line)
-        if not found:
-            continue
-        name, operator, value = found.groups()
-        if operator == "+=" and name in settings:
-            settings[name] = f"{settings[name]} {value}"
-        elif operator == "?=" and name in settings:
-            continue
-        else:
-            settings[name] = value
-    return settings
+def read_settings(paths):
+    text = []
+    for path in paths:
+        with open(path) as handle:
+            text.append(handle.read().replace("\\\n", " "))
+    return "\n".join(text)
 
 
 def load_layout(def_path, lef_paths):
@@ -97,12 +84,6 @@ def core_of(block):
     if not rows:
         raise RuntimeError("the DEF has no rows, so it has no core area")
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
-
-
-def gap(first, second):
-    dx = max(second[0] - first[2], first[0] - second[2], 0)
-    dy = max(second[1] - first[3], first[1] - second[3], 0)
-    return max(dx, dy)
 
 
 def overlaps(first, second):
@@ -267,21 +248,22 @@ def check_macros(block, targets, results):
         else:
             uniform = uniforms[0]
             problems = []
-            distance = microns(block, gap(rect_of(uniform.getBBox()), rect))
-            if distance > spec["next_to_um"]:
-                problems.append(f"{distance:.1f} um from the program RAM (at most {spec['next_to_um']})")
-            east_gap = microns(block, core[2] - uniform.getBBox().xMax())
+            box = rect_of(uniform.getBBox())
+            if box[0] >= rect[2] or rect[0] >= box[2]:
+                problems.append("does not share the program RAM's column")
+            east_gap = microns(block, core[2] - box[2])
             if east_gap > spec["east_edge_um"]:
                 problems.append(f"{east_gap:.1f} um from the core's east edge (at most {spec['east_edge_um']})")
             if uniform.getOrient() != spec["uniform_orient"]:
                 problems.append(f"is {uniform.getOrient()}, not {spec['uniform_orient']}")
             results.add("macros/uniform", not problems,
-                        f"{distance:.1f} um from the program RAM, {east_gap:.1f} um from the east edge"
+                        f"in the program RAM's column, {east_gap:.1f} um from the east edge"
                         if not problems else "; ".join(problems))
 
     # keep-outs
-    keepout = int(round(spec["keepout_um"] * units))
-    zones = [(inst.getName(), (r[0] - keepout, r[1] - keepout, r[2] + keepout, r[3] + keepout))
+    keepout_x = int(round(spec["keepout_um"][0] * units))
+    keepout_y = int(round(spec["keepout_um"][1] * units))
+    zones = [(inst.getName(), (r[0] - keepout_x, r[1] - keepout_y, r[2] + keepout_x, r[3] + keepout_y))
              for inst in macros for r in [rect_of(inst.getBBox())]]
     taps = targets["cells"]["tap_masters"]
     intruders = []
@@ -297,10 +279,10 @@ def check_macros(block, targets, results):
                 intruders.append(f"{inst.getName()} at {name}")
                 break
     results.add("macros/keepout", not intruders,
-                f"{len(intruders)} cells within {spec['keepout_um']} um of a macro {intruders[:5]}")
+                f"{len(intruders)} cells in a macro's keep-out of {spec['keepout_um'][0]} by {spec['keepout_um'][1]} um {intruders[:5]}")
 
 
-def check_routing(block, targets, settings, results):
+def check_routing(block, targets, results):
     order = targets["routing"]["layer_order"]
     highest = order.index(targets["routing"]["max_layer"])
     above = set()
@@ -344,9 +326,21 @@ def check_routing(block, targets, settings, results):
 
 
 def check_settings(settings, targets, results):
-    for name, wanted in targets.get("settings", {}).items():
-        value = settings.get(name)
-        results.add(f"settings/{name}", value == str(wanted), f"{name} is {value!r} (target {wanted!r})")
+    # each setting must appear, and every place that sets it must meet its target
+    for setting in targets["setting"]:
+        values = re.findall(setting["pattern"], settings, flags=re.MULTILINE)
+        name = f"settings/{setting['name']}"
+        if not values:
+            results.add(name, False, f"not found in the flow's settings ({setting['pattern']})")
+            continue
+        wrong = []
+        for value in values:
+            if "equals" in setting and value != str(setting["equals"]):
+                wrong.append(value)
+            elif "min" in setting and float(value) < setting["min"]:
+                wrong.append(value)
+        wanted = setting.get("equals", f"at least {setting.get('min')}")
+        results.add(name, not wrong, f"{sorted(set(values))} (target {wanted})")
 
 
 def trace_chain(block, start_net, scan, flops):
@@ -428,7 +422,7 @@ def check_scan(block, targets, results):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True, help="the flow's make settings for the core")
+    parser.add_argument("--settings", required=True, nargs="+", help="the flow's scripts and settings for the core")
     parser.add_argument("--targets", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan_targets.toml"))
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, after the kit's")
     arguments = parser.parse_args(sys.argv[1:])
@@ -448,7 +442,7 @@ def main():
         check_core(block, targets, results)
         check_pins(block, targets, results)
         check_macros(block, targets, results)
-        check_routing(block, targets, settings, results)
+        check_routing(block, targets, results)
         check_scan(block, targets, results)
     except Exception as error:
         traceback.print_exc()

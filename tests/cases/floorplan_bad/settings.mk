@@ -1,2 +1,0 @@
-export MAX_ROUTING_LAYER = M7
-export MACRO_PLACE_HALO = 1 1
