@@ -238,7 +238,8 @@ and ``[127:64]`` second. For the uniform RAM each beat is one uniform register,
 and address bits ``[7:6]`` are ignored. Addresses increment by one and wrap. A
 header with an empty core mask is consumed with its data beats and writes
 nothing. The load runs alongside a workload: each program RAM write takes one
-issue slot of that core (see `Program RAM port`_).
+issue slot of that core, as the specification's section on the program RAM port
+describes.
 
 Core ports
 ----------
@@ -590,7 +591,7 @@ writes, without error.
      - ``CLUSTER``
      - RO, W1C
      - 0
-     - ``[0]`` busy (live), ``[1]`` config write dropped (sticky, write one to clear)
+     - ``[0]`` busy (live), ``[1]`` config write dropped (sticky, write one to clear), ``[2]`` load pending (live)
    * - 0x010
      - ``SNAPSHOT``
      - WO
@@ -618,7 +619,13 @@ of ``rst_n`` and wrapping.
 ``busy`` is high while any fragment is in the south strip, the spine or a core's
 input buffer, or any core has a resident thread. It falls only after all of
 these have been idle for eight consecutive cycles, which covers the register
-stages between a core and the register map. ``WINDOW`` and ``STEER`` may be written only while
+stages between a core and the register map. ``load pending`` is high while any program load beat is in the south strip, the
+spine or a core's input buffer, or a load's header still expects data beats. It
+falls only after eight idle cycles, as ``busy`` does. Fragments and program loads travel in separate streams, so their order is free.
+A program is loaded to addresses that no resident or waiting fragment uses, and
+fragments that start in it are dispatched once ``load pending`` reads 0.
+
+``WINDOW`` and ``STEER`` may be written only while
 ``busy`` is low. A write to either while ``busy`` is high has no effect and sets
 ``config write dropped``.
 

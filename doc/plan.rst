@@ -319,6 +319,9 @@ the APB handshake. The APB side keeps working and returns errors while the
 synchronized ``rst_n`` is asserted. Fragments, colors, requests and returns in
 flight are lost, and the texture unit clears its credits.
 
+The shortest ``presetn`` pulse is 3 ``pclk`` cycles, and ``pclk`` must run
+during it, because its synchronizer samples assertion as well as release.
+
 ``presetn`` alone resets the ``pclk`` end of the handshake, and its synchronized
 copy resets the ``clk`` end. An access already seen in the ``clk`` domain
 completes there, and its response is dropped. Nothing else is affected.
