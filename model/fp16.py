@@ -119,6 +119,8 @@ def to_float(a):
         return float("nan")
     if is_inf(a):
         return float("-inf") if sign(a) else float("inf")
+    if is_zero(a):
+        return -0.0 if sign(a) else 0.0
     return float(to_fraction(a))
 
 
@@ -537,7 +539,7 @@ def _all_finite(*operands):
     return all(is_finite(flush(x)) for x in operands)
 
 
-def vector_overflow(vop, a, b, c):
+def vector_overflow(vop, a, b, c=0):
     """True when a finite-operand MAD, MUL or ADD gives an infinity."""
     if vop == VOP_MAD:
         return _all_finite(a, b, c) and is_inf(mad(a, b, c))
@@ -548,7 +550,7 @@ def vector_overflow(vop, a, b, c):
     return False
 
 
-def scalar_overflow(sop, a, b, c):
+def scalar_overflow(sop, a, b=0, c=0):
     """True when a finite-operand scalar MAD or EX2 gives an infinity."""
     if sop == SOP_MAD:
         return _all_finite(a, b, c) and is_inf(mad(a, b, c))
