@@ -1,0 +1,232 @@
+module fsc_operand
+  import fsc_core_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic [3:0]       slot_q,
+
+  input  logic             read0_valid_q,
+  input  logic [2:0][6:0]  read0_address_q,
+  input  logic [2:0]       read0_bank_read_q,
+  input  logic [2:0]       read0_uniform_q,
+  input  execute_fields_t  read0_execute_q,
+  input  logic             read0_uniform_read_q,
+  input  logic [5:0]       read0_uniform_address_q,
+  input  logic             send_read_enable,
+  input  logic [6:0]       send_read_address,
+
+  output logic [3:0]       bank_read_enable,
+  output logic [6:0]       bank_read_address [4],
+  input  logic [63:0]      bank_read_data [4],
+  output logic             uniform_read_enable,
+  output logic [5:0]       uniform_read_address,
+  input  logic [63:0]      uniform_read_data,
+
+  output logic [63:0]      send_data,
+
+  output logic [3:0]       execute_vop_q,
+  output logic [3:0]       execute_sop_q,
+  output logic             execute_round_q,
+  output logic [3:0][15:0] execute_a_q,
+  output logic [3:0][15:0] execute_b_q,
+  output logic [3:0][15:0] execute_c_q,
+  output logic [15:0]      execute_scalar_a_q,
+  output logic [15:0]      execute_scalar_b_q,
+  output logic [15:0]      execute_scalar_c_q
+);
+
+  logic            read1_valid_q;
+  logic [2:1][6:0] read1_address_q;
+  logic [2:0]      read1_bank_read_q;
+  logic [2:0]      read1_uniform_q;
+  execute_fields_t read1_execute_q;
+  logic            read2_valid_q;
+  logic [6:0]      read2_address_q;
+  logic [2:1]      read2_bank_read_q;
+  logic [2:1]      read2_uniform_q;
+  execute_fields_t read2_execute_q;
+  logic [63:0]     read2_source0_q;
+  logic [63:0]     read2_uniform_data_q;
+  logic            swizzle_valid_q;
+  logic            swizzle_bank_read_q;
+  execute_fields_t swizzle_execute_q;
+  logic [63:0]     swizzle_source0_q;
+  logic [63:0]     swizzle_source1_q;
+  logic [63:0]     swizzle_source2_q;
+  logic            read1_clk;
+  logic            read2_clk;
+  logic            swizzle_clk;
+  logic            execute_clk;
+
+  // bank phases: bank b is in phase k when slot_q[(b + k) % 4] is set
+  logic [3:0] phase0;
+  logic [3:0] phase1;
+  logic [3:0] phase2;
+  logic [3:0] phase3;
+
+  for (genvar b = 0; b < 4; b++) begin : g_phase
+    assign phase0[b] = slot_q[b];
+    assign phase1[b] = slot_q[(b + 1) % 4];
+    assign phase2[b] = slot_q[(b + 2) % 4];
+    assign phase3[b] = slot_q[(b + 3) % 4];
+  end
+
+  // read port of each bank: source 0, 1, 2 and the send read in turn
+  for (genvar b = 0; b < 4; b++) begin : g_read_port
+    assign bank_read_enable[b] = (phase3[b] & read0_valid_q & read0_bank_read_q[0])
+                               | (phase0[b] & read1_valid_q & read1_bank_read_q[1])
+                               | (phase1[b] & read2_valid_q & read2_bank_read_q[2])
+                               | (phase2[b] & send_read_enable);
+    assign bank_read_address[b] = ({7{phase3[b]}} & read0_address_q[0])
+                                | ({7{phase0[b]}} & read1_address_q[1])
+                                | ({7{phase1[b]}} & read2_address_q)
+                                | ({7{phase2[b]}} & send_read_address);
+  end
+
+  assign uniform_read_enable  = read0_valid_q & read0_uniform_read_q;
+  assign uniform_read_address = read0_uniform_address_q;
+
+  // read data of the bank in each phase
+  logic [63:0] phase0_data;
+  logic [63:0] phase1_data;
+  logic [63:0] phase2_data;
+
+  always_comb begin
+    phase0_data = 64'd0;
+    phase1_data = 64'd0;
+    phase2_data = 64'd0;
+    send_data   = 64'd0;
+    for (int b = 0; b < 4; b++) begin
+      phase0_data = phase0_data | ({64{phase0[b]}} & bank_read_data[b]);
+      phase1_data = phase1_data | ({64{phase1[b]}} & bank_read_data[b]);
+      phase2_data = phase2_data | ({64{phase2[b]}} & bank_read_data[b]);
+      send_data   = send_data | ({64{phase3[b]}} & bank_read_data[b]);
+    end
+  end
+
+  // read stages
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read1_valid_q   <= 1'b0;
+      read2_valid_q   <= 1'b0;
+      swizzle_valid_q <= 1'b0;
+    end else begin
+      read1_valid_q   <= read0_valid_q;
+      read2_valid_q   <= read1_valid_q;
+      swizzle_valid_q <= read2_valid_q;
+    end
+  end
+
+  fsc_clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (read0_valid_q),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (read1_clk)
+  );
+
+  always_ff @(posedge read1_clk) begin
+    read1_address_q   <= read0_address_q[2:1];
+    read1_bank_read_q <= read0_bank_read_q;
+    read1_uniform_q   <= read0_uniform_q;
+    read1_execute_q   <= read0_execute_q;
+  end
+
+  fsc_clock_gate u_read2_gate (
+    .clk         (clk),
+    .enable      (read1_valid_q),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (read2_clk)
+  );
+
+  always_ff @(posedge read2_clk) begin
+    read2_address_q      <= read1_address_q[2];
+    read2_bank_read_q    <= read1_bank_read_q[2:1];
+    read2_uniform_q      <= read1_uniform_q[2:1];
+    read2_execute_q      <= read1_execute_q;
+    read2_source0_q      <= ({64{read1_bank_read_q[0]}} & phase0_data)
+                          | ({64{read1_uniform_q[0]}} & uniform_read_data);
+    read2_uniform_data_q <= uniform_read_data;
+  end
+
+  fsc_clock_gate u_swizzle_gate (
+    .clk         (clk),
+    .enable      (read2_valid_q),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (swizzle_clk)
+  );
+
+  always_ff @(posedge swizzle_clk) begin
+    swizzle_bank_read_q <= read2_bank_read_q[2];
+    swizzle_execute_q   <= read2_execute_q;
+    swizzle_source0_q   <= read2_source0_q;
+    swizzle_source1_q   <= ({64{read2_bank_read_q[1]}} & phase1_data)
+                         | ({64{read2_uniform_q[1]}} & read2_uniform_data_q);
+    swizzle_source2_q   <= {64{read2_uniform_q[2]}} & read2_uniform_data_q;
+  end
+
+  // swizzle stage: source 2 arrives from its bank in this cycle
+  logic [2:0][63:0] source;
+  logic [2:0][63:0] modified;
+
+  assign source[0] = swizzle_source0_q;
+  assign source[1] = swizzle_source1_q;
+  assign source[2] = ({64{swizzle_bank_read_q}} & phase2_data) | swizzle_source2_q;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      modified[k] = source[k];
+      for (int j = 0; j < 4; j++) begin
+        modified[k][16 * j + 15] = (source[k][16 * j + 15] & ~swizzle_execute_q.absolute[k]) ^ swizzle_execute_q.negate[k];
+      end
+    end
+  end
+
+  function automatic logic [15:0] component(input logic [63:0] value, input logic [1:0] index);
+    return value[16 * index +: 16];
+  endfunction
+
+  logic [2:0][3:0][15:0] lane_operand;
+  logic [2:0][15:0]      scalar_operand;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        lane_operand[k][i] = component(modified[k], swizzle_execute_q.swizzle[k][2 * i +: 2]);
+      end
+    end
+    for (int x = 0; x < 3; x++) begin
+      case (swizzle_execute_q.scalar_select[x][1:0])
+        2'd0: scalar_operand[x] = component(modified[0], swizzle_execute_q.scalar_select[x][3:2]);
+        2'd1: scalar_operand[x] = component(modified[1], swizzle_execute_q.scalar_select[x][3:2]);
+        2'd2: scalar_operand[x] = component(modified[2], swizzle_execute_q.scalar_select[x][3:2]);
+        default: scalar_operand[x] = 16'd0;
+      endcase
+    end
+  end
+
+  // swizzle register, held for the execute units during cycle 7
+  fsc_clock_gate u_execute_gate (
+    .clk         (clk),
+    .enable      (swizzle_valid_q),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (execute_clk)
+  );
+
+  always_ff @(posedge execute_clk) begin
+    execute_vop_q      <= swizzle_execute_q.vop;
+    execute_sop_q      <= swizzle_execute_q.sop;
+    execute_round_q    <= swizzle_execute_q.round;
+    execute_a_q        <= lane_operand[0];
+    execute_b_q        <= lane_operand[1];
+    execute_c_q        <= lane_operand[2];
+    execute_scalar_a_q <= scalar_operand[0];
+    execute_scalar_b_q <= scalar_operand[1];
+    execute_scalar_c_q <= scalar_operand[2];
+  end
+
+endmodule
