@@ -1,0 +1,96 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set sdc_file constraints/$level.sdc
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+file mkdir $results/reports
+
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_masters {fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64}
+
+# cells that synthesis may not use either; flops without a scan twin are among them
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+proc cell_libraries {corner} {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files {*}[lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+    }
+  }
+  # the kit holds a second, newer RVT SIMPLE view at FF; take the one that matches the other groups
+  return [lsearch -all -inline -not $files *_250407.lib*]
+}
+
+proc read_technology {} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach master $::sram_masters {
+    read_lef $::platform/lef/$master.lef
+  }
+  if {$::level eq "fsc_top"} {
+    read_lef $::env(CORE_LEF)
+  }
+}
+
+proc read_timing_libraries {} {
+  foreach lib [cell_libraries $::corner] {
+    read_liberty $lib
+  }
+  if {$::level eq "fsc_core"} {
+    foreach master $::sram_masters {
+      read_liberty $::platform/lib/NLDM/$master.lib
+    }
+  } else {
+    read_liberty $::env(CORE_LIB)
+  }
+}
+
+# read the constraints, and stop on a name that matches nothing or an endpoint left untimed
+proc read_constraints {} {
+  tee -variable sdc_text [list read_sdc $::sdc_file]
+  foreach line [split $sdc_text "\n"] {
+    if {[regexp {STA-(0366|0367|0368|0369|0370|0371|0471)|not found|does nothing} $line]} {
+      error "constraints: $line"
+    }
+  }
+  tee -variable setup_text {check_setup -verbose -unconstrained_endpoints}
+  if {[regexp {unconstrained endpoints} $setup_text]} {
+    error "constraints: [string trim $setup_text]"
+  }
+}
+
+proc set_layout_parasitics {} {
+  source $::platform/setRC.tcl
+  source flow/$::level/routing.tcl
+}
+
+proc load_stage {name} {
+  read_timing_libraries
+  read_db $::results/$name.odb
+  read_constraints
+  set_layout_parasitics
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+proc report_stage {name} {
+  estimate_parasitics -placement
+  report_design_area > $::results/reports/$name.area.rpt
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $::results/reports/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::results/reports/$name.hold.rpt
+  report_tns > $::results/reports/$name.tns.rpt
+  report_wns >> $::results/reports/$name.tns.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/reports/$name.limits.rpt
+}
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
