@@ -1,0 +1,117 @@
+module fsc_apb_slave (
+  input  logic        pclk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:2] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  output logic        request,
+  output logic        write,
+  output logic [9:0]  address,
+  output logic [31:0] write_data,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data,
+  input  logic        response_error
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_ACK,
+    FINISH
+  } state_t;
+
+  state_t      state_q;
+  logic        psel_q;
+  logic        penable_q;
+  logic        pwrite_q;
+  logic [11:2] paddr_q;
+  logic [31:0] pwdata_q;
+  logic        acknowledge_sync;
+  logic        respond;
+  logic        prdata_clk;
+
+  // pin capture
+  always_ff @(posedge pclk) begin
+    pwrite_q <= pwrite;
+    paddr_q  <= paddr[11:2];
+    pwdata_q <= pwdata;
+    if (reset) begin
+      psel_q    <= 1'b0;
+      penable_q <= 1'b0;
+    end else begin
+      psel_q    <= psel;
+      penable_q <= penable;
+    end
+  end
+
+  // the master holds these until pready, which outlasts the request
+  assign write      = pwrite_q;
+  assign address    = paddr_q;
+  assign write_data = pwdata_q;
+
+  fsc_sync2 #(
+    .RESET_VALUE (1'b0)
+  ) u_acknowledge_sync (
+    .clk   (pclk),
+    .reset (reset),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  // four-phase handshake; a finished access waits for penable to fall, because
+  // the captured penable still shows the old access in the cycle after pready
+  assign respond = (state_q == WAIT_ACK) & acknowledge_sync;
+
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      state_q <= IDLE;
+      request <= 1'b0;
+      pready  <= 1'b0;
+      pslverr <= 1'b0;
+    end else begin
+      pready  <= respond;
+      pslverr <= respond & response_error;
+      case (state_q)
+        IDLE: begin
+          if (psel_q && penable_q && !acknowledge_sync) begin
+            state_q <= WAIT_ACK;
+            request <= 1'b1;
+          end
+        end
+        WAIT_ACK: begin
+          if (acknowledge_sync) begin
+            state_q <= FINISH;
+            request <= 1'b0;
+          end
+        end
+        default: begin
+          if (!penable_q) begin
+            state_q <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  fsc_clock_gate u_prdata_gate (
+    .clk         (pclk),
+    .enable      (respond),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk) begin
+    if (reset) begin
+      prdata <= 32'd0;
+    end else begin
+      prdata <= response_data;
+    end
+  end
+
+endmodule
