@@ -20,7 +20,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: core-synth core-place core-equiv top-synth top-place sim-core sim-top core-abstract clean-core clean-top
+.PHONY: core-synth core-place core-equiv core-views top-synth top-place sim-core sim-top clean-core clean-top
 
 core-synth: $(CORE_DIR)/synth.v
 core-place: $(CORE_DIR)/3_place.odb
@@ -54,6 +54,21 @@ $(CORE_DIR)/%.odb:
 	@echo "layout of fsc_core: $*"
 	@$(call route,flow/fsc_core/$(word 2,$(subst _, ,$*)).tcl,$(CORE_DIR)/$*.log,LEVEL=fsc_core RESULTS=$(CORE_DIR))
 
+# the core as a hard block of the top: abstract and one timing view a corner
+CORE_VIEWS := $(foreach view,slow typical fast,$(CORE_DIR)/fsc_core_$(view).lib)
+core-views: $(CORE_VIEWS)
+
+$(CORE_DIR)/views.stamp: $(CORE_DIR)/3_place.stamp $(CORE_FLOW) flow/abstract.tcl constraints/fsc_core.sdc
+	$(hash_inputs)
+
+$(CORE_DIR)/fsc_core_slow.lib: CORNER := SS
+$(CORE_DIR)/fsc_core_typical.lib: CORNER := TT
+$(CORE_DIR)/fsc_core_fast.lib: CORNER := FF
+$(CORE_VIEWS): $(CORE_DIR)/views.stamp | $(CORE_DIR)/3_place.odb
+	@echo "view of fsc_core at $(CORNER)"
+	@$(call route,flow/abstract.tcl,$(CORE_DIR)/views_$(CORNER).log,LEVEL=fsc_core RESULTS=$(CORE_DIR) CORNER=$(CORNER))
+$(CORE_DIR)/fsc_core.lef: $(CORE_DIR)/fsc_core_slow.lib
+
 # equivalence of the placed netlist, scan chains included, against the RTL
 $(CORE_DIR)/3_place.equiv.v: $(CORE_DIR)/netlist.stamp | $(CORE_DIR)/3_place.odb
 	@$(call route,flow/netlist.tcl,$(CORE_DIR)/netlist.log,LEVEL=fsc_core RESULTS=$(CORE_DIR))
@@ -61,6 +76,34 @@ $(CORE_DIR)/3_place.equiv.v: $(CORE_DIR)/netlist.stamp | $(CORE_DIR)/3_place.odb
 core-equiv: $(CORE_DIR)/3_place.equiv.v
 	@echo "equivalence of fsc_core"
 	@$(call prove,fsc_core,$(CORE_RTL),$<,$(CORE_DIR)/equiv,$(SRAM_LIBS),$(CORE_DIR)/stages)
+
+# top synthesis, with the core as a hard block
+$(TOP_DIR)/synth.stamp: $(TOP_RTL) constraints/fsc_top.sdc tools/synth.tcl tools/tools.mk $(CORE_DIR)/views.stamp
+	$(hash_inputs)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp | $(CORE_DIR)/fsc_core_slow.lib
+	@echo "synthesis of fsc_top"
+	@$(call synthesize,fsc_top,$(TOP_RTL),constraints/fsc_top.sdc,$(TOP_DIR),$(CORE_DIR)/fsc_core_slow.lib,,$(CORE_DIR)/fsc_core.lef)
+	@grep -E '^(cells|registers|area|worst slack)' $(TOP_DIR)/results.rpt
+
+# top layout
+TOP_FLOW := $(FLOW_COMMON) flow/fsc_top/routing.tcl
+TOP_ROUTE := LEVEL=fsc_top RESULTS=$(TOP_DIR) CORE_LEF=$(CORE_DIR)/fsc_core.lef CORE_LIB=$(CORE_DIR)/fsc_core_slow.lib
+
+$(TOP_DIR)/1_floorplan.stamp: $(TOP_DIR)/synth.stamp $(TOP_FLOW) flow/fsc_top/floorplan.tcl
+	$(hash_inputs)
+$(TOP_DIR)/2_grid.stamp: $(TOP_DIR)/1_floorplan.stamp $(TOP_FLOW) flow/fsc_top/grid.tcl
+	$(hash_inputs)
+$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_grid.stamp $(TOP_FLOW) flow/fsc_top/place.tcl
+	$(hash_inputs)
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp | $(TOP_DIR)/synth.v $(CORE_DIR)/fsc_core.lef
+$(TOP_DIR)/2_grid.odb: $(TOP_DIR)/2_grid.stamp | $(TOP_DIR)/1_floorplan.odb
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp | $(TOP_DIR)/2_grid.odb
+
+$(TOP_DIR)/%.odb:
+	@echo "layout of fsc_top: $*"
+	@$(call route,flow/fsc_top/$(word 2,$(subst _, ,$*)).tcl,$(TOP_DIR)/$*.log,$(TOP_ROUTE))
 
 clean-core:
 	rm -rf $(CORE_DIR)

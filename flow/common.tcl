@@ -85,8 +85,10 @@ proc save_stage {name} {
 proc report_stage {name} {
   estimate_parasitics -placement
   report_design_area > $::results/reports/$name.area.rpt
-  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-    > $::results/reports/$name.setup.rpt
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} > $::results/reports/$name.setup.rpt
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format end \
+    > $::results/reports/$name.endpoints.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::results/reports/$name.hold.rpt
   report_tns > $::results/reports/$name.tns.rpt
   report_wns >> $::results/reports/$name.tns.rpt

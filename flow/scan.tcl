@@ -108,7 +108,7 @@ proc scan_connect {scan_in elements scan_out} {
     set iterm [$inst findITerm $output]
     set previous [$iterm getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$inst getName]_$output"]
+      set previous [odb::dbNet_create $block [regsub -all {[][\\]} "[$inst getName]_$output" _]]
       $iterm connect $previous
     }
   }
@@ -126,12 +126,39 @@ proc scan_connect {scan_in elements scan_out} {
   }
 }
 
-proc scan_flops {} {
+# the scan flops, of one clock if one is named
+proc scan_flops {{clock {}}} {
+  set block [ord::get_db_block]
+  if {$clock eq {}} {
+    set insts [$block getInsts]
+  } else {
+    set insts [lmap cell [all_registers -clock $clock -cells] { $block findInst [get_full_name $cell] }]
+  }
   set flops {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst $insts {
+    if {$inst eq "NULL"} {
+      error "scan: a register of $clock is missing from the database"
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lappend flops $inst
     }
+  }
+  return $flops
+}
+
+# a chain must not end on the first flop of a synchronizer, whose output may be metastable
+proc scan_end_clear {flops} {
+  set last [expr {[llength $flops] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match {*.stage1*} [[lindex $flops $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan: every flop of the chain is a synchronizer's first stage"
+  }
+  if {$index != $last} {
+    set flops [linsert [lreplace $flops $index $index] end [lindex $flops $index]]
   }
   return $flops
 }

@@ -1,0 +1,53 @@
+source flow/common.tcl
+source flow/scan.tcl
+load_stage 2_grid
+set_dont_use $dont_use
+
+# first placement, which orders the scan chains
+set density 0.6
+global_placement -density $density
+
+# Chains 0 to 31 shift on clk: chain 4c+j runs through a share of the top's clk flops and then through
+# chain j of core c. The shares are cut by row and column so that each lies near its core. Chain 32
+# holds every pclk flop.
+set block [ord::get_db_block]
+set clk_flops [lsort -command {apply {{a b} {
+  expr {[lindex [scan_location $a] 1] - [lindex [scan_location $b] 1]}
+}}} [scan_flops clk]]
+set chains {}
+for {set row 0} {$row < 4} {incr row} {
+  set total [llength $clk_flops]
+  set in_row [lrange $clk_flops [expr {$row * $total / 4}] [expr {($row + 1) * $total / 4 - 1}]]
+  set in_row [lsort -command {apply {{a b} {
+    expr {[lindex [scan_location $a] 0] - [lindex [scan_location $b] 0]}
+  }}} $in_row]
+  set half [expr {[llength $in_row] / 2}]
+  foreach column {0 1} flops [list [lrange $in_row 0 [expr {$half - 1}]] [lrange $in_row $half end]] {
+    set core [$block findInst u_core[expr {2 * $row + $column}]]
+    set shares [scan_order $flops 4 5.4]
+    for {set chain 0} {$chain < 4} {incr chain} {
+      set elements [lmap flop [scan_end_clear [lindex $shares $chain]] { list $flop SI QN }]
+      lappend elements [list $core "scan_in\[$chain\]" "scan_out\[$chain\]"]
+      set index [expr {4 * (2 * $row + $column) + $chain}]
+      scan_connect "scan_in\[$index\]" $elements "scan_out\[$index\]"
+      lappend chains [lindex $shares $chain]
+    }
+  }
+}
+set pclk_chain [scan_end_clear [lindex [scan_order [scan_flops pclk] 1 5.4] 0]]
+scan_connect "scan_in\[32\]" [lmap flop $pclk_chain { list $flop SI QN }] "scan_out\[32\]"
+lappend chains $pclk_chain
+scan_report $results/reports/scan_chains.rpt $chains
+read_constraints
+
+# timing-driven placement from the first one, then design rule repair
+global_placement -timing_driven -incremental -density $density
+estimate_parasitics -placement
+repair_design -case_ports
+global_connect
+detailed_placement
+check_placement
+
+report_stage 3_place
+save_stage 3_place
+write_verilog $results/3_place.v
