@@ -27,8 +27,8 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$
 route = $(3) laypnr -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { tail -30 $(2); exit 1; }
 
-# $(call simulate,top,files,log)
-simulate = poppy sim $(2) --top $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+# $(call simulate,top,files,plusargs,log)
+simulate = poppy sim --timescale 1ns/1ps $(2) --top $(1) $(3) > $(4) 2>&1; status=$$?; tail -20 $(4); exit $$status
 
 # $(call prove,top,sources,netlist,work_dir,macro_libs,stages_dir)
 prove = tools/equiv.sh $(1) $(4) $(3) $(6) '$(SYNTH_LIBS)' '$(5)' $(2)
