@@ -105,6 +105,23 @@ $(TOP_DIR)/%.odb:
 	@echo "layout of fsc_top: $*"
 	@$(call route,flow/fsc_top/$(word 2,$(subst _, ,$*)).tcl,$(TOP_DIR)/$*.log,$(TOP_ROUTE))
 
+# testbenches on the RTL, with the project's SRAM models
+TEST ?= workload
+SEED ?= 1
+SIM_PLUSARGS := +test=$(TEST) +seed=$(SEED)
+SRAM_MODELS := $(sort $(wildcard sim/macros/*.v))
+
+# the clock gate wrapper instantiates the kit's gate, whose model comes from the kit
+CELL_MODELS := -v $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+sim-core:
+	@mkdir -p $(CORE_DIR)/sim
+	@$(call simulate,fsc_core_tb,$(CORE_RTL) $(SRAM_MODELS) $(CELL_MODELS) tb/fsc_core_tb.sv,$(SIM_PLUSARGS),$(CORE_DIR)/sim/$(TEST).log)
+
+sim-top:
+	@mkdir -p $(TOP_DIR)/sim
+	@$(call simulate,fsc_top_tb,$(sort $(CORE_RTL) $(TOP_RTL)) $(SRAM_MODELS) $(CELL_MODELS) tb/fsc_top_tb.sv,$(SIM_PLUSARGS),$(TOP_DIR)/sim/$(TEST).log)
+
 clean-core:
 	rm -rf $(CORE_DIR)
 
