@@ -318,4 +318,11 @@ module fsc_spine_row #(
     end
   end
 
+`ifndef SYNTHESIS
+  // the core's own reset register follows this row's by one cycle
+  quiet_core_in_reset: assert property (@(posedge clk) (reset_q || $past(reset_q)) |->
+    (core_disp_valid == 2'b00 && core_texret_valid == 2'b00 && core_pload_valid == 2'b00 &&
+     core_texreq_ready == 2'b00 && core_color_ready == 2'b00));
+`endif
+
 endmodule
