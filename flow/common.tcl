@@ -51,7 +51,8 @@ proc read_timing_libraries {} {
   }
 }
 
-# read the constraints, and stop on a name that matches nothing or an endpoint left untimed
+# read the constraints, and stop on a name that matches nothing, a port without a delay or an endpoint
+# left untimed
 proc read_constraints {} {
   tee -variable sdc_text [list read_sdc $::sdc_file]
   foreach line [split $sdc_text "\n"] {
@@ -59,9 +60,49 @@ proc read_constraints {} {
       error "constraints: $line"
     }
   }
-  tee -variable setup_text {check_setup -verbose -unconstrained_endpoints}
-  if {[regexp {unconstrained endpoints} $setup_text]} {
+  tee -variable setup_text {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay}
+  if {[regexp -nocase {warning|unconstrained|missing} $setup_text]} {
     error "constraints: [string trim $setup_text]"
+  }
+}
+
+# Every supply net must reach every block: check_power_grid accepts a block whose supply pins no via
+# touches, so count the grid's vias that land on the blocks' pin layer inside each block.
+proc check_grid {pin_layer} {
+  set block [ord::get_db_block]
+  foreach net {VDD VSS} {
+    tee -variable grid_text [list check_power_grid -net $net]
+    if {[regexp {PSM-9097|not connected|unconnected} $grid_text]} {
+      error "grid: $net is not joined to every supply pin"
+    }
+    set vias {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getBottomLayer] getName] eq $pin_layer} {
+          lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set outline [$inst getBBox]
+      set count 0
+      foreach via $vias {
+        lassign $via x0 y0 x1 y1
+        if {$x0 >= [$outline xMin] && $x1 <= [$outline xMax] && $y0 >= [$outline yMin] && $y1 <= [$outline yMax]} {
+          incr count
+        }
+      }
+      if {$count == 0} {
+        error "grid: no $net via reaches the $pin_layer supply pins of [$inst getName]"
+      }
+    }
   }
 }
 
