@@ -1,0 +1,35 @@
+#!/bin/sh
+# Build and run the arithmetic unit testbenches in Verilator.
+#
+# usage: tests/units/run_units.sh [BENCH...]   (default: every tb_*.sv here)
+# Extra plusargs for the benches can be given in UNIT_PLUSARGS.
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$root/build/arith/units
+mkdir -p "$work"
+cd "$root"
+
+if [ $# -eq 0 ]; then
+  set -- $(cd tests/units && ls tb_*.sv | sed 's/\.sv$//')
+fi
+
+failed=0
+for bench in "$@"; do
+  echo "== $bench"
+  if ! verilator --binary --timing -j 4 -Wall -Wno-fatal --top-module "$bench" \
+      --Mdir "$work/$bench" -o "$bench" rtl/arith/*.sv "tests/units/$bench.sv" \
+      > "$work/$bench.build.log" 2>&1; then
+    echo "$bench: build failed, see $work/$bench.build.log"
+    failed=1
+    continue
+  fi
+  if "$work/$bench/$bench" ${UNIT_PLUSARGS:-} > "$work/$bench.log" 2>&1 && grep -q "^PASS" "$work/$bench.log"; then
+    grep -v "^- " "$work/$bench.log"
+  else
+    grep -v "^- " "$work/$bench.log" | tail -30
+    echo "$bench: FAILED"
+    failed=1
+  fi
+done
+exit $failed
