@@ -1,0 +1,1051 @@
+#!/usr/bin/env python3
+"""Inputs and expected outputs of the cluster and core testbenches.
+
+    python3 tests/gen_cases.py [--seed N] [--out tests/cases]
+
+Every case directory holds numbered phases.  A phase is read by the bench from
+these files, one hex value a line after a first comment line:
+
+    pK_meta.hex    loads, fragments, WINDOW, STEER, texture requests, resident
+                   limit, mid-phase loads, split, hold count (see META below)
+    pK_load.hex    load beats sent before the fragments
+    pK_mid.hex     load beats sent after the first `split` fragments
+    pK_disp.hex    fragment words in dispatch order
+    pK_color.hex   expected color word of each fragment, in the same order
+    pK_status.hex  four words a core: status value, status mask, instructions
+                   issued, status while held threads wait (apb case only)
+
+The core bench reads the same layout from tests/cases/core, with load beats in
+the core's 74-bit port format.  The expected values come from the reference
+model; the texel function below is the one the benches use.
+"""
+
+import argparse
+import copy
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import cluster as cluster_model  # noqa: E402
+from model import core as core_model  # noqa: E402
+from model import fp16, isa  # noqa: E402
+from model.vectors import CORNERS, INTEGER_CORNERS  # noqa: E402
+
+META = ("loads", "fragments", "window", "steer", "requests", "resident", "mid_loads", "split", "hold")
+CORES = 8
+THREADS = 32
+IDENTITY_STEER = cluster_model.STEER_RESET
+ALL_CORES = 0xFF
+
+# texture index classes seen by the bench's texture unit
+TEX_NORMAL = 0x00
+TEX_LONG = 0x40
+TEX_HELD = 0x80
+
+
+def texel(coords, index):
+    value = 0
+    for lane in range(4):
+        part = (coords >> (16 * ((lane + 1) % 4))) & 0xFFFF
+        value |= (part ^ (((index & 0xFF) << 2) | lane)) << (16 * lane)
+    return value
+
+
+# instruction building
+
+def source(reg, uni=0, swz=isa.IDENTITY_SWIZZLE, neg=0, absolute=0):
+    return isa.Source(reg=reg, uni=uni, swz=swz, neg=neg, abs=absolute)
+
+
+def emit(register, target, vector=None):
+    instr = vector if vector is not None else isa.Instr()
+    instr.kind = isa.KIND_EMIT
+    instr.imm = target
+    instr.src[0] = source(register) if vector is None else instr.src[0]
+    return instr
+
+
+class ProgramBuilder:
+    """Random straight-line programs that read only registers they wrote."""
+
+    def __init__(self, rng, registers, uniforms):
+        self.rng = rng
+        self.registers = registers
+        self.uniforms = list(uniforms)
+        self.defined = {0}
+        self.words = []
+
+    def swizzle(self, only_xy=False):
+        if only_xy:
+            return sum(self.rng.randrange(2) << (2 * lane) for lane in range(4))
+        return self.rng.randrange(256)
+
+    def pick_defined(self):
+        return self.rng.choice(sorted(self.defined))
+
+    def prologue(self):
+        # r1.zw is never written by dispatch
+        instr = isa.Instr(vop=fp16.VOP_MOV, vdst=1, vmask=0xC)
+        instr.src[0] = source(0, swz=self.swizzle())
+        self.words.append(instr)
+        self.defined.add(1)
+
+    def random_source(self, uniform):
+        if uniform:
+            return source(self.rng.choice(self.uniforms), uni=1, swz=self.swizzle(),
+                          neg=self.rng.randrange(2), absolute=self.rng.randrange(2))
+        return source(self.pick_defined(), swz=self.swizzle(), neg=int(self.rng.random() < 0.25),
+                      absolute=int(self.rng.random() < 0.15))
+
+    def alu(self, vop=None, sop=None, uniform_slot="random", vdst=None, sdst=None, vmask=None,
+            full=False):
+        rng = self.rng
+        instr = isa.Instr()
+        if uniform_slot == "random":
+            uniform_slot = rng.randrange(3) if self.uniforms and rng.random() < 0.4 else None
+        for slot in range(3):
+            instr.src[slot] = self.random_source(slot == uniform_slot)
+        instr.vop = vop if vop is not None else rng.randrange(1, 12)
+        if instr.vop:
+            instr.vdst = vdst if vdst is not None else rng.randrange(self.registers)
+            if vmask is None:
+                vmask = 0xF if full or rng.random() < 0.5 else rng.randrange(1, 16)
+            instr.vmask = vmask
+        instr.sop = sop if sop is not None else rng.randrange(1, 9)
+        if instr.sop:
+            instr.swe = 1
+            instr.sdst = sdst if sdst is not None else rng.randrange(self.registers)
+            instr.scomp = rng.randrange(4)
+            operands = []
+            for _ in range(3):
+                if rng.random() < 0.1:
+                    operands.append(isa.ZERO_OPERAND)
+                else:
+                    operands.append(isa.scalar_operand(rng.randrange(3), rng.randrange(4)))
+            instr.sa, instr.sb, instr.sc = operands
+        instr.rnd = rng.randrange(2)
+        self.words.append(instr)
+        if instr.vop and instr.vmask == 0xF:
+            self.defined.add(instr.vdst)
+        return instr
+
+    def tex(self, index, tdst=None, with_alu=True):
+        rng = self.rng
+        # the send register is also source a of the paired operation, read before its writes
+        coords = self.pick_defined()
+        if with_alu:
+            instr = self.alu(uniform_slot=None)
+            self.words.pop()
+        else:
+            instr = isa.Instr()
+        instr.kind = isa.KIND_TEX
+        instr.imm = index
+        instr.src[0] = source(coords, swz=instr.src[0].swz, neg=instr.src[0].neg, absolute=instr.src[0].abs)
+        instr.tdst = tdst if tdst is not None else rng.randrange(self.registers)
+        self.words.append(instr)
+        self.defined.add(instr.tdst)
+        return instr
+
+    def emit(self, target=None):
+        rng = self.rng
+        target = rng.randrange(256) if target is None else target
+        register = self.pick_defined()
+        instr = isa.Instr()
+        if rng.random() < 0.5:
+            instr = self.alu(uniform_slot=None)
+            self.words.pop()
+        instr.kind = isa.KIND_EMIT
+        instr.imm = target
+        instr.src[0] = source(register, swz=instr.src[0].swz, neg=instr.src[0].neg, absolute=instr.src[0].abs)
+        self.words.append(instr)
+        return instr
+
+    def encoded(self):
+        return [instr.encode() for instr in self.words]
+
+
+def random_program(rng, length, textures, registers=16, uniforms=range(16), index=TEX_NORMAL):
+    builder = ProgramBuilder(rng, registers, uniforms)
+    builder.prologue()
+    tex_positions = set(rng.sample(range(1, length), textures)) if textures else set()
+    for position in range(1, length):
+        if position in tex_positions:
+            builder.tex(index | rng.randrange(64))
+        else:
+            builder.alu()
+    builder.emit()
+    return builder.encoded()
+
+
+def random_value(rng, integers=False):
+    if rng.random() < 0.6:
+        return rng.choice(INTEGER_CORNERS if integers and rng.random() < 0.5 else CORNERS)
+    return rng.randrange(1 << 16)
+
+
+def random_vector(rng, lanes=4):
+    return sum(random_value(rng, integers=True) << (16 * lane) for lane in range(lanes))
+
+
+def fragment(rng, x, y, pc, corner=False):
+    if corner:
+        attr0 = random_vector(rng)
+        attr1 = random_vector(rng, 2)
+    else:
+        attr0 = rng.randrange(1 << 64)
+        attr1 = rng.randrange(1 << 32)
+    return core_model.Fragment(attr0=attr0, attr1=attr1, x=x, y=y, pc=pc)
+
+
+def moderate_vector(rng):
+    """Four finite values of moderate size, so long programs keep most values finite."""
+    lanes = []
+    for _ in range(4):
+        exponent = rng.randrange(11, 19)
+        lanes.append((rng.randrange(2) << 15) | (exponent << 10) | rng.randrange(1024))
+    return sum(value << (16 * lane) for lane, value in enumerate(lanes))
+
+
+def pixel(index, columns=64, row=0):
+    return index % columns, row + index // columns
+
+
+def pixel_of_core(core, serial, steer=IDENTITY_STEER, row=0):
+    """A pixel with steering index whose table entry is `core`, unique for each serial."""
+    indexes = [n for n in range(8) if (steer >> (3 * n)) & 7 == core]
+    steering = indexes[serial % len(indexes)]
+    serial //= len(indexes)
+    x = (serial % 32) * 4 + (steering & 3)
+    y = row + 2 * (serial // 32) + (steering >> 2)
+    return x, y
+
+
+# phases and cases
+
+class Phase:
+    def __init__(self, window=4, steer=IDENTITY_STEER):
+        self.window = window
+        self.steer = steer
+        self.loads = []
+        self.mid_loads = []
+        self.fragments = []
+        self.split = None
+        self.hold = 0
+        self.pixel_hold = {}        # core -> expected pixel_hold value when certain
+        self.held_status = False
+
+
+class Case:
+    def __init__(self, name, seed, level="top"):
+        self.name = name
+        self.level = level
+        self.seed = seed
+        self.phases = []
+
+    def write(self, out, cluster):
+        directory = out / self.level / self.name
+        directory.mkdir(parents=True, exist_ok=True)
+        for old in directory.glob("p*_*.hex"):
+            old.unlink()
+        for number, phase in enumerate(self.phases):
+            self.write_phase(directory, number, phase, cluster)
+
+    def header(self, what):
+        return f"// generated by tests/gen_cases.py (seed {self.seed}): {self.level} {self.name}, {what}"
+
+    def write_hex(self, path, values, digits, what):
+        lines = [self.header(what)] + [f"{value:0{digits}x}" for value in values]
+        path.write_text("\n".join(lines) + "\n")
+
+    def write_phase(self, directory, number, phase, cluster):
+        if self.level == "top":
+            colors, status, issued, requests, resident = run_phase(cluster, phase, self.name)
+            loads, mid_loads = phase.loads, phase.mid_loads
+        else:
+            colors, status, issued, requests, resident = run_core_phase(cluster, phase, self.name)
+            loads, mid_loads = core_beats(phase.loads), core_beats(phase.mid_loads)
+        split = len(phase.fragments) if phase.split is None else phase.split
+        meta = dict(loads=len(loads), fragments=len(phase.fragments), window=phase.window,
+                    steer=phase.steer, requests=requests, resident=resident,
+                    mid_loads=len(mid_loads), split=split, hold=phase.hold)
+        prefix = directory / f"p{number}_"
+        self.write_hex(Path(f"{prefix}meta.hex"), [meta[name] for name in META], 8,
+                       "phase meta: " + " ".join(META))
+        if self.level == "top":
+            load_digits = 16
+        else:
+            load_digits = 19
+        if loads:
+            self.write_hex(Path(f"{prefix}load.hex"), loads, load_digits, "load beats")
+        if mid_loads:
+            self.write_hex(Path(f"{prefix}mid.hex"), mid_loads, load_digits, "mid-phase load beats")
+        if phase.fragments:
+            self.write_hex(Path(f"{prefix}disp.hex"), [f.word() for f in phase.fragments], 32, "fragments")
+            self.write_hex(Path(f"{prefix}color.hex"), colors, 24, "expected colors, fragment order")
+        words = []
+        for core in range(len(status)):
+            value, mask, held = status[core]
+            words += [value, mask, issued[core], held]
+        self.write_hex(Path(f"{prefix}status.hex"), words, 8,
+                       "per core: status, status mask, instructions issued, status while held")
+
+
+def run_phase(cluster, phase, name):
+    cluster.steer = phase.steer
+    cluster.window = phase.window
+    cluster.load(phase.loads)
+    split = len(phase.fragments) if phase.split is None else phase.split
+    first, second = phase.fragments[:split], phase.fragments[split:]
+    issued_before = [core.issued for core in cluster.cores]
+
+    # the first part may still run while the mid-phase loads arrive
+    if phase.mid_loads:
+        check = copy.deepcopy(cluster)
+        check.load(phase.mid_loads)
+        late = check.run(first, texel)
+        if not late.timing_dependent:
+            late_words = sorted(color.word() for color in late.colors)
+        else:
+            late_words = None
+
+    result = cluster.run(first, texel)
+    colors = [None] * len(phase.fragments)
+    requests = len(result.requests)
+    timing = list(result.timing_dependent)
+    for color in result.colors:
+        colors[color.sequence] = color.word()
+    if phase.mid_loads:
+        if late_words != sorted(color.word() for color in result.colors):
+            raise SystemExit(f"{name}: mid-phase loads change fragments already dispatched")
+        cluster.load(phase.mid_loads)
+        result = cluster.run(second, texel)
+        requests += len(result.requests)
+        timing += result.timing_dependent
+        for color in result.colors:
+            colors[split + color.sequence] = color.word()
+    if timing:
+        raise SystemExit(f"{name}: {len(timing)} results depend on thread timing")
+    if None in colors:
+        raise SystemExit(f"{name}: a fragment gave no color")
+
+    # pixel_hold is checked only where the case makes it certain
+    per_core_pixels = [[] for _ in range(CORES)]
+    for f in phase.fragments:
+        per_core_pixels[cluster_model.steer_core(phase.steer, f.x, f.y)].append(f.pixel)
+    status = []
+    for number, core in enumerate(cluster.cores):
+        word = core.status_word()
+        mask = 0xFFFF
+        if number in phase.pixel_hold:
+            word = (word & ~core_model.STATUS_PIXEL_HOLD) | (phase.pixel_hold[number] << 2)
+        elif len(set(per_core_pixels[number])) != len(per_core_pixels[number]):
+            mask &= ~core_model.STATUS_PIXEL_HOLD
+        else:
+            word &= ~core_model.STATUS_PIXEL_HOLD
+        held = 0
+        if phase.held_status:
+            count = len(per_core_pixels[number])
+            held = (count << 3) | (count << 9)
+        status.append((word, mask, held))
+        core.clear_status(0xFFFF)
+    issued = [core.issued - before for core, before in zip(cluster.cores, issued_before)]
+    resident = 4 * core_model.contexts_per_bank(THREADS, phase.window)
+    return colors, status, issued, requests, resident
+
+
+def core_beats(beats, core=0):
+    """Load beats of one core's port: data, upper half, address and target in 74 bits."""
+    words = []
+    for load in cluster_model.parse_loads(beats):
+        if load.mask >> core & 1:
+            for data, upper, address, target in load.core_beats():
+                words.append(data | (upper << 64) | (address << 65) | (target << 73))
+    return words
+
+
+def run_core_phase(core, phase, name):
+    core.window = phase.window
+    for word in core_beats(phase.loads):
+        core.pload_beat(word & core_model.MASK64, (word >> 64) & 1, (word >> 65) & 0xFF, word >> 73)
+    split = len(phase.fragments) if phase.split is None else phase.split
+    issued_before = core.issued
+    requests_before = len(core.requests)
+    timing_before = len(core.timing_dependent)
+    colors = [None] * len(phase.fragments)
+    for color in core.run(phase.fragments[:split], texel):
+        colors[color.sequence] = color.word()
+    if phase.mid_loads:
+        for word in core_beats(phase.mid_loads):
+            core.pload_beat(word & core_model.MASK64, (word >> 64) & 1, (word >> 65) & 0xFF, word >> 73)
+        for color in core.run(phase.fragments[split:], texel):
+            colors[split + color.sequence] = color.word()
+    if len(core.timing_dependent) != timing_before:
+        raise SystemExit(f"core {name}: results depend on thread timing")
+    if None in colors:
+        raise SystemExit(f"core {name}: a fragment gave no color")
+    pixels = [f.pixel for f in phase.fragments]
+    word = core.status_word()
+    mask = 0xFFFF
+    if len(set(pixels)) != len(pixels):
+        mask &= ~core_model.STATUS_PIXEL_HOLD
+    else:
+        word &= ~core_model.STATUS_PIXEL_HOLD
+    held = (len(pixels) << 3) | (len(pixels) << 9) if phase.held_status else 0
+    core.clear_status(0xFFFF)
+    resident = 4 * core_model.contexts_per_bank(THREADS, phase.window)
+    return colors, [(word, mask, held)], [core.issued - issued_before], \
+        len(core.requests) - requests_before, resident
+
+
+# shared program pieces
+
+def uniform_values(rng, count=16):
+    return [moderate_vector(rng) if n % 2 else random_vector(rng) for n in range(count)]
+
+
+def workload_programs(rng, count, base, length, textures, registers=16, uniforms=range(16)):
+    programs = []
+    address = base
+    for _ in range(count):
+        words = random_program(rng, length, textures, registers, uniforms)
+        programs.append((address, words))
+        address += len(words)
+    return programs, address
+
+
+def program_beats(programs, mask=ALL_CORES):
+    beats = []
+    for address, words in programs:
+        beats += cluster_model.program_load(mask, address, words)
+    return beats
+
+
+def workload_fragments(rng, count, programs, row=0, columns=64):
+    result = []
+    for serial in range(count):
+        x, y = pixel(serial, columns, row)
+        address, _ = rng.choice(programs)
+        result.append(core_model.Fragment(attr0=moderate_vector(rng), attr1=moderate_vector(rng) & 0xFFFFFFFF,
+                                          x=x, y=y, pc=address))
+    return result
+
+
+# cluster cases
+
+def case_workload(seed):
+    rng = random.Random(seed)
+    case = Case("workload", seed)
+    phase = Phase()
+    programs, _ = workload_programs(rng, 4, 0x10, 24, 1)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    phase.fragments = workload_fragments(rng, 720, programs)
+    case.phases.append(phase)
+    return case
+
+
+def case_texture(seed):
+    rng = random.Random(seed)
+    case = Case("texture", seed)
+
+    # every thread of every core waits on a texture at once
+    phase = Phase()
+    programs = []
+    address = 0x10
+    for _ in range(4):
+        builder = ProgramBuilder(rng, 16, range(16))
+        builder.tex(rng.randrange(64), with_alu=False)
+        builder.prologue()
+        for _ in range(3):
+            builder.alu()
+        builder.tex(rng.randrange(64))
+        builder.alu()
+        builder.emit()
+        programs.append((address, builder.encoded()))
+        address += len(builder.words)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    for serial in range(CORES * THREADS):
+        x, y = pixel_of_core(serial % CORES, serial // CORES)
+        phase.fragments.append(fragment(rng, x, y, rng.choice(programs)[0]))
+    phase.hold = CORES * THREADS
+    case.phases.append(phase)
+
+    # then requests in a stream, some with long latency
+    phase = Phase()
+    more, _ = workload_programs(rng, 3, address, 10, 3)
+    more.append((0x80, random_program(rng, 8, 2, index=TEX_LONG)))
+    phase.loads = program_beats(more)
+    phase.fragments = workload_fragments(rng, 200, more, row=100)
+    case.phases.append(phase)
+    return case
+
+
+def case_backpressure(seed):
+    rng = random.Random(seed)
+    case = Case("backpressure", seed)
+    phase = Phase()
+    programs, address = workload_programs(rng, 4, 0x10, 10, 2)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    first = workload_fragments(rng, 220, programs)
+
+    # repeated pixels wait behind their earlier fragment
+    for serial in range(0, 220, 7):
+        first[serial].x, first[serial].y = first[max(0, serial - 3)].x, first[max(0, serial - 3)].y
+
+    late_programs, _ = workload_programs(rng, 2, address, 8, 1, uniforms=range(32, 40))
+    phase.mid_loads = program_beats(late_programs) + cluster_model.uniform_load(ALL_CORES, 0x20, uniform_values(rng, 8))
+    second = workload_fragments(rng, 80, late_programs, row=50)
+    phase.fragments = first + second
+    phase.split = len(first)
+    case.phases.append(phase)
+    return case
+
+
+def case_pload(seed):
+    rng = random.Random(seed)
+    case = Case("pload", seed)
+    phase = Phase()
+    programs, address = workload_programs(rng, 4, 0x10, 20, 1)
+    uniforms = uniform_values(rng)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniforms) + program_beats(programs)
+    first = workload_fragments(rng, 400, programs)
+
+    mid = []
+    # identical words over the running programs: every write takes an issue slot
+    mid += program_beats(programs)
+    # an empty core mask consumes its beats and writes nothing
+    mid += cluster_model.program_load(0x00, 0x10, [rng.randrange(1 << 128) for _ in range(12)])
+    mid += cluster_model.uniform_load(0x00, 0x00, [rng.randrange(1 << 64) for _ in range(4)])
+    # one program for all cores, loaded in two halves of the core mask
+    shared = random_program(rng, 12, 1, uniforms=range(32, 40))
+    mid += cluster_model.program_load(0x0F, address, shared)
+    mid += cluster_model.program_load(0xF0, address, shared)
+    # different programs at one address for even and odd cores
+    split_address = address + len(shared)
+    even = random_program(rng, 8, 1)
+    odd = random_program(rng, 8, 0)
+    mid += cluster_model.program_load(0x55, split_address, even)
+    mid += cluster_model.program_load(0xAA, split_address, odd + [0] * (len(even) - len(odd)))
+    # a program across the address wrap, and uniforms above address 63
+    wrap = random_program(rng, 6, 0, uniforms=range(32, 40))
+    mid += cluster_model.program_load(ALL_CORES, 0xFD, wrap)
+    mid += cluster_model.uniform_load(ALL_CORES, 0xE0, uniform_values(rng, 8))
+    mid += cluster_model.uniform_load(ALL_CORES, 0x3F, [moderate_vector(rng)])
+    phase.mid_loads = mid
+
+    late = []
+    for serial in range(240):
+        x, y = pixel(serial, 64, 40)
+        pc = rng.choice([address, split_address, 0xFD])
+        late.append(core_model.Fragment(attr0=moderate_vector(rng), attr1=moderate_vector(rng) & 0xFFFFFFFF,
+                                        x=x, y=y, pc=pc))
+    phase.fragments = first + late
+    phase.split = len(first)
+    case.phases.append(phase)
+    return case
+
+
+def case_reset_core(seed):
+    rng = random.Random(seed)
+    case = Case("reset_core", seed)
+    phase = Phase()
+    programs, address = workload_programs(rng, 3, 0x10, 14, 2)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    phase.fragments = workload_fragments(rng, 400, programs)
+    case.phases.append(phase)
+
+    # after the reset: the same programs again and one more
+    phase = Phase()
+    extra, _ = workload_programs(rng, 1, address, 10, 1)
+    phase.loads = program_beats(programs) + program_beats(extra)
+    phase.fragments = workload_fragments(rng, 200, programs + extra, row=64)
+    phase.fragments[0].pc = programs[0][0]
+    case.phases.append(phase)
+    return case
+
+
+def case_reset_apb(seed):
+    rng = random.Random(seed)
+    case = Case("reset_apb", seed)
+    phase = Phase()
+    programs, _ = workload_programs(rng, 3, 0x10, 16, 2)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    phase.fragments = workload_fragments(rng, 500, programs)
+    case.phases.append(phase)
+    return case
+
+
+def case_apb(seed):
+    rng = random.Random(seed)
+    case = Case("apb", seed)
+    window = 6
+    steer = cluster_model.steer_table([3, 0, 1, 2, 7, 4, 5, 6])
+    phase = Phase(window=window, steer=steer)
+    registers = 4 * window
+
+    # every thread sleeps on a held texture first
+    def held_program(fault, illegal):
+        builder = ProgramBuilder(rng, registers, range(16))
+        builder.prologue()
+        builder.alu()
+        if fault:
+            instr = builder.alu(vop=fp16.VOP_ADD, uniform_slot=None)
+            instr.src[1] = source(registers + 3)
+            instr.vdst = rng.randrange(registers)
+        if illegal:
+            builder.alu(sop=9 + rng.randrange(7))
+        builder.tex(TEX_HELD | rng.randrange(64))
+        builder.alu()
+        builder.emit()
+        return builder.encoded()
+
+    kinds = {(False, False): None, (True, False): None, (False, True): None, (True, True): None}
+    address = 0x10
+    programs = []
+    for key in kinds:
+        words = held_program(*key)
+        kinds[key] = address
+        programs.append((address, words))
+        address += len(words)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    flags = {2: (True, False), 5: (False, True), 6: (True, True)}
+    for core in range(CORES):
+        for serial in range(core + 1):
+            x, y = pixel_of_core(core, serial, steer)
+            phase.fragments.append(fragment(rng, x, y, kinds[flags.get(core, (False, False))]))
+    rng.shuffle(phase.fragments)
+    phase.hold = len(phase.fragments)
+    phase.held_status = True
+    case.phases.append(phase)
+    return case
+
+
+def case_pairing(seed):
+    rng = random.Random(seed)
+    case = Case("pairing", seed)
+    phase = Phase()
+    uniforms = uniform_values(rng)
+    pairs = [(vop, sop) for vop in range(1, 12) for sop in range(1, 9)]
+    rng.shuffle(pairs)
+
+    # bank 0 threads run the pairings; the other banks sleep on long textures
+    programs = []
+    address = 0x08
+    for thread in range(8):
+        builder = ProgramBuilder(rng, 16, range(16))
+        builder.tex(rng.randrange(64), with_alu=False)
+        builder.prologue()
+        for n in range(4):
+            builder.alu(full=True, uniform_slot=None)
+        chunk = pairs[thread * 11:(thread + 1) * 11]
+        for position, (vop, sop) in enumerate(chunk):
+            slot = position % 4 if position % 4 < 3 else None
+            register = rng.randrange(2, 16)
+            same = rng.random() < 0.5
+            builder.alu(vop=vop, sop=sop, uniform_slot=slot, vdst=register,
+                        sdst=register if same else rng.randrange(2, 16))
+            if position in (3, 7):
+                builder.tex(rng.randrange(64))
+        builder.emit()
+        programs.append((address, builder.encoded()))
+        address += len(builder.words)
+
+    # two uniform sources set illegal and the second reads zero
+    builder = ProgramBuilder(rng, 16, range(16))
+    builder.tex(rng.randrange(64), with_alu=False)
+    builder.prologue()
+    for _ in range(3):
+        builder.alu(full=True, uniform_slot=None)
+    instr = builder.alu(vop=fp16.VOP_MAD, uniform_slot=None, full=True)
+    first_slot, second_slot = rng.sample(range(3), 2)
+    instr.src[first_slot] = source(rng.randrange(16), uni=1, swz=builder.swizzle())
+    instr.src[second_slot] = source(rng.randrange(16), uni=1, swz=builder.swizzle())
+    builder.alu(full=True)
+    builder.emit()
+    illegal_address = address
+    programs.append((address, builder.encoded()))
+    address += len(builder.words)
+
+    builder = ProgramBuilder(rng, 16, range(16))
+    builder.tex(rng.randrange(64), with_alu=False)
+    builder.prologue()
+    builder.tex(TEX_LONG | rng.randrange(64))
+    builder.alu()
+    builder.emit()
+    sleeper = builder.encoded()
+    sleeper_address = address
+    programs.append((address, sleeper))
+
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniforms) + program_beats(programs)
+    for serial in range(THREADS):
+        for core in range(CORES):
+            x, y = pixel_of_core(core, serial)
+            if serial % 4:
+                pc = sleeper_address
+            elif core == 3 and serial == 8:
+                pc = illegal_address
+            else:
+                pc = programs[(serial // 4 + core) % 8][0]
+            phase.fragments.append(fragment(rng, x, y, pc))
+    phase.hold = CORES * THREADS
+    case.phases.append(phase)
+    return case
+
+
+def window_program(rng, registers, length, fault=None):
+    """Writes the top registers of the window early and reads them back at the end."""
+    builder = ProgramBuilder(rng, registers, range(16))
+    builder.prologue()
+    high = [registers - 1 - n for n in range(min(4, registers - 2))]
+    for register in high:
+        builder.alu(vdst=register, vmask=0xF)
+    keep = set(high)
+    for _ in range(length):
+        instr = builder.alu(vdst=rng.choice([r for r in range(2, registers) if r not in keep]))
+        if instr.sdst in keep:
+            instr.sdst = 2
+    if fault == "read":
+        instr = builder.alu(vop=fp16.VOP_ADD, uniform_slot=None, vdst=2, vmask=0xF)
+        instr.src[0] = source(registers + rng.randrange(64 - registers))
+    elif fault == "write":
+        instr = builder.alu(vop=fp16.VOP_MUL, vdst=registers + rng.randrange(64 - registers))
+        builder.defined.discard(instr.vdst)
+    elif fault == "texture":
+        instr = builder.tex(rng.randrange(64), tdst=registers + rng.randrange(64 - registers))
+        builder.defined.discard(instr.tdst)
+    elif fault == "emit":
+        builder.alu()
+        instr = isa.Instr(kind=isa.KIND_EMIT, imm=rng.randrange(256))
+        instr.src[0] = source(registers + rng.randrange(64 - registers))
+        builder.words.append(instr)
+        return builder.encoded()
+    instr = builder.alu(vop=fp16.VOP_MAD, uniform_slot=None, vdst=2, vmask=0xF)
+    for slot, register in enumerate(high[:3]):
+        instr.src[slot] = source(register, swz=builder.swizzle())
+    builder.emit()
+    builder.words[-1].src[0] = source(2)
+    return builder.encoded()
+
+
+def case_window(seed):
+    rng = random.Random(seed)
+    case = Case("window", seed)
+    settings = [(2, "read", 1), (0, None, None), (10, "texture", 6)]
+    row = 0
+    for window, fault, fault_core in settings:
+        phase = Phase(window=window)
+        registers = core_model.window_size(window)
+        programs = []
+        address = 0x10
+        for _ in range(3):
+            words = window_program(rng, registers, 6 if registers < 64 else 10)
+            programs.append((address, words))
+            address += len(words)
+        if fault:
+            faulty = window_program(rng, registers, 4, fault)
+            fault_address = address
+            programs.append((address, faulty))
+            if window == 10:
+                emit_address = address + len(faulty)
+                programs.append((emit_address, window_program(rng, registers, 3, "emit")))
+        phase.loads = program_beats(programs)
+        if not case.phases:
+            phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + phase.loads
+        count = 160 if registers < 64 else 96
+        for serial in range(count):
+            core = serial % CORES
+            x, y = pixel_of_core(core, serial // CORES, row=row)
+            pc = programs[rng.randrange(3)][0]
+            if fault and core == fault_core and serial // CORES in (2, 5):
+                pc = fault_address if serial // CORES == 2 or window != 10 else emit_address
+            phase.fragments.append(fragment(rng, x, y, pc))
+        row += 64
+        case.phases.append(phase)
+    return case
+
+
+def case_steer(seed):
+    rng = random.Random(seed)
+    case = Case("steer", seed)
+
+    # steering index 7 goes to core 3, so core 7 takes nothing
+    steer = cluster_model.steer_table([0, 1, 2, 3, 4, 5, 6, 3])
+    phase = Phase(steer=steer)
+    programs, address = workload_programs(rng, 3, 0x10, 8, 1)
+    long_program = random_program(rng, 4, 1, index=TEX_LONG)
+    long_address = address
+    programs_all = programs + [(long_address, long_program)]
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs_all)
+    fragments = workload_fragments(rng, 200, programs)
+    # one pixel of core 3 and one of core 0 get three fragments in a row, the first held long
+    for position, (x, y) in ((20, (3, 60)), (120, (4, 62))):
+        group = [core_model.Fragment(attr0=moderate_vector(rng), attr1=rng.randrange(1 << 32), x=x, y=y,
+                                     pc=long_address)]
+        for _ in range(2):
+            group.append(core_model.Fragment(attr0=moderate_vector(rng), attr1=rng.randrange(1 << 32), x=x,
+                                             y=y, pc=rng.choice(programs)[0]))
+        fragments[position:position] = group
+    phase.fragments = fragments
+    phase.pixel_hold = {3: 1, 0: 1}
+    case.phases.append(phase)
+
+    # a reversed table
+    phase = Phase(steer=cluster_model.steer_table([7, 6, 5, 4, 3, 2, 1, 0]))
+    phase.fragments = workload_fragments(rng, 160, programs, row=100)
+    case.phases.append(phase)
+    return case
+
+
+def case_arith(seed):
+    rng = random.Random(seed)
+    case = Case("arith", seed)
+    phase = Phase()
+    uniforms = [random_vector(rng) for _ in range(16)]
+    programs = []
+    address = 0
+    pairs = [(vop, sop) for vop in range(1, 12) for sop in range(1, 9)]
+    for vop, sop in pairs:
+        instr = isa.Instr(vop=vop, vdst=2, vmask=0x7, sop=sop, swe=1, sdst=2, scomp=3,
+                          rnd=rng.randrange(2))
+        instr.src[0] = source(0, swz=rng.randrange(256), neg=int(rng.random() < 0.2),
+                              absolute=int(rng.random() < 0.2))
+        instr.src[1] = source(1, swz=sum(rng.randrange(2) << (2 * n) for n in range(4)),
+                              neg=int(rng.random() < 0.2), absolute=int(rng.random() < 0.2))
+        instr.src[2] = source(rng.randrange(16), uni=1, swz=rng.randrange(256), neg=int(rng.random() < 0.2))
+        instr.sa = isa.scalar_operand(0, rng.randrange(4))
+        instr.sb = isa.scalar_operand(1, rng.randrange(2))
+        instr.sc = isa.scalar_operand(2, rng.randrange(4)) if rng.random() < 0.9 else isa.ZERO_OPERAND
+        # emit r2 after writing it: x, y, z from the vector lanes and w from the scalar unit
+        programs.append((address, [instr.encode(), emit(2, rng.randrange(256)).encode()]))
+        address += 2
+
+    # undefined encodings set illegal and leave their destinations alone
+    def illegal_program(change):
+        words = []
+        instr = isa.Instr(vop=fp16.VOP_MOV, vdst=2, vmask=0xF)
+        instr.src[0] = source(0, swz=rng.randrange(256))
+        words.append(instr)
+        instr = isa.Instr(vop=fp16.VOP_ADD, vdst=2, vmask=0xF, sop=fp16.SOP_RCP, swe=1, sdst=2, scomp=1,
+                          sa=isa.scalar_operand(1, 0))
+        instr.src[0] = source(0, swz=rng.randrange(256))
+        instr.src[1] = source(1, swz=0)
+        change(instr)
+        words.append(instr)
+        words.append(emit(2, 0x5A))
+        return [w.encode() for w in words]
+
+    def undefined_vop(instr):
+        instr.vop = 12 + rng.randrange(4)
+
+    def undefined_sop(instr):
+        instr.sop = 9 + rng.randrange(7)
+
+    def undefined_kind(instr):
+        instr.kind = isa.KIND_UNDEFINED
+
+    def uniform_tex(instr):
+        instr.kind = isa.KIND_TEX
+        instr.tdst = 3
+        instr.imm = 5
+        instr.src[0] = source(4, uni=1)
+
+    illegal = []
+    for change in (undefined_vop, undefined_sop, undefined_kind, uniform_tex):
+        words = illegal_program(change)
+        illegal.append((address, words))
+        address += len(words)
+    uniform_emit = isa.Instr(kind=isa.KIND_EMIT, imm=0x33)
+    uniform_emit.src[0] = source(5, uni=1)
+    illegal.append((address, [uniform_emit.encode()]))
+    address += 1
+    assert address <= 256
+
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniforms) + program_beats(programs + illegal)
+    serials = [0] * CORES
+    for repeat in range(3):
+        for start, _ in programs:
+            core = rng.choice([0, 1, 2, 3, 4, 6])
+            x, y = pixel_of_core(core, serials[core])
+            serials[core] += 1
+            phase.fragments.append(fragment(rng, x, y, start, corner=True))
+    for start, _ in illegal:
+        for core in (5, 7):
+            x, y = pixel_of_core(core, serials[core])
+            serials[core] += 1
+            phase.fragments.append(fragment(rng, x, y, start, corner=True))
+    rng.shuffle(phase.fragments)
+    case.phases.append(phase)
+    return case
+
+
+# core cases
+
+def core_case_workload(seed):
+    rng = random.Random(seed)
+    case = Case("workload", seed, "core")
+    phase = Phase()
+    programs, _ = workload_programs(rng, 4, 0x10, 24, 1)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    phase.fragments = workload_fragments(rng, 120, programs)
+    case.phases.append(phase)
+    return case
+
+
+def core_case_texture(seed):
+    rng = random.Random(seed)
+    case = Case("texture", seed, "core")
+    phase = Phase()
+    programs = []
+    address = 0x10
+    for _ in range(3):
+        builder = ProgramBuilder(rng, 16, range(16))
+        builder.tex(rng.randrange(64), with_alu=False)
+        builder.prologue()
+        builder.alu()
+        builder.tex(rng.randrange(64))
+        builder.emit()
+        programs.append((address, builder.encoded()))
+        address += len(builder.words)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    phase.fragments = [fragment(rng, *pixel(serial), rng.choice(programs)[0]) for serial in range(THREADS)]
+    phase.hold = THREADS
+    case.phases.append(phase)
+
+    phase = Phase()
+    more, _ = workload_programs(rng, 2, address, 8, 3)
+    more.append((0x80, random_program(rng, 6, 2, index=TEX_LONG)))
+    phase.loads = program_beats(more)
+    phase.fragments = workload_fragments(rng, 64, more, row=10)
+    case.phases.append(phase)
+    return case
+
+
+def core_case_pload(seed):
+    rng = random.Random(seed)
+    case = Case("pload", seed, "core")
+    phase = Phase()
+    programs, address = workload_programs(rng, 3, 0x10, 16, 1)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    first = workload_fragments(rng, 80, programs)
+    late_programs = [(address, random_program(rng, 10, 1, uniforms=range(32, 40))),
+                     (0xFD, random_program(rng, 5, 0, uniforms=range(40, 48)))]
+    phase.mid_loads = (program_beats(programs) + program_beats(late_programs)
+                       + cluster_model.uniform_load(ALL_CORES, 0x20, uniform_values(rng, 8))
+                       + cluster_model.uniform_load(ALL_CORES, 0xE8, uniform_values(rng, 8)))
+    second = workload_fragments(rng, 40, late_programs, row=10)
+    phase.fragments = first + second
+    phase.split = len(first)
+    case.phases.append(phase)
+    return case
+
+
+def core_case_window(seed):
+    rng = random.Random(seed)
+    case = Case("window", seed, "core")
+    for number, (window, faults) in enumerate(((2, ("read", "write")), (0, ()), (10, ("texture", "emit")))):
+        phase = Phase(window=window)
+        registers = core_model.window_size(window)
+        programs = []
+        address = 0x10
+        for _ in range(2):
+            words = window_program(rng, registers, 5 if registers < 64 else 8)
+            programs.append((address, words))
+            address += len(words)
+        fault_addresses = []
+        for fault in faults:
+            words = window_program(rng, registers, 3, fault)
+            fault_addresses.append(address)
+            programs.append((address, words))
+            address += len(words)
+        phase.loads = program_beats(programs)
+        if number == 0:
+            phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + phase.loads
+        count = 48 if registers < 64 else 24
+        for serial in range(count):
+            pc = programs[serial % 2][0]
+            if fault_addresses and serial in (7, 20):
+                pc = fault_addresses[0 if serial == 7 else -1]
+            phase.fragments.append(fragment(rng, *pixel(serial, 64, 8 * number), pc))
+        case.phases.append(phase)
+    return case
+
+
+def core_case_arith(seed):
+    rng = random.Random(seed)
+    top = case_arith(seed)
+    case = Case("arith", seed, "core")
+    phase = Phase()
+    phase.loads = top.phases[0].loads
+    starts = sorted({f.pc for f in top.phases[0].fragments})
+    for serial, start in enumerate(starts):
+        phase.fragments.append(fragment(rng, *pixel(serial), start, corner=True))
+    rng.shuffle(phase.fragments)
+    case.phases.append(phase)
+    return case
+
+
+def core_case_reset(seed):
+    rng = random.Random(seed)
+    case = Case("reset", seed, "core")
+    phase = Phase()
+    programs, address = workload_programs(rng, 3, 0x10, 12, 2)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    phase.fragments = workload_fragments(rng, 100, programs)
+    case.phases.append(phase)
+    phase = Phase()
+    phase.loads = program_beats(programs)
+    phase.fragments = workload_fragments(rng, 60, programs, row=10)
+    case.phases.append(phase)
+    return case
+
+
+def core_case_status(seed):
+    rng = random.Random(seed)
+    case = Case("status", seed, "core")
+    phase = Phase()
+    builder = ProgramBuilder(rng, 16, range(16))
+    builder.prologue()
+    instr = builder.alu(vop=fp16.VOP_ADD, uniform_slot=None)
+    instr.src[1] = source(16 + rng.randrange(48))
+    builder.alu(vop=12 + rng.randrange(4))
+    builder.tex(TEX_HELD | rng.randrange(64))
+    builder.alu()
+    builder.emit()
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats([(0x20, builder.encoded())])
+    phase.fragments = [fragment(rng, *pixel(serial), 0x20) for serial in range(12)]
+    phase.hold = 12
+    phase.held_status = True
+    case.phases.append(phase)
+    return case
+
+
+CORE_CASES = (core_case_workload, core_case_texture, core_case_pload, core_case_window, core_case_arith,
+              core_case_reset, core_case_status)
+
+CASES = (case_workload, case_texture, case_backpressure, case_pload, case_reset_core, case_reset_apb,
+         case_apb, case_pairing, case_window, case_steer, case_arith)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--only", nargs="*", default=None, help="cases such as top/workload core/arith")
+    arguments = parser.parse_args()
+    for number, make in enumerate(CASES + CORE_CASES):
+        case = make(arguments.seed * 1000 + number)
+        if arguments.only and f"{case.level}/{case.name}" not in arguments.only:
+            continue
+        if case.level == "top":
+            state = cluster_model.Cluster(threads=THREADS)
+        else:
+            state = core_model.Core(threads=THREADS)
+        case.write(arguments.out, state)
+        print(f"{case.level}/{case.name}: {len(case.phases)} phases, "
+              f"{sum(len(p.fragments) for p in case.phases)} fragments")
+
+
+if __name__ == "__main__":
+    main()
