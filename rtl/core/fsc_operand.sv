@@ -176,33 +176,43 @@ module fsc_operand
   assign source[1] = swizzle_source1_q;
   assign source[2] = ({64{swizzle_bank_read_q}} & phase2_data) | swizzle_source2_q;
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      modified[k] = source[k];
-      for (int j = 0; j < 4; j++) begin
-        modified[k][16 * j + 15] = (source[k][16 * j + 15] & ~swizzle_execute_q.absolute[k]) ^ swizzle_execute_q.negate[k];
-      end
+  // modifiers act on the sign bit of every component
+  for (genvar k = 0; k < 3; k++) begin : g_modifier
+    for (genvar j = 0; j < 4; j++) begin : g_component
+      assign modified[k][16 * j +: 15] = source[k][16 * j +: 15];
+      assign modified[k][16 * j + 15]  = (source[k][16 * j + 15] & ~swizzle_execute_q.absolute[k]) ^ swizzle_execute_q.negate[k];
     end
   end
 
   function automatic logic [15:0] component(input logic [63:0] value, input logic [1:0] index);
-    return value[16 * index +: 16];
+    case (index)
+      2'd0: return value[15:0];
+      2'd1: return value[31:16];
+      2'd2: return value[47:32];
+      default: return value[63:48];
+    endcase
   endfunction
 
   logic [2:0][3:0][15:0] lane_operand;
   logic [2:0][15:0]      scalar_operand;
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      for (int i = 0; i < 4; i++) begin
-        lane_operand[k][i] = component(modified[k], swizzle_execute_q.swizzle[k][2 * i +: 2]);
-      end
+  for (genvar k = 0; k < 3; k++) begin : g_swizzle
+    for (genvar i = 0; i < 4; i++) begin : g_lane
+      assign lane_operand[k][i] = component(modified[k], swizzle_execute_q.swizzle[k][2 * i +: 2]);
     end
-    for (int x = 0; x < 3; x++) begin
-      case (swizzle_execute_q.scalar_select[x][1:0])
-        2'd0: scalar_operand[x] = component(modified[0], swizzle_execute_q.scalar_select[x][3:2]);
-        2'd1: scalar_operand[x] = component(modified[1], swizzle_execute_q.scalar_select[x][3:2]);
-        2'd2: scalar_operand[x] = component(modified[2], swizzle_execute_q.scalar_select[x][3:2]);
+  end
+
+  // a scalar operand takes one component without the swizzle, source 3 gives +0
+  for (genvar x = 0; x < 3; x++) begin : g_scalar
+    logic [3:0] select;
+
+    assign select = swizzle_execute_q.scalar_select[x];
+
+    always_comb begin
+      case (select[1:0])
+        2'd0: scalar_operand[x] = component(modified[0], select[3:2]);
+        2'd1: scalar_operand[x] = component(modified[1], select[3:2]);
+        2'd2: scalar_operand[x] = component(modified[2], select[3:2]);
         default: scalar_operand[x] = 16'd0;
       endcase
     end

@@ -47,9 +47,9 @@ module fsc_scheduler #(
   logic [THREADS-1:0]       fetch_thread;
   logic [THREADS-1:0]       blocked_threads;
 
-  logic [3:0][LOCALS-1:0]   recent1_q;
-  logic [3:0][LOCALS-1:0]   recent2_q;
-  logic [3:0][LOCALS-1:0]   above_q;
+  logic [LOCALS-1:0]        recent1_q [4];
+  logic [LOCALS-1:0]        recent2_q [4];
+  logic [LOCALS-1:0]        above_q [4];
 
   logic [3:0]               next_slot;
   logic [LOCALS-1:0]        slot_ready_d;
@@ -80,17 +80,19 @@ module fsc_scheduler #(
   // slot registers for the bank of the next cycle
   assign next_slot = {slot_q[2:0], slot_q[3]};
 
-  always_comb begin
-    for (int l = 0; l < LOCALS; l++) begin
-      slot_ready_d[l] = 1'b0;
-      slot_above_d[l] = 1'b0;
-      slot_pc_d[l]    = 8'd0;
-      for (int b = 0; b < 4; b++) begin
-        slot_ready_d[l] = slot_ready_d[l] | (next_slot[b] & ready_threads[4 * l + b] & ~blocked_threads[4 * l + b]);
-        slot_above_d[l] = slot_above_d[l] | (next_slot[b] & above_q[b][l]);
-        slot_pc_d[l]    = slot_pc_d[l] | ({8{next_slot[b]}} & pc_q[4 * l + b]);
-      end
+  for (genvar l = 0; l < LOCALS; l++) begin : g_slot
+    logic [3:0] above;
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign above[b] = above_q[b][l];
     end
+
+    assign slot_ready_d[l] = |(next_slot & ready_threads[4 * l +: 4] & ~blocked_threads[4 * l +: 4]);
+    assign slot_above_d[l] = |(next_slot & above);
+    assign slot_pc_d[l]    = ({8{next_slot[0]}} & pc_q[4 * l])
+                           | ({8{next_slot[1]}} & pc_q[4 * l + 1])
+                           | ({8{next_slot[2]}} & pc_q[4 * l + 2])
+                           | ({8{next_slot[3]}} & pc_q[4 * l + 3]);
   end
 
   always_ff @(posedge clk) begin
@@ -157,28 +159,23 @@ module fsc_scheduler #(
   end
 
   // per-bank history and pointer, updated in the cycle after the pick
-  always_comb begin
-    for (int l = 0; l < LOCALS; l++) begin
-      fetch_above[l] = 1'b0;
-      for (int k = 0; k < l; k++) begin
-        fetch_above[l] = fetch_above[l] | fetch_local_q[k];
-      end
-    end
+  assign fetch_above[0] = 1'b0;
+
+  for (genvar l = 1; l < LOCALS; l++) begin : g_fetch_above
+    assign fetch_above[l] = |fetch_local_q[l-1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      recent1_q <= '0;
-      recent2_q <= '0;
-      above_q   <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (fetch_bank_q[b]) begin
-          recent1_q[b] <= fetch_local_q;
-          recent2_q[b] <= recent1_q[b];
-          if (fetch_valid_q) begin
-            above_q[b] <= fetch_above;
-          end
+  for (genvar b = 0; b < 4; b++) begin : g_bank_history
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        recent1_q[b] <= '0;
+        recent2_q[b] <= '0;
+        above_q[b]   <= '0;
+      end else if (fetch_bank_q[b]) begin
+        recent1_q[b] <= fetch_local_q;
+        recent2_q[b] <= recent1_q[b];
+        if (fetch_valid_q) begin
+          above_q[b] <= fetch_above;
         end
       end
     end
@@ -212,7 +209,11 @@ module fsc_scheduler #(
           end
           SEND: begin
             if (send_taken_valid & send_taken_thread[t]) begin
-              state_q[t] <= send_taken_emit ? FREE : SLEEP;
+              if (send_taken_emit) begin
+                state_q[t] <= FREE;
+              end else begin
+                state_q[t] <= SLEEP;
+              end
             end
           end
           SLEEP: begin
@@ -258,13 +259,8 @@ module fsc_scheduler #(
 `ifndef SYNTHESIS
   logic [LOCALS-1:0] slot_pickable;
 
-  always_comb begin
-    for (int l = 0; l < LOCALS; l++) begin
-      slot_pickable[l] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        slot_pickable[l] = slot_pickable[l] | (slot_q[b] & ready_threads[4 * l + b] & ~blocked_threads[4 * l + b]);
-      end
-    end
+  for (genvar l = 0; l < LOCALS; l++) begin : g_pickable
+    assign slot_pickable[l] = |(slot_q & ready_threads[4 * l +: 4] & ~blocked_threads[4 * l +: 4]);
   end
 
   pick_is_ready: assert property (@(posedge clk) disable iff (reset)

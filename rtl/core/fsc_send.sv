@@ -61,7 +61,7 @@ module fsc_send
 
     assign record[t] = value_q;
 
-    assign emit_threads[t] = record[t].emit;
+    assign emit_threads[t] = value_q.emit;
   end
 
   // a send is chosen in the cycle before its bank's free read cycle
@@ -69,7 +69,7 @@ module fsc_send
   logic [THREADS-1:0] read_thread_q;
   logic               read_emit_q;
   logic [3:0]         read_bank_q;
-  logic [LOCALS-1:0]  read_local_q;
+  logic [LOCALS-1:0]  read_above_q;
   logic               data_valid_q;
   logic               data_emit_q;
   logic               color_full_q;
@@ -81,9 +81,11 @@ module fsc_send
   logic [LOCALS-1:0]  first_above;
   logic [LOCALS-1:0]  first_any;
   logic [LOCALS-1:0]  chosen;
-  logic [3:0][LOCALS-1:0] above_q;
+  logic [LOCALS-1:0]  above_q [4];
+  logic [LOCALS-1:0]  chosen_emit;
+  logic [THREADS-1:0] chosen_thread;
   logic [LOCALS-1:0]  bank_above;
-  logic [LOCALS-1:0]  read_above;
+  logic [LOCALS-1:0]  chosen_above;
 
   assign color_open   = ~color_full_q & ~(read_valid_q & read_emit_q) & ~(data_valid_q & data_emit_q);
   assign request_open = ~request_full_q & slot_available_q & ~(read_valid_q & ~read_emit_q) & ~(data_valid_q & ~data_emit_q);
@@ -92,16 +94,18 @@ module fsc_send
     assign decide_bank[b] = slot_q[(b + 1) % 4];
   end
 
-  always_comb begin
-    for (int l = 0; l < LOCALS; l++) begin
-      candidates[l] = 1'b0;
-      bank_above[l] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        candidates[l] = candidates[l] | (decide_bank[b] & send_threads[4 * l + b]
-                      & (emit_threads[4 * l + b] ? color_open : request_open));
-        bank_above[l] = bank_above[l] | (decide_bank[b] & above_q[b][l]);
-      end
+  for (genvar l = 0; l < LOCALS; l++) begin : g_candidate
+    logic [3:0] open_send;
+    logic [3:0] above;
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign open_send[b] = send_threads[4 * l + b] & (emit_threads[4 * l + b] ? color_open : request_open);
+      assign above[b]     = above_q[b][l];
     end
+
+    assign candidates[l]  = |(decide_bank & open_send);
+    assign bank_above[l]  = |(decide_bank & above);
+    assign chosen_emit[l] = |(decide_bank & emit_threads[4 * l +: 4]);
   end
 
   assign candidates_above = candidates & bank_above;
@@ -123,50 +127,39 @@ module fsc_send
 
   assign chosen = (|candidates_above) ? first_above : first_any;
 
+  for (genvar t = 0; t < THREADS; t++) begin : g_chosen_thread
+    assign chosen_thread[t] = chosen[t / 4] & decide_bank[t % 4];
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid_q  <= 1'b0;
       read_thread_q <= '0;
       read_emit_q   <= 1'b0;
       read_bank_q   <= 4'd0;
-      read_local_q  <= '0;
+      read_above_q  <= '0;
     end else begin
-      read_valid_q <= |candidates;
-      read_bank_q  <= decide_bank;
-      read_local_q <= chosen;
-      for (int t = 0; t < THREADS; t++) begin
-        read_thread_q[t] <= chosen[t / 4] & decide_bank[t % 4];
-      end
-      read_emit_q <= |(chosen & emit_select(emit_threads, decide_bank));
+      read_valid_q  <= |candidates;
+      read_thread_q <= chosen_thread;
+      read_emit_q   <= |(chosen & chosen_emit);
+      read_bank_q   <= decide_bank;
+      read_above_q  <= chosen_above;
     end
   end
-
-  function automatic logic [LOCALS-1:0] emit_select(input logic [THREADS-1:0] emit, input logic [3:0] bank);
-    logic [LOCALS-1:0] result;
-    for (int l = 0; l < LOCALS; l++) begin
-      result[l] = |(bank & emit[4 * l +: 4]);
-    end
-    return result;
-  endfunction
 
   // round-robin pointer of each bank
-  always_comb begin
-    for (int l = 0; l < LOCALS; l++) begin
-      read_above[l] = 1'b0;
-      for (int k = 0; k < l; k++) begin
-        read_above[l] = read_above[l] | read_local_q[k];
-      end
-    end
+  assign chosen_above[0] = 1'b0;
+
+  for (genvar l = 1; l < LOCALS; l++) begin : g_chosen_above
+    assign chosen_above[l] = |chosen[l-1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      above_q <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (read_valid_q && read_bank_q[b]) begin
-          above_q[b] <= read_above;
-        end
+  for (genvar b = 0; b < 4; b++) begin : g_pointer
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        above_q[b] <= '0;
+      end else if (read_valid_q && read_bank_q[b]) begin
+        above_q[b] <= read_above_q;
       end
     end
   end
