@@ -1,10 +1,15 @@
 include = "signoff/fsc_core.limits.toml"
 design = "designs/fsc_core.json"
 
+# the layout stage that is judged; a placed database serves for logic checks with -D stage=3_place
+[vars]
+results = "build/fsc_core"
+stage = "6_final"
+
 [files]
-synth = "build/fsc_core/synth.v"
-def = "build/fsc_core/6_final.def"
-gds = "build/fsc_core/6_final.gds"
+synth = "$results/synth.v"
+def = "$results/$stage.def"
+gds = "$results/$stage.gds"
 
 # modes
 [[mode]]

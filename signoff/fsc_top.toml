@@ -2,10 +2,16 @@ include = "signoff/fsc_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout stage that is judged, and where the core's views come from
+[vars]
+results = "build/fsc_top"
+stage = "6_final"
+core = "build/fsc_core"
+
 [files]
-synth = "build/fsc_top/synth.v"
-def = "build/fsc_top/6_final.def"
-gds = "build/fsc_top/6_final.gds"
+synth = "$results/synth.v"
+def = "$results/$stage.def"
+gds = "$results/$stage.gds"
 
 # modes
 [[mode]]
@@ -19,9 +25,9 @@ sdc = ["constraints/fsc_top.sdc"]
 # hardened cores and their SRAMs
 [[macro]]
 name = "fsc_core"
-lef = "build/fsc_core/fsc_core.lef"
-gds = "build/fsc_core/6_final.gds"
-lib = { slow = "build/fsc_core/fsc_core_slow.lib", typical = "build/fsc_core/fsc_core_typical.lib", fast = "build/fsc_core/fsc_core_fast.lib" }
+lef = "$core/fsc_core.lef"
+gds = "$core/6_final.gds"
+lib = { slow = "$core/fsc_core_slow.lib", typical = "$core/fsc_core_typical.lib", fast = "$core/fsc_core_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -54,3 +60,29 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode holds both synchronized resets released, and the synchronizer flops shift through plain scan muxes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request"]
+reason = "the APB request is held until its acknowledge returns and enters the clk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_target.acknowledge"]
+reason = "the acknowledge is held until the request falls and returns to the pclk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.pwrite_q", "u_apb_slave.paddr_q", "u_apb_slave.pwdata_q"]
+reason = "the master holds write flag, address and data through the access, so they are steady from before the request rises until after the acknowledge, and the clk side takes them only in the cycle that serves its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_target.response_data", "u_apb_target.response_error"]
+reason = "the response is loaded with the acknowledge and held until the next request, and the pclk side takes it only when its synchronized acknowledge arrives"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word aligned and the byte address bits are ignored"
