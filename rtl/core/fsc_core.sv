@@ -1,5 +1,5 @@
 module fsc_core
-  import fsc_core_pkg::*;
+  import fsc_bundle_pkg::*;
 #(
   parameter int THREADS = 32
 ) (

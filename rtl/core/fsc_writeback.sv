@@ -1,5 +1,5 @@
 module fsc_writeback
-  import fsc_core_pkg::*;
+  import fsc_bundle_pkg::*;
 (
   input  logic             clk,
   input  logic             reset,

@@ -1,4 +1,4 @@
-package fsc_core_pkg;
+package fsc_bundle_pkg;
 
   // modifiers, swizzles and operations, carried from decode to the swizzle stage
   typedef struct packed {
