@@ -91,17 +91,6 @@ module fsc_core
     status_clr_q  <= ctl_status_clr;
   end
 
-  // issue slot rotation, bit n set in the slot of bank n
-  logic [3:0] slot_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_q <= 4'b0001;
-    end else begin
-      slot_q <= {slot_q[2:0], slot_q[3]};
-    end
-  end
-
   // input buffers
   logic         disp_head_valid;
   logic [127:0] disp_head_data;
@@ -207,7 +196,6 @@ module fsc_core
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
-    .slot_q             (slot_q),
     .program_write_q    (program_write_q),
     .alloc_valid        (alloc_valid),
     .alloc_thread       (alloc_thread),
@@ -378,7 +366,6 @@ module fsc_core
     .clk                     (clk),
     .reset                   (reset),
     .scan_en                 (scan_en),
-    .slot_q                  (slot_q),
     .read0_valid_q           (read0_valid_q),
     .read0_address_q         (read0_address_q),
     .read0_bank_read_q       (read0_bank_read_q),
@@ -467,7 +454,7 @@ module fsc_core
   logic [3:0]  dispatch_bank;
   logic [6:0]  dispatch_address;
   logic [63:0] dispatch_data;
-  logic [63:0] dispatch_mask;
+  logic [3:0]  dispatch_components;
   logic        dispatch_accept;
   logic        vector_valid_q;
   logic        scalar_valid_q;
@@ -475,7 +462,6 @@ module fsc_core
   fsc_writeback u_writeback (
     .clk                (clk),
     .reset              (reset),
-    .slot_q             (slot_q),
     .read0_valid_q      (read0_valid_q),
     .read0_vector_q     (read0_vector_q),
     .read0_scalar_q     (read0_scalar_q),
@@ -491,7 +477,7 @@ module fsc_core
     .dispatch_bank      (dispatch_bank),
     .dispatch_address   (dispatch_address),
     .dispatch_data      (dispatch_data),
-    .dispatch_mask      (dispatch_mask),
+    .dispatch_components (dispatch_components),
     .dispatch_accept    (dispatch_accept),
     .bank_write_enable  (bank_write_enable),
     .bank_write_address (bank_write_address),
@@ -524,7 +510,7 @@ module fsc_core
     .write_bank       (dispatch_bank),
     .write_address    (dispatch_address),
     .write_data       (dispatch_data),
-    .write_mask       (dispatch_mask),
+    .write_components (dispatch_components),
     .write_accept     (dispatch_accept),
     .pixel_hold_set   (pixel_hold_set),
     .pixel            (thread_pixel)
@@ -544,7 +530,6 @@ module fsc_core
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
-    .slot_q              (slot_q),
     .read0_valid_q       (read0_valid_q),
     .read0_send_q        (read0_send_q),
     .read0_thread_q      (read0_thread_q),
@@ -632,6 +617,9 @@ module fsc_core
 
 `ifndef SYNTHESIS
   logic [3:0] read0_bank;
+  logic [3:0] slot_q;
+
+  assign slot_q = u_writeback.slot_q;
 
   always_comb begin
     read0_bank = 4'd0;

@@ -24,7 +24,7 @@ module fsc_dispatch #(
   output logic [3:0]         write_bank,
   output logic [6:0]         write_address,
   output logic [63:0]        write_data,
-  output logic [63:0]        write_mask,
+  output logic [3:0]         write_components,
   input  logic               write_accept,
 
   output logic               pixel_hold_set,
@@ -37,6 +37,8 @@ module fsc_dispatch #(
   logic [THREADS-1:0] lowest_open_q;
   logic               any_open_q;
   logic [THREADS-1:0] pixel_equal;
+  logic [THREADS-1:0] pixel_equal_q;
+  logic               equal_valid_q;
   logic               match_q;
   logic               compare_valid_q;
   logic               head_taken_q;
@@ -65,22 +67,27 @@ module fsc_dispatch #(
     end
   end
 
-  // pixel compare against every resident thread, registered before allocation
+  // pixel compare in two stages: equality with every thread, then with the resident ones.
+  // Pixel registers change only when the head is allocated, so the head waits for a new compare.
   for (genvar t = 0; t < THREADS; t++) begin : g_compare
-    assign pixel_equal[t] = ~free_threads[t] & (pixel[t] == head_pixel);
+    assign pixel_equal[t] = pixel[t] == head_pixel;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lowest_open_q   <= '0;
-      any_open_q      <= 1'b0;
-      match_q         <= 1'b0;
-      compare_valid_q <= 1'b0;
+      lowest_open_q    <= '0;
+      any_open_q       <= 1'b0;
+      pixel_equal_q    <= '0;
+      equal_valid_q    <= 1'b0;
+      match_q          <= 1'b0;
+      compare_valid_q  <= 1'b0;
     end else begin
-      lowest_open_q   <= lowest_open;
-      any_open_q      <= |open_threads;
-      match_q         <= |pixel_equal;
-      compare_valid_q <= head_valid & ~head_taken_q & ~allocate;
+      lowest_open_q    <= lowest_open;
+      any_open_q       <= |open_threads;
+      pixel_equal_q    <= pixel_equal;
+      equal_valid_q    <= head_valid & ~head_taken_q & ~allocate;
+      match_q          <= |(pixel_equal_q & ~free_threads);
+      compare_valid_q  <= equal_valid_q & head_valid & ~head_taken_q & ~allocate;
     end
   end
 
@@ -150,7 +157,7 @@ module fsc_dispatch #(
   assign write_bank    = write_bank_q;
   assign write_address = write_base_q | {6'd0, write_second_q};
   assign write_data    = write_second_q ? {32'd0, head_data[95:64]} : head_data[63:0];
-  assign write_mask    = write_second_q ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_FFFF;
+  assign write_components = write_second_q ? 4'b0011 : 4'b1111;
 
   assign load_done_valid  = write_accept & write_second_q;
   assign load_done_thread = write_thread_q;

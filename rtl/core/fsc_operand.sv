@@ -4,7 +4,6 @@ module fsc_operand
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
-  input  logic [3:0]       slot_q,
 
   input  logic             read0_valid_q,
   input  logic [2:0][6:0]  read0_address_q,
@@ -38,32 +37,42 @@ module fsc_operand
 
   logic            read1_valid_q;
   logic [2:1][6:0] read1_address_q;
-  logic [2:0]      read1_bank_read_q;
+  logic [2:1]      read1_bank_read_q;
   logic [2:0]      read1_uniform_q;
+  logic [3:0]      read1_select_q;
   execute_fields_t read1_execute_q;
   logic            read2_valid_q;
   logic [6:0]      read2_address_q;
-  logic [2:1]      read2_bank_read_q;
+  logic            read2_bank_read_q;
   logic [2:1]      read2_uniform_q;
+  logic [3:0]      read2_select_q;
   execute_fields_t read2_execute_q;
   logic [63:0]     read2_source0_q;
   logic [63:0]     read2_uniform_data_q;
   logic            swizzle_valid_q;
-  logic            swizzle_bank_read_q;
+  logic [3:0]      swizzle_select_q;
   execute_fields_t swizzle_execute_q;
   logic [63:0]     swizzle_source0_q;
   logic [63:0]     swizzle_source1_q;
   logic [63:0]     swizzle_source2_q;
+  logic [3:0]      send_select_q;
   logic            read1_clk;
   logic            read2_clk;
   logic            swizzle_clk;
   logic            execute_clk;
 
   // bank phases: bank b is in phase k when slot_q[(b + k) % 4] is set
+  logic [3:0] slot_q;
   logic [3:0] phase0;
   logic [3:0] phase1;
   logic [3:0] phase2;
   logic [3:0] phase3;
+
+  fsc_slot u_slot (
+    .clk    (clk),
+    .reset  (reset),
+    .slot_q (slot_q)
+  );
 
   for (genvar b = 0; b < 4; b++) begin : g_phase
     assign phase0[b] = slot_q[b];
@@ -73,11 +82,18 @@ module fsc_operand
   end
 
   // read port of each bank: source 0, 1, 2 and the send read in turn
+  logic [3:0] source0_read;
+  logic [3:0] source1_read;
+  logic [3:0] source2_read;
+  logic [3:0] send_read;
+
+  assign source0_read = phase3 & {4{read0_valid_q & read0_bank_read_q[0]}};
+  assign source1_read = phase0 & {4{read1_valid_q & read1_bank_read_q[1]}};
+  assign source2_read = phase1 & {4{read2_valid_q & read2_bank_read_q}};
+  assign send_read    = phase2 & {4{send_read_enable}};
+
   for (genvar b = 0; b < 4; b++) begin : g_read_port
-    assign bank_read_enable[b] = (phase3[b] & read0_valid_q & read0_bank_read_q[0])
-                               | (phase0[b] & read1_valid_q & read1_bank_read_q[1])
-                               | (phase1[b] & read2_valid_q & read2_bank_read_q[2])
-                               | (phase2[b] & send_read_enable);
+    assign bank_read_enable[b]  = source0_read[b] | source1_read[b] | source2_read[b] | send_read[b];
     assign bank_read_address[b] = ({7{phase3[b]}} & read0_address_q[0])
                                 | ({7{phase0[b]}} & read1_address_q[1])
                                 | ({7{phase1[b]}} & read2_address_q)
@@ -87,23 +103,29 @@ module fsc_operand
   assign uniform_read_enable  = read0_valid_q & read0_uniform_read_q;
   assign uniform_read_address = read0_uniform_address_q;
 
-  // read data of the bank in each phase
-  logic [63:0] phase0_data;
-  logic [63:0] phase1_data;
-  logic [63:0] phase2_data;
+  // read data of a bank, chosen by a select registered with its read
+  function automatic logic [63:0] bank_data(input logic [3:0] select, input logic [63:0] data [4]);
+    return ({64{select[0]}} & data[0])
+         | ({64{select[1]}} & data[1])
+         | ({64{select[2]}} & data[2])
+         | ({64{select[3]}} & data[3]);
+  endfunction
 
-  always_comb begin
-    phase0_data = 64'd0;
-    phase1_data = 64'd0;
-    phase2_data = 64'd0;
-    send_data   = 64'd0;
-    for (int b = 0; b < 4; b++) begin
-      phase0_data = phase0_data | ({64{phase0[b]}} & bank_read_data[b]);
-      phase1_data = phase1_data | ({64{phase1[b]}} & bank_read_data[b]);
-      phase2_data = phase2_data | ({64{phase2[b]}} & bank_read_data[b]);
-      send_data   = send_data | ({64{phase3[b]}} & bank_read_data[b]);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read1_select_q   <= 4'd0;
+      read2_select_q   <= 4'd0;
+      swizzle_select_q <= 4'd0;
+      send_select_q    <= 4'd0;
+    end else begin
+      read1_select_q   <= source0_read;
+      read2_select_q   <= source1_read;
+      swizzle_select_q <= source2_read;
+      send_select_q    <= send_read;
     end
   end
+
+  assign send_data = bank_data(send_select_q, bank_read_data);
 
   // read stages
   always_ff @(posedge clk) begin
@@ -128,7 +150,7 @@ module fsc_operand
 
   always_ff @(posedge read1_clk) begin
     read1_address_q   <= read0_address_q[2:1];
-    read1_bank_read_q <= read0_bank_read_q;
+    read1_bank_read_q <= read0_bank_read_q[2:1];
     read1_uniform_q   <= read0_uniform_q;
     read1_execute_q   <= read0_execute_q;
   end
@@ -143,10 +165,10 @@ module fsc_operand
 
   always_ff @(posedge read2_clk) begin
     read2_address_q      <= read1_address_q[2];
-    read2_bank_read_q    <= read1_bank_read_q[2:1];
+    read2_bank_read_q    <= read1_bank_read_q[2];
     read2_uniform_q      <= read1_uniform_q[2:1];
     read2_execute_q      <= read1_execute_q;
-    read2_source0_q      <= ({64{read1_bank_read_q[0]}} & phase0_data)
+    read2_source0_q      <= bank_data(read1_select_q, bank_read_data)
                           | ({64{read1_uniform_q[0]}} & uniform_read_data);
     read2_uniform_data_q <= uniform_read_data;
   end
@@ -160,12 +182,11 @@ module fsc_operand
   );
 
   always_ff @(posedge swizzle_clk) begin
-    swizzle_bank_read_q <= read2_bank_read_q[2];
-    swizzle_execute_q   <= read2_execute_q;
-    swizzle_source0_q   <= read2_source0_q;
-    swizzle_source1_q   <= ({64{read2_bank_read_q[1]}} & phase1_data)
-                         | ({64{read2_uniform_q[1]}} & read2_uniform_data_q);
-    swizzle_source2_q   <= {64{read2_uniform_q[2]}} & read2_uniform_data_q;
+    swizzle_execute_q <= read2_execute_q;
+    swizzle_source0_q <= read2_source0_q;
+    swizzle_source1_q <= bank_data(read2_select_q, bank_read_data)
+                       | ({64{read2_uniform_q[1]}} & read2_uniform_data_q);
+    swizzle_source2_q <= {64{read2_uniform_q[2]}} & read2_uniform_data_q;
   end
 
   // swizzle stage: source 2 arrives from its bank in this cycle
@@ -174,7 +195,7 @@ module fsc_operand
 
   assign source[0] = swizzle_source0_q;
   assign source[1] = swizzle_source1_q;
-  assign source[2] = ({64{swizzle_bank_read_q}} & phase2_data) | swizzle_source2_q;
+  assign source[2] = bank_data(swizzle_select_q, bank_read_data) | swizzle_source2_q;
 
   // modifiers act on the sign bit of every component
   for (genvar k = 0; k < 3; k++) begin : g_modifier

@@ -5,7 +5,6 @@ module fsc_scheduler #(
   input  logic               clk,
   input  logic               reset,
   input  logic               scan_en,
-  input  logic [3:0]         slot_q,
   input  logic               program_write_q,
 
   input  logic               alloc_valid,
@@ -76,6 +75,14 @@ module fsc_scheduler #(
     assign blocked_threads[t] = recent1_q[t % 4][t / 4] | recent2_q[t % 4][t / 4];
     assign send_threads[t]    = (state_q[t] == SEND) & ~blocked_threads[t];
   end
+
+  logic [3:0] slot_q;
+
+  fsc_slot u_slot (
+    .clk    (clk),
+    .reset  (reset),
+    .slot_q (slot_q)
+  );
 
   // slot registers for the bank of the next cycle
   assign next_slot = {slot_q[2:0], slot_q[3]};

@@ -7,7 +7,6 @@ module fsc_send
   input  logic               clk,
   input  logic               reset,
   input  logic               scan_en,
-  input  logic [3:0]         slot_q,
 
   input  logic               read0_valid_q,
   input  logic               read0_send_q,
@@ -63,6 +62,14 @@ module fsc_send
 
     assign emit_threads[t] = value_q.emit;
   end
+
+  logic [3:0] slot_q;
+
+  fsc_slot u_slot (
+    .clk    (clk),
+    .reset  (reset),
+    .slot_q (slot_q)
+  );
 
   // a send is chosen in the cycle before its bank's free read cycle
   logic               read_valid_q;

@@ -3,7 +3,6 @@ module fsc_writeback
 (
   input  logic             clk,
   input  logic             reset,
-  input  logic [3:0]       slot_q,
 
   input  logic             read0_valid_q,
   input  vector_fields_t   read0_vector_q,
@@ -22,7 +21,7 @@ module fsc_writeback
   input  logic [3:0]       dispatch_bank,
   input  logic [6:0]       dispatch_address,
   input  logic [63:0]      dispatch_data,
-  input  logic [63:0]      dispatch_mask,
+  input  logic [3:0]       dispatch_components,
   output logic             dispatch_accept,
 
   output logic [3:0]       bank_write_enable,
@@ -79,24 +78,20 @@ module fsc_writeback
   assign vector_valid_q = vector_valid_pipe_q[VECTOR_STAGES - 1];
   assign scalar_valid_q = scalar_valid_pipe_q[SCALAR_STAGES - 1];
 
-  // write masks
-  logic [63:0] vector_mask;
-  logic [63:0] scalar_mask;
-  logic [63:0] vector_data;
-
-  for (genvar j = 0; j < 4; j++) begin : g_mask
-    assign vector_mask[16 * j +: 16] = {16{vector_stage.mask[j]}};
-    assign scalar_mask[16 * j +: 16] = {16{scalar_stage.component == 2'(j)}};
-    assign vector_data[16 * j +: 16] = lane_result[j];
-  end
-
   // bank b takes vector results in phase 3, scalar results in phase 0,
   // returns and fragments in phases 1 and 2
+  logic [3:0] slot_q;
   logic [3:0] phase0;
   logic [3:0] phase3;
   logic [3:0] open_banks;
   logic [3:0] return_banks;
   logic [3:0] dispatch_banks;
+
+  fsc_slot u_slot (
+    .clk    (clk),
+    .reset  (reset),
+    .slot_q (slot_q)
+  );
 
   for (genvar b = 0; b < 4; b++) begin : g_phase
     assign phase0[b]     = slot_q[b];
@@ -104,38 +99,42 @@ module fsc_writeback
     assign open_banks[b] = slot_q[(b + 1) % 4] | slot_q[(b + 2) % 4];
   end
 
-  assign return_accept   = return_valid & |(return_bank & open_banks);
-  assign return_banks    = {4{return_accept}} & return_bank;
-  assign dispatch_accept = dispatch_valid & |(dispatch_bank & open_banks & ~return_banks);
-  assign dispatch_banks  = {4{dispatch_accept}} & dispatch_bank;
+  assign return_banks    = {4{return_valid}} & return_bank & open_banks;
+  assign dispatch_banks  = {4{dispatch_valid}} & dispatch_bank & open_banks & ~return_banks;
+  assign return_accept   = |return_banks;
+  assign dispatch_accept = |dispatch_banks;
+
+  // component masks and data of the four writers
+  logic [3:0]  scalar_components;
+  logic [63:0] vector_data;
+
+  for (genvar j = 0; j < 4; j++) begin : g_component
+    assign scalar_components[j]      = scalar_stage.component == 2'(j);
+    assign vector_data[16 * j +: 16] = lane_result[j];
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_write_port
-    always_comb begin
-      bank_write_enable[b]  = 1'b0;
-      bank_write_address[b] = 7'd0;
-      bank_write_data[b]    = 64'd0;
-      bank_write_mask[b]    = 64'd0;
-      if (phase3[b]) begin
-        bank_write_enable[b]  = vector_stage.write;
-        bank_write_address[b] = vector_stage.address;
-        bank_write_data[b]    = vector_data;
-        bank_write_mask[b]    = vector_mask;
-      end else if (phase0[b]) begin
-        bank_write_enable[b]  = scalar_stage.write;
-        bank_write_address[b] = scalar_stage.address;
-        bank_write_data[b]    = {4{scalar_result_q}};
-        bank_write_mask[b]    = scalar_mask;
-      end else if (return_banks[b]) begin
-        bank_write_enable[b]  = return_write;
-        bank_write_address[b] = return_address;
-        bank_write_data[b]    = return_data;
-        bank_write_mask[b]    = 64'hFFFF_FFFF_FFFF_FFFF;
-      end else if (dispatch_banks[b]) begin
-        bank_write_enable[b]  = 1'b1;
-        bank_write_address[b] = dispatch_address;
-        bank_write_data[b]    = dispatch_data;
-        bank_write_mask[b]    = dispatch_mask;
-      end
+    logic [3:0] components;
+
+    assign bank_write_enable[b]  = (phase3[b] & vector_stage.write)
+                                 | (phase0[b] & scalar_stage.write)
+                                 | (return_banks[b] & return_write)
+                                 | dispatch_banks[b];
+    assign bank_write_address[b] = ({7{phase3[b]}} & vector_stage.address)
+                                 | ({7{phase0[b]}} & scalar_stage.address)
+                                 | ({7{return_banks[b]}} & return_address)
+                                 | ({7{dispatch_banks[b]}} & dispatch_address);
+    assign bank_write_data[b]    = ({64{phase3[b]}} & vector_data)
+                                 | ({64{phase0[b]}} & {4{scalar_result_q}})
+                                 | ({64{return_banks[b]}} & return_data)
+                                 | ({64{dispatch_banks[b]}} & dispatch_data);
+    assign components            = ({4{phase3[b]}} & vector_stage.mask)
+                                 | ({4{phase0[b]}} & scalar_components)
+                                 | {4{return_banks[b]}}
+                                 | ({4{dispatch_banks[b]}} & dispatch_components);
+
+    for (genvar j = 0; j < 4; j++) begin : g_mask
+      assign bank_write_mask[b][16 * j +: 16] = {16{components[j]}};
     end
   end
 
