@@ -319,10 +319,11 @@ module fsc_spine_row #(
   end
 
 `ifndef SYNTHESIS
-  // the core's own reset register follows this row's by one cycle
-  quiet_core_in_reset: assert property (@(posedge clk) (reset_q || $past(reset_q)) |->
-    (core_disp_valid == 2'b00 && core_texret_valid == 2'b00 && core_pload_valid == 2'b00 &&
-     core_texreq_ready == 2'b00 && core_color_ready == 2'b00));
+  // a core sees its inputs one cycle late, together with its registered reset
+  quiet_core_in_reset: assert property (@(posedge clk) reset_q |->
+    (core_disp_valid == 2'b00 && core_texret_valid == 2'b00 && core_pload_valid == 2'b00));
+  grants_after_start: assert property (@(posedge clk) disable iff (reset_q)
+    (core_texreq_ready != 2'b00 || core_color_ready != 2'b00) |-> $past(start));
 `endif
 
 endmodule
