@@ -8,12 +8,15 @@
     "rtl/arith/fsc_full_adder.sv",
     "rtl/arith/fsc_mul11.sv",
     "rtl/arith/fsc_fp16_mad.sv",
+    "rtl/arith/fsc_function_table.sv",
+    "rtl/arith/fsc_scalar_unit.sv",
     "rtl/arith/fsc_vector_lane.sv",
     "rtl/core/fsc_bank_ram.sv",
     "rtl/core/fsc_bundle_pkg.sv",
     "rtl/core/fsc_decode.sv",
     "rtl/core/fsc_dispatch.sv",
     "rtl/core/fsc_link_receiver.sv",
+    "rtl/core/fsc_slot.sv",
     "rtl/core/fsc_operand.sv",
     "rtl/core/fsc_program_load.sv",
     "rtl/core/fsc_program_ram.sv",
@@ -95,6 +98,7 @@
   "spec": "doc/plan.rst",
   "model": "model/cluster.py",
   "macros": [
+    "fsc_core",
     "fakeregfile_128x64",
     "fakeram_256x128",
     "fakeregfile_64x64"
