@@ -2,6 +2,7 @@ module fsc_fp16_mad (
   input  logic        clk,
   input  logic        use_add,
   input  logic        use_mul,
+  input  logic        from_integer,
   input  logic [15:0] a,
   input  logic [15:0] b,
   input  logic [15:0] c,
@@ -13,7 +14,8 @@ module fsc_fp16_mad (
   localparam logic [15:0] QUIET_NAN = 16'h7E00;
   localparam logic [14:0] INFINITY = 15'h7C00;
 
-  // factor and addend: a * b + c, a * b - 0 or a * 1 + b
+  // factor and addend: a * b + c, a * b - 0 or a * 1 + b, or a signed
+  // integer a alone
   logic [15:0] factor;
   logic [15:0] addend;
 
@@ -70,8 +72,22 @@ module fsc_fp16_mad (
     .row_second(tree_second)
   );
 
-  assign row_first = use_add ? {1'b0, 1'b1, a[9:0], 10'd0} : tree_first;
-  assign row_second = use_add ? 22'd0 : tree_second;
+  logic [15:0] integer_magnitude;
+
+  assign integer_magnitude = a[15] ? -a : a;
+
+  always_comb begin
+    if (from_integer) begin
+      row_first = {6'd0, integer_magnitude};
+      row_second = 22'd0;
+    end else if (use_add) begin
+      row_first = {1'b0, 1'b1, a[9:0], 10'd0};
+      row_second = 22'd0;
+    end else begin
+      row_first = tree_first;
+      row_second = tree_second;
+    end
+  end
 
   // stage 1: addend alignment
   // The addend starts two bits above the top of the product and only shifts
@@ -93,7 +109,7 @@ module fsc_fp16_mad (
   always_comb begin
     if (use_add) begin
       mantissa_addend = zero_b ? 11'd0 : {1'b1, b[9:0]};
-    end else if (use_mul) begin
+    end else if (use_mul || from_integer) begin
       mantissa_addend = 11'd0;
     end else begin
       mantissa_addend = zero_c ? 11'd0 : {1'b1, c[9:0]};
@@ -103,12 +119,15 @@ module fsc_fp16_mad (
   assign distance_mad = 8'(a[14:10]) + 8'(b[14:10]) + ~8'(c[14:10]);
   assign distance_add = 8'(a[14:10]) + ~8'(b[14:10]) + 8'd15;
   assign shift_distance = use_add ? distance_add : distance_mad;
-  assign addend_first = shift_distance[7] & ~use_mul;
+  assign addend_first = shift_distance[7] & ~use_mul & ~from_integer;
   assign shift_amount = shift_distance[5:0] & {6{~addend_first}};
   assign addend_shifted = {mantissa_addend, 24'd0} >> shift_amount;
 
+  // An integer sits at bit 1 of the frame, where the exponent is 50.
   always_comb begin
-    if (addend_first) begin
+    if (from_integer) begin
+      exponent_base = 8'd50;
+    end else if (addend_first) begin
       exponent_base = 8'(addend[14:10]) + 8'd1;
     end else if (use_add) begin
       exponent_base = 8'(a[14:10]) + 8'd15;
@@ -133,14 +152,16 @@ module fsc_fp16_mad (
   logic        special;
   logic [15:0] special_value;
 
-  assign sign_product = a[15] ^ factor[15];
-  assign subtract = sign_product ^ addend[15];
+  assign sign_product = a[15] ^ (factor[15] & ~from_integer);
+  assign subtract = ~from_integer & (sign_product ^ addend[15]);
   assign inf_product = inf_a | inf_factor;
   assign invalid = nan_a | nan_factor | nan_addend | (inf_a & zero_factor) | (zero_a & inf_factor) | (inf_product & inf_addend & subtract);
-  assign special = invalid | inf_product | inf_addend | zero_a | zero_factor;
+  assign special = from_integer ? a == 16'd0 : invalid | inf_product | inf_addend | zero_a | zero_factor;
 
   always_comb begin
-    if (invalid) begin
+    if (from_integer) begin
+      special_value = 16'h0000;
+    end else if (invalid) begin
       special_value = QUIET_NAN;
     end else if (inf_product) begin
       special_value = {sign_product, INFINITY};

@@ -32,6 +32,7 @@ module fsc_vector_lane (
     .clk(clk),
     .use_add(vop == VOP_ADD),
     .use_mul(vop == VOP_MUL),
+    .from_integer(1'b0),
     .a(a),
     .b(b),
     .c(c),

@@ -1,6 +1,6 @@
 module tb_fsc_vector_lane;
 
-  localparam int MAX_VECTORS = 200000;
+  localparam int MAX_VECTORS = 1048576;
   localparam int WORDS = 5;
   localparam int LATENCY = 4;
 

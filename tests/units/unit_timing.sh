@@ -38,7 +38,7 @@ synth -top $top -noabc -run fine:
 dfflibmap -liberty $library/SEQ.lib -dont_use *ASRHQN* -dont_use *DFFL*
 read_liberty -lib $library/SEQ.lib
 rename -wire t:DFF*
-abc -D ${ABC_DELAY:-600} -script +strash;&get,-n;&st;&dch;&nf,{D};&put;buffer,-c,-N,8;topo;upsize,-c,{D};dnsize,-c,{D};stime,-p $combinational -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*
+abc -D ${ABC_DELAY:-600} -script +strash;&get,-n;&st;&dch;&nf,{D};&put;buffer,-p,-c,-N,8;topo;upsize,-c,{D};dnsize,-c,{D};stime,-p $combinational -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*
 hilomap -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
 opt_clean -purge
 tee -o $work/cells.txt stat $combinational -liberty $library/SEQ.lib
@@ -46,7 +46,12 @@ write_verilog -noattr $work/netlist.v
 EOF
 TMPDIR=/tmp yosys -q -l "$work/yosys.log" -s "$work/synth.ys" > /dev/null
 
+# ABC leaves register outputs and ports unbuffered, so the design gets the
+# router's pre-placement gain buffering before timing.
+lef=$FLOW_HOME/platforms/asap7/lef
 cat > "$work/timing.tcl" <<EOF
+read_lef $lef/asap7_tech_1x_201209.lef
+read_lef $lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 foreach file [glob $library/*.lib] {
   read_liberty \$file
 }
@@ -54,10 +59,15 @@ read_verilog $work/netlist.v
 link_design $top
 create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
-set inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
 set_input_delay 80 -clock clk [get_ports {vop sop rnd a b c}]
 set_driving_cell -lib_cell DFFHQNx1_ASAP7_75t_$tag -pin QN [get_ports {vop sop rnd a b c}]
 set_load 2 [all_outputs]
+set_max_fanout 12 [current_design]
+initialize_floorplan -utilization 40 -aspect_ratio 1 -core_space 2 -site asap7sc7p5t
+puts "before buffering: wns [sta::format_time [sta::worst_slack_cmd max] 1]"
+repair_design -pre_placement
+puts "buffers: [llength [get_cells -filter "ref_name =~ BUF*"]]"
+
 # registers by stage, from their names
 array set stage_pins {}
 foreach register [get_cells -filter "ref_name =~ DFF*"] {
@@ -75,10 +85,15 @@ foreach stage [lsort [array names stage_pins]] {
   puts "stage \$stage: [llength \$stage_pins(\$stage)] registers"
   report_checks -path_delay max -to \$stage_pins(\$stage) -format end -digits 1
 }
+set final [get_cells -quiet final_*]
+if {[llength \$final] > 0} {
+  puts "from the final-stage convert registers"
+  report_checks -path_delay max -from \$final -to [get_pins -of_objects [get_cells result*] -filter "name == D"] -format end -digits 1
+}
 report_checks -path_delay max -digits 1 -fields {fanout}
 report_tns
 report_wns
 EOF
-sta -no_splash -exit "$work/timing.tcl" > "$work/timing.log" 2>&1
+openroad -no_splash -exit "$work/timing.tcl" > "$work/timing.log" 2>&1
 grep -E "Chip area|cells$" "$work/cells.txt" | head -3
-grep -E "^stage|slack|^tns|^wns" "$work/timing.log"
+grep -E "^stage|^from|^before|^buffers|slack|^tns|^wns" "$work/timing.log"

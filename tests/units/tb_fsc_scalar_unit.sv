@@ -1,0 +1,135 @@
+module tb_fsc_scalar_unit;
+
+  localparam int MAX_VECTORS = 1048576;
+  localparam int WORDS = 9;
+  localparam int LATENCY = 4;
+  localparam logic [3:0] SOP_F2I = 4'd2;
+
+  logic        clk;
+  logic [3:0]  sop;
+  logic        rnd;
+  logic [15:0] a;
+  logic [15:0] b;
+  logic [15:0] c;
+  logic [15:0] result;
+
+  logic [15:0] vectors [MAX_VECTORS * WORDS];
+  string       path;
+  int          count;
+  int          errors;
+  int          applied [16];
+  int          failed [16];
+  int          bits_checked;
+  int          bits_failed;
+
+  fsc_scalar_unit dut (
+    .clk(clk),
+    .sop(sop),
+    .rnd(rnd),
+    .a(a),
+    .b(b),
+    .c(c),
+    .result(result)
+  );
+
+  initial clk = 1'b0;
+  always #5 clk = ~clk;
+
+  function automatic logic [15:0] word(input int index, input int field);
+    return vectors[index * WORDS + field];
+  endfunction
+
+  task automatic report_mismatch(input int index, input string what, input logic [15:0] seen, input logic [15:0] expected);
+    errors++;
+    if (errors <= 20) begin
+      $display("mismatch vector %0d: sop %0d rnd %0d a %04h b %04h c %04h %s %04h expected %04h", index,
+               word(index, 0), word(index, 1), word(index, 2), word(index, 3), word(index, 4), what, seen, expected);
+    end
+  endtask
+
+  // result, four edges after the inputs
+  task automatic check_result(input int index);
+    logic [3:0] op;
+    op = word(index, 0)[3:0];
+    applied[op]++;
+    if (result !== word(index, 5)) begin
+      failed[op]++;
+      report_mismatch(index, "result", result, word(index, 5));
+    end
+  endtask
+
+  // final-stage convert registers, three edges after the inputs
+  task automatic check_final(input int index);
+    logic [3:0] seen;
+    logic [3:0] expected;
+    if (word(index, 0)[3:0] != SOP_F2I) begin
+      return;
+    end
+    seen = {dut.final_rnd, dut.final_guard, dut.final_round, dut.final_sticky};
+    expected = {word(index, 1)[0], word(index, 6)[0], word(index, 7)[0], word(index, 8)[0]};
+    bits_checked++;
+    if (seen !== expected) begin
+      bits_failed++;
+      failed[SOP_F2I]++;
+      report_mismatch(index, "rnd/guard/round/sticky", 16'(seen), 16'(expected));
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", path)) begin
+      path = "tests/cases/arith/scalar_unit.txt";
+    end
+    for (int i = 0; i < MAX_VECTORS * WORDS; i++) begin
+      vectors[i] = 16'hFFFF;
+    end
+    $readmemh(path, vectors);
+    count = 0;
+    while (count < MAX_VECTORS && vectors[count * WORDS] != 16'hFFFF) begin
+      count++;
+    end
+    if (count == 0) begin
+      $fatal(1, "no vectors read from %s", path);
+    end
+    if (vectors[count * WORDS - 1] === 16'hFFFF) begin
+      $fatal(1, "last vector of %s is incomplete", path);
+    end
+
+    errors = 0;
+    bits_checked = 0;
+    bits_failed = 0;
+    sop = 4'd0;
+    rnd = 1'b0;
+    a = 16'h0000;
+    b = 16'h0000;
+    c = 16'h0000;
+    for (int i = 0; i < count + LATENCY; i++) begin
+      @(negedge clk);
+      if (i >= LATENCY) begin
+        check_result(i - LATENCY);
+      end
+      if (i >= LATENCY - 1 && i - (LATENCY - 1) < count) begin
+        check_final(i - (LATENCY - 1));
+      end
+      if (i < count) begin
+        sop = word(i, 0)[3:0];
+        rnd = word(i, 1)[0];
+        a = word(i, 2);
+        b = word(i, 3);
+        c = word(i, 4);
+      end
+    end
+
+    for (int op = 0; op < 16; op++) begin
+      if (applied[op] > 0) begin
+        $display("sop %0d: %0d vectors, %0d mismatches", op, applied[op], failed[op]);
+      end
+    end
+    $display("F2I final-stage bits: %0d vectors, %0d mismatches", bits_checked, bits_failed);
+    if (errors != 0) begin
+      $fatal(1, "FAIL: %0d mismatches in %0d vectors from %s", errors, count, path);
+    end
+    $display("PASS: %0d vectors from %s", count, path);
+    $finish;
+  end
+
+endmodule
