@@ -24,6 +24,7 @@ module fsc_link_sender (
 
 `ifndef SYNTHESIS
   credit_limit: assert property (@(posedge clk) disable iff (reset) !(grant && credit_q == 2'd2));
+  send_with_credit: assert property (@(posedge clk) disable iff (reset) !(send && credit_q == 2'd0 && !grant));
 `endif
 
 endmodule

@@ -260,4 +260,11 @@ module fsc_operand
     execute_scalar_c_q <= scalar_operand[2];
   end
 
+`ifndef SYNTHESIS
+  for (genvar b = 0; b < 4; b++) begin : g_read_check
+    one_reader: assert property (@(posedge clk) disable iff (reset)
+      $onehot0({source0_read[b], source1_read[b], source2_read[b], send_read[b]}));
+  end
+`endif
+
 endmodule

@@ -139,6 +139,11 @@ module fsc_writeback
   end
 
 `ifndef SYNTHESIS
+  for (genvar b = 0; b < 4; b++) begin : g_write_check
+    one_writer: assert property (@(posedge clk) disable iff (reset)
+      $onehot0({phase3[b] & vector_stage.write, phase0[b] & scalar_stage.write, return_banks[b], dispatch_banks[b]}));
+  end
+
   one_return_bank: assert property (@(posedge clk) disable iff (reset) !return_valid || $onehot(return_bank));
   one_dispatch_bank: assert property (@(posedge clk) disable iff (reset) !dispatch_valid || $onehot(dispatch_bank));
   return_before_dispatch: assert property (@(posedge clk) disable iff (reset)
