@@ -67,8 +67,8 @@ module fsc_dispatch #(
     end
   end
 
-  // pixel compare in two stages: equality with every thread, then with the resident ones.
-  // Pixel registers change only when the head is allocated, so the head waits for a new compare.
+  // pixel compare in two stages, equality with every thread and then with the resident ones.
+  // pixel registers change only when the head is allocated, so a new head always sees them settled.
   for (genvar t = 0; t < THREADS; t++) begin : g_compare
     assign pixel_equal[t] = pixel[t] == head_pixel;
   end

@@ -144,6 +144,7 @@ module fsc_texture #(
   logic [6:0]         lookup_address_q;
   logic               lookup_ok_q;
   slot_entry_t        head_entry;
+  logic               lookup_clk;
 
   assign head_entry = slot_table[head_slot];
 
@@ -155,7 +156,15 @@ module fsc_texture #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  fsc_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (head_valid & ~lookup_valid_q),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
     for (int t = 0; t < THREADS; t++) begin
       lookup_thread_q[t] <= head_entry.thread == 6'(t);
     end
