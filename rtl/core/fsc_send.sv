@@ -181,7 +181,7 @@ module fsc_send
     read_pixel  = 24'd0;
     read_index  = 6'd0;
     for (int t = 0; t < THREADS; t++) begin
-      read_record = read_record | ({$bits(send_fields_t){read_thread_q[t]}} & record[t]);
+      read_record = read_record | (read_thread_q[t] ? record[t] : '0);
       read_pixel  = read_pixel | ({24{read_thread_q[t]}} & pixel[t]);
       read_index  = read_index | ({6{read_thread_q[t]}} & 6'(t));
     end
