@@ -76,7 +76,8 @@ module fsc_send
   logic [THREADS-1:0] read_thread_q;
   logic               read_emit_q;
   logic [3:0]         read_bank_q;
-  logic [LOCALS-1:0]  read_above_q;
+  logic [LOCALS-2:0]  read_local;
+  logic [LOCALS-1:0]  read_above;
   logic               data_valid_q;
   logic               data_emit_q;
   logic               color_full_q;
@@ -92,7 +93,6 @@ module fsc_send
   logic [LOCALS-1:0]  chosen_emit;
   logic [THREADS-1:0] chosen_thread;
   logic [LOCALS-1:0]  bank_above;
-  logic [LOCALS-1:0]  chosen_above;
 
   assign color_open   = ~color_full_q & ~(read_valid_q & read_emit_q) & ~(data_valid_q & data_emit_q);
   assign request_open = ~request_full_q & slot_available_q & ~(read_valid_q & ~read_emit_q) & ~(data_valid_q & ~data_emit_q);
@@ -144,21 +144,23 @@ module fsc_send
       read_thread_q <= '0;
       read_emit_q   <= 1'b0;
       read_bank_q   <= 4'd0;
-      read_above_q  <= '0;
     end else begin
       read_valid_q  <= |candidates;
       read_thread_q <= chosen_thread;
       read_emit_q   <= |(chosen & chosen_emit);
       read_bank_q   <= decide_bank;
-      read_above_q  <= chosen_above;
     end
   end
 
-  // round-robin pointer of each bank
-  assign chosen_above[0] = 1'b0;
+  // round-robin pointer of each bank, set in the read cycle
+  for (genvar l = 0; l < LOCALS - 1; l++) begin : g_read_local
+    assign read_local[l] = |read_thread_q[4 * l +: 4];
+  end
 
-  for (genvar l = 1; l < LOCALS; l++) begin : g_chosen_above
-    assign chosen_above[l] = |chosen[l-1:0];
+  assign read_above[0] = 1'b0;
+
+  for (genvar l = 1; l < LOCALS; l++) begin : g_read_above
+    assign read_above[l] = |read_local[l-1:0];
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_pointer
@@ -166,7 +168,7 @@ module fsc_send
       if (reset) begin
         above_q[b] <= '0;
       end else if (read_valid_q && read_bank_q[b]) begin
-        above_q[b] <= read_above_q;
+        above_q[b] <= read_above;
       end
     end
   end
