@@ -56,6 +56,13 @@ module fsc_fp16_mad (
   assign nan_factor = factor[14:10] == 5'h1F && factor[9:0] != 10'd0;
   assign nan_addend = addend[14:10] == 5'h1F && addend[9:0] != 10'd0;
 
+  // signs
+  logic sign_product;
+  logic subtract;
+
+  assign sign_product = a[15] ^ (factor[15] & ~from_integer);
+  assign subtract = ~from_integer & (sign_product ^ addend[15]);
+
   // stage 1: product as two rows
   // The hidden bits stay set because a zero or subnormal factor always takes
   // the special result. For an add the rows carry a alone, so the operation
@@ -94,7 +101,8 @@ module fsc_fp16_mad (
   // right, so when it is far larger the product stays below its rounding
   // position and acts as sticky. Bit 0 of the aligned addend is the sticky
   // of the bits shifted out. Both exponent differences are formed from the
-  // operand pins and selected afterwards.
+  // operand pins and selected afterwards. For a subtraction the addend is
+  // inverted before the shift, which then fills with ones.
   logic [10:0]       mantissa_addend;
   logic [7:0]        distance_mad;
   logic [7:0]        distance_add;
@@ -102,6 +110,7 @@ module fsc_fp16_mad (
   logic              addend_first;
   logic [5:0]        shift_amount;
   logic [7:0]        exponent_base;
+  logic [98:0]       addend_extended;
   logic [34:0]       addend_shifted;
   logic [10:0]       addend_lost;
   logic [35:0]       addend_aligned;
@@ -121,7 +130,8 @@ module fsc_fp16_mad (
   assign shift_distance = use_add ? distance_add : distance_mad;
   assign addend_first = shift_distance[7] & ~use_mul & ~from_integer;
   assign shift_amount = shift_distance[5:0] & {6{~addend_first}};
-  assign addend_shifted = {mantissa_addend, 24'd0} >> shift_amount;
+  assign addend_extended = {{64{subtract}}, {mantissa_addend, 24'd0} ^ {35{subtract}}} >> shift_amount;
+  assign addend_shifted = addend_extended[34:0];
 
   // An integer sits at bit 1 of the frame, where the exponent is 50.
   always_comb begin
@@ -142,18 +152,14 @@ module fsc_fp16_mad (
     end
   end
 
-  assign addend_aligned = {addend_shifted, addend_lost != 11'd0};
+  assign addend_aligned = {addend_shifted, (addend_lost != 11'd0) ^ subtract};
 
   // stage 1: special results
-  logic        sign_product;
-  logic        subtract;
   logic        inf_product;
   logic        invalid;
   logic        special;
   logic [15:0] special_value;
 
-  assign sign_product = a[15] ^ (factor[15] & ~from_integer);
-  assign subtract = ~from_integer & (sign_product ^ addend[15]);
   assign inf_product = inf_a | inf_factor;
   assign invalid = nan_a | nan_factor | nan_addend | (inf_a & zero_factor) | (zero_a & inf_factor) | (inf_product & inf_addend & subtract);
   assign special = from_integer ? a == 16'd0 : invalid | inf_product | inf_addend | zero_a | zero_factor;
@@ -196,8 +202,8 @@ module fsc_fp16_mad (
   end
 
   // stage 2: product rows and addend in one carry-propagate addition
-  // For a subtraction the addend is inverted, so total is P - C - 1, its
-  // complement is C - P and total_plus_one is P - C.
+  // For a subtraction the addend arrives inverted, so total is P - C - 1,
+  // its complement is C - P and total_plus_one is P - C.
   logic [36:0] first_frame;
   logic [36:0] second_frame;
   logic [36:0] addend_frame;
@@ -210,7 +216,7 @@ module fsc_fp16_mad (
 
   assign first_frame = {14'd0, row_first_q1, 1'b0};
   assign second_frame = {14'd0, row_second_q1, 1'b0};
-  assign addend_frame = {1'b0, addend_q1} ^ {37{subtract_q1}};
+  assign addend_frame = {subtract_q1, addend_q1};
   assign partial_sum = first_frame ^ second_frame ^ addend_frame;
   assign partial_carry = {(first_frame[35:0] & second_frame[35:0]) | (first_frame[35:0] & addend_frame[35:0]) | (second_frame[35:0] & addend_frame[35:0]), 1'b0};
   assign total = partial_sum + partial_carry;

@@ -15,6 +15,14 @@ if [ $# -eq 0 ]; then
 fi
 
 failed=0
+
+# the multiplier wiring must be the generator's current output
+python3 tests/units/mul11_wiring.py "$work/fsc_mul11.sv" > /dev/null
+if ! cmp -s "$work/fsc_mul11.sv" rtl/arith/fsc_mul11.sv; then
+  echo "rtl/arith/fsc_mul11.sv differs from the output of tests/units/mul11_wiring.py"
+  failed=1
+fi
+
 for bench in "$@"; do
   echo "== $bench"
   if ! verilator --binary --timing -j 4 -Wall -Wno-fatal --top-module "$bench" \

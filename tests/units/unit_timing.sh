@@ -1,7 +1,7 @@
 #!/bin/sh
 # Quick synthesis of one arithmetic unit with Yosys and ABC on the ASAP7 slow
-# corner (SS, 0.63 V, 100 C), then OpenSTA on the netlist. Reports cells and
-# the worst path into each register stage.
+# corner (SS, 0.63 V, 100 C), then buffering and timing in OpenROAD. Reports
+# cells and the worst path into each register stage.
 #
 # usage: tests/units/unit_timing.sh TOP [RVT|LVT]
 set -eu
@@ -13,6 +13,7 @@ work=$root/build/arith/timing/$top-$vt
 library=$root/build/arith/lib/$vt
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 mkdir -p "$work" "$library"
+rm -f "$work/netlist.v" "$work/cells.txt" "$work/timing.log"
 
 case $vt in
   RVT) tag=R ;;
@@ -46,8 +47,8 @@ write_verilog -noattr $work/netlist.v
 EOF
 TMPDIR=/tmp yosys -q -l "$work/yosys.log" -s "$work/synth.ys" > /dev/null
 
-# ABC leaves register outputs and ports unbuffered, so the design gets the
-# router's pre-placement gain buffering before timing.
+# ABC leaves register outputs and ports unbuffered, so the netlist gets
+# OpenROAD's pre-placement gain buffering before timing.
 lef=$FLOW_HOME/platforms/asap7/lef
 cat > "$work/timing.tcl" <<EOF
 read_lef $lef/asap7_tech_1x_201209.lef
@@ -95,5 +96,9 @@ report_tns
 report_wns
 EOF
 openroad -no_splash -exit "$work/timing.tcl" > "$work/timing.log" 2>&1
+if ! grep -q "^wns" "$work/timing.log"; then
+  echo "timing run failed, see $work/timing.log" >&2
+  exit 1
+fi
 grep -E "Chip area|cells$" "$work/cells.txt" | head -3
 grep -E "^stage|^from|^before|^buffers|slack|^tns|^wns" "$work/timing.log"
