@@ -208,10 +208,7 @@ class Core:
     def status_word(self):
         resident = sum(thread.state != "free" for thread in self.thread_state)
         pending = sum(thread.state == "sleep" for thread in self.thread_state)
-        word = self.sticky | (resident << 3) | (pending << 9)
-        if self.revision == "A0":
-            word &= ~STATUS_FP16_OVERFLOW
-        return word
+        return self.sticky | (resident << 3) | (pending << 9)
 
     def clear_status(self, mask):
         self.sticky &= ~(mask & STICKY_BITS)

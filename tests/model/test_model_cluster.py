@@ -29,6 +29,8 @@ def test_program_beats_low_then_high():
         assert model.cores[number].program[0xFF] == words[0]
         assert model.cores[number].program[0] == words[1]
     assert model.cores[1].program[0xFF] is None
+    load = cluster.parse_loads(beats)[0]
+    assert [beat[1:] for beat in load.core_beats()] == [(0, 0xFF, 0), (1, 0xFF, 0), (0, 0, 0), (1, 0, 0)]
 
 
 def test_uniform_address_bits_ignored_and_empty_mask():

@@ -68,12 +68,23 @@ def test_contexts_limited_by_window():
 
 
 def test_window_fault_reads_zero_and_drops_write():
-    unit = make_core("mov r20, r0 ; mov r2.x, r1.x\n add r3, r17, r0 ; set src0.reg=17\n emit r3, 0",
-                     window=4)
+    unit = make_core("add r3, r17, r0\n emit r3, 0", window=4)
     colors = unit.run(fragments(1), no_texture)
     assert floats(colors[0].color) == [0.0, 1.0, 2.0, 3.0]
     assert unit.status_word() == core.STATUS_WINDOW_FAULT
+
+    unit = make_core("mov r20, r0\n emit r0, 0", window=4)
+    unit.run(fragments(1), no_texture)
+    assert unit.status_word() == core.STATUS_WINDOW_FAULT
     assert unit.banks[0][20] == 0
+
+
+def test_status_clear():
+    unit = make_core("mov r20, r0\n tex r2, r0, 0\n emit r0, 0", window=4)
+    unit.run(fragments(2, same_pixel=True), lambda coords, index: coords)
+    assert unit.status_word() == core.STATUS_WINDOW_FAULT | core.STATUS_PIXEL_HOLD
+    unit.clear_status(core.STATUS_PIXEL_HOLD | 0x7FF8)
+    assert unit.status_word() == core.STATUS_WINDOW_FAULT
     unit.clear_status(0xFFFF)
     assert unit.status_word() == 0
 
@@ -147,15 +158,16 @@ def test_live_bits_during_run():
         return coords
 
     unit.run(fragments(3), texture)
-    assert observed[-1] >> 3 & 0x3F == 3
+    # the third request finds three residents, two of them asleep
+    assert observed == [3 << 3, 3 << 3 | 1 << 9, 3 << 3 | 2 << 9]
     assert unit.status_word() == 0
 
 
 def test_revision_b0_hooks():
     program = "f2i r2.x, r1.x ; rnd\n mul r2.y, r1.y, c0.x\n emit r2, 0"
-    for revision, expected_x, expected_status in (("A0", 0, 0), ("B0", 0, core.STATUS_FP16_OVERFLOW)):
+    for revision, expected_x, expected_status in (("A0", 3, 0), ("B0", 4, core.STATUS_FP16_OVERFLOW)):
         unit = make_core(program, revision=revision, uniforms=[vec(30000, 0, 0, 0)])
-        colors = unit.run([Fragment(attr0=0, attr1=vec(0.5, 4))], no_texture)
+        colors = unit.run([Fragment(attr0=0, attr1=vec(3.5, 4))], no_texture)
         assert component(colors[0].color, 0) == expected_x
         assert component(colors[0].color, 1) == fp16.POS_INF
         assert unit.status_word() == expected_status
@@ -174,6 +186,9 @@ def test_load_port_and_errors():
     assert unit.uniforms[5] == 0x55
     with pytest.raises(core.ModelError):
         unit.pload_beat(1, 1, 8, 0)
+    unit.pload_beat(1, 0, 8, 0)
+    with pytest.raises(core.ModelError):
+        unit.pload_beat(1, 1, 9, 0)
     with pytest.raises(core.ModelError, match="unloaded"):
         unit.run([Fragment(pc=9)], no_texture)
 
@@ -181,6 +196,7 @@ def test_load_port_and_errors():
     looping = make_core("mov r2, r0\n" * 256)
     with pytest.raises(core.ModelError, match="without EMIT"):
         looping.run(fragments(1), no_texture, limit=300)
+    assert looping.issued == 300
 
 
 def test_fragment_word():

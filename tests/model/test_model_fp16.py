@@ -353,6 +353,44 @@ def test_lg2_exhaustive():
         previous = key
 
 
+def formula_result(name, a):
+    """The table path written as values: y from the table, then the scaling."""
+    exponent = ((a >> 10) & 0x1F) - 15
+    m = a & 0x3FF
+    if name == "rcp":
+        if m == 0:
+            value = 2.0 ** -exponent
+        else:
+            value = 2.0 ** (-exponent - 1) * (1 + ((tables.interpolate(tables.RCP, m) - 4096) >> 2) / 1024)
+    elif name == "rsq":
+        q = exponent // 2
+        if exponent % 2 == 0 and m == 0:
+            value = 2.0 ** -q
+        else:
+            table = tables.RSQ_EVEN if exponent % 2 == 0 else tables.RSQ_ODD
+            value = 2.0 ** (-q - 1) * (1 + ((tables.interpolate(table, m) - 4096) >> 2) / 1024)
+    elif name == "ex2":
+        x = math.floor(float(exact(a)) * 1024)
+        value = 2.0 ** (x >> 10) * (1 + ((tables.interpolate(tables.EX2, x & 1023) - 4096) >> 2) / 1024)
+    else:
+        value = (exponent * 4096 + tables.interpolate(tables.LG2, m)) / 4096
+    if value != 0 and abs(value) < 2.0 ** -14:
+        return fp16.POS_ZERO
+    return half_bits(value)
+
+
+def test_table_functions_follow_formula():
+    rng = random.Random(16)
+    inputs = list(range(0x3C00, 0x4000)) + [rng.randrange(0x0400, 0x7C00) for _ in range(3000)]
+    for a in inputs:
+        assert fp16.rcp(a) == formula_result("rcp", a), hex(a)
+        assert fp16.rsq(a) == formula_result("rsq", a), hex(a)
+        assert fp16.lg2(a) == formula_result("lg2", a), hex(a)
+        if float(exact(a)) < 16:
+            assert fp16.ex2(a) == formula_result("ex2", a), hex(a)
+            assert fp16.ex2(a | 0x8000) == formula_result("ex2", a | 0x8000), hex(a)
+
+
 def test_table_interpolation_rule():
     # 0x3C21: i = 1, f = 1, y = 7944 + ((7710 - 7944) * 1 >> 5) = 7936
     y = tables.interpolate(tables.RCP, 0x021)
@@ -369,6 +407,7 @@ def test_vector_and_scalar_dispatch():
     assert fp16.scalar_op(fp16.SOP_NOP, 1, 2, 3) is None
     assert fp16.scalar_op(9, 1, 2, 3) is None
     assert fp16.scalar_op(fp16.SOP_F2I, 0x4100, 0, 0, rnd=1) == 2
+    assert fp16.scalar_op(fp16.SOP_F2I, 0x4300, 0, 0, rnd=1) == 3
     assert fp16.scalar_op(fp16.SOP_F2I, 0x4100, 0, 0, rnd=1, revision="B0") == 2
     assert fp16.scalar_op(fp16.SOP_F2I, 0x4300, 0, 0, rnd=1, revision="B0") == 4
     assert fp16.scalar_op(fp16.SOP_F2I, 0x4300, 0, 0, rnd=0, revision="B0") == 3
@@ -381,4 +420,7 @@ def test_overflow_predicate():
     assert fp16.vector_overflow(fp16.VOP_ADD, 0x7BFF, 0x7BFF, 0)
     assert not fp16.vector_overflow(fp16.VOP_MIN, 0x7BFF, 0x7BFF, 0)
     assert fp16.scalar_overflow(fp16.SOP_EX2, 0x4C00, 0, 0)
+    assert not fp16.scalar_overflow(fp16.SOP_EX2, 0x7C00, 0, 0)
+    assert fp16.scalar_overflow(fp16.SOP_MAD, 0x7BFF, 0x4000, 0x0000)
+    assert not fp16.scalar_overflow(fp16.SOP_MAD, 0x7BFF, 0x4000, 0x7E00)
     assert not fp16.scalar_overflow(fp16.SOP_RCP, 0x0000, 0, 0)

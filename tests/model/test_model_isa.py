@@ -24,6 +24,8 @@ def test_field_positions(name, lsb, width):
 def test_source_layout():
     source = isa.Source(reg=0x2A, uni=1, swz=0x1B, neg=1, abs=1)
     assert source.encode() == 0x2A | 1 << 6 | 0x1B << 7 | 1 << 15 | 1 << 16
+    assert isa.Source(neg=1, swz=0).encode() == 1 << 15
+    assert isa.Source(abs=1, swz=0).encode() == 1 << 16
     assert [source.lane(lane) for lane in range(4)] == [3, 2, 1, 0]
 
 

@@ -38,4 +38,6 @@ def test_printout(capsys):
     assert lines[1] == "6'd0: rcp_entry = 14'd8192;"
     assert len(lines) == 34
     assert tables.main(["--format", "hex", "lg2"]) == 0
-    assert capsys.readouterr().out.splitlines()[-1] == "20 1000"
+    lines = capsys.readouterr().out.splitlines()
+    assert lines[2] == "01 00b6"
+    assert lines[-1] == "20 1000"

@@ -52,10 +52,16 @@ def test_generator_covers_corners(tmp_path):
     assert any(result == fp16.POS_INF and fp16.is_finite(a) and fp16.is_finite(b)
                for vop, a, b, c, result in lane if vop == fp16.VOP_MUL)
 
-    # every segment of every table, and every F2I rounding bit pattern
+    # results at the overflow and flush boundaries from operands that are not corners
+    boundary = [row for row in lane if row[0] == fp16.VOP_MUL and row[4] & 0x7FFF in (0x0400, 0x7BFF)
+                and row[1] not in vectors.CORNERS and row[2] not in vectors.CORNERS]
+    assert len(boundary) >= 8
+
+    # both ends of every segment of every table, and every F2I rounding bit pattern
     for sop in (fp16.SOP_RCP, fp16.SOP_RSQ, fp16.SOP_LG2):
-        segments = {(row[2] & 0x3FF) >> 5 for row in scalar if row[0] == sop}
-        assert segments == set(range(32))
+        fractions = {row[2] & 0x3FF for row in scalar if row[0] == sop}
+        assert {m >> 5 for m in fractions if m & 31 == 0} == set(range(32))
+        assert {m >> 5 for m in fractions if m & 31 == 31} == set(range(32))
     f2i_bits = {tuple(row[6:9]) for row in scalar if row[0] == fp16.SOP_F2I}
     assert len(f2i_bits) == 8
 
