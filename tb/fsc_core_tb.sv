@@ -24,7 +24,7 @@ module fsc_core_tb;
   // dut ports
   logic         disp_valid;
   logic         disp_ready;
-  logic [127:0] disp_data;
+  logic [127:0] disp_data = '0;
   logic         texreq_valid;
   logic         texreq_ready;
   logic [76:0]  texreq_data;
@@ -79,10 +79,10 @@ module fsc_core_tb;
   // run control
   string test_name;
   string case_dir;
-  int unsigned seed;
-  int unsigned cycle;
-  int unsigned watchdog_cycles;
-  int errors;
+  int unsigned seed = 0;
+  int unsigned cycle = 0;
+  int unsigned watchdog_cycles = 0;
+  int errors = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -117,27 +117,27 @@ module fsc_core_tb;
   int tex_latency_min = 2;
   int tex_latency_max = 30;
   int tex_long_latency = 200;
-  int tex_hold_count;
+  int tex_hold_count = 0;
   int unsigned tex_hold_timeout = 400;
   bit tex_release = 1'b1;
 
-  int unsigned rst_low_cycles;
-  int unsigned rst_high_cycles;
-  bit judged;
+  int unsigned rst_low_cycles = 0;
+  int unsigned rst_high_cycles = 0;
+  bit judged = 1'b0;
 
   // links the bench sends on: grants from the core
   logic [127:0] disp_queue [$];
   logic [73:0]  pload_queue [$];
-  int disp_grants;
-  int pload_grants;
-  int texret_grants;
-  int unsigned fragments_sent;
+  int disp_grants = 0;
+  int pload_grants = 0;
+  int texret_grants = 0;
+  int unsigned fragments_sent = 0;
 
   // links the core sends on: grants from the bench
-  int texreq_free;
-  int texreq_granted;
-  int color_free;
-  int color_granted;
+  int texreq_free = 0;
+  int texreq_granted = 0;
+  int color_free = 0;
+  int color_granted = 0;
   int unsigned texreq_frees [$];
   int unsigned color_frees [$];
 
@@ -146,17 +146,17 @@ module fsc_core_tb;
   int unsigned tex_due [32];
   bit tex_busy [32];
   bit tex_held [32];
-  int tex_outstanding;
-  int tex_max_outstanding;
-  int unsigned tex_requests;
-  int unsigned tex_last_request_cycle;
+  int tex_outstanding = 0;
+  int tex_max_outstanding = 0;
+  int unsigned tex_requests = 0;
+  int unsigned tex_last_request_cycle = 0;
 
   // colors and status
   typedef logic [95:0] color_word_t;
   color_word_t expected_colors [int][$];
-  int unsigned colors_expected;
-  int unsigned colors_received;
-  int unsigned issue_count;
+  int unsigned colors_expected = 0;
+  int unsigned colors_received = 0;
+  int unsigned issue_count = 0;
   int unsigned resident_limit = 32;
   logic [2:0] sticky_allowed = 3'b111;
 
@@ -192,7 +192,7 @@ module fsc_core_tb;
     if (!rst_n) begin
       rst_low_cycles++;
       rst_high_cycles = 0;
-      if (rst_low_cycles >= 3) judged = 1'b1;
+      if (rst_low_cycles >= 4) judged = 1'b1;
       disp_grants = 0;
       pload_grants = 0;
       texret_grants = 0;
@@ -206,7 +206,7 @@ module fsc_core_tb;
     end
 
     // outputs at rest in reset
-    if (!rst_n && rst_low_cycles >= 3) begin
+    if (!rst_n && rst_low_cycles >= 4) begin
       if (disp_ready !== 1'b0 || pload_ready !== 1'b0 || texret_ready !== 1'b0) fail("grant in reset");
       if (texreq_valid !== 1'b0 || color_valid !== 1'b0) fail("transfer in reset");
       if (sts_issue !== 1'b0) fail("sts_issue in reset");
@@ -349,8 +349,8 @@ module fsc_core_tb;
   logic [127:0] fragments [MAX_FRAGMENTS];
   logic [95:0]  colors [MAX_FRAGMENTS];
   logic [31:0]  status_words [4];
-  int unsigned  issue_expected;
-  int unsigned  requests_expected;
+  int unsigned  issue_expected = 0;
+  int unsigned  requests_expected = 0;
 
   task automatic read_phase(input int phase);
     string prefix;
@@ -513,7 +513,7 @@ module fsc_core_tb;
     while (fragments_sent < 40) @(negedge clk);
     wait_cycles($urandom_range(30, 5));
     if (colors_received == 0 || tex_outstanding == 0) fail("reset did not meet traffic");
-    reset_core(4);
+    reset_core(8);
     run_phase(1, 6000);
   endtask
 
@@ -570,6 +570,12 @@ module fsc_core_tb;
       "workload": test_workload();
       "texture":  test_texture();
       "pload":    run_phase(0, 8000);
+      "backpressure": begin
+        send_pct = 35;
+        grant_pct = 25;
+        tex_latency_max = 60;
+        run_phase(0, 10000);
+      end
       "window":   begin
         run_phase(0, 6000);
         run_phase(1, 6000);

@@ -112,10 +112,10 @@ module fsc_top_tb;
   // run control
   string test_name;
   string case_dir;
-  int unsigned seed;
-  int unsigned cycle;
-  int unsigned watchdog_cycles;
-  int errors;
+  int unsigned seed = 0;
+  int unsigned cycle = 0;
+  int unsigned watchdog_cycles = 0;
+  int errors = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -140,50 +140,48 @@ module fsc_top_tb;
   int tex_latency_min = 4;
   int tex_latency_max = 40;
   int tex_long_latency = 300;
-  int tex_hold_count;
+  int tex_hold_count = 0;
   int unsigned tex_hold_timeout = 600;
   bit tex_release = 1'b1;
 
   // reset tracking: outputs are judged only once the reset has had time to act
-  int unsigned rst_low_cycles;
-  int unsigned rst_high_cycles;
-  bit clk_side_judged;
-  int unsigned presetn_low_pclks;
-  bit pclk_side_judged;
+  int unsigned rst_low_cycles = 0;
+  int unsigned rst_high_cycles = 0;
+  bit clk_side_judged = 1'b0;
+  int unsigned presetn_low_pclks = 0;
+  bit pclk_side_judged = 1'b0;
 
   // dispatch and load sources
   logic [127:0] disp_queue [$];
   logic [63:0]  pload_queue [$];
-  bit disp_fire;
-  bit pload_fire;
-  int unsigned fragments_sent;
-  int unsigned load_beats_sent;
+  bit disp_fire = 1'b0;
+  bit pload_fire = 1'b0;
+  int unsigned fragments_sent = 0;
+  int unsigned load_beats_sent = 0;
 
   // texture unit
   logic [63:0] tex_texel [256];
   int unsigned tex_due [256];
   bit tex_busy [256];
   bit tex_held [256];
-  int tex_outstanding;
-  int tex_max_outstanding;
-  int unsigned tex_requests;
-  int unsigned tex_returns;
-  int unsigned tex_last_request_cycle;
-  int credits;
-  bit texreq_fire;
-  bit texreq_pending;
-  logic [79:0] texreq_last;
-  int unsigned requests_per_core [CORES];
+  int tex_outstanding = 0;
+  int tex_max_outstanding = 0;
+  int unsigned tex_requests = 0;
+  int unsigned tex_returns = 0;
+  int unsigned tex_last_request_cycle = 0;
+  int credits = 0;
+  bit texreq_fire = 1'b0;
+  bit texreq_pending = 1'b0;
+  logic [79:0] texreq_last = '0;
 
   // color sink
   typedef logic [95:0] color_word_t;
   color_word_t expected_colors [int][$];
-  int unsigned colors_expected;
-  int unsigned colors_received;
-  bit color_fire;
-  bit color_pending;
-  logic [95:0] color_last;
-  bit colors_prefix_only;
+  int unsigned colors_expected = 0;
+  int unsigned colors_received = 0;
+  bit color_fire = 1'b0;
+  bit color_pending = 1'b0;
+  logic [95:0] color_last = '0;
 
   // texel function shared with the case generator
   function automatic logic [63:0] texel_of(input logic [63:0] coords, input logic [7:0] index);
@@ -303,7 +301,6 @@ module fsc_top_tb;
         tex_outstanding++;
         if (tex_outstanding > tex_max_outstanding) tex_max_outstanding = tex_outstanding;
         tex_requests++;
-        requests_per_core[tag[7:5]]++;
         tex_last_request_cycle = cycle;
         if (tex_outstanding > CORES * 32) fail("more texture requests outstanding than request slots");
       end
@@ -368,8 +365,7 @@ module fsc_top_tb;
   endtask
 
   // apb side
-  bit apb_lock;
-  bit apb_access_phase;
+  bit apb_lock = 1'b0;
 
   always @(negedge pclk) begin
     if (!presetn) begin
@@ -466,8 +462,8 @@ module fsc_top_tb;
   logic [95:0]  colors [MAX_FRAGMENTS];
   logic [31:0]  status_words [CORES * 4];
   int unsigned  issue_expected [CORES];
-  int unsigned  requests_expected;
-  int unsigned  resident_limit;
+  int unsigned  requests_expected = 0;
+  int unsigned  resident_limit = 32;
 
   task automatic read_phase(input int phase);
     string prefix;
@@ -567,7 +563,7 @@ module fsc_top_tb;
   endtask
 
   // snapshot and issue counts since the last reset
-  int unsigned snap_cycles;
+  int unsigned snap_cycles = 0;
   int unsigned snap_issue [CORES];
 
   task automatic take_snapshot();
@@ -591,8 +587,8 @@ module fsc_top_tb;
   endtask
 
   // live status while traffic runs
-  bit poll_enable;
-  bit poll_running;
+  bit poll_enable = 1'b0;
+  bit poll_running = 1'b0;
   logic [15:0] sticky_allowed [CORES];
 
   task automatic poll_status();

@@ -24,6 +24,7 @@ import argparse
 import copy
 import random
 import sys
+import zlib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -389,11 +390,14 @@ def run_core_phase(core, phase, name):
     pixels = [f.pixel for f in phase.fragments]
     word = core.status_word()
     mask = 0xFFFF
-    if len(set(pixels)) != len(pixels):
+    if 0 in phase.pixel_hold:
+        word = (word & ~core_model.STATUS_PIXEL_HOLD) | (phase.pixel_hold[0] << 2)
+    elif len(set(pixels)) != len(pixels):
         mask &= ~core_model.STATUS_PIXEL_HOLD
     else:
         word &= ~core_model.STATUS_PIXEL_HOLD
-    held = (len(pixels) << 3) | (len(pixels) << 9) if phase.held_status else 0
+    resident_pixels = len(set(pixels))
+    held = (resident_pixels << 3) | (resident_pixels << 9) if phase.held_status else 0
     core.clear_status(0xFFFF)
     resident = 4 * core_model.contexts_per_bank(THREADS, phase.window)
     return colors, [(word, mask, held)], [core.issued - issued_before], \
@@ -593,7 +597,6 @@ def case_apb(seed):
         if fault:
             instr = builder.alu(vop=fp16.VOP_ADD, uniform_slot=None)
             instr.src[1] = source(registers + 3)
-            instr.vdst = rng.randrange(registers)
         if illegal:
             builder.alu(sop=9 + rng.randrange(7))
         builder.tex(TEX_HELD | rng.randrange(64))
@@ -1013,15 +1016,37 @@ def core_case_status(seed):
     builder.tex(TEX_HELD | rng.randrange(64))
     builder.alu()
     builder.emit()
-    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats([(0x20, builder.encoded())])
+    clean = random_program(rng, 4, 1)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + \
+        program_beats([(0x20, builder.encoded()), (0x40, clean)])
     phase.fragments = [fragment(rng, *pixel(serial), 0x20) for serial in range(12)]
+    # a second fragment of the first pixel waits behind the held thread
+    phase.fragments.append(fragment(rng, *pixel(0), 0x40))
+    phase.pixel_hold = {0: 1}
     phase.hold = 12
     phase.held_status = True
     case.phases.append(phase)
     return case
 
 
-CORE_CASES = (core_case_workload, core_case_texture, core_case_pload, core_case_window, core_case_arith,
+def core_case_backpressure(seed):
+    rng = random.Random(seed)
+    case = Case("backpressure", seed, "core")
+    phase = Phase()
+    programs, address = workload_programs(rng, 3, 0x10, 8, 2)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+    fragments = workload_fragments(rng, 90, programs)
+    for serial in range(5, 90, 6):
+        fragments[serial].x, fragments[serial].y = fragments[serial - 2].x, fragments[serial - 2].y
+    late = [(address, random_program(rng, 6, 1, uniforms=range(32, 40)))]
+    phase.mid_loads = program_beats(late) + cluster_model.uniform_load(ALL_CORES, 0x20, uniform_values(rng, 8))
+    phase.fragments = fragments + workload_fragments(rng, 30, late, row=10)
+    phase.split = len(fragments)
+    case.phases.append(phase)
+    return case
+
+
+CORE_CASES = (core_case_workload, core_case_backpressure, core_case_texture, core_case_pload, core_case_window, core_case_arith,
               core_case_reset, core_case_status)
 
 CASES = (case_workload, case_texture, case_backpressure, case_pload, case_reset_core, case_reset_apb,
@@ -1034,8 +1059,8 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--only", nargs="*", default=None, help="cases such as top/workload core/arith")
     arguments = parser.parse_args()
-    for number, make in enumerate(CASES + CORE_CASES):
-        case = make(arguments.seed * 1000 + number)
+    for make in CASES + CORE_CASES:
+        case = make(arguments.seed * 1000003 + zlib.crc32(make.__name__.encode()) % 1000003)
         if arguments.only and f"{case.level}/{case.name}" not in arguments.only:
             continue
         if case.level == "top":
