@@ -185,7 +185,11 @@ class Cluster:
         self.cores[core].clear_status(mask)
 
 
-def run(loads, fragments, texture, steer=STEER_RESET, window=WINDOW_RESET, threads=32,
+def _no_texture(coords, index):
+    raise ModelError("a program sent a texture request but no texture function was given")
+
+
+def run(loads, fragments, steer=STEER_RESET, window=WINDOW_RESET, texture=_no_texture, threads=32,
         revision="A0", limit=4096):
     """Load programs and uniforms, run fragments and return a RunResult.
 

@@ -21,6 +21,19 @@ whole destination, and an ALU result is defined when the operands it used
 were.  A color whose ``defined`` mask is not 0xF depends on timing, and so does
 a texture request with undefined coordinates; both are listed in
 ``Core.timing_dependent``.  Uniforms are undefined until loaded.
+
+Readings of the interface that the text leaves open:
+
+- All three source fields are read and window-checked on every instruction.
+  vdst is checked when the vector operation is defined and not NOP (whatever
+  vmask holds), sdst when swe is set and the scalar operation is defined and
+  not NOP, and tdst on TEX.
+- A second or third uniform source reads zero, and its modifiers still apply.
+- The B0 overflow flag counts vector lanes enabled by vmask and the scalar
+  result, when their write is not dropped by the window check.
+- A texture request takes the lowest free slot.
+- On the core's load port, a program word is written when its upper half
+  arrives, at the address of that beat.
 """
 
 from collections import deque

@@ -77,7 +77,7 @@ def test_run_orders_colors_per_pixel():
             for y in range(2):
                 fragments.append(Fragment(attr0=x, attr1=(repeat << 16) | y, x=x, y=y))
     steer = cluster.steer_table([0, 0, 5, 5, 2, 2, 7, 7])
-    result = cluster.run(loads, fragments, echo_texture, steer=steer, window=8)
+    result = cluster.run(loads, fragments, steer, 8, echo_texture)
 
     assert len(result.colors) == len(fragments)
     for (x, y), colors in result.by_pixel.items():
@@ -101,6 +101,6 @@ def test_words_at_the_pins():
 def test_status_per_core():
     loads = cluster.program_load(0xFF, 0, isa.assemble("mov r30, r0\n emit r0, 0"))
     fragments = [Fragment(x=1, y=0), Fragment(x=1, y=0)]
-    result = cluster.run(loads, fragments, echo_texture, window=4)
+    result = cluster.run(loads, fragments, window=4)
     assert result.status[1] == core.STATUS_WINDOW_FAULT | core.STATUS_PIXEL_HOLD
     assert result.status[0] == 0
