@@ -64,8 +64,8 @@ module fsc_fp16_mad (
   assign subtract = ~from_integer & (sign_product ^ addend[15]);
 
   // stage 1: product as two rows
-  // The hidden bits stay set because a zero or subnormal factor always takes
-  // the special result. For an add the rows carry a alone, so the operation
+  // the hidden bits stay set because a zero or subnormal factor always takes
+  // the special result. for an add the rows carry a alone, so the operation
   // select stays off the multiplier inputs.
   logic [21:0] tree_first;
   logic [21:0] tree_second;
@@ -97,11 +97,11 @@ module fsc_fp16_mad (
   end
 
   // stage 1: addend alignment
-  // The addend starts two bits above the top of the product and only shifts
+  // the addend starts two bits above the top of the product and only shifts
   // right, so when it is far larger the product stays below its rounding
-  // position and acts as sticky. Bit 0 of the aligned addend is the sticky
-  // of the bits shifted out. Both exponent differences are formed from the
-  // operand pins and selected afterwards. For a subtraction the addend is
+  // position and acts as sticky. bit 0 of the aligned addend is the sticky
+  // of the bits shifted out. both exponent differences are formed from the
+  // operand pins and selected afterwards. for a subtraction the addend is
   // inverted before the shift, which then fills with ones.
   logic [10:0]       mantissa_addend;
   logic [7:0]        distance_mad;
@@ -125,15 +125,15 @@ module fsc_fp16_mad (
     end
   end
 
-  assign distance_mad = 8'(a[14:10]) + 8'(b[14:10]) + ~8'(c[14:10]);
-  assign distance_add = 8'(a[14:10]) + ~8'(b[14:10]) + 8'd15;
+  assign distance_mad = {3'd0, a[14:10]} + {3'd0, b[14:10]} + {3'b111, ~c[14:10]};
+  assign distance_add = {3'd0, a[14:10]} + {3'b111, ~b[14:10]} + 8'd15;
   assign shift_distance = use_add ? distance_add : distance_mad;
   assign addend_first = shift_distance[7] & ~use_mul & ~from_integer;
   assign shift_amount = shift_distance[5:0] & {6{~addend_first}};
   assign addend_extended = {{64{subtract}}, {mantissa_addend, 24'd0} ^ {35{subtract}}} >> shift_amount;
   assign addend_shifted = addend_extended[34:0];
 
-  // An integer sits at bit 1 of the frame, where the exponent is 50.
+  // an integer sits at bit 1 of the frame, where the exponent is 50.
   always_comb begin
     if (from_integer) begin
       exponent_base = 8'd50;
@@ -202,7 +202,7 @@ module fsc_fp16_mad (
   end
 
   // stage 2: product rows and addend in one carry-propagate addition
-  // For a subtraction the addend arrives inverted, so total is P - C - 1,
+  // for a subtraction the addend arrives inverted, so total is P - C - 1,
   // its complement is C - P and total_plus_one is P - C.
   logic [36:0] first_frame;
   logic [36:0] second_frame;
@@ -293,7 +293,7 @@ module fsc_fp16_mad (
   end
 
   // stage 4: round to nearest even, then range
-  // The incremented fraction and exponent are formed beside the sticky and
+  // the incremented fraction and exponent are formed beside the sticky and
   // only selected by it.
   logic              sticky;
   logic              round_up;

@@ -211,8 +211,8 @@ module fsc_function_table (
     endcase
   endfunction
 
-  // Each table is read by the index alone and the table select comes last.
-  // The entry pair is fixed for each index, so the difference is a constant
+  // each table is read by the index alone and the table select comes last.
+  // the entry pair is fixed for each index, so the difference is a constant
   // of the table and no subtractor is built.
   logic [13:0] base_choice [5][32];
   logic [8:0]  difference_choice [5][32];

@@ -5,7 +5,7 @@ module fsc_leading_zeros #(
   output logic [5:0]       count
 );
 
-  // A one just below the value stops an all-zero count at WIDTH.
+  // a one just below the value stops an all-zero count at WIDTH.
   logic [63:0] padded;
   logic [31:0] valid_2;
   logic [31:0] count_2;

@@ -124,7 +124,7 @@ module fsc_scalar_unit (
   end
 
   // stage 3: operands of the final stage
-  // The guard, round, sticky, sign and rnd registers have no load in this
+  // the guard, round, sticky, sign and rnd registers have no load in this
   // revision and are kept for the rounding convert of the next one.
   logic [15:0] final_value;
   (* keep *) logic final_guard;
@@ -144,7 +144,7 @@ module fsc_scalar_unit (
 
   // stage 1: table index and weight
   // EX2 works on X = floor(a * 1024), so a negative a takes the complement of
-  // its magnitude, less one when bits were cut off. An X below -14 * 1024
+  // its magnitude, less one when bits were cut off. an X below -14 * 1024
   // gives +0 at the end of the table path.
   logic [28:0]       ex2_window;
   logic [13:0]       ex2_whole;
@@ -178,7 +178,7 @@ module fsc_scalar_unit (
   end
 
   // stage 1: table result exponents
-  // With E = exponent - 15 and q = E >>> 1, the RSQ exponents 14 - q and
+  // with E = exponent - 15 and q = E >>> 1, the RSQ exponents 14 - q and
   // 15 - q are (44 - exponent) >> 1 and (46 - exponent) >> 1 biased.
   logic [5:0] rsq_table_exponent;
   logic [5:0] rsq_exact_exponent;
@@ -208,8 +208,8 @@ module fsc_scalar_unit (
   end
 
   // stage 1: LG2 total E * 4096 + y, formed as a magnitude
-  // A negative total is |E| * 4096 - y, which the interpolation adder forms
-  // from the complement of its rows. Outside E = 0 and E = -1 the leading one
+  // a negative total is |E| * 4096 - y, which the interpolation adder forms
+  // from the complement of its rows. outside E = 0 and E = -1 the leading one
   // of the magnitude follows from E, so the rounding shift is known here.
   logic       lg2_negative;
   logic [4:0] lg2_scale;
