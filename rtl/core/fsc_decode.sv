@@ -171,35 +171,37 @@ module fsc_decode
   logic            window_fault;
   logic            illegal;
 
-  for (genvar k = 0; k < 3; k++) begin : g_source_decode
-    assign address[k]          = decode_base_q + {1'b0, source_reg[k]};
-    assign bank_read[k]        = ~source_uniform[k] & source_in_window[k];
-    assign execute.swizzle[k]  = source[k][14:7];
-    assign execute.negate[k]   = source[k][15];
-    assign execute.absolute[k] = source[k][16];
+  always_comb begin
+    address[0] = decode_base_q + {1'b0, source_reg[0]};
+    address[1] = decode_base_q + {1'b0, source_reg[1]};
+    address[2] = decode_base_q + {1'b0, source_reg[2]};
+    bank_read  = ~source_uniform & source_in_window;
+
+    execute.swizzle          = {source[2][14:7], source[1][14:7], source[0][14:7]};
+    execute.negate           = {source[2][15], source[1][15], source[0][15]};
+    execute.absolute         = {source[2][16], source[1][16], source[0][16]};
+    execute.vop              = vop;
+    execute.sop              = sop;
+    execute.round            = round;
+    execute.scalar_select[0] = decode_word_q[72:69];
+    execute.scalar_select[1] = decode_word_q[76:73];
+    execute.scalar_select[2] = decode_word_q[80:77];
+
+    vector.write   = vector_writes & vdst_in_window & (vmask != 4'd0);
+    vector.mask    = vmask;
+    vector.address = decode_base_q + {1'b0, vdst};
+
+    scalar.write     = scalar_writes & sdst_in_window;
+    scalar.component = scomp;
+    scalar.address   = decode_base_q + {1'b0, sdst};
+
+    send_fields.emit         = is_emit;
+    send_fields.address      = address[0];
+    send_fields.zero         = source_uniform[0] | ~source_in_window[0];
+    send_fields.immediate    = immediate;
+    send_fields.tdst_address = decode_base_q + {1'b0, tdst};
+    send_fields.tdst_ok      = tdst_in_window;
   end
-
-  assign execute.vop              = vop;
-  assign execute.sop              = sop;
-  assign execute.round            = round;
-  assign execute.scalar_select[0] = decode_word_q[72:69];
-  assign execute.scalar_select[1] = decode_word_q[76:73];
-  assign execute.scalar_select[2] = decode_word_q[80:77];
-
-  assign vector.write   = vector_writes & vdst_in_window & (vmask != 4'd0);
-  assign vector.mask    = vmask;
-  assign vector.address = decode_base_q + {1'b0, vdst};
-
-  assign scalar.write     = scalar_writes & sdst_in_window;
-  assign scalar.component = scomp;
-  assign scalar.address   = decode_base_q + {1'b0, sdst};
-
-  assign send_fields.emit         = is_emit;
-  assign send_fields.address      = address[0];
-  assign send_fields.zero         = source_uniform[0] | ~source_in_window[0];
-  assign send_fields.immediate    = immediate;
-  assign send_fields.tdst_address = decode_base_q + {1'b0, tdst};
-  assign send_fields.tdst_ok      = tdst_in_window;
 
   assign window_fault = (~source_uniform[0] & ~source_in_window[0])
                       | (~source_uniform[1] & ~source_in_window[1])

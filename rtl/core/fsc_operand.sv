@@ -104,11 +104,17 @@ module fsc_operand
   assign uniform_read_address = read0_uniform_address_q;
 
   // read data of a bank, chosen by a select registered with its read
-  function automatic logic [63:0] bank_data(input logic [3:0] select, input logic [63:0] data [4]);
-    return ({64{select[0]}} & data[0])
-         | ({64{select[1]}} & data[1])
-         | ({64{select[2]}} & data[2])
-         | ({64{select[3]}} & data[3]);
+  logic [3:0][63:0] bank_word;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_word
+    assign bank_word[b] = bank_read_data[b];
+  end
+
+  function automatic logic [63:0] bank_data(input logic [3:0] select, input logic [3:0][63:0] word);
+    return ({64{select[0]}} & word[0])
+         | ({64{select[1]}} & word[1])
+         | ({64{select[2]}} & word[2])
+         | ({64{select[3]}} & word[3]);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -125,7 +131,7 @@ module fsc_operand
     end
   end
 
-  assign send_data = bank_data(send_select_q, bank_read_data);
+  assign send_data = bank_data(send_select_q, bank_word);
 
   // read stages
   always_ff @(posedge clk) begin
@@ -168,7 +174,7 @@ module fsc_operand
     read2_bank_read_q    <= read1_bank_read_q[2];
     read2_uniform_q      <= read1_uniform_q[2:1];
     read2_execute_q      <= read1_execute_q;
-    read2_source0_q      <= bank_data(read1_select_q, bank_read_data)
+    read2_source0_q      <= bank_data(read1_select_q, bank_word)
                           | ({64{read1_uniform_q[0]}} & uniform_read_data);
     read2_uniform_data_q <= uniform_read_data;
   end
@@ -184,26 +190,22 @@ module fsc_operand
   always_ff @(posedge swizzle_clk) begin
     swizzle_execute_q <= read2_execute_q;
     swizzle_source0_q <= read2_source0_q;
-    swizzle_source1_q <= bank_data(read2_select_q, bank_read_data)
+    swizzle_source1_q <= bank_data(read2_select_q, bank_word)
                        | ({64{read2_uniform_q[1]}} & read2_uniform_data_q);
     swizzle_source2_q <= {64{read2_uniform_q[2]}} & read2_uniform_data_q;
   end
 
   // swizzle stage: source 2 arrives from its bank in this cycle
-  logic [2:0][63:0] source;
-  logic [2:0][63:0] modified;
+  localparam logic [63:0] SIGN_BITS = 64'h8000_8000_8000_8000;
+
+  logic [63:0] source [3];
+  logic [63:0] modified [3];
+  logic [15:0] lane_operand [3][4];
+  logic [15:0] scalar_operand [3];
 
   assign source[0] = swizzle_source0_q;
   assign source[1] = swizzle_source1_q;
-  assign source[2] = bank_data(swizzle_select_q, bank_read_data) | swizzle_source2_q;
-
-  // modifiers act on the sign bit of every component
-  for (genvar k = 0; k < 3; k++) begin : g_modifier
-    for (genvar j = 0; j < 4; j++) begin : g_component
-      assign modified[k][16 * j +: 15] = source[k][16 * j +: 15];
-      assign modified[k][16 * j + 15]  = (source[k][16 * j + 15] & ~swizzle_execute_q.absolute[k]) ^ swizzle_execute_q.negate[k];
-    end
-  end
+  assign source[2] = bank_data(swizzle_select_q, bank_word) | swizzle_source2_q;
 
   function automatic logic [15:0] component(input logic [63:0] value, input logic [1:0] index);
     case (index)
@@ -214,12 +216,19 @@ module fsc_operand
     endcase
   endfunction
 
-  logic [2:0][3:0][15:0] lane_operand;
-  logic [2:0][15:0]      scalar_operand;
-
+  // modifiers act on the sign bit of every component, then each lane takes its component
   for (genvar k = 0; k < 3; k++) begin : g_swizzle
+    logic [7:0] swizzle;
+    logic       negate;
+    logic       absolute;
+
+    assign swizzle     = swizzle_execute_q.swizzle[k];
+    assign negate      = swizzle_execute_q.negate[k];
+    assign absolute    = swizzle_execute_q.absolute[k];
+    assign modified[k] = (source[k] & ~({64{absolute}} & SIGN_BITS)) ^ ({64{negate}} & SIGN_BITS);
+
     for (genvar i = 0; i < 4; i++) begin : g_lane
-      assign lane_operand[k][i] = component(modified[k], swizzle_execute_q.swizzle[k][2 * i +: 2]);
+      assign lane_operand[k][i] = component(modified[k], swizzle[2 * i +: 2]);
     end
   end
 
@@ -252,9 +261,9 @@ module fsc_operand
     execute_vop_q      <= swizzle_execute_q.vop;
     execute_sop_q      <= swizzle_execute_q.sop;
     execute_round_q    <= swizzle_execute_q.round;
-    execute_a_q        <= lane_operand[0];
-    execute_b_q        <= lane_operand[1];
-    execute_c_q        <= lane_operand[2];
+    execute_a_q        <= {lane_operand[0][3], lane_operand[0][2], lane_operand[0][1], lane_operand[0][0]};
+    execute_b_q        <= {lane_operand[1][3], lane_operand[1][2], lane_operand[1][1], lane_operand[1][0]};
+    execute_c_q        <= {lane_operand[2][3], lane_operand[2][2], lane_operand[2][1], lane_operand[2][0]};
     execute_scalar_a_q <= scalar_operand[0];
     execute_scalar_b_q <= scalar_operand[1];
     execute_scalar_c_q <= scalar_operand[2];
