@@ -88,12 +88,11 @@ if {$mode eq "func"} {
   port_budget $at_clk 450 {pload_valid pload_data[*]} {pload_ready}
   port_budget $at_clk 500 {color_ready} {color_valid color_data[*]}
   port_budget $at_pclk 4000 $apb_inputs $apb_outputs
-  port_budget $at_clk 400 $clk_scan_inputs $clk_scan_outputs
-  port_budget $at_pclk 4000 {scan_in[32]} {scan_out[32]}
 
-  # A scan output carries data only while shifting, and shift mode times it. In func it shows the
-  # last flop of a chain, which may sit in a core of the top row, 500 um from its pin.
-  set_false_path -to [get_ports {scan_out[*]}]
+  # The scan ports carry data only while shifting, where they get 4 ns outside. In func they get no
+  # outside delay, because a chain may run through a core of the top row, 500 um from its pins.
+  port_budget $at_clk 0 $clk_scan_inputs $clk_scan_outputs
+  port_budget $at_pclk 0 {scan_in[32]} {scan_out[32]}
 } else {
   port_budget $at_clk 4000 [concat $clk_inputs $clk_scan_inputs rst_n] [concat $clk_outputs $clk_scan_outputs]
   port_budget $at_pclk 4000 [concat $apb_inputs {scan_in[32]} presetn] [concat $apb_outputs {scan_out[32]}]

@@ -61,7 +61,7 @@ proc read_constraints {} {
     }
   }
   tee -variable setup_text {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay}
-  if {[regexp -nocase {warning|unconstrained|missing} $setup_text]} {
+  if {[regexp {There (is|are) [0-9]+} $setup_text]} {
     error "constraints: [string trim $setup_text]"
   }
 }

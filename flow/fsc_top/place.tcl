@@ -7,8 +7,9 @@ set_dont_use $dont_use
 set density 0.6
 global_placement -density $density
 
-# Chains 0 to 31 shift on clk: chain 4c+j runs through a share of the top's clk flops and then through
-# chain j of core c. The shares are cut by row and column so that each lies near its core. Chain 32
+# Chains 0 to 31 shift on clk: chain 4c+j runs through chain j of core c and then through a share of
+# the top's clk flops, cut by row and column so that each share lies near its core. The core comes
+# first so that its scan input has a net of its own, which the core's timing model needs. Chain 32
 # holds every pclk flop.
 set block [ord::get_db_block]
 set clk_flops [lsort -command {apply {{a b} {
@@ -26,8 +27,8 @@ for {set row 0} {$row < 4} {incr row} {
     set core [$block findInst u_core[expr {2 * $row + $column}]]
     set shares [scan_order $flops 4 5.4]
     for {set chain 0} {$chain < 4} {incr chain} {
-      set elements [lmap flop [scan_end_clear [lindex $shares $chain]] { list $flop SI QN }]
-      lappend elements [list $core "scan_in\[$chain\]" "scan_out\[$chain\]"]
+      set elements [list [list $core "scan_in\[$chain\]" "scan_out\[$chain\]"]]
+      lappend elements {*}[lmap flop [scan_end_clear [lindex $shares $chain]] { list $flop SI QN }]
       set index [expr {4 * (2 * $row + $column) + $chain}]
       scan_connect "scan_in\[$index\]" $elements "scan_out\[$index\]"
       lappend chains [lindex $shares $chain]
