@@ -5,6 +5,9 @@ module fsc_core_tb;
   localparam int MAX_LOAD = 2048;
   localparam int MAX_FRAGMENTS = 1024;
   localparam int META_WORDS = 16;
+  localparam int META_COUNT = 9;
+  localparam logic [31:0] TRAILER_NARROW = 32'h1555_5555;
+  localparam logic [31:0] TRAILER_WIDE = 32'h5555_5555;
   localparam int ERROR_LIMIT = 20;
   localparam int LINK_ENTRIES = 2;
 
@@ -344,11 +347,11 @@ module fsc_core_tb;
 
   // phase data
   logic [31:0]  meta [META_WORDS];
-  logic [73:0]  load_beats [MAX_LOAD];
-  logic [73:0]  mid_beats [MAX_LOAD];
-  logic [127:0] fragments [MAX_FRAGMENTS];
-  logic [95:0]  colors [MAX_FRAGMENTS];
-  logic [31:0]  status_words [4];
+  logic [73:0]  load_beats [MAX_LOAD + 1];
+  logic [73:0]  mid_beats [MAX_LOAD + 1];
+  logic [127:0] fragments [MAX_FRAGMENTS + 1];
+  logic [95:0]  colors [MAX_FRAGMENTS + 1];
+  logic [31:0]  status_words [5];
   int unsigned  issue_expected = 0;
   int unsigned  requests_expected = 0;
 
@@ -361,6 +364,15 @@ module fsc_core_tb;
       fail($sformatf("phase %0d of %s is larger than the bench holds", phase, case_dir));
       finish_run();
     end
+    if (meta[META_COUNT] !== TRAILER_NARROW) begin
+      fail($sformatf("%smeta.hex missing or short", prefix));
+      finish_run();
+    end
+    load_beats[meta[META_LOADS]] = '0;
+    mid_beats[meta[META_MID_LOADS]] = '0;
+    fragments[meta[META_FRAGMENTS]] = '0;
+    colors[meta[META_FRAGMENTS]] = '0;
+    status_words[4] = '0;
     if (meta[META_LOADS] > 0) $readmemh({prefix, "load.hex"}, load_beats);
     if (meta[META_MID_LOADS] > 0) $readmemh({prefix, "mid.hex"}, mid_beats);
     if (meta[META_FRAGMENTS] > 0) begin
@@ -368,6 +380,14 @@ module fsc_core_tb;
       $readmemh({prefix, "color.hex"}, colors);
     end
     $readmemh({prefix, "status.hex"}, status_words);
+    if ((meta[META_LOADS] > 0 && load_beats[meta[META_LOADS]][31:0] !== TRAILER_WIDE) ||
+        (meta[META_MID_LOADS] > 0 && mid_beats[meta[META_MID_LOADS]][31:0] !== TRAILER_WIDE) ||
+        (meta[META_FRAGMENTS] > 0 && fragments[meta[META_FRAGMENTS]][31:0] !== TRAILER_WIDE) ||
+        (meta[META_FRAGMENTS] > 0 && colors[meta[META_FRAGMENTS]][31:0] !== TRAILER_WIDE) ||
+        status_words[4] !== TRAILER_NARROW) begin
+      fail($sformatf("a file of %s is missing or does not match its meta counts", prefix));
+      finish_run();
+    end
     issue_expected += status_words[2];
     requests_expected += meta[META_REQUESTS];
     resident_limit = meta[META_RESIDENT];

@@ -7,6 +7,9 @@ module fsc_top_tb;
   localparam int MAX_LOAD = 2048;
   localparam int MAX_FRAGMENTS = 2048;
   localparam int META_WORDS = 16;
+  localparam int META_COUNT = 9;
+  localparam logic [31:0] TRAILER_NARROW = 32'h1555_5555;
+  localparam logic [31:0] TRAILER_WIDE = 32'h5555_5555;
   localparam int ERROR_LIMIT = 20;
   localparam logic [31:0] ID_VALUE = 32'hCF5C_0020;
 
@@ -366,6 +369,7 @@ module fsc_top_tb;
 
   // apb side
   bit apb_lock = 1'b0;
+  bit apb_trace = 1'b0;
 
   always @(negedge pclk) begin
     if (!presetn) begin
@@ -379,6 +383,10 @@ module fsc_top_tb;
     end
     if (pclk_side_judged && presetn && apb_pready === 1'b1 && !(apb_psel && apb_penable)) begin
       fail("apb_pready high outside an access phase");
+    end
+    if (apb_trace) begin
+      $display("apb %0t presetn %b psel %b penable %b pwrite %b paddr %03h pwdata %08h pready %b pslverr %b prdata %08h",
+               $time, presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pready, apb_pslverr, apb_prdata);
     end
   end
 
@@ -456,11 +464,11 @@ module fsc_top_tb;
 
   // phase data from the case generator
   logic [31:0]  meta [META_WORDS];
-  logic [63:0]  load_beats [MAX_LOAD];
-  logic [63:0]  mid_beats [MAX_LOAD];
-  logic [127:0] fragments [MAX_FRAGMENTS];
-  logic [95:0]  colors [MAX_FRAGMENTS];
-  logic [31:0]  status_words [CORES * 4];
+  logic [63:0]  load_beats [MAX_LOAD + 1];
+  logic [63:0]  mid_beats [MAX_LOAD + 1];
+  logic [127:0] fragments [MAX_FRAGMENTS + 1];
+  logic [95:0]  colors [MAX_FRAGMENTS + 1];
+  logic [31:0]  status_words [CORES * 4 + 1];
   int unsigned  issue_expected [CORES];
   int unsigned  requests_expected = 0;
   int unsigned  resident_limit = 32;
@@ -474,6 +482,15 @@ module fsc_top_tb;
       fail($sformatf("phase %0d of %s is larger than the bench holds", phase, case_dir));
       finish_run();
     end
+    if (meta[META_COUNT] !== TRAILER_NARROW) begin
+      fail($sformatf("%smeta.hex missing or short", prefix));
+      finish_run();
+    end
+    load_beats[meta[META_LOADS]] = '0;
+    mid_beats[meta[META_MID_LOADS]] = '0;
+    fragments[meta[META_FRAGMENTS]] = '0;
+    colors[meta[META_FRAGMENTS]] = '0;
+    status_words[CORES * 4] = '0;
     if (meta[META_LOADS] > 0) $readmemh({prefix, "load.hex"}, load_beats);
     if (meta[META_MID_LOADS] > 0) $readmemh({prefix, "mid.hex"}, mid_beats);
     if (meta[META_FRAGMENTS] > 0) begin
@@ -481,6 +498,14 @@ module fsc_top_tb;
       $readmemh({prefix, "color.hex"}, colors);
     end
     $readmemh({prefix, "status.hex"}, status_words);
+    if ((meta[META_LOADS] > 0 && load_beats[meta[META_LOADS]][31:0] !== TRAILER_WIDE) ||
+        (meta[META_MID_LOADS] > 0 && mid_beats[meta[META_MID_LOADS]][31:0] !== TRAILER_WIDE) ||
+        (meta[META_FRAGMENTS] > 0 && fragments[meta[META_FRAGMENTS]][31:0] !== TRAILER_WIDE) ||
+        (meta[META_FRAGMENTS] > 0 && colors[meta[META_FRAGMENTS]][31:0] !== TRAILER_WIDE) ||
+        status_words[CORES * 4] !== TRAILER_NARROW) begin
+      fail($sformatf("a file of %s is missing or does not match its meta counts", prefix));
+      finish_run();
+    end
     for (int n = 0; n < CORES; n++) issue_expected[n] += status_words[4*n + 2];
     requests_expected += meta[META_REQUESTS];
     resident_limit = meta[META_RESIDENT];
@@ -565,10 +590,16 @@ module fsc_top_tb;
   // snapshot and issue counts since the last reset
   int unsigned snap_cycles = 0;
   int unsigned snap_issue [CORES];
+  int unsigned snap_bench_cycle = 0;
+  int unsigned snap_fragments_left = 0;
+  realtime snap_time = 0;
 
   task automatic take_snapshot();
     logic [31:0] data;
     apb_write(ADDR_SNAPSHOT, 32'd1);
+    snap_bench_cycle = cycle;
+    snap_time = $realtime;
+    snap_fragments_left = disp_queue.size();
     apb_read(ADDR_SNAP_CYCLES, data);
     snap_cycles = data;
     for (int n = 0; n < CORES; n++) begin
@@ -679,11 +710,12 @@ module fsc_top_tb;
   endtask
 
   task automatic test_workload();
-    int unsigned window_start;
-    int unsigned window_end;
+    int unsigned window_cycles;
+    int unsigned bench_first;
     int unsigned cycles_first;
     int unsigned issue_first [CORES];
     int unsigned issued;
+    int unsigned tolerance;
     real permille;
     tex_latency_min = 8;
     tex_latency_max = 24;
@@ -692,29 +724,35 @@ module fsc_top_tb;
     read_phase(0);
     queue_loads(1'b0, meta[META_LOADS]);
     wait_loads_done();
+    $display("programs loaded at cycle %0d", cycle);
     queue_fragments(0, meta[META_FRAGMENTS]);
 
     // steady window once every core holds a full set of threads
-    while (fragments_sent < 320) @(negedge clk);
-    wait_cycles(100);
-    window_start = cycle;
-    $display("FIGURE window_start_ns %0d", int'($realtime));
+    while (fragments_sent < 300) @(negedge clk);
+    $display("%0d fragments sent at cycle %0d", fragments_sent, cycle);
     take_snapshot();
+    $display("FIGURE window_start_ns %0d", int'(snap_time));
+    bench_first = snap_bench_cycle;
     cycles_first = snap_cycles;
     issue_first = snap_issue;
-    wait_cycles(800);
+    wait_cycles(200);
     take_snapshot();
-    window_end = cycle;
-    $display("FIGURE window_end_ns %0d", int'($realtime));
-    if (disp_queue.size() == 0) fail("dispatch ran dry inside the steady window");
+    $display("FIGURE window_end_ns %0d", int'(snap_time));
+    if (snap_fragments_left == 0) fail("dispatch ran dry inside the steady window");
+    window_cycles = snap_cycles - cycles_first;
     issued = 0;
     for (int n = 0; n < CORES; n++) begin
       issued += snap_issue[n] - issue_first[n];
-      $display("core %0d issued %0d in %0d cycles", n, snap_issue[n] - issue_first[n], snap_cycles - cycles_first);
+      $display("core %0d issued %0d in %0d cycles", n, snap_issue[n] - issue_first[n], window_cycles);
     end
-    permille = 1000.0 * real'(issued) / (real'(CORES) * real'(snap_cycles - cycles_first));
+    permille = 1000.0 * real'(issued) / (real'(CORES) * real'(window_cycles));
     $display("FIGURE issue_permille %0d", int'(permille));
-    if (snap_cycles - cycles_first < window_end - window_start - 200) fail("snapshot cycle count too small");
+
+    // both snapshots travel the same path, so the pins see the same spacing
+    tolerance = int'(30.0 / clk_period_ns) + 8;
+    if (window_cycles + tolerance < snap_bench_cycle - bench_first || window_cycles > snap_bench_cycle - bench_first + tolerance) begin
+      fail($sformatf("SNAP_CYCLES advanced %0d over %0d cycles at the pins", window_cycles, snap_bench_cycle - bench_first));
+    end
     if (permille < 900.0) fail($sformatf("issue rate %0.1f per mille, below the sustained target", permille));
 
     start_poll();
@@ -897,9 +935,12 @@ module fsc_top_tb;
     queue_loads(1'b0, meta[META_LOADS]);
     wait_loads_done();
     queue_fragments(0, meta[META_FRAGMENTS]);
-    while (fragments_sent < 150) @(negedge clk);
+    while (colors_received < 40) @(negedge clk);
     wait_cycles($urandom_range(40, 10));
-    if (colors_received == 0 || tex_outstanding == 0) fail("reset did not meet traffic");
+    if (disp_queue.size() == 0) fail("dispatch finished before the reset");
+    if (colors_received == 0 || tex_outstanding == 0) begin
+      fail($sformatf("reset did not meet traffic: %0d colors, %0d requests outstanding", colors_received, tex_outstanding));
+    end
 
     // colors seen so far must be a prefix of each pixel's sequence
     rst_n = 1'b0;
@@ -983,7 +1024,8 @@ module fsc_top_tb;
       end
       apb_access(1'b0, ADDR_ID, 32'd0, data, error, aborted, 1'b1);
       if (error || aborted || data !== ID_VALUE) begin
-        fail($sformatf("read in the first pclk cycle after presetn: pslverr %0b data %08h", error, data));
+        fail($sformatf("attempt %0d: read of ID in the first pclk cycle after presetn: pslverr %0b aborted %0b data %08h",
+                       attempt, error, aborted, data));
       end
       apb_expect(ADDR_STEER, 32'h00FA_C688);
     end
@@ -1022,6 +1064,7 @@ module fsc_top_tb;
     case_dir = {"tests/cases/top/", test_name};
     watchdog_cycles = 20000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    apb_trace = $test$plusargs("apb_trace");
     credits = 0;
     flush_traffic();
 
