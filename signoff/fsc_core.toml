@@ -72,3 +72,8 @@ reason = "clear pulses on the live fields resident and tex_pending have no effec
 what = "constant_output"
 names = ["sts_word[15]"]
 reason = "fp16_overflow is reserved for revision B0 and reads 0 in A0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the core's reset arrives synchronous from the spine, so the core has no reset synchronizer for test_mode to hold released"
