@@ -81,9 +81,6 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-proc snap_x {x} { expr {$::margin + floor(($x - $::margin) / $::site_width + 1e-6) * $::site_width} }
-proc snap_y {y} { expr {$::margin + floor(($y - $::margin) / $::row_height + 1e-6) * $::row_height} }
-
 # macros
 # Ports and their registers fill the west strip. The banks stand in a 2x2 group with the operand
 # collector in the channel between the columns: the west column is mirrored so that every bank's
