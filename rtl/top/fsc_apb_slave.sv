@@ -22,6 +22,7 @@ module fsc_apb_slave (
   typedef enum logic [1:0] {
     IDLE,
     WAIT_ACK,
+    ABANDONED,
     FINISH
   } state_t;
 
@@ -32,13 +33,15 @@ module fsc_apb_slave (
   logic [11:2] paddr_q;
   logic [31:0] pwdata_q;
   logic        acknowledge_sync;
+  logic        start;
   logic        respond;
+  logic        held_clk;
   logic        prdata_clk;
 
   // pin capture
   always_ff @(posedge pclk) begin
     pwrite_q <= pwrite;
-    paddr_q  <= paddr[11:2];
+    paddr_q  <= paddr;
     pwdata_q <= pwdata;
     if (reset) begin
       psel_q    <= 1'b0;
@@ -49,10 +52,22 @@ module fsc_apb_slave (
     end
   end
 
-  // the master holds these until pready, which outlasts the request
-  assign write      = pwrite_q;
-  assign address    = paddr_q;
-  assign write_data = pwdata_q;
+  // request fields, held while the request is high
+  assign start = (state_q == IDLE) & psel_q & penable_q & ~acknowledge_sync;
+
+  fsc_clock_gate u_held_gate (
+    .clk         (pclk),
+    .enable      (start),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    write      <= pwrite_q;
+    address    <= paddr_q;
+    write_data <= pwdata_q;
+  end
 
   fsc_sync2 #(
     .RESET_VALUE (1'b0)
@@ -63,9 +78,11 @@ module fsc_apb_slave (
     .q     (acknowledge_sync)
   );
 
-  // four-phase handshake; a finished access waits for penable to fall, because
-  // the captured penable still shows the old access in the cycle after pready
-  assign respond = (state_q == WAIT_ACK) & acknowledge_sync;
+  // four-phase handshake. A finished access waits for penable to fall, because
+  // the captured penable still shows the old access in the cycle after pready.
+  // An access that the master gives up (presetn) completes its handshake
+  // without pready, so that its response cannot end a later access.
+  assign respond = (state_q == WAIT_ACK) & penable_q & acknowledge_sync;
 
   always_ff @(posedge pclk) begin
     if (reset) begin
@@ -78,14 +95,22 @@ module fsc_apb_slave (
       pslverr <= respond & response_error;
       case (state_q)
         IDLE: begin
-          if (psel_q && penable_q && !acknowledge_sync) begin
+          if (start) begin
             state_q <= WAIT_ACK;
             request <= 1'b1;
           end
         end
         WAIT_ACK: begin
           if (acknowledge_sync) begin
-            state_q <= FINISH;
+            state_q <= penable_q ? FINISH : IDLE;
+            request <= 1'b0;
+          end else if (!penable_q) begin
+            state_q <= ABANDONED;
+          end
+        end
+        ABANDONED: begin
+          if (acknowledge_sync) begin
+            state_q <= IDLE;
             request <= 1'b0;
           end
         end

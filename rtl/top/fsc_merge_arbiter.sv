@@ -72,8 +72,8 @@ module fsc_merge_arbiter #(
   end
 
 `ifndef SYNTHESIS
-  grant_onehot: assert property (@(posedge clk) disable iff (reset) $onehot0(grant));
-  grant_requested: assert property (@(posedge clk) disable iff (reset) (grant & ~request) == 3'b000);
+  grant_onehot: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant));
+  grant_requested: assert property (@(posedge clk) disable iff (reset !== 1'b0) (grant & ~request) == 3'b000);
 `endif
 
 endmodule

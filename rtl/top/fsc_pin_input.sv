@@ -69,7 +69,7 @@ module fsc_pin_input #(
   assign occupied = beat_valid | head_valid;
 
 `ifndef SYNTHESIS
-  push_only_beats: assert property (@(posedge clk) disable iff (reset) push |-> beat_valid);
+  push_only_beats: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> beat_valid);
 `endif
 
 endmodule

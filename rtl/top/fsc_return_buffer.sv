@@ -81,10 +81,10 @@ module fsc_return_buffer (
   end
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (reset)
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(capture_valid_q && write_pointer_q == {~read_pointer_q[4], read_pointer_q[3:0]}));
-  credit_bound: assert property (@(posedge clk) disable iff (reset) owed_q <= 5'd16);
-  credit_balance: assert property (@(posedge clk) disable iff (reset)
+  credit_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0) owed_q <= 5'd16);
+  credit_balance: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     owed_q + (write_pointer_q - read_pointer_q) <= 5'd16);
 `endif
 

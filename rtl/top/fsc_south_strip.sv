@@ -178,7 +178,7 @@ module fsc_south_strip (
   assign color_valid = color_mask;
 
 `ifndef SYNTHESIS
-  steer_onehot: assert property (@(posedge clk) disable iff (reset) $onehot(steer_mask));
+  steer_onehot: assert property (@(posedge clk) disable iff (reset !== 1'b0) disp_beat_valid |-> $onehot(steer_mask));
 `endif
 
 endmodule

@@ -77,8 +77,8 @@ module fsc_spine_climb #(
     end
 
 `ifndef SYNTHESIS
-    credit_limit: assert property (@(posedge clk) disable iff (reset) !(core_grant[c] && credit_q[c] == 2'd2));
-    send_with_credit: assert property (@(posedge clk) disable iff (reset) !(core_valid[c] && credit_q[c] == 2'd0));
+    credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(core_grant[c] && credit_q[c] == 2'd2));
+    send_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(core_valid[c] && credit_q[c] == 2'd0));
 `endif
   end
 

@@ -67,9 +67,9 @@ module fsc_spine_fifo #(
   assign head_data  = entry_q[0];
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (reset)
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
-  no_empty_pop: assert property (@(posedge clk) disable iff (reset) !(pop && count == '0));
+  no_empty_pop: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && count == '0));
 `endif
 
 endmodule

@@ -46,7 +46,7 @@ module fsc_spine_receiver #(
   end
 
 `ifndef SYNTHESIS
-  credit_balance: assert property (@(posedge clk) disable iff (reset)
+  credit_balance: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     {1'b0, owed_q} + {1'b0, count} <= 3'd2);
 `endif
 

@@ -320,9 +320,9 @@ module fsc_spine_row #(
 
 `ifndef SYNTHESIS
   // a core sees its inputs one cycle late, together with its registered reset
-  quiet_core_in_reset: assert property (@(posedge clk) reset_q |->
+  quiet_core_in_reset: assert property (@(posedge clk) reset_q === 1'b1 |->
     (core_disp_valid == 2'b00 && core_texret_valid == 2'b00 && core_pload_valid == 2'b00));
-  grants_after_start: assert property (@(posedge clk) disable iff (reset_q)
+  grants_after_start: assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
     (core_texreq_ready != 2'b00 || core_color_ready != 2'b00) |-> $past(start));
 `endif
 

@@ -90,7 +90,7 @@ module fsc_spine_skid #(
   assign occupied = (main_mask_q != '0) | skid_valid;
 
 `ifndef SYNTHESIS
-  no_skid_overflow: assert property (@(posedge clk) disable iff (reset) !(skid_load && skid_valid));
+  no_skid_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(skid_load && skid_valid));
 `endif
 
 endmodule
