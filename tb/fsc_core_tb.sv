@@ -351,7 +351,7 @@ module fsc_core_tb;
   logic [73:0]  mid_beats [MAX_LOAD + 1];
   logic [127:0] fragments [MAX_FRAGMENTS + 1];
   logic [95:0]  colors [MAX_FRAGMENTS + 1];
-  logic [31:0]  status_words [5];
+  logic [31:0]  status_words [6];
   int unsigned  issue_expected = 0;
   int unsigned  requests_expected = 0;
 
@@ -372,7 +372,7 @@ module fsc_core_tb;
     mid_beats[meta[META_MID_LOADS]] = '0;
     fragments[meta[META_FRAGMENTS]] = '0;
     colors[meta[META_FRAGMENTS]] = '0;
-    status_words[4] = '0;
+    status_words[5] = '0;
     if (meta[META_LOADS] > 0) $readmemh({prefix, "load.hex"}, load_beats);
     if (meta[META_MID_LOADS] > 0) $readmemh({prefix, "mid.hex"}, mid_beats);
     if (meta[META_FRAGMENTS] > 0) begin
@@ -384,7 +384,7 @@ module fsc_core_tb;
         (meta[META_MID_LOADS] > 0 && mid_beats[meta[META_MID_LOADS]][31:0] !== TRAILER_WIDE) ||
         (meta[META_FRAGMENTS] > 0 && fragments[meta[META_FRAGMENTS]][31:0] !== TRAILER_WIDE) ||
         (meta[META_FRAGMENTS] > 0 && colors[meta[META_FRAGMENTS]][31:0] !== TRAILER_WIDE) ||
-        status_words[4] !== TRAILER_NARROW) begin
+        status_words[5] !== TRAILER_NARROW) begin
       fail($sformatf("a file of %s is missing or does not match its meta counts", prefix));
       finish_run();
     end

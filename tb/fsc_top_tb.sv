@@ -8,6 +8,7 @@ module fsc_top_tb;
   localparam int MAX_FRAGMENTS = 2048;
   localparam int META_WORDS = 16;
   localparam int META_COUNT = 9;
+  localparam int STATUS_WORDS = 5;
   localparam logic [31:0] TRAILER_NARROW = 32'h1555_5555;
   localparam logic [31:0] TRAILER_WIDE = 32'h5555_5555;
   localparam int ERROR_LIMIT = 20;
@@ -122,7 +123,10 @@ module fsc_top_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  bit finished = 1'b0;
+
   task automatic finish_run();
+    finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -172,6 +176,7 @@ module fsc_top_tb;
   int unsigned tex_requests = 0;
   int unsigned tex_returns = 0;
   int unsigned tex_last_request_cycle = 0;
+  int unsigned core_requests [CORES];
   int credits = 0;
   bit texreq_fire = 1'b0;
   bit texreq_pending = 1'b0;
@@ -304,6 +309,7 @@ module fsc_top_tb;
         tex_outstanding++;
         if (tex_outstanding > tex_max_outstanding) tex_max_outstanding = tex_outstanding;
         tex_requests++;
+        core_requests[tag[7:5]]++;
         tex_last_request_cycle = cycle;
         if (tex_outstanding > CORES * 32) fail("more texture requests outstanding than request slots");
       end
@@ -384,7 +390,7 @@ module fsc_top_tb;
     if (pclk_side_judged && presetn && apb_pready === 1'b1 && !(apb_psel && apb_penable)) begin
       fail("apb_pready high outside an access phase");
     end
-    if (apb_trace) begin
+    if (apb_trace && !finished) begin
       $display("apb %0t presetn %b psel %b penable %b pwrite %b paddr %03h pwdata %08h pready %b pslverr %b prdata %08h",
                $time, presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pready, apb_pslverr, apb_prdata);
     end
@@ -468,8 +474,9 @@ module fsc_top_tb;
   logic [63:0]  mid_beats [MAX_LOAD + 1];
   logic [127:0] fragments [MAX_FRAGMENTS + 1];
   logic [95:0]  colors [MAX_FRAGMENTS + 1];
-  logic [31:0]  status_words [CORES * 4 + 1];
+  logic [31:0]  status_words [CORES * STATUS_WORDS + 1];
   int unsigned  issue_expected [CORES];
+  int unsigned  core_requests_expected [CORES];
   int unsigned  requests_expected = 0;
   int unsigned  resident_limit = 32;
 
@@ -490,7 +497,7 @@ module fsc_top_tb;
     mid_beats[meta[META_MID_LOADS]] = '0;
     fragments[meta[META_FRAGMENTS]] = '0;
     colors[meta[META_FRAGMENTS]] = '0;
-    status_words[CORES * 4] = '0;
+    status_words[CORES * STATUS_WORDS] = '0;
     if (meta[META_LOADS] > 0) $readmemh({prefix, "load.hex"}, load_beats);
     if (meta[META_MID_LOADS] > 0) $readmemh({prefix, "mid.hex"}, mid_beats);
     if (meta[META_FRAGMENTS] > 0) begin
@@ -502,11 +509,14 @@ module fsc_top_tb;
         (meta[META_MID_LOADS] > 0 && mid_beats[meta[META_MID_LOADS]][31:0] !== TRAILER_WIDE) ||
         (meta[META_FRAGMENTS] > 0 && fragments[meta[META_FRAGMENTS]][31:0] !== TRAILER_WIDE) ||
         (meta[META_FRAGMENTS] > 0 && colors[meta[META_FRAGMENTS]][31:0] !== TRAILER_WIDE) ||
-        status_words[CORES * 4] !== TRAILER_NARROW) begin
+        status_words[CORES * STATUS_WORDS] !== TRAILER_NARROW) begin
       fail($sformatf("a file of %s is missing or does not match its meta counts", prefix));
       finish_run();
     end
-    for (int n = 0; n < CORES; n++) issue_expected[n] += status_words[4*n + 2];
+    for (int n = 0; n < CORES; n++) begin
+      issue_expected[n] += status_words[STATUS_WORDS*n + 2];
+      core_requests_expected[n] += status_words[STATUS_WORDS*n + 4];
+    end
     requests_expected += meta[META_REQUESTS];
     resident_limit = meta[META_RESIDENT];
   endtask
@@ -567,9 +577,9 @@ module fsc_top_tb;
     logic [31:0] data;
     for (int n = 0; n < CORES; n++) begin
       apb_read(ADDR_STATUS + 12'(4*n), data);
-      if ((data & status_words[4*n + 1]) !== (status_words[4*n] & status_words[4*n + 1])) begin
-        fail($sformatf("STATUS%0d: expected %04h (mask %04h), read %08h", n, status_words[4*n],
-                       status_words[4*n + 1], data));
+      if ((data & status_words[STATUS_WORDS*n + 1]) !== (status_words[STATUS_WORDS*n] & status_words[STATUS_WORDS*n + 1])) begin
+        fail($sformatf("STATUS%0d: expected %04h (mask %04h), read %08h", n, status_words[STATUS_WORDS*n],
+                       status_words[STATUS_WORDS*n + 1], data));
       end
       if (data[31:16] !== 16'd0) fail($sformatf("STATUS%0d: upper bits %04h", n, data[31:16]));
       if (data[2:0] != 3'd0) begin
@@ -585,6 +595,12 @@ module fsc_top_tb;
       fail($sformatf("texture requests: expected %0d, seen %0d", requests_expected, tex_requests));
     end
     if (credits != RETURN_ENTRIES) fail($sformatf("return credits at rest: %0d", credits));
+    for (int n = 0; n < CORES; n++) begin
+      if (core_requests[n] != core_requests_expected[n]) begin
+        fail($sformatf("texture requests tagged core %0d: expected %0d, seen %0d", n, core_requests_expected[n],
+                       core_requests[n]));
+      end
+    end
   endtask
 
   // snapshot and issue counts since the last reset
@@ -642,7 +658,7 @@ module fsc_top_tb;
     for (int n = 0; n < CORES; n++) begin
       sticky_allowed[n] = 16'h0007;
       for (int bit_index = 0; bit_index < 3; bit_index++) begin
-        if (status_words[4*n + 1][bit_index] && !status_words[4*n][bit_index]) sticky_allowed[n][bit_index] = 1'b0;
+        if (status_words[STATUS_WORDS*n + 1][bit_index] && !status_words[STATUS_WORDS*n][bit_index]) sticky_allowed[n][bit_index] = 1'b0;
       end
     end
     poll_enable = 1'b1;
@@ -659,7 +675,11 @@ module fsc_top_tb;
   // resets
   task automatic clear_expectations();
     flush_traffic();
-    for (int n = 0; n < CORES; n++) issue_expected[n] = 0;
+    for (int n = 0; n < CORES; n++) begin
+      issue_expected[n] = 0;
+      core_requests_expected[n] = 0;
+      core_requests[n] = 0;
+    end
     requests_expected = 0;
     tex_requests = 0;
     tex_returns = 0;
@@ -864,7 +884,7 @@ module fsc_top_tb;
     wait_cycles(40);
     apb_expect(ADDR_CLUSTER, 32'd1);
     for (int n = 0; n < CORES; n++) begin
-      apb_expect(ADDR_STATUS + 12'(4*n), 32'(status_words[4*n + 3][15:0] & 16'h7FF8), 32'hFFFF_FFF8);
+      apb_expect(ADDR_STATUS + 12'(4*n), 32'(status_words[STATUS_WORDS*n + 3][15:0] & 16'h7FF8), 32'hFFFF_FFF8);
     end
     apb_write(ADDR_WINDOW, 32'd3);
     apb_expect(ADDR_CLUSTER, 32'd3);
@@ -888,12 +908,12 @@ module fsc_top_tb;
 
     // sticky status bits, cleared one at a time where two are set
     for (int n = 0; n < CORES; n++) begin
-      apb_expect(ADDR_STATUS + 12'(4*n), status_words[4*n], status_words[4*n + 1]);
-      if (status_words[4*n][0] && status_words[4*n][1]) begin
+      apb_expect(ADDR_STATUS + 12'(4*n), status_words[STATUS_WORDS*n], status_words[STATUS_WORDS*n + 1]);
+      if (status_words[STATUS_WORDS*n][0] && status_words[STATUS_WORDS*n][1]) begin
         apb_write(ADDR_STATUS + 12'(4*n), 32'h1);
         apb_expect(ADDR_STATUS + 12'(4*n), 32'h2, 32'hFFFF_FFFF);
         apb_write(ADDR_STATUS + 12'(4*n), 32'h2);
-      end else if (status_words[4*n][2:0] != 3'd0) begin
+      end else if (status_words[STATUS_WORDS*n][2:0] != 3'd0) begin
         apb_write(ADDR_STATUS + 12'(4*n), 32'hFFFF_FFFF);
       end
     end

@@ -13,8 +13,9 @@ trailer line (1 followed by fives):
     pK_mid.hex     load beats sent after the first `split` fragments
     pK_disp.hex    fragment words in dispatch order
     pK_color.hex   expected color word of each fragment, in the same order
-    pK_status.hex  four words a core: status value, status mask, instructions
-                   issued, status while held threads wait (apb case only)
+    pK_status.hex  five words a core: status value, status mask, instructions
+                   issued, status while held threads wait (apb and status
+                   cases), texture requests
 
 The core bench reads the same layout from tests/cases/core, with load beats in
 the core's 74-bit port format.  The expected values come from the reference
@@ -266,14 +267,14 @@ class Case:
 
     def write_phase(self, directory, number, phase, cluster):
         if self.level == "top":
-            colors, status, issued, requests, resident = run_phase(cluster, phase, self.name)
+            colors, status, issued, core_requests, resident = run_phase(cluster, phase, self.name)
             loads, mid_loads = phase.loads, phase.mid_loads
         else:
-            colors, status, issued, requests, resident = run_core_phase(cluster, phase, self.name)
+            colors, status, issued, core_requests, resident = run_core_phase(cluster, phase, self.name)
             loads, mid_loads = core_beats(phase.loads), core_beats(phase.mid_loads)
         split = len(phase.fragments) if phase.split is None else phase.split
         meta = dict(loads=len(loads), fragments=len(phase.fragments), window=phase.window,
-                    steer=phase.steer, requests=requests, resident=resident,
+                    steer=phase.steer, requests=sum(core_requests), resident=resident,
                     mid_loads=len(mid_loads), split=split, hold=phase.hold)
         prefix = directory / f"p{number}_"
         self.write_hex(Path(f"{prefix}meta.hex"), [meta[name] for name in META], 8,
@@ -292,9 +293,9 @@ class Case:
         words = []
         for core in range(len(status)):
             value, mask, held = status[core]
-            words += [value, mask, issued[core], held]
+            words += [value, mask, issued[core], held, core_requests[core]]
         self.write_hex(Path(f"{prefix}status.hex"), words, 8,
-                       "per core: status, status mask, instructions issued, status while held")
+                       "per core: status, status mask, instructions issued, status while held, texture requests")
 
 
 def run_phase(cluster, phase, name):
@@ -317,7 +318,9 @@ def run_phase(cluster, phase, name):
 
     result = cluster.run(first, texel)
     colors = [None] * len(phase.fragments)
-    requests = len(result.requests)
+    requests = [0] * CORES
+    for core, _ in result.requests:
+        requests[core] += 1
     timing = list(result.timing_dependent)
     for color in result.colors:
         colors[color.sequence] = color.word()
@@ -326,7 +329,8 @@ def run_phase(cluster, phase, name):
             raise SystemExit(f"{name}: mid-phase loads change fragments already dispatched")
         cluster.load(phase.mid_loads)
         result = cluster.run(second, texel)
-        requests += len(result.requests)
+        for core, _ in result.requests:
+            requests[core] += 1
         timing += result.timing_dependent
         for color in result.colors:
             colors[split + color.sequence] = color.word()
@@ -404,7 +408,7 @@ def run_core_phase(core, phase, name):
     core.clear_status(0xFFFF)
     resident = 4 * core_model.contexts_per_bank(THREADS, phase.window)
     return colors, [(word, mask, held)], [core.issued - issued_before], \
-        len(core.requests) - requests_before, resident
+        [len(core.requests) - requests_before], resident
 
 
 # shared program pieces
