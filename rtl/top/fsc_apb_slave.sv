@@ -36,6 +36,9 @@ module fsc_apb_slave (
   logic        start;
   logic        respond;
   logic        held_clk;
+  logic        held_write_q;
+  logic [9:0]  held_address_q;
+  logic [31:0] held_write_data_q;
   logic        prdata_clk;
 
   // pin capture
@@ -64,10 +67,14 @@ module fsc_apb_slave (
   );
 
   always_ff @(posedge held_clk) begin
-    write      <= pwrite_q;
-    address    <= paddr_q;
-    write_data <= pwdata_q;
+    held_write_q      <= pwrite_q;
+    held_address_q    <= paddr_q;
+    held_write_data_q <= pwdata_q;
   end
+
+  assign write      = held_write_q;
+  assign address    = held_address_q;
+  assign write_data = held_write_data_q;
 
   fsc_sync2 #(
     .RESET_VALUE (1'b0)
