@@ -23,9 +23,17 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$
   gatesyn --run-record $(4)/synth.run.json tools/synth.tcl > $(4)/synth.log 2>&1 \
   || { tail -20 $(4)/synth.log; exit 1; }
 
-# $(call route,script,log,variables)
-route = $(3) laypnr -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+# $(call route,script,log,variables[,threads])
+route = $(3) laypnr -no_splash -threads $(or $(4),$(THREADS)) -exit $(1) > $(2) 2>&1 \
   || { tail -30 $(2); exit 1; }
+
+# $(call stream,def,gds,top,lefs,cell_gds,allowed_empty_cells,log)
+stream = klayout -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd top=$(3) -rd lefs='$(4)' \
+  -rd cell_gds='$(5)' -rd allow_empty='$(6)' > $(7) 2>&1 || { tail -20 $(7); exit 1; }; tail -1 $(7)
+
+# $(call draw,script,def,png,log)
+draw = QT_QPA_PLATFORM=offscreen DEF=$(2) IMAGE=$(3) openroad -no_splash -exit $(1) > $(4) 2>&1 \
+  || { tail -20 $(4); exit 1; }
 
 # $(call simulate,top,files,plusargs,log)
 simulate = poppy sim --timescale 1ns/1ps $(2) --top $(1) $(3) > $(4) 2>&1; status=$$?; tail -20 $(4); exit $$status
