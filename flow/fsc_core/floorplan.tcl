@@ -87,7 +87,13 @@ source $platform/openRoad/make_tracks.tcl
 # pin edge faces the channel. The program RAM stands on the east edge with its pins facing west to
 # the scheduler and decode, and the uniform RAM below it on the same edge.
 proc snap_x {x} { expr {$::margin + floor(($x - $::margin) / $::site_width + 1e-6) * $::site_width} }
-proc snap_y {y} { expr {$::margin + floor(($y - $::margin) / $::row_height + 1e-6) * $::row_height} }
+
+# The SRAMs' pins are M4 squares 0.012 um past each 0.048 um of macro height, so they meet the M4
+# tracks (0.012 past each 0.048 um of the die) only where the macro's origin is a multiple of 0.048 um.
+set m4_pitch 0.048
+proc snap_y {y {direction floor}} {
+  expr {[tcl::mathfunc::$direction [expr {$y / $::m4_pitch}]] * $::m4_pitch}
+}
 
 set core_left $margin
 set core_bottom $margin
@@ -111,7 +117,7 @@ place_macro -macro_name $program_ram \
   -location [list [snap_x [expr {$core_right - $program_width}]] [snap_y [expr {$core_top - $program_height}]]] \
   -orientation R0 -exact
 place_macro -macro_name $uniform_ram \
-  -location [list [snap_x [expr {$core_right - $uniform_width}]] $core_bottom] -orientation R0 -exact
+  -location [list [snap_x [expr {$core_right - $uniform_width}]] [snap_y $core_bottom ceil]] -orientation R0 -exact
 
 # every macro inside the core, clear of the others and fixed
 set macros {}
