@@ -106,6 +106,21 @@ proc check_grid {pin_layer} {
   }
 }
 
+# slow and fast corners in one session, so that the tree and the repairs see setup and hold together
+set corners {slow SS fast FF}
+
+proc read_corner_libraries {} {
+  define_corners {*}[dict keys $::corners]
+  dict for {name kit_corner} $::corners {
+    foreach lib [cell_libraries $kit_corner] {
+      read_liberty -corner $name $lib
+    }
+    foreach master $::sram_masters {
+      read_liberty -corner $name $::platform/lib/NLDM/$master.lib
+    }
+  }
+}
+
 proc set_layout_parasitics {} {
   source $::platform/setRC.tcl
   source flow/$::level/routing.tcl
@@ -118,13 +133,24 @@ proc load_stage {name} {
   set_layout_parasitics
 }
 
+# Behind a built tree the constraints are read with clock_tree_built set, which propagates the clock
+# and puts the port delays on the registers' mean arrival.
+proc load_corners_stage {name} {
+  read_corner_libraries
+  read_db $::results/$name.odb
+  read_constraints
+  set_layout_parasitics
+}
+
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
 }
 
-proc report_stage {name} {
-  estimate_parasitics -placement
+proc report_stage {name {parasitics placement}} {
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
   report_design_area > $::results/reports/$name.area.rpt
   report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} > $::results/reports/$name.setup.rpt
@@ -134,6 +160,31 @@ proc report_stage {name} {
   report_tns > $::results/reports/$name.tns.rpt
   report_wns >> $::results/reports/$name.tns.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/reports/$name.limits.rpt
+}
+
+# worst setup and hold slack, total negative setup slack and failing ends of each corner, one line a corner
+proc report_corners {name} {
+  set out [open $::results/reports/$name.corners.rpt w]
+  foreach corner [dict keys $::corners] {
+    set figures [list corner $corner]
+    foreach {kind delay} {setup max hold min} {
+      set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner] 0] slack]
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      lappend figures $kind [format %.1f $worst] ${kind}_tns [format %.1f $total] ${kind}_failing $failing
+    }
+    puts $out $figures
+    puts "$name: $figures"
+  }
+  close $out
 }
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]

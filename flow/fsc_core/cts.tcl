@@ -1,0 +1,150 @@
+source flow/common.tcl
+load_corners_stage 3_place
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# macros off the clock
+# The tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers, so
+# their clock pins wait on a net of their own until the register tree stands.
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+if {[llength $macro_clock_pins] != 11} {
+  error "cts: [llength $macro_clock_pins] macro clock pins on clk, 11 expected"
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+
+# register tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 25 -max_slew 50
+
+# The buffers of the free-running tree whose nets reach register clock pins. Clock gates end the
+# search, because an SRAM behind one would lose edges.
+proc free_leaf_buffers {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend leaves {*}[free_leaf_buffers [[$inst findITerm Y] getNet]]
+    } elseif {[string match SDFH* $master]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+  return $leaves
+}
+set leaves [free_leaf_buffers $clock_net]
+if {![llength $leaves]} {
+  error "cts: the tree has no free-running leaf buffer"
+}
+
+# macros on the register tree
+# Each macro gets a buffer of its own beside the nearest free-running leaf buffer, on that buffer's
+# input net, so it is clocked with the registers around it. Its two clock pins load 50 fF, as much
+# as a full leaf, so they share no leaf net.
+set db [ord::get_db]
+set macro_buffer BUFx12f_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach iterm $macro_clock_pins {
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+    }
+  }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set nearest {}
+  set distance {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance eq {} || $length < $distance} {
+      set nearest $leaf
+      set distance $length
+    }
+  }
+  set name [regsub -all {[.\[\]]} [$inst getName] _]
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lassign [$nearest getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s, beside %s %.1f um from its pins" [$inst getName] [$buffer getName] \
+    [$nearest getName] [ord::dbu_to_microns $distance]]
+}
+global_connect
+detailed_placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency > $results/reports/4_cts.clock.rpt
+foreach corner [dict keys $corners] {
+  report_clock_skew -corner $corner >> $results/reports/4_cts.clock.rpt
+}
+report_cts -out_file $results/reports/4_cts.tree.rpt
+report_corners 4_cts_tree
+
+# scan_en is under case analysis in both modes, but it switches in the tester
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {[llength [$scan_enable getITerms]] > 16} {
+  repair_design -case_ports
+}
+
+# timing repair at both corners
+# Hold repair may use the delay cells that the platform bars: they pad the port and SRAM paths with
+# far fewer cells than buffers do.
+repair_timing -setup -setup_margin 10
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 8
+set_dont_use $dont_use
+detailed_placement
+check_placement
+global_connect
+
+# The largest fanout in the scan_en tree stays below what one buffer drives at the shift clock.
+proc tree_fanout {net} {
+  set widest [llength [$net getITerms]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set widest [expr {max($widest, [tree_fanout [[$inst findITerm Y] getNet]])}]
+    }
+  }
+  return $widest
+}
+set widest [tree_fanout $scan_enable]
+puts "cts: scan_en drives [llength [$scan_enable getITerms]] pins at the port, at most $widest on a net of its tree"
+if {[llength [$scan_enable getITerms]] > 16 || $widest > 64} {
+  error "cts: scan_en is not buffered as a tree"
+}
+
+report_stage 4_cts
+report_corners 4_cts
+save_stage 4_cts
