@@ -12,6 +12,11 @@ CORE_KEEP := *final_guard* *final_round* *final_sticky* *final_rnd* status_clr_q
 FLOW_COMMON := flow/common.tcl flow/scan.tcl tools/tools.mk
 CORE_FLOW := $(FLOW_COMMON) flow/fsc_core/routing.tcl
 
+# The core's layout always runs on the same number of threads, because placement, repair and
+# routing results depend on it.
+CORE_THREADS := 8
+CORE_ROUTE := LEVEL=fsc_core RESULTS=$(CORE_DIR) THREADS=$(CORE_THREADS)
+
 # A stage is redone when the content of its inputs changes, not their dates: each stage has a
 # stamp that holds a hash of its inputs and is rewritten only when that hash changes.
 define hash_inputs
@@ -20,10 +25,15 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: core-synth core-place core-equiv core-views top-synth top-place sim-core sim-top clean-core clean-top
+.PHONY: core-synth core-place core-cts core-route core-final core-gds core-views core-equiv core-signoff \
+  top-synth top-place sim-core sim-top clean-core clean-top
 
 core-synth: $(CORE_DIR)/synth.v
 core-place: $(CORE_DIR)/3_place.odb
+core-cts: $(CORE_DIR)/4_cts.odb
+core-route: $(CORE_DIR)/5_route.odb
+core-final: $(CORE_DIR)/6_final.odb
+core-gds: $(CORE_DIR)/6_final.gds $(CORE_DIR)/fsc_core.png
 top-synth: $(TOP_DIR)/synth.v
 top-place: $(TOP_DIR)/3_place.odb
 
@@ -43,39 +53,66 @@ $(CORE_DIR)/2_grid.stamp: $(CORE_DIR)/1_floorplan.stamp $(CORE_FLOW) flow/fsc_co
 	$(hash_inputs)
 $(CORE_DIR)/3_place.stamp: $(CORE_DIR)/2_grid.stamp $(CORE_FLOW) flow/fsc_core/place.tcl
 	$(hash_inputs)
-$(CORE_DIR)/netlist.stamp: $(CORE_DIR)/3_place.stamp $(CORE_FLOW) flow/netlist.tcl
+$(CORE_DIR)/4_cts.stamp: $(CORE_DIR)/3_place.stamp $(CORE_FLOW) flow/fsc_core/cts.tcl
+	$(hash_inputs)
+$(CORE_DIR)/5_route.stamp: $(CORE_DIR)/4_cts.stamp $(CORE_FLOW) flow/fsc_core/route.tcl
+	$(hash_inputs)
+$(CORE_DIR)/6_final.stamp: $(CORE_DIR)/5_route.stamp $(CORE_FLOW) flow/fsc_core/final.tcl
+	$(hash_inputs)
+$(CORE_DIR)/netlist.stamp: $(CORE_DIR)/6_final.stamp $(CORE_FLOW) flow/netlist.tcl
 	$(hash_inputs)
 
 $(CORE_DIR)/1_floorplan.odb: $(CORE_DIR)/1_floorplan.stamp | $(CORE_DIR)/synth.v
 $(CORE_DIR)/2_grid.odb: $(CORE_DIR)/2_grid.stamp | $(CORE_DIR)/1_floorplan.odb
 $(CORE_DIR)/3_place.odb: $(CORE_DIR)/3_place.stamp | $(CORE_DIR)/2_grid.odb
+$(CORE_DIR)/4_cts.odb: $(CORE_DIR)/4_cts.stamp | $(CORE_DIR)/3_place.odb
+$(CORE_DIR)/5_route.odb: $(CORE_DIR)/5_route.stamp | $(CORE_DIR)/4_cts.odb
+$(CORE_DIR)/6_final.odb: $(CORE_DIR)/6_final.stamp | $(CORE_DIR)/5_route.odb
 
 $(CORE_DIR)/%.odb:
 	@echo "layout of fsc_core: $*"
-	@$(call route,flow/fsc_core/$(word 2,$(subst _, ,$*)).tcl,$(CORE_DIR)/$*.log,LEVEL=fsc_core RESULTS=$(CORE_DIR))
+	@$(call route,flow/fsc_core/$(word 2,$(subst _, ,$*)).tcl,$(CORE_DIR)/$*.log,$(CORE_ROUTE),$(CORE_THREADS))
+	@sed 's/^/$*: /' $(CORE_DIR)/reports/$*.corners.rpt 2>/dev/null || true
+
+# stream and picture of the routed core
+CORE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,$(SRAM_MASTERS),$(ASAP7)/lef/$(master).lef)
+CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# the kit ships no layout of its SRAMs, which stay empty cells in the stream
+$(CORE_DIR)/6_final.gds: $(CORE_DIR)/6_final.stamp flow/gds.py | $(CORE_DIR)/6_final.odb
+	@echo "stream of fsc_core"
+	@$(call stream,$(CORE_DIR)/6_final.def,$@,fsc_core,$(CORE_LEFS),$(CELL_GDS),fake.*,$(CORE_DIR)/gds.log)
+
+$(CORE_DIR)/fsc_core.png: $(CORE_DIR)/6_final.stamp flow/picture.tcl | $(CORE_DIR)/6_final.odb
+	@$(call draw,flow/picture.tcl,$(CORE_DIR)/6_final.def,$@,$(CORE_DIR)/picture.log)
 
 # the core as a hard block of the top: abstract and one timing view a corner
 CORE_VIEWS := $(foreach view,slow typical fast,$(CORE_DIR)/fsc_core_$(view).lib)
 core-views: $(CORE_VIEWS)
 
-$(CORE_DIR)/views.stamp: $(CORE_DIR)/3_place.stamp $(CORE_FLOW) flow/abstract.tcl constraints/fsc_core.sdc
+$(CORE_DIR)/views.stamp: $(CORE_DIR)/6_final.stamp $(CORE_FLOW) flow/abstract.tcl constraints/fsc_core.sdc
 	$(hash_inputs)
 
 $(CORE_DIR)/fsc_core_slow.lib: CORNER := SS
 $(CORE_DIR)/fsc_core_typical.lib: CORNER := TT
 $(CORE_DIR)/fsc_core_fast.lib: CORNER := FF
-$(CORE_VIEWS): $(CORE_DIR)/views.stamp | $(CORE_DIR)/3_place.odb
+$(CORE_VIEWS): $(CORE_DIR)/views.stamp | $(CORE_DIR)/6_final.odb
 	@echo "view of fsc_core at $(CORNER)"
-	@$(call route,flow/abstract.tcl,$(CORE_DIR)/views_$(CORNER).log,LEVEL=fsc_core RESULTS=$(CORE_DIR) CORNER=$(CORNER))
+	@$(call route,flow/abstract.tcl,$(CORE_DIR)/views_$(CORNER).log,$(CORE_ROUTE) CORNER=$(CORNER),$(CORE_THREADS))
 $(CORE_DIR)/fsc_core.lef: $(CORE_DIR)/fsc_core_slow.lib
 
-# equivalence of the placed netlist, scan chains included, against the RTL
-$(CORE_DIR)/3_place.equiv.v: $(CORE_DIR)/netlist.stamp | $(CORE_DIR)/3_place.odb
-	@$(call route,flow/netlist.tcl,$(CORE_DIR)/netlist.log,LEVEL=fsc_core RESULTS=$(CORE_DIR))
+# equivalence of the routed netlist, scan chains, tree and repairs included, against the RTL
+$(CORE_DIR)/6_final.equiv.v: $(CORE_DIR)/netlist.stamp | $(CORE_DIR)/6_final.odb
+	@$(call route,flow/netlist.tcl,$(CORE_DIR)/netlist.log,$(CORE_ROUTE),$(CORE_THREADS))
 
-core-equiv: $(CORE_DIR)/3_place.equiv.v
+core-equiv: $(CORE_DIR)/6_final.equiv.v
 	@echo "equivalence of fsc_core"
 	@$(call prove,fsc_core,$(CORE_RTL),$<,$(CORE_DIR)/equiv,$(SRAM_LIBS),$(CORE_DIR)/stages)
+
+# sign-off of the routed core
+core-signoff: $(CORE_DIR)/6_final.gds
+	signoff run signoff/fsc_core.toml --out build/signoff/fsc_core
 
 # top synthesis, with the core as a hard block
 $(TOP_DIR)/synth.stamp: $(TOP_RTL) constraints/fsc_top.sdc tools/synth.tcl tools/tools.mk $(CORE_DIR)/views.stamp

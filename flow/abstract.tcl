@@ -1,9 +1,12 @@
 source flow/common.tcl
-set ::env(SDC_IDEAL_DRIVERS) 1
-load_stage 3_place
-estimate_parasitics -placement
 
-# one corner a session, so that each view keeps its own clock-to-output
+# One corner a session, so that each view keeps its own clock-to-output. The ports' drivers stay
+# out, because the model would count the clock port's driver into every arc.
+set ::env(SDC_IDEAL_DRIVERS) 1
+set ::clock_tree_built 1
+load_stage 6_final
+read_spef $results/6_final.spef
+
 set view [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name ${level}_$view -cell_name $level $results/${level}_$view.lib
 if {$corner eq "SS"} {

@@ -1,0 +1,72 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_corners_stage 4_cts
+set_dont_use $dont_use
+
+# global route
+tee -variable route_text [list global_route -congestion_report_file $results/reports/5_route.congestion.rpt -verbose]
+set overflow {}
+foreach line [split $route_text "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq {}} {
+  error "route: no congestion table in the global route's report"
+}
+puts "route: global route overflow $overflow"
+if {$overflow > 0} {
+  error "route: global route leaves an overflow of $overflow, see $results/reports/5_route.congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_corners 5_route_global
+
+# Repairs on the global routes keep the tree; the margins cover what detailed routing and
+# extraction may still take.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental
+set_dont_use $dont_use
+estimate_parasitics -global_routing
+report_corners 5_route_repaired
+
+# detailed routing starts only from timing that is close to met
+set worst [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
+if {$worst < -20} {
+  error "route: worst setup slack $worst ps on the global routes"
+}
+
+# The kit's technology LEF has no antenna rules, so this guards a changed kit rather than the core.
+set antennas [check_antennas -report_file $results/reports/5_route.antenna_global.rpt]
+if {$antennas > 0} {
+  error "route: $antennas antenna violations on the global routes, and the kit has no diode cell"
+}
+
+# detailed route
+detailed_route -output_drc $results/reports/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+
+# Every row is filled, taps kept. Each threshold has its own implant, so a gap takes the fill of its
+# neighbours' threshold.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# checks of the routed database
+tee -variable check_text [list drt::check_drc -output_file $results/reports/5_route.check_drc.rpt]
+if {![regexp {check_drc: ([0-9]+) violations} $check_text -> markers]} {
+  error "route: no count in the rule check's report"
+}
+set antennas [check_antennas -report_file $results/reports/5_route.antenna.rpt]
+set faults [check_wiring]
+puts "route: $markers rule markers, $antennas antenna violations, $faults wiring faults"
+
+save_stage 5_route
