@@ -5,7 +5,7 @@ module fsc_core_tb;
   localparam int MAX_LOAD = 2048;
   localparam int MAX_FRAGMENTS = 1024;
   localparam int META_WORDS = 16;
-  localparam int META_COUNT = 9;
+  localparam int META_COUNT = 10;
   localparam logic [31:0] TRAILER_NARROW = 32'h1555_5555;
   localparam logic [31:0] TRAILER_WIDE = 32'h5555_5555;
   localparam int ERROR_LIMIT = 20;
@@ -19,6 +19,7 @@ module fsc_core_tb;
   localparam int META_MID_LOADS = 6;
   localparam int META_SPLIT = 7;
   localparam int META_HOLD = 8;
+  localparam int META_RELEASE = 9;
 
   real clk_period_ns;
   logic clk = 1'b0;
@@ -149,6 +150,7 @@ module fsc_core_tb;
   int unsigned tex_due [32];
   bit tex_busy [32];
   bit tex_held [32];
+  logic [5:0] tex_group [32];
   int tex_outstanding = 0;
   int tex_max_outstanding = 0;
   int unsigned tex_requests = 0;
@@ -252,6 +254,7 @@ module fsc_core_tb;
           tex_due[slot] = cycle + $urandom_range(tex_latency_max, tex_latency_min);
           if (texreq_data[76:75] == 2'b01) tex_due[slot] += tex_long_latency;
           tex_held[slot] = (texreq_data[76:75] == 2'b10);
+          tex_group[slot] = texreq_data[74:69];
           tex_outstanding++;
           if (tex_outstanding > tex_max_outstanding) tex_max_outstanding = tex_outstanding;
           tex_requests++;
@@ -317,7 +320,9 @@ module fsc_core_tb;
     if (rst_n && tex_hold_count == 0 && texret_grants > 0 && chance(send_pct)) begin
       ready_slots.delete();
       for (int s = 0; s < 32; s++) begin
-        if (tex_busy[s] && tex_due[s] <= cycle && (!tex_held[s] || tex_release)) ready_slots.push_back(s);
+        if (tex_busy[s] && tex_due[s] <= cycle && (!tex_held[s] || tex_release || 7'(tex_group[s]) < held_group)) begin
+          ready_slots.push_back(s);
+        end
       end
       if (ready_slots.size() > 0) begin
         pick = ready_slots[$urandom_range(ready_slots.size() - 1)];
@@ -330,9 +335,12 @@ module fsc_core_tb;
     end
   end
 
+  bit color_trace = 1'b0;
+
   task automatic check_color(input logic [95:0] color);
     int key;
     key = pixel_key(color);
+    if (color_trace) $display("color cycle %0d x=%0d y=%0d %024h", cycle, color[75:64], color[87:76], color);
     if (!expected_colors.exists(key) || expected_colors[key].size() == 0) begin
       fail($sformatf("unexpected color %024h for pixel x=%0d y=%0d", color, color[75:64], color[87:76]));
       return;
@@ -451,6 +459,32 @@ module fsc_core_tb;
     sticky_allowed = 3'b000;
   endtask
 
+  int release_gap = 120;
+  logic [6:0] held_group = '0;
+
+  function automatic bit held_outstanding(input int group);
+    for (int t = 0; t < 32; t++) begin
+      if (tex_busy[t] && tex_held[t] && int'(tex_group[t]) == group) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // held textures return group by group once the quick threads have all emitted
+  int unsigned release_serial = 0;
+
+  task automatic release_held(input int unsigned colors, input int unsigned serial);
+    while (colors_received < colors) @(negedge clk);
+    for (int group = 0; group < 64 && colors_received < colors_expected; group++) begin
+      wait_cycles(release_gap);
+      if (serial != release_serial) return;
+      held_group = 7'(group + 1);
+      while (held_outstanding(group)) @(negedge clk);
+    end
+    if (serial != release_serial) return;
+    tex_release = 1'b1;
+    held_group = 7'd64;
+  endtask
+
   task automatic run_phase(input int phase, input int unsigned limit);
     int split;
     read_phase(phase);
@@ -459,6 +493,15 @@ module fsc_core_tb;
     wait_loads_done();
     tex_hold_count = meta[META_HOLD];
     tex_last_request_cycle = cycle;
+    tex_max_outstanding = 0;
+    if (meta[META_RELEASE] > 0) begin
+      tex_release = 1'b0;
+      held_group = '0;
+      release_serial++;
+      fork
+        release_held(colors_received + meta[META_RELEASE], release_serial);
+      join_none
+    end
     split = meta[META_SPLIT];
     queue_fragments(0, split);
     if (meta[META_MID_LOADS] > 0) begin
@@ -469,6 +512,10 @@ module fsc_core_tb;
     if (split < meta[META_FRAGMENTS]) queue_fragments(split, meta[META_FRAGMENTS] - split);
     wait_colors(limit);
     check_phase_end();
+    if (tex_max_outstanding < meta[META_HOLD]) begin
+      fail($sformatf("phase %0d: only %0d requests outstanding at once, %0d wanted", phase, tex_max_outstanding,
+                     meta[META_HOLD]));
+    end
   endtask
 
   task automatic reset_core(input int cycles);
@@ -517,10 +564,8 @@ module fsc_core_tb;
     tex_latency_min = 1;
     tex_latency_max = 80;
     run_phase(0, 6000);
-    if (tex_max_outstanding < meta[META_HOLD]) begin
-      fail($sformatf("only %0d requests outstanding at once, %0d wanted", tex_max_outstanding, meta[META_HOLD]));
-    end
     run_phase(1, 6000);
+    run_phase(2, 6000);
   endtask
 
   // rst_n in mid-traffic, then the next phase waits at the links
@@ -574,6 +619,7 @@ module fsc_core_tb;
     case_dir = {"tests/cases/core/", test_name};
     watchdog_cycles = 12000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    color_trace = $test$plusargs("color_trace");
     ctl_window = 4'd4;
     ctl_status_clr = 16'd0;
     disp_valid = 1'b0;
@@ -596,11 +642,7 @@ module fsc_core_tb;
         tex_latency_max = 60;
         run_phase(0, 10000);
       end
-      "window":   begin
-        run_phase(0, 6000);
-        run_phase(1, 6000);
-        run_phase(2, 6000);
-      end
+      "window":   for (int phase = 0; phase < 4; phase++) run_phase(phase, 6000);
       "arith":    run_phase(0, 6000);
       "reset":    test_reset();
       "status":   test_status();

@@ -7,7 +7,7 @@ module fsc_top_tb;
   localparam int MAX_LOAD = 2048;
   localparam int MAX_FRAGMENTS = 2048;
   localparam int META_WORDS = 16;
-  localparam int META_COUNT = 9;
+  localparam int META_COUNT = 10;
   localparam int STATUS_WORDS = 5;
   localparam logic [31:0] TRAILER_NARROW = 32'h1555_5555;
   localparam logic [31:0] TRAILER_WIDE = 32'h5555_5555;
@@ -33,6 +33,7 @@ module fsc_top_tb;
   localparam int META_MID_LOADS = 6;
   localparam int META_SPLIT = 7;
   localparam int META_HOLD = 8;
+  localparam int META_RELEASE = 9;
 
   // clocks and resets
   real clk_period_ns;
@@ -171,6 +172,7 @@ module fsc_top_tb;
   int unsigned tex_due [256];
   bit tex_busy [256];
   bit tex_held [256];
+  logic [5:0] tex_group [256];
   int tex_outstanding = 0;
   int tex_max_outstanding = 0;
   int unsigned tex_requests = 0;
@@ -306,6 +308,7 @@ module fsc_top_tb;
         tex_due[tag] = cycle + $urandom_range(tex_latency_max, tex_latency_min);
         if (index[7:6] == 2'b01) tex_due[tag] += tex_long_latency;
         tex_held[tag] = (index[7:6] == 2'b10);
+        tex_group[tag] = index[5:0];
         tex_outstanding++;
         if (tex_outstanding > tex_max_outstanding) tex_max_outstanding = tex_outstanding;
         tex_requests++;
@@ -330,7 +333,9 @@ module fsc_top_tb;
     if (rst_n && tex_hold_count == 0 && credits > 0 && chance(texret_valid_pct)) begin
       ready_tags.delete();
       for (int t = 0; t < 256; t++) begin
-        if (tex_busy[t] && tex_due[t] <= cycle && (!tex_held[t] || tex_release)) ready_tags.push_back(t);
+        if (tex_busy[t] && tex_due[t] <= cycle && (!tex_held[t] || tex_release || 7'(tex_group[t]) < held_group)) begin
+          ready_tags.push_back(t);
+        end
       end
       if (ready_tags.size() > 0) begin
         pick = ready_tags[$urandom_range(ready_tags.size() - 1)];
@@ -699,6 +704,32 @@ module fsc_top_tb;
   endtask
 
   // one whole phase: configuration, loads, fragments, final checks
+  int release_gap = 120;
+  logic [6:0] held_group = '0;
+
+  function automatic bit held_outstanding(input int group);
+    for (int t = 0; t < 256; t++) begin
+      if (tex_busy[t] && tex_held[t] && int'(tex_group[t]) == group) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // held textures return group by group once the quick threads have all emitted
+  int unsigned release_serial = 0;
+
+  task automatic release_held(input int unsigned colors, input int unsigned serial);
+    while (colors_received < colors) @(negedge clk);
+    for (int group = 0; group < 64 && colors_received < colors_expected; group++) begin
+      wait_cycles(release_gap);
+      if (serial != release_serial) return;
+      held_group = 7'(group + 1);
+      while (held_outstanding(group)) @(negedge clk);
+    end
+    if (serial != release_serial) return;
+    tex_release = 1'b1;
+    held_group = 7'd64;
+  endtask
+
   task automatic run_phase(input int phase, input int unsigned limit, input bit poll = 1'b1);
     int split;
     read_phase(phase);
@@ -707,6 +738,15 @@ module fsc_top_tb;
     wait_loads_done();
     tex_hold_count = meta[META_HOLD];
     tex_last_request_cycle = cycle;
+    tex_max_outstanding = 0;
+    if (meta[META_RELEASE] > 0) begin
+      tex_release = 1'b0;
+      held_group = '0;
+      release_serial++;
+      fork
+        release_held(colors_received + meta[META_RELEASE], release_serial);
+      join_none
+    end
     if (poll) start_poll();
     split = meta[META_SPLIT];
     queue_fragments(0, split);
@@ -721,6 +761,10 @@ module fsc_top_tb;
     wait_idle();
     check_status();
     check_credits_and_requests();
+    if (tex_max_outstanding < meta[META_HOLD]) begin
+      fail($sformatf("phase %0d: only %0d requests outstanding at once, %0d wanted", phase, tex_max_outstanding,
+                     meta[META_HOLD]));
+    end
   endtask
 
   // tests
@@ -791,10 +835,8 @@ module fsc_top_tb;
     texret_valid_pct = 70;
     run_phase(0, 8000);
     $display("texture: %0d requests, at most %0d outstanding", tex_requests, tex_max_outstanding);
-    if (tex_max_outstanding < meta[META_HOLD]) begin
-      fail($sformatf("only %0d requests outstanding at once, %0d wanted", tex_max_outstanding, meta[META_HOLD]));
-    end
     run_phase(1, 8000);
+    run_phase(2, 8000);
     check_issue_counts();
   endtask
 
@@ -1066,14 +1108,13 @@ module fsc_top_tb;
 
   task automatic test_steer();
     run_phase(0, 8000);
+    check_issue_counts();
     run_phase(1, 8000);
     check_issue_counts();
   endtask
 
   task automatic test_window();
-    run_phase(0, 8000);
-    run_phase(1, 8000);
-    run_phase(2, 8000);
+    for (int phase = 0; phase < 4; phase++) run_phase(phase, 8000);
     check_issue_counts();
   endtask
 

@@ -8,7 +8,8 @@ these files, one hex value a line after a first comment line and before a
 trailer line (1 followed by fives):
 
     pK_meta.hex    loads, fragments, WINDOW, STEER, texture requests, resident
-                   limit, mid-phase loads, split, hold count (see META below)
+                   limit, mid-phase loads, split, hold count, colors before
+                   held textures return (see META below)
     pK_load.hex    load beats sent before the fragments
     pK_mid.hex     load beats sent after the first `split` fragments
     pK_disp.hex    fragment words in dispatch order
@@ -37,7 +38,7 @@ from model import core as core_model  # noqa: E402
 from model import fp16, isa  # noqa: E402
 from model.vectors import CORNERS, INTEGER_CORNERS  # noqa: E402
 
-META = ("loads", "fragments", "window", "steer", "requests", "resident", "mid_loads", "split", "hold")
+META = ("loads", "fragments", "window", "steer", "requests", "resident", "mid_loads", "split", "hold", "release")
 CORES = 8
 THREADS = 32
 IDENTITY_STEER = cluster_model.STEER_RESET
@@ -237,6 +238,7 @@ class Phase:
         self.fragments = []
         self.split = None
         self.hold = 0
+        self.release = 0            # colors to wait for before held textures return
         self.pixel_hold = {}        # core -> expected pixel_hold value when certain
         self.held_status = False
 
@@ -275,7 +277,7 @@ class Case:
         split = len(phase.fragments) if phase.split is None else phase.split
         meta = dict(loads=len(loads), fragments=len(phase.fragments), window=phase.window,
                     steer=phase.steer, requests=sum(core_requests), resident=resident,
-                    mid_loads=len(mid_loads), split=split, hold=phase.hold)
+                    mid_loads=len(mid_loads), split=split, hold=phase.hold, release=phase.release)
         prefix = directory / f"p{number}_"
         self.write_hex(Path(f"{prefix}meta.hex"), [meta[name] for name in META], 8,
                        "phase meta: " + " ".join(META))
@@ -365,11 +367,17 @@ def run_phase(cluster, phase, name):
 
 
 def core_beats(beats, core=0):
-    """Load beats of one core's port: data, upper half, address and target in 74 bits."""
+    """Load beats of one core's port: data, upper half, address and target in 74 bits.
+
+    The upper-half flag means nothing to a uniform beat, so it is set at random there.
+    """
+    rng = random.Random(len(beats))
     words = []
     for load in cluster_model.parse_loads(beats):
         if load.mask >> core & 1:
             for data, upper, address, target in load.core_beats():
+                if target:
+                    upper = rng.randrange(2)
                 words.append(data | (upper << 64) | (address << 65) | (target << 73))
     return words
 
@@ -444,6 +452,61 @@ def workload_fragments(rng, count, programs, row=0, columns=64):
     return result
 
 
+def ordering_programs(rng, address):
+    """A quick program, a short follower, and for each group one that sleeps on a held texture.
+
+    The bench returns held textures group by group, in the order of the texture index.
+    """
+    quick = ProgramBuilder(rng, 16, range(16))
+    quick.tex(rng.randrange(64), with_alu=False)
+    quick.prologue()
+    quick.alu()
+    quick.emit()
+    texts = [quick.encoded(), random_program(rng, 2, 0)]
+    for group in range(THREADS // 2):
+        held = ProgramBuilder(rng, 16, range(16))
+        held.tex(rng.randrange(64), with_alu=False)
+        held.prologue()
+        held.tex(TEX_HELD | group)
+        held.alu()
+        held.emit()
+        texts.append(held.encoded())
+    programs = []
+    for words in texts:
+        programs.append((address, words))
+        address += len(words)
+    return programs, address
+
+
+def ordering_phase(rng, programs, parity, cores, place):
+    """Every thread of each core in use, then a second fragment for each pixel whose thread is held.
+
+    All first requests are held until every thread has sent one, so fragment k of a core
+    is thread k.  The quick threads then end and free their contexts.  The followers come
+    in the order in which the held threads are released, so each one reaches the head of
+    the dispatch queue while its own thread still holds the pixel.
+    """
+    quick, follower = programs[0][0], programs[1][0]
+    phase = Phase()
+    firsts = []
+    held = [[] for _ in range(THREADS // 2)]
+    for serial in range(THREADS):
+        for core in cores:
+            x, y = place(core, serial)
+            if serial % 2 == parity:
+                first = fragment(rng, x, y, programs[2 + serial // 2][0])
+                held[serial // 2].append(first)
+            else:
+                first = fragment(rng, x, y, quick)
+            firsts.append(first)
+    followers = [fragment(rng, f.x, f.y, follower) for group in held for f in group]
+    phase.fragments = firsts + followers
+    phase.hold = len(cores) * THREADS
+    phase.release = len(cores) * THREADS // 2
+    phase.pixel_hold = {core: 1 for core in cores}
+    return phase
+
+
 # cluster cases
 
 def case_workload(seed):
@@ -461,27 +524,16 @@ def case_texture(seed):
     rng = random.Random(seed)
     case = Case("texture", seed)
 
-    # every thread of every core waits on a texture at once
-    phase = Phase()
-    programs = []
-    address = 0x10
-    for _ in range(4):
-        builder = ProgramBuilder(rng, 16, range(16))
-        builder.tex(rng.randrange(64), with_alu=False)
-        builder.prologue()
-        for _ in range(3):
-            builder.alu()
-        builder.tex(rng.randrange(64))
-        builder.alu()
-        builder.emit()
-        programs.append((address, builder.encoded()))
-        address += len(builder.words)
-    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
-    for serial in range(CORES * THREADS):
-        x, y = pixel_of_core(serial % CORES, serial // CORES)
-        phase.fragments.append(fragment(rng, x, y, rng.choice(programs)[0]))
-    phase.hold = CORES * THREADS
-    case.phases.append(phase)
+    # every thread of every core waits on a texture at once, first with odd threads held
+    # behind a second texture, then even ones, so every request slot is used twice
+    programs, address = ordering_programs(rng, 0x10)
+    for parity in (1, 0):
+        row = 40 * (1 - parity)
+        phase = ordering_phase(rng, programs, parity, range(CORES),
+                               lambda core, serial: pixel_of_core(core, serial, row=row))
+        if parity:
+            phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+        case.phases.append(phase)
 
     # then requests in a stream, some with long latency
     phase = Phase()
@@ -706,7 +758,7 @@ def case_pairing(seed):
 
 def window_program(rng, registers, length, fault=None):
     """Writes the top registers of the window early and reads them back at the end."""
-    builder = ProgramBuilder(rng, registers, range(16))
+    builder = ProgramBuilder(rng, registers, range(64))
     builder.prologue()
     high = [registers - 1 - n for n in range(min(4, registers - 2))]
     for register in high:
@@ -742,7 +794,7 @@ def window_program(rng, registers, length, fault=None):
 def case_window(seed):
     rng = random.Random(seed)
     case = Case("window", seed)
-    settings = [(2, "read", 1), (0, None, None), (10, "texture", 6)]
+    settings = [(2, "read", 1), (0, None, None), (10, "texture", 6), (11, None, None)]
     row = 0
     for window, fault, fault_core in settings:
         phase = Phase(window=window)
@@ -762,8 +814,8 @@ def case_window(seed):
                 programs.append((emit_address, window_program(rng, registers, 3, "emit")))
         phase.loads = program_beats(programs)
         if not case.phases:
-            phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + phase.loads
-        count = 160 if registers < 64 else 96
+            phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng, 64)) + phase.loads
+        count = 160 if registers < 40 else 96
         for serial in range(count):
             core = serial % CORES
             x, y = pixel_of_core(core, serial // CORES, row=row)
@@ -906,22 +958,13 @@ def core_case_workload(seed):
 def core_case_texture(seed):
     rng = random.Random(seed)
     case = Case("texture", seed, "core")
-    phase = Phase()
-    programs = []
-    address = 0x10
-    for _ in range(3):
-        builder = ProgramBuilder(rng, 16, range(16))
-        builder.tex(rng.randrange(64), with_alu=False)
-        builder.prologue()
-        builder.alu()
-        builder.tex(rng.randrange(64))
-        builder.emit()
-        programs.append((address, builder.encoded()))
-        address += len(builder.words)
-    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
-    phase.fragments = [fragment(rng, *pixel(serial), rng.choice(programs)[0]) for serial in range(THREADS)]
-    phase.hold = THREADS
-    case.phases.append(phase)
+    programs, address = ordering_programs(rng, 0x10)
+    for parity in (1, 0):
+        row = 4 * (1 - parity)
+        phase = ordering_phase(rng, programs, parity, [0], lambda core, serial: pixel(serial, 64, row))
+        if parity:
+            phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + program_beats(programs)
+        case.phases.append(phase)
 
     phase = Phase()
     more, _ = workload_programs(rng, 2, address, 8, 3)
@@ -954,7 +997,8 @@ def core_case_pload(seed):
 def core_case_window(seed):
     rng = random.Random(seed)
     case = Case("window", seed, "core")
-    for number, (window, faults) in enumerate(((2, ("read", "write")), (0, ()), (10, ("texture", "emit")))):
+    for number, (window, faults) in enumerate(((2, ("read", "write")), (0, ()), (10, ("texture", "emit")),
+                                               (11, ()))):
         phase = Phase(window=window)
         registers = core_model.window_size(window)
         programs = []
@@ -971,8 +1015,8 @@ def core_case_window(seed):
             address += len(words)
         phase.loads = program_beats(programs)
         if number == 0:
-            phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + phase.loads
-        count = 48 if registers < 64 else 24
+            phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng, 64)) + phase.loads
+        count = 48 if registers < 40 else 24
         for serial in range(count):
             pc = programs[serial % 2][0]
             if fault_addresses and serial in (7, 20):
