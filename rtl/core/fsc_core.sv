@@ -638,15 +638,15 @@ module fsc_core
     end
   end
 
-  vector_write_at_11: assert property (@(posedge clk) disable iff (reset)
+  vector_write_at_11: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     vector_valid_q == pick_history_q[10]);
-  scalar_write_at_12: assert property (@(posedge clk) disable iff (reset)
+  scalar_write_at_12: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     scalar_valid_q == pick_history_q[11]);
-  vector_write_bank: assert property (@(posedge clk) disable iff (reset)
+  vector_write_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(vector_valid_q && u_writeback.vector_stage.write) || (bank_write_enable & {slot_q[2:0], slot_q[3]}) != 4'd0);
-  scalar_write_bank: assert property (@(posedge clk) disable iff (reset)
+  scalar_write_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(scalar_valid_q && u_writeback.scalar_stage.write) || (bank_write_enable & slot_q) != 4'd0);
-  source0_bank: assert property (@(posedge clk) disable iff (reset)
+  source0_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !read0_valid_q || read0_bank == {slot_q[2:0], slot_q[3]});
 `endif
 

@@ -164,10 +164,10 @@ module fsc_dispatch #(
   assign pop              = load_done_valid;
 
 `ifndef SYNTHESIS
-  alloc_one_hot: assert property (@(posedge clk) disable iff (reset) !allocate || $onehot(lowest_open_q));
-  alloc_still_free: assert property (@(posedge clk) disable iff (reset)
+  alloc_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0) !allocate || $onehot(lowest_open_q));
+  alloc_still_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !allocate || (lowest_open_q & ~free_threads) == '0);
-  accept_when_pending: assert property (@(posedge clk) disable iff (reset) !write_accept || head_taken_q);
+  accept_when_pending: assert property (@(posedge clk) disable iff (reset !== 1'b0) !write_accept || head_taken_q);
 `endif
 
 endmodule

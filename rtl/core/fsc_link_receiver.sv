@@ -78,9 +78,9 @@ module fsc_link_receiver #(
   end
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(in_valid && valid1_q && !pop));
-  no_empty_pop: assert property (@(posedge clk) disable iff (reset) !(pop && !valid0_q));
-  credit_balance: assert property (@(posedge clk) disable iff (reset)
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && valid1_q && !pop));
+  no_empty_pop: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && !valid0_q));
+  credit_balance: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     {1'b0, owed_q} + {2'b0, valid0_q} + {2'b0, valid1_q} <= 3'd2);
 `endif
 

@@ -23,8 +23,8 @@ module fsc_link_sender (
   end
 
 `ifndef SYNTHESIS
-  credit_limit: assert property (@(posedge clk) disable iff (reset) !(grant && credit_q == 2'd2));
-  send_with_credit: assert property (@(posedge clk) disable iff (reset) !(send && credit_q == 2'd0 && !grant));
+  credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(grant && credit_q == 2'd2));
+  send_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(send && credit_q == 2'd0 && !grant));
 `endif
 
 endmodule

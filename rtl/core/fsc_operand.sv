@@ -271,7 +271,7 @@ module fsc_operand
 
 `ifndef SYNTHESIS
   for (genvar b = 0; b < 4; b++) begin : g_read_check
-    one_reader: assert property (@(posedge clk) disable iff (reset)
+    one_reader: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       $onehot0({source0_read[b], source1_read[b], source2_read[b], send_read[b]}));
   end
 `endif

@@ -64,7 +64,7 @@ module fsc_program_load (
   assign pop = head_valid & (is_uniform | ~is_upper | program_write_q);
 
 `ifndef SYNTHESIS
-  write_holds_head: assert property (@(posedge clk) disable iff (reset)
+  write_holds_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !program_write_q || (head_valid && is_upper && !is_uniform));
 `endif
 

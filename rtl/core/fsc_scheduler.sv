@@ -270,17 +270,17 @@ module fsc_scheduler #(
     assign slot_pickable[l] = |(slot_q & ready_threads[4 * l +: 4] & ~blocked_threads[4 * l +: 4]);
   end
 
-  pick_is_ready: assert property (@(posedge clk) disable iff (reset)
+  pick_is_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !pick_valid || ((pick_local & ~slot_pickable) == '0 && $onehot(pick_local)));
-  alloc_is_free: assert property (@(posedge clk) disable iff (reset)
+  alloc_is_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !alloc_valid || (alloc_thread & ~free_threads) == '0);
-  load_done_is_load: assert property (@(posedge clk) disable iff (reset)
+  load_done_is_load: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !load_done_valid || $onehot(load_done_thread));
-  send_mark_is_ready: assert property (@(posedge clk) disable iff (reset)
+  send_mark_is_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !send_mark_valid || (send_mark_thread & ~ready_threads) == '0);
-  send_taken_is_send: assert property (@(posedge clk) disable iff (reset)
+  send_taken_is_send: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !send_taken_valid || $onehot(send_taken_thread));
-  return_is_sleep: assert property (@(posedge clk) disable iff (reset)
+  return_is_sleep: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !return_done_valid || $onehot(return_done_thread));
 `endif
 

@@ -282,9 +282,9 @@ module fsc_send
   end
 
 `ifndef SYNTHESIS
-  color_load_when_free: assert property (@(posedge clk) disable iff (reset)
+  color_load_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(data_valid_q && data_emit_q && color_full_q));
-  one_send_choice: assert property (@(posedge clk) disable iff (reset) !read_valid_q || $onehot(read_thread_q));
+  one_send_choice: assert property (@(posedge clk) disable iff (reset !== 1'b0) !read_valid_q || $onehot(read_thread_q));
 `endif
 
 endmodule

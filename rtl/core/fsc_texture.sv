@@ -194,8 +194,8 @@ module fsc_texture #(
   end
 
 `ifndef SYNTHESIS
-  load_when_free: assert property (@(posedge clk) disable iff (reset) !load_valid || (!request_full_q && !slot_busy_q[free_slot_q]));
-  return_slot_busy: assert property (@(posedge clk) disable iff (reset) !return_accept || slot_busy_q[head_slot]);
+  load_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !load_valid || (!request_full_q && !slot_busy_q[free_slot_q]));
+  return_slot_busy: assert property (@(posedge clk) disable iff (reset !== 1'b0) !return_accept || slot_busy_q[head_slot]);
 `endif
 
 endmodule

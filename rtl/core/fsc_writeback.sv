@@ -140,17 +140,17 @@ module fsc_writeback
 
 `ifndef SYNTHESIS
   for (genvar b = 0; b < 4; b++) begin : g_write_check
-    one_writer: assert property (@(posedge clk) disable iff (reset)
+    one_writer: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       $onehot0({phase3[b] & vector_stage.write, phase0[b] & scalar_stage.write, return_banks[b], dispatch_banks[b]}));
   end
 
-  one_return_bank: assert property (@(posedge clk) disable iff (reset) !return_valid || $onehot(return_bank));
-  one_dispatch_bank: assert property (@(posedge clk) disable iff (reset) !dispatch_valid || $onehot(dispatch_bank));
-  return_before_dispatch: assert property (@(posedge clk) disable iff (reset)
+  one_return_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0) !return_valid || $onehot(return_bank));
+  one_dispatch_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0) !dispatch_valid || $onehot(dispatch_bank));
+  return_before_dispatch: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(return_accept && dispatch_accept && (return_bank & dispatch_bank) != 4'd0));
-  vector_write_is_valid: assert property (@(posedge clk) disable iff (reset)
+  vector_write_is_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !vector_stage.write || vector_valid_q);
-  scalar_write_is_valid: assert property (@(posedge clk) disable iff (reset)
+  scalar_write_is_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !scalar_stage.write || scalar_valid_q);
 `endif
 
