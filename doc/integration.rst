@@ -189,8 +189,8 @@ After reset the window is 16 registers, which runs all 32 threads, and the
 steering table is the identity. A core that no steering entry names receives no
 fragments. Status words are cleared by writing one to their bits at any time.
 
-An APB access takes three to six ``clk`` cycles plus four ``pclk`` cycles, with
-``apb_pready`` marking the end. Undefined addresses read zero and ignore writes.
+An APB access ends with ``apb_pready`` about five ``pclk`` cycles after its
+setup phase. Undefined addresses read zero and ignore writes.
 
 Scan
 ----

@@ -143,7 +143,10 @@ table.
      - chains 0 to 31 on ``clk``, chain 32 on ``pclk``
 
 Every south-edge input is captured in a register before any logic, and every
-output comes from a register.
+output comes from a register. The exceptions are ``texreq_ready`` and
+``color_ready``, which drive only the load enable of their output register,
+because a registered copy would arrive one cycle too late to stop a second
+transfer.
 
 Valid and ready at the south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,8 +563,9 @@ it is dropped, and ``window_fault`` is set. Uniform indexes are not checked.
 APB registers
 -------------
 
-The APB slave is APB3 with wait states. An access takes three to six ``clk``
-cycles plus four ``pclk`` cycles. Undefined addresses read zero and ignore
+The APB slave is APB3 with wait states. An access ends with ``apb_pready``
+about five ``pclk`` cycles after its setup phase, the exact count depending on
+the phase of the two clocks. Undefined addresses read zero and ignore
 writes, without error.
 
 .. list-table::

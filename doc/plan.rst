@@ -326,8 +326,10 @@ during it, because its synchronizer samples assertion as well as release.
 copy resets the ``clk`` end. An access already seen in the ``clk`` domain
 completes there, and its response is dropped. Nothing else is affected.
 
-The shortest ``rst_n`` pulse is 8 ``clk`` cycles: two for the synchronizer, five
-for the strip and the four spine rows, and one for the core's input register.
+The shortest ``rst_n`` pulse is 8 ``clk`` cycles. The synchronizer takes two,
+each of the four spine rows adds one, and the core's input register one more,
+so the last core enters reset seven cycles after the strip. An eight-cycle pulse
+leaves at least one cycle in which every part of the cluster is in reset.
 Every part of the cluster is then in reset in one common cycle, so no transfer
 can pass from a part that has left reset to one that has not entered it. Every
 clock gate is enabled while its domain's reset is asserted, so gated registers
