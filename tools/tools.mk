@@ -40,3 +40,6 @@ simulate = poppy sim --timescale 1ns/1ps $(2) --top $(1) $(3) > $(4) 2>&1; statu
 
 # $(call prove,top,sources,netlist,work_dir,macro_libs,stages_dir)
 prove = tools/equiv.sh $(1) $(4) $(3) $(6) '$(SYNTH_LIBS)' '$(5)' $(2)
+
+# $(call shrink,png,small_png,size,note)
+shrink = convert $(1) -resize $(3) -colors 64 -set comment '$(4)' $(2)
