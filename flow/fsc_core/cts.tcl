@@ -97,6 +97,29 @@ foreach inst [$block getInsts] {
   puts [format "cts: %s on %s, beside %s %.1f um from its pins" [$inst getName] [$buffer getName] \
     [$nearest getName] [ord::dbu_to_microns $distance]]
 }
+
+# A link input that meets logic gets a buffer at the port, so that no gate of the core is driven
+# from the top's wire. Inputs that go straight to a register or a buffer keep their nets.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|SDFH)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic && [$bterm getName] ni {clk scan_en}} {
+    set name [regsub -all {[\[\]]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer_$name \
+      -net_name port_net_$name
+    incr port_buffers
+  }
+}
+puts "cts: $port_buffers link inputs buffered at the port"
 global_connect
 detailed_placement
 
