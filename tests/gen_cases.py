@@ -783,9 +783,16 @@ def window_program(rng, registers, length, fault=None):
         instr.src[0] = source(registers + rng.randrange(64 - registers))
         builder.words.append(instr)
         return builder.encoded()
+    # a uniform before a high register, so every uniform address bit reaches the color
     instr = builder.alu(vop=fp16.VOP_MAD, uniform_slot=None, vdst=2, vmask=0xF)
-    for slot, register in enumerate(high[:3]):
-        instr.src[slot] = source(register, swz=builder.swizzle())
+    uniform_slot = rng.randrange(2)
+    registers_left = list(high[:3])
+    for slot in range(3):
+        if slot == uniform_slot:
+            index = rng.choice([n for n in range(64) if not n & 16]) if rng.random() < 0.75 else rng.randrange(64)
+            instr.src[slot] = source(index, uni=1, swz=builder.swizzle())
+        else:
+            instr.src[slot] = source(registers_left.pop(0), swz=builder.swizzle())
     builder.emit()
     builder.words[-1].src[0] = source(2)
     return builder.encoded()
@@ -860,6 +867,55 @@ def case_steer(seed):
     return case
 
 
+def cancelling_addend(rng, a, b):
+    """An addend close to -a*b, so the sum loses a random number of leading bits."""
+    product = fp16.mul(a, b)
+    if not fp16.is_finite(product) or fp16.is_zero(product):
+        return rng.randrange(1 << 16)
+    addend = product ^ 0x8000
+    if rng.random() < 0.7:
+        spread = 1 << rng.randrange(11)
+        addend = (addend & 0x8000) | max(0x0400, min(0x7BFF, (addend & 0x7FFF) + rng.randint(-spread, spread)))
+    else:
+        addend = (addend & 0x83FF) | (max(1, min(30, ((addend >> 10) & 0x1F) + rng.randint(-12, 12))) << 10)
+    return addend
+
+
+def cancellation_fragment(rng, x, y, pc):
+    """attr0 = (a, c, a', c') and attr1 = (b, b') with c close to -a*b and c' to -a'*b'."""
+    def operand():
+        return (rng.randrange(2) << 15) | (rng.randrange(8, 23) << 10) | rng.randrange(1024)
+    lanes = []
+    factors = []
+    for _ in range(2):
+        a, b = operand(), operand()
+        lanes += [a, cancelling_addend(rng, a, b)]
+        factors.append(b)
+    attr0 = sum(value << (16 * n) for n, value in enumerate(lanes))
+    attr1 = factors[0] | (factors[1] << 16)
+    return core_model.Fragment(attr0=attr0, attr1=attr1, x=x, y=y, pc=pc)
+
+
+def cancellation_programs(rng, address):
+    """Vector and scalar multiply-adds whose sums cancel, in every lane."""
+    programs = []
+    for swap in (0, 1):
+        # a = r0.x or r0.z, c = r0.y or r0.w, b = r1.x or r1.y, alternating by lane
+        order = [(0, 1, 0), (2, 3, 1)]
+        lanes = [order[(lane + swap) % 2] for lane in range(4)]
+        instr = isa.Instr(vop=fp16.VOP_MAD, vdst=2, vmask=0x7, sop=fp16.SOP_MAD, swe=1, sdst=2, scomp=3)
+        instr.src[0] = source(0, swz=sum(a << (2 * n) for n, (a, _, _) in enumerate(lanes)))
+        instr.src[1] = source(1, swz=sum(b << (2 * n) for n, (_, _, b) in enumerate(lanes)))
+        instr.src[2] = source(0, swz=sum(c << (2 * n) for n, (_, c, _) in enumerate(lanes)))
+        a, c, b = order[swap][0], order[swap][1], order[swap][2]
+        instr.sa = isa.scalar_operand(0, a)
+        instr.sb = isa.scalar_operand(1, b)
+        instr.sc = isa.scalar_operand(2, c)
+        programs.append((address, [instr.encode(), emit(2, 0xC0 | swap).encode()]))
+        address += 2
+    return programs, address
+
+
 def case_arith(seed):
     rng = random.Random(seed)
     case = Case("arith", seed)
@@ -922,9 +978,10 @@ def case_arith(seed):
     uniform_emit.src[0] = source(5, uni=1)
     illegal.append((address, [uniform_emit.encode()]))
     address += 1
+    cancelling, address = cancellation_programs(rng, address)
     assert address <= 256
 
-    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniforms) + program_beats(programs + illegal)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniforms) + program_beats(programs + illegal + cancelling)
     serials = [0] * CORES
     for repeat in range(3):
         for start, _ in programs:
@@ -937,8 +994,14 @@ def case_arith(seed):
             x, y = pixel_of_core(core, serials[core])
             serials[core] += 1
             phase.fragments.append(fragment(rng, x, y, start, corner=True))
+    for serial in range(96):
+        core = rng.choice([0, 1, 2, 3, 4, 6])
+        x, y = pixel_of_core(core, serials[core])
+        serials[core] += 1
+        phase.fragments.append(cancellation_fragment(rng, x, y, cancelling[serial % 2][0]))
     rng.shuffle(phase.fragments)
     case.phases.append(phase)
+    case.cancelling = [start for start, _ in cancelling]
     return case
 
 
@@ -1032,9 +1095,11 @@ def core_case_arith(seed):
     case = Case("arith", seed, "core")
     phase = Phase()
     phase.loads = top.phases[0].loads
-    starts = sorted({f.pc for f in top.phases[0].fragments})
+    starts = sorted({f.pc for f in top.phases[0].fragments} - set(top.cancelling))
     for serial, start in enumerate(starts):
         phase.fragments.append(fragment(rng, *pixel(serial), start, corner=True))
+    for serial in range(64):
+        phase.fragments.append(cancellation_fragment(rng, *pixel(serial, 64, 4), top.cancelling[serial % 2]))
     rng.shuffle(phase.fragments)
     case.phases.append(phase)
     return case
