@@ -28,6 +28,7 @@ import copy
 import random
 import sys
 import zlib
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -80,6 +81,7 @@ class ProgramBuilder:
         self.registers = registers
         self.uniforms = list(uniforms)
         self.defined = {0}
+        self.recent = []
         self.words = []
 
     def swizzle(self, only_xy=False):
@@ -88,6 +90,10 @@ class ProgramBuilder:
         return self.rng.randrange(256)
 
     def pick_defined(self):
+        # recent results are preferred, so most of them reach the color
+        recent = [register for register in self.recent[-4:] if register in self.defined]
+        if recent and self.rng.random() < 0.6:
+            return self.rng.choice(recent)
         return self.rng.choice(sorted(self.defined))
 
     def prologue(self):
@@ -134,6 +140,10 @@ class ProgramBuilder:
         self.words.append(instr)
         if instr.vop and instr.vmask == 0xF:
             self.defined.add(instr.vdst)
+        if instr.vop:
+            self.recent.append(instr.vdst)
+        if instr.sop:
+            self.recent.append(instr.sdst)
         return instr
 
     def tex(self, index, tdst=None, with_alu=True):
@@ -151,6 +161,7 @@ class ProgramBuilder:
         instr.tdst = tdst if tdst is not None else rng.randrange(self.registers)
         self.words.append(instr)
         self.defined.add(instr.tdst)
+        self.recent.append(instr.tdst)
         return instr
 
     def emit(self, target=None):
@@ -916,6 +927,42 @@ def cancellation_programs(rng, address):
     return programs, address
 
 
+SWEEP_ORDERS = ((fp16.SOP_RCP, fp16.SOP_RSQ, fp16.SOP_EX2, fp16.SOP_LG2),
+                (fp16.SOP_LG2, fp16.SOP_EX2, fp16.SOP_RSQ, fp16.SOP_RCP))
+
+
+def sweep_programs(address):
+    """Each table function on one component of r0, written to the same component of r2."""
+    programs = []
+    for order in SWEEP_ORDERS:
+        words = []
+        for lane, sop in enumerate(order):
+            instr = isa.Instr(sop=sop, swe=1, sdst=2, scomp=lane, sa=isa.scalar_operand(0, lane))
+            if lane == 0:
+                instr.vop, instr.vdst, instr.vmask = fp16.VOP_MOV, 2, 0xF
+            words.append(instr.encode())
+        words.append(emit(2, 0xA0 + len(programs)).encode())
+        programs.append((address, words))
+        address += len(words)
+    return programs, address
+
+
+def table_input(rng, sop, segment):
+    """An input whose 10-bit fraction falls in the given interpolation segment."""
+    fraction = (segment << 5) | rng.randrange(32)
+    if sop == fp16.SOP_EX2:
+        value = Fraction(rng.randrange(-8, 8)) + Fraction(fraction, 1024)
+        return fp16.round_fraction(value)
+    sign = rng.randrange(2) if sop == fp16.SOP_RCP else 0
+    return (sign << 15) | (rng.randrange(1, 31) << 10) | fraction
+
+
+def sweep_fragment(rng, x, y, pc, order, segment):
+    lanes = [table_input(rng, sop, (segment + 8 * lane) % 32) for lane, sop in enumerate(order)]
+    attr0 = sum(value << (16 * lane) for lane, value in enumerate(lanes))
+    return core_model.Fragment(attr0=attr0, attr1=rng.randrange(1 << 32), x=x, y=y, pc=pc)
+
+
 def case_arith(seed):
     rng = random.Random(seed)
     case = Case("arith", seed)
@@ -979,9 +1026,11 @@ def case_arith(seed):
     illegal.append((address, [uniform_emit.encode()]))
     address += 1
     cancelling, address = cancellation_programs(rng, address)
+    sweeps, address = sweep_programs(address)
     assert address <= 256
 
-    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniforms) + program_beats(programs + illegal + cancelling)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniforms) + \
+        program_beats(programs + illegal + cancelling + sweeps)
     serials = [0] * CORES
     for repeat in range(3):
         for start, _ in programs:
@@ -999,9 +1048,16 @@ def case_arith(seed):
         x, y = pixel_of_core(core, serials[core])
         serials[core] += 1
         phase.fragments.append(cancellation_fragment(rng, x, y, cancelling[serial % 2][0]))
+    for serial in range(128):
+        core = rng.choice([0, 1, 2, 3, 4, 6])
+        x, y = pixel_of_core(core, serials[core])
+        serials[core] += 1
+        which = serial % 2
+        phase.fragments.append(sweep_fragment(rng, x, y, sweeps[which][0], SWEEP_ORDERS[which], serial // 2))
     rng.shuffle(phase.fragments)
     case.phases.append(phase)
     case.cancelling = [start for start, _ in cancelling]
+    case.sweeps = [start for start, _ in sweeps]
     return case
 
 
@@ -1095,11 +1151,15 @@ def core_case_arith(seed):
     case = Case("arith", seed, "core")
     phase = Phase()
     phase.loads = top.phases[0].loads
-    starts = sorted({f.pc for f in top.phases[0].fragments} - set(top.cancelling))
+    starts = sorted({f.pc for f in top.phases[0].fragments} - set(top.cancelling) - set(top.sweeps))
     for serial, start in enumerate(starts):
         phase.fragments.append(fragment(rng, *pixel(serial), start, corner=True))
     for serial in range(64):
         phase.fragments.append(cancellation_fragment(rng, *pixel(serial, 64, 4), top.cancelling[serial % 2]))
+    for serial in range(64):
+        which = serial % 2
+        phase.fragments.append(sweep_fragment(rng, *pixel(serial, 64, 8), top.sweeps[which], SWEEP_ORDERS[which],
+                                              serial // 2))
     rng.shuffle(phase.fragments)
     case.phases.append(phase)
     return case
