@@ -72,7 +72,7 @@ $(CORE_DIR)/6_final.odb: $(CORE_DIR)/6_final.stamp | $(CORE_DIR)/5_route.odb
 $(CORE_DIR)/%.odb:
 	@echo "layout of fsc_core: $*"
 	@$(call route,flow/fsc_core/$(word 2,$(subst _, ,$*)).tcl,$(CORE_DIR)/$*.log,$(CORE_ROUTE),$(CORE_THREADS))
-	@sed 's/^/$*: /' $(CORE_DIR)/reports/$*.corners.rpt 2>/dev/null || true
+	@cd $(CORE_DIR)/reports && grep -H corner $*.corners.rpt $*_*.corners.rpt 2>/dev/null | sed 's/.corners.rpt:/: /' || true
 
 # stream and picture of the routed core
 CORE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -142,6 +142,15 @@ proc load_corners_stage {name} {
   set_layout_parasitics
 }
 
+# Case analysis holds scan_en constant in both modes, which hides the slews of its tree from repair,
+# while sign-off holds every net to the limits. Repairs of slew and load therefore see it switch, and
+# keep a margin for the wires still to come.
+proc repair_limits {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin -cap_margin $margin
+  read_constraints
+}
+
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def

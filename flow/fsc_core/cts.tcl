@@ -134,11 +134,9 @@ foreach corner [dict keys $corners] {
 report_cts -out_file $results/reports/4_cts.tree.rpt
 report_corners 4_cts_tree
 
-# scan_en is under case analysis in both modes, but it switches in the tester
+# slew and load, the scan_en tree included
 set scan_enable [[$block findBTerm scan_en] getNet]
-if {[llength [$scan_enable getITerms]] > 16} {
-  repair_design -case_ports
-}
+repair_limits 20
 
 # timing repair at both corners
 # Hold repair may use the delay cells that the platform bars: they pad the port and SRAM paths with

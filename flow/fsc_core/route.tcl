@@ -25,6 +25,7 @@ report_corners 5_route_global
 # extraction may still take.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 global_route -start_incremental
+repair_limits 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
 detailed_placement
