@@ -1034,7 +1034,7 @@ def case_arith(seed):
     serials = [0] * CORES
     for repeat in range(3):
         for start, _ in programs:
-            core = rng.choice([0, 1, 2, 3, 4, 6])
+            core = rng.randrange(CORES)
             x, y = pixel_of_core(core, serials[core])
             serials[core] += 1
             phase.fragments.append(fragment(rng, x, y, start, corner=True))
@@ -1044,12 +1044,12 @@ def case_arith(seed):
             serials[core] += 1
             phase.fragments.append(fragment(rng, x, y, start, corner=True))
     for serial in range(96):
-        core = rng.choice([0, 1, 2, 3, 4, 6])
+        core = rng.randrange(CORES)
         x, y = pixel_of_core(core, serials[core])
         serials[core] += 1
         phase.fragments.append(cancellation_fragment(rng, x, y, cancelling[serial % 2][0]))
     for serial in range(128):
-        core = rng.choice([0, 1, 2, 3, 4, 6])
+        core = rng.randrange(CORES)
         x, y = pixel_of_core(core, serials[core])
         serials[core] += 1
         which = serial % 2
