@@ -37,6 +37,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# placed at 48% utilization, cells, taps and macros over the core
+[[goal]]
+figure = "utilisation_pct"
+min = 46.0
+max = 50.0
+
 # SRAMs
 [[macro]]
 name = "fakeregfile_128x64"
