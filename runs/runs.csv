@@ -1,0 +1,10 @@
+run,date,commit,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,cells,note
+core-cts-trials,2026-12-19,296e6e5 and working tree,fsc_core,4_cts,0.0458,0.0,0.0080,,,7711,,SRAMs clocked from buffers of their own on the free-running tree; delay cells cut hold repair from 2005 to 1197 cells
+core-route-access,2026-12-19,296e6e5 and working tree,fsc_core,5_route (stopped),0.0177,0.0,0.0104,0,,,,router found no access point on 1294 SRAM pins; macro origins moved onto the M4 track pitch
+core-flow-1,2026-12-19,e0cd8e3,fsc_core,6_final,0.0447,0.0,0.0096,0,0,7770,30624,first route to GDS and views; extracted timing met at both corners
+core-signoff-1,2026-12-19,e0cd8e3,fsc_core,sign-off,0.0532,0.0,0.0048,0,0,7770,30624,FAIL: electrical port_buffers (5 ports) and record (no row yet); 26 checks passed
+core-flow-2,2026-12-20,e088272,fsc_core,6_final,0.0398,0.0,0.0101,0,0,7769,30643,buffer at each link input that meets logic
+core-signoff-ports,2026-12-20,e088272,fsc_core,sign-off --only slack electrical clocks placement,0.0488,0.0,0.0048,,,7769,30643,port_buffers passes; scan_en tree found 5 ps under the slew limit
+core-hold-trials,2026-12-20,e088272 and working tree,fsc_core,6_final,0.0251,0.0,0.0058,0,0,7722,,hold repair of missed ends only saves 830 cells but leaves 5.8 ps; default repair kept
+core-flow-3,2026-12-20,ac3f87b,fsc_core,6_final,0.0589,0.0,0.0106,0,0,7774,30606,slew and load repaired with scan_en switching and a margin
+core-signoff-2,2026-12-20,ac3f87b,fsc_core,sign-off,0.0655,0.0,0.0101,0,0,7774,30606,SIGNOFF PASS: 27 checks passed; figures recorded in runs/signoff.csv
