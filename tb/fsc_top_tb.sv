@@ -401,6 +401,12 @@ module fsc_top_tb;
     end
   end
 
+  // the master leaves its access as soon as presetn is asserted
+  always @(negedge presetn) begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  end
+
   // an access that presetn interrupts returns with aborted set
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted,
@@ -419,7 +425,7 @@ module fsc_top_tb;
     apb_pwdata = wdata;
     @(posedge pclk);
     @(negedge pclk);
-    apb_penable = 1'b1;
+    if (presetn) apb_penable = 1'b1;
     waits = 0;
     forever begin
       if (!presetn) begin

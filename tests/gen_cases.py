@@ -954,6 +954,9 @@ def table_input(rng, sop, segment):
         value = Fraction(rng.randrange(-8, 8)) + Fraction(fraction, 1024)
         return fp16.round_fraction(value)
     sign = rng.randrange(2) if sop == fp16.SOP_RCP else 0
+    if segment == 0:
+        # exact powers of two, up to the largest exponent
+        return (sign << 15) | (rng.choice([1, 2, 14, 15, 16, 29, 30]) << 10)
     return (sign << 15) | (rng.randrange(1, 31) << 10) | fraction
 
 
@@ -1048,12 +1051,12 @@ def case_arith(seed):
         x, y = pixel_of_core(core, serials[core])
         serials[core] += 1
         phase.fragments.append(cancellation_fragment(rng, x, y, cancelling[serial % 2][0]))
-    for serial in range(128):
+    for serial in range(192):
         core = rng.randrange(CORES)
         x, y = pixel_of_core(core, serials[core])
         serials[core] += 1
         which = serial % 2
-        phase.fragments.append(sweep_fragment(rng, x, y, sweeps[which][0], SWEEP_ORDERS[which], serial // 2))
+        phase.fragments.append(sweep_fragment(rng, x, y, sweeps[which][0], SWEEP_ORDERS[which], (serial // 2) % 32))
     rng.shuffle(phase.fragments)
     case.phases.append(phase)
     case.cancelling = [start for start, _ in cancelling]
