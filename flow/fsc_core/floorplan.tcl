@@ -35,8 +35,11 @@ set halo_y 1.08
 
 # core size
 # Utilisation counts cells, taps and macros over the core, as sign-off does. The flops are counted
-# as the scan flops they become, and the taps by their pitch in each row.
+# as the scan flops they become, and the taps by their pitch in each row. Sign-off judges the routed
+# core, where the clock tree, hold cells and timing repair have added about 9% to the cell area of
+# the scan netlist, so the outline is sized for that area.
 set utilisation 0.48
+set layout_growth 1.09
 set tap_distance 25
 set db [ord::get_db]
 set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
@@ -60,6 +63,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set cell_area [expr {$layout_growth * $cell_area}]
 set side [expr {sqrt(($cell_area + $macro_area) / $utilisation)}]
 set taps_per_row [expr {$side / (2.0 * $tap_distance) + 2}]
 set tap_total [expr {$taps_per_row * $side / $row_height * $tap_area}]
@@ -73,7 +77,7 @@ set core_height [expr {ceil($side / $row_height) * $row_height}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2, core %.3f x %.3f um" \
+puts [format "floorplan: routed cells about %.1f um2, macros %.1f um2, taps about %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $tap_total $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
