@@ -91,8 +91,18 @@ foreach inst [$block getInsts] {
   foreach iterm $pins {
     $iterm connect $net
   }
-  lassign [$nearest getLocation] x y
-  $buffer setLocation $x $y
+
+  # The buffer stands just past the rows' cut from the pin edge, level with the pins, so that its
+  # wires reach them straight along M4. The rclk pins lie one spacing below a supply bar of the macro, and a wire that
+  # drops onto them from above gets a metal patch running into the macro that breaks the spacing.
+  set outline [$inst getBBox]
+  set reach [expr {int(2.7 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+    set x [expr {[$outline xMin] - $reach - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[$outline xMax] + $reach}]
+  }
+  $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s, beside %s %.1f um from its pins" [$inst getName] [$buffer getName] \
     [$nearest getName] [ord::dbu_to_microns $distance]]
