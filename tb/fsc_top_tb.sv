@@ -402,9 +402,12 @@ module fsc_top_tb;
   end
 
   // the master leaves its access as soon as presetn is asserted
+  int unsigned presetn_falls = 0;
+
   always @(negedge presetn) begin
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    presetn_falls++;
   end
 
   // an access that presetn interrupts returns with aborted set
@@ -412,23 +415,25 @@ module fsc_top_tb;
                             output logic [31:0] rdata, output bit error, output bit aborted,
                             input bit start_now = 1'b0);
     int waits;
+    int unsigned falls;
     while (apb_lock) @(negedge pclk);
     apb_lock = 1'b1;
     aborted = 1'b0;
     error = 1'b0;
     rdata = '0;
     if (!start_now) @(negedge pclk);
-    apb_psel = 1'b1;
+    falls = presetn_falls;
+    apb_psel = presetn;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = wdata;
-    @(posedge pclk);
-    @(negedge pclk);
-    if (presetn) apb_penable = 1'b1;
+    @(posedge pclk or negedge presetn);
+    if (falls == presetn_falls) @(negedge pclk or negedge presetn);
+    if (falls == presetn_falls) apb_penable = 1'b1;
     waits = 0;
     forever begin
-      if (!presetn) begin
+      if (falls != presetn_falls || !presetn) begin
         aborted = 1'b1;
         break;
       end
@@ -438,7 +443,7 @@ module fsc_top_tb;
         @(negedge pclk);
         break;
       end
-      @(negedge pclk);
+      @(negedge pclk or negedge presetn);
       waits++;
       if (waits > 12) begin
         fail($sformatf("apb access to %03h without pready", address));
@@ -1073,17 +1078,25 @@ module fsc_top_tb;
     queue_fragments(0, meta[META_FRAGMENTS]);
     while (fragments_sent < 100) @(negedge clk);
 
-    for (int attempt = 0; attempt < 6; attempt++) begin
+    // the last two pulses fall between pclk edges, so only the master sees them
+    for (int attempt = 0; attempt < 8; attempt++) begin
       fork
         begin
           apb_access(1'b0, (attempt % 2 == 1) ? ADDR_STEER : ADDR_SNAP_CYCLES, 32'd0, data, error, aborted);
         end
         begin
           @(negedge pclk);
-          repeat (attempt) @(negedge pclk);
-          #(1.7 * attempt);
-          presetn = 1'b0;
-          repeat (2 + attempt % 3) @(negedge pclk);
+          if (attempt < 6) begin
+            repeat (attempt) @(negedge pclk);
+            #(1.7 * attempt);
+            presetn = 1'b0;
+            repeat (2 + attempt % 3) @(negedge pclk);
+          end else begin
+            repeat (attempt - 4) @(negedge pclk);
+            #1.0;
+            presetn = 1'b0;
+            #3.0;
+          end
           presetn = 1'b1;
         end
       join
