@@ -38,6 +38,11 @@ draw = QT_QPA_PLATFORM=offscreen DEF=$(2) IMAGE=$(3) openroad -no_splash -exit $
 # $(call simulate,top,files,plusargs,log)
 simulate = poppy sim --timescale 1ns/1ps $(2) --top $(1) $(3) > $(4) 2>&1; status=$$?; tail -20 $(4); exit $$status
 
+# $(call simulate_from_x,top,files,cell_libraries,plusargs,log)
+# four states from unknown registers, the cell libraries read as libraries, without timing
+simulate_from_x = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) $(2) \
+  $(foreach library,$(3),-v $(library)) --top $(1) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+
 # $(call prove,top,sources,netlist,work_dir,macro_libs,stages_dir)
 prove = tools/equiv.sh $(1) $(4) $(3) $(6) '$(SYNTH_LIBS)' '$(5)' $(2)
 
