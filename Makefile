@@ -170,3 +170,62 @@ clean-core:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# the project's own checks: a scan shift through every chain, outputs known after the shortest resets,
+# and the setup reserve of the final F2I stage
+CHECKS := build/checks
+CORE_FINAL_V := $(CORE_DIR)/6_final.v
+TOP_FINAL_V := $(TOP_DIR)/6_final.v
+KIT_CELL_MODELS := $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v)) $(ASAP7)/verilog/stdcell/empty.v
+GATE_MODELS = $(sort $(wildcard $(CHECKS)/cells/*.v))
+
+.PHONY: checks scan-shift-core scan-shift-top checks-bad scan-shift-bad
+
+checks: scan-shift-core scan-shift-top
+checks-bad: scan-shift-bad
+
+# The kit models its cells in RVT only. The LVT and SLVT copies differ from them in the module names alone.
+$(CHECKS)/cells.stamp: $(KIT_CELL_MODELS)
+	@rm -rf $(CHECKS)/cells && mkdir -p $(CHECKS)/cells
+	@for model in $^; do for vt in R L SL; do \
+	  sed -E "s/^(module [A-Za-z0-9_]+)_ASAP7_75t_R\b/\1_ASAP7_75t_$$vt/" $$model > $(CHECKS)/cells/$$vt.$$(basename $$model); \
+	done; done
+	@touch $@
+
+# A bad case passes when its check exits with status 1 and reports exactly the listed failures.
+# $(call expect_rejection,command,output,expected_failures,sed_script_printing_failures)
+define expect_rejection
+	@status=0; ( $(1) ) > $(2) 2>&1 || status=$$?; \
+	found=$$(sed -nE '$(4)' $(2) | sort | xargs); listed=$$(sort $(3) | xargs); \
+	if [ $$status -ne 1 ] || [ "$$found" != "$$listed" ]; then \
+	  cat $(2); echo "expected exit status 1 and failures: $$listed; got $$status and: $$found"; exit 1; \
+	fi; \
+	echo "rejected as expected, failing: $$found"
+endef
+
+# scan shift through every chain
+# $(call scan_shift,out_dir,bench_top,bench_and_netlists,trace_options)
+define scan_shift
+	@mkdir -p $(1)
+	@python3 scripts/scan_shift.py trace $(4) --out $(1)/chains.txt
+	@$(call simulate_from_x,$(2),tb/scan/scan_chain_check.sv $(3) $(SRAM_MODELS),$(GATE_MODELS),$$(grep '^+' $(1)/chains.txt),$(1)/shift.log)
+endef
+
+scan-shift-core: $(CHECKS)/cells.stamp | $(CORE_DIR)/6_final.odb
+	$(call scan_shift,$(CHECKS)/scan_shift/fsc_core,fsc_core_scan_tb,tb/scan/fsc_core_scan_tb.sv $(CORE_FINAL_V),\
+	  --netlist $(CORE_FINAL_V) --top fsc_core --chains 4 --clocks clk)
+	@python3 scripts/scan_shift.py check --chains $(CHECKS)/scan_shift/fsc_core/chains.txt \
+	  --log $(CHECKS)/scan_shift/fsc_core/shift.log
+
+scan-shift-top: $(CHECKS)/cells.stamp | $(TOP_DIR)/6_final.odb $(CORE_DIR)/6_final.odb
+	$(call scan_shift,$(CHECKS)/scan_shift/fsc_top,fsc_top_scan_tb,tb/scan/fsc_top_scan_tb.sv $(TOP_FINAL_V) $(CORE_FINAL_V),\
+	  --netlist $(TOP_FINAL_V) --block $(CORE_FINAL_V) --top fsc_top --chains 33 --clocks clk pclk)
+	@python3 scripts/scan_shift.py check --chains $(CHECKS)/scan_shift/fsc_top/chains.txt \
+	  --log $(CHECKS)/scan_shift/fsc_top/shift.log
+
+scan-shift-bad: $(CHECKS)/cells.stamp
+	$(call scan_shift,$(CHECKS)/scan_shift/bad,fsc_core_scan_tb,tb/scan/fsc_core_scan_tb.sv tests/cases/scan_shift_bad/netlist.v,\
+	  --netlist tests/cases/scan_shift_bad/netlist.v --top fsc_core --chains 4 --clocks clk)
+	$(call expect_rejection,python3 scripts/scan_shift.py check --chains $(CHECKS)/scan_shift/bad/chains.txt \
+	  --log $(CHECKS)/scan_shift/bad/shift.log,$(CHECKS)/scan_shift/bad/check.txt,\
+	  tests/cases/scan_shift_bad/expected_failures.txt,s/^ *([0-9]+) .* FAIL.*/\1/p)

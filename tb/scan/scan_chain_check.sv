@@ -60,7 +60,7 @@ module scan_chain_check #(
                  INDEX, length, first_known, compared, mismatches, first_mismatch);
         done = 1;
       end
-      scan_in = stream_bit(cycle + 1);
+      scan_in = stream_bit(cycle);
     end
   end
 
