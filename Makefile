@@ -179,10 +179,10 @@ TOP_FINAL_V := $(TOP_DIR)/6_final.v
 KIT_CELL_MODELS := $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v)) $(ASAP7)/verilog/stdcell/empty.v
 GATE_MODELS = $(sort $(wildcard $(CHECKS)/cells/*.v))
 
-.PHONY: checks scan-shift-core scan-shift-top checks-bad scan-shift-bad
+.PHONY: checks scan-shift-core scan-shift-top four-state checks-bad scan-shift-bad four-state-bad
 
-checks: scan-shift-core scan-shift-top
-checks-bad: scan-shift-bad
+checks: scan-shift-core scan-shift-top four-state
+checks-bad: scan-shift-bad four-state-bad
 
 # The kit models its cells in RVT only. The LVT and SLVT copies differ from them in the module names alone.
 $(CHECKS)/cells.stamp: $(KIT_CELL_MODELS)
@@ -229,3 +229,24 @@ scan-shift-bad: $(CHECKS)/cells.stamp
 	$(call expect_rejection,python3 scripts/scan_shift.py check --chains $(CHECKS)/scan_shift/bad/chains.txt \
 	  --log $(CHECKS)/scan_shift/bad/shift.log,$(CHECKS)/scan_shift/bad/check.txt,\
 	  tests/cases/scan_shift_bad/expected_failures.txt,s/^ *([0-9]+) .* FAIL.*/\1/p)
+
+# four-state runs from the shortest resets, on the RTL of both levels and on the core's final netlist
+XCHECK_BENCH := tb/xcheck/xcheck_tally.sv
+
+four-state: $(CHECKS)/cells.stamp | $(CORE_DIR)/6_final.odb
+	@mkdir -p $(CHECKS)/four_state
+	@$(call simulate_from_x,fsc_core_xcheck_tb,$(CORE_RTL) $(SRAM_MODELS) $(XCHECK_BENCH) tb/xcheck/fsc_core_xcheck_tb.sv,\
+	  $(GATE_MODELS),,$(CHECKS)/four_state/fsc_core_rtl.log)
+	@$(call simulate_from_x,fsc_top_xcheck_tb,$(sort $(CORE_RTL) $(TOP_RTL)) $(SRAM_MODELS) $(XCHECK_BENCH) \
+	  tb/xcheck/fsc_top_xcheck_tb.sv,$(GATE_MODELS),,$(CHECKS)/four_state/fsc_top_rtl.log)
+	@$(call simulate_from_x,fsc_core_xcheck_tb,$(CORE_FINAL_V) $(SRAM_MODELS) $(XCHECK_BENCH) tb/xcheck/fsc_core_xcheck_tb.sv,\
+	  $(GATE_MODELS),,$(CHECKS)/four_state/fsc_core_netlist.log)
+	@python3 scripts/four_state.py fsc_core:$(CHECKS)/four_state/fsc_core_rtl.log \
+	  fsc_top:$(CHECKS)/four_state/fsc_top_rtl.log fsc_core:$(CHECKS)/four_state/fsc_core_netlist.log
+
+four-state-bad: $(CHECKS)/cells.stamp
+	@mkdir -p $(CHECKS)/four_state
+	@$(call simulate_from_x,fsc_core_xcheck_tb,tests/cases/four_state_bad/fsc_core.sv $(XCHECK_BENCH) \
+	  tb/xcheck/fsc_core_xcheck_tb.sv,$(GATE_MODELS),,$(CHECKS)/four_state/bad.log)
+	$(call expect_rejection,python3 scripts/four_state.py fsc_core:$(CHECKS)/four_state/bad.log,\
+	  $(CHECKS)/four_state/bad.txt,tests/cases/four_state_bad/expected_failures.txt,s/^  ([a-z_]+) .* FAIL$$/\1/p)
