@@ -179,10 +179,11 @@ TOP_FINAL_V := $(TOP_DIR)/6_final.v
 KIT_CELL_MODELS := $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v)) $(ASAP7)/verilog/stdcell/empty.v
 GATE_MODELS = $(sort $(wildcard $(CHECKS)/cells/*.v))
 
-.PHONY: checks scan-shift-core scan-shift-top four-state checks-bad scan-shift-bad four-state-bad
+.PHONY: checks scan-shift-core scan-shift-top four-state f2i-reserve checks-bad scan-shift-bad four-state-bad \
+  f2i-reserve-bad
 
-checks: scan-shift-core scan-shift-top four-state
-checks-bad: scan-shift-bad four-state-bad
+checks: scan-shift-core scan-shift-top four-state f2i-reserve
+checks-bad: scan-shift-bad four-state-bad f2i-reserve-bad
 
 # The kit models its cells in RVT only. The LVT and SLVT copies differ from them in the module names alone.
 $(CHECKS)/cells.stamp: $(KIT_CELL_MODELS)
@@ -250,3 +251,24 @@ four-state-bad: $(CHECKS)/cells.stamp
 	  tb/xcheck/fsc_core_xcheck_tb.sv,$(GATE_MODELS),,$(CHECKS)/four_state/bad.log)
 	$(call expect_rejection,python3 scripts/four_state.py fsc_core:$(CHECKS)/four_state/bad.log,\
 	  $(CHECKS)/four_state/bad.txt,tests/cases/four_state_bad/expected_failures.txt,s/^  ([a-z_]+) .* FAIL$$/\1/p)
+
+# setup reserve of the final F2I stage at the slow corner in func, and the registers kept for revision B0
+F2I_RESERVE_PS := 250
+F2I_SPEF ?= $(CORE_DIR)/6_final.spef
+F2I_LIBS := $(call asap7_libs,SS) $(SRAM_LIBS)
+F2I_BAD := tests/cases/f2i_reserve_bad
+
+f2i-reserve: | $(CORE_DIR)/6_final.odb
+	@mkdir -p $(CHECKS)/f2i_reserve
+	@$(call route,scripts/f2i_reserve.tcl,$(CHECKS)/f2i_reserve/timing.log,NETLIST=$(CORE_FINAL_V) SPEF=$(F2I_SPEF) \
+	  SDC=constraints/fsc_core.sdc LEFS='$(SYNTH_LEFS)' LIBS='$(F2I_LIBS)' RESERVE_PS=$(F2I_RESERVE_PS) \
+	  REPORT=$(CHECKS)/f2i_reserve/paths.rpt,4)
+	@grep -E '^(PASS|FAIL|      )' $(CHECKS)/f2i_reserve/timing.log
+
+f2i-reserve-bad:
+	@mkdir -p $(CHECKS)/f2i_reserve
+	$(call expect_rejection,$(call route,scripts/f2i_reserve.tcl,$(CHECKS)/f2i_reserve/bad.log,NETLIST=$(F2I_BAD)/netlist.v \
+	  SPEF=$(F2I_BAD)/parasitics.spef SDC=$(F2I_BAD)/constraints.sdc LEFS='$(SYNTH_LEFS)' \
+	  LIBS='$(filter %_SEQ_RVT_SS_nldm_220123.lib %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(F2I_LIBS))' \
+	  RESERVE_PS=$(F2I_RESERVE_PS) REPORT=$(CHECKS)/f2i_reserve/bad.rpt,4),$(CHECKS)/f2i_reserve/bad.txt,\
+	  $(F2I_BAD)/expected_failures.txt,s|^FAIL  ([a-z0-9_/]+):.*|\1|p)
