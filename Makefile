@@ -267,8 +267,9 @@ f2i-reserve: | $(CORE_DIR)/6_final.odb
 
 f2i-reserve-bad:
 	@mkdir -p $(CHECKS)/f2i_reserve
+	@python3 $(F2I_BAD)/parasitics.py $(F2I_BAD)/netlist.v $(CHECKS)/f2i_reserve/bad.spef
 	$(call expect_rejection,$(call route,scripts/f2i_reserve.tcl,$(CHECKS)/f2i_reserve/bad.log,NETLIST=$(F2I_BAD)/netlist.v \
-	  SPEF=$(F2I_BAD)/parasitics.spef SDC=$(F2I_BAD)/constraints.sdc LEFS='$(SYNTH_LEFS)' \
+	  SPEF=$(CHECKS)/f2i_reserve/bad.spef SDC=$(F2I_BAD)/constraints.sdc LEFS='$(SYNTH_LEFS)' \
 	  LIBS='$(filter %_SEQ_RVT_SS_nldm_220123.lib %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(F2I_LIBS))' \
 	  RESERVE_PS=$(F2I_RESERVE_PS) REPORT=$(CHECKS)/f2i_reserve/bad.rpt,4),$(CHECKS)/f2i_reserve/bad.txt,\
 	  $(F2I_BAD)/expected_failures.txt,s|^FAIL  ([a-z0-9_/]+):.*|\1|p)
