@@ -186,10 +186,12 @@ checks: scan-shift-core scan-shift-top four-state f2i-reserve
 checks-bad: scan-shift-bad four-state-bad f2i-reserve-bad
 
 # The kit models its cells in RVT only. The LVT and SLVT copies differ from them in the module names alone.
+# Each copy is renamed into place, so that a run beside this one never reads half a file.
 $(CHECKS)/cells.stamp: $(KIT_CELL_MODELS)
-	@rm -rf $(CHECKS)/cells && mkdir -p $(CHECKS)/cells
+	@mkdir -p $(CHECKS)/cells
 	@for model in $^; do for vt in R L SL; do \
-	  sed -E "s/^(module [A-Za-z0-9_]+)_ASAP7_75t_R\b/\1_ASAP7_75t_$$vt/" $$model > $(CHECKS)/cells/$$vt.$$(basename $$model); \
+	  copy=$(CHECKS)/cells/$$vt.$$(basename $$model); \
+	  sed -E "s/^(module [A-Za-z0-9_]+)_ASAP7_75t_R\b/\1_ASAP7_75t_$$vt/" $$model > $$copy.$$$$ && mv $$copy.$$$$ $$copy; \
 	done; done
 	@touch $@
 
