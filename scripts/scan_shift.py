@@ -1,10 +1,10 @@
 """Trace the scan chains of a final netlist, then judge the shift simulation that flushes them.
 
     python3 scripts/scan_shift.py trace --netlist build/fsc_core/6_final.v --top fsc_core \
-        --chains 4 --clocks clk --out build/scan/fsc_core/chains.txt
+        --chains 4 --clocks clk --out build/checks/scan_shift/fsc_core/chains.txt
     python3 scripts/scan_shift.py trace --netlist build/fsc_top/6_final.v --block build/fsc_core/6_final.v \
-        --top fsc_top --chains 33 --clocks clk pclk --out build/scan/fsc_top/chains.txt
-    python3 scripts/scan_shift.py check --chains build/scan/fsc_core/chains.txt --log build/scan/fsc_core/shift.log
+        --top fsc_top --chains 33 --clocks clk pclk --out build/checks/scan_shift/fsc_top/chains.txt
+    python3 scripts/scan_shift.py check --chains build/checks/scan_shift/fsc_core/chains.txt --log build/checks/scan_shift/fsc_core/shift.log
 
 The trace follows each chain from its scan input through buffers, inverters and hardened blocks to its
 scan output, counts its flops and inversions, and finds the clock port of every flop. It writes the
