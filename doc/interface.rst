@@ -238,7 +238,8 @@ A load is one header beat followed by data beats.
 
 For the program RAM each instruction takes two data beats, bits ``[63:0]`` first
 and ``[127:64]`` second. For the uniform RAM each beat is one uniform register,
-and address bits ``[7:6]`` are ignored. Addresses increment by one and wrap. A
+address bits ``[7:6]`` are ignored, and so is the upper-half flag on the core's
+load port. Addresses increment by one and wrap. A
 header with an empty core mask is consumed with its data beats and writes
 nothing. The load runs alongside a workload: each program RAM write takes one
 issue slot of that core, as the specification's section on the program RAM port
@@ -558,7 +559,10 @@ the send reads zero. ``kind`` 3 sets ``illegal`` and acts as ALU.
 
 Register windows. Every register index (``reg``, ``vdst``, ``sdst``, ``tdst``)
 must be below the window size W. An operand at or above W reads zero, a write to
-it is dropped, and ``window_fault`` is set. Uniform indexes are not checked.
+it is dropped, and ``window_fault`` is set. The three source fields are checked
+whether or not the operations use them; ``vdst`` is checked when ``vop`` is 1 to
+11, ``sdst`` when ``swe`` is set and ``sop`` is 1 to 8, and ``tdst`` for TEX.
+Uniform indexes are not checked.
 
 APB registers
 -------------
