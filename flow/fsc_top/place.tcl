@@ -2,6 +2,9 @@ source flow/common.tcl
 source flow/scan.tcl
 load_stage 2_grid
 set_dont_use $dont_use
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
 
 # first placement, which orders the scan chains
 set density 0.6
@@ -41,9 +44,11 @@ lappend chains $pclk_chain
 scan_report $results/reports/scan_chains.rpt $chains
 read_constraints
 
-# timing-driven placement from the first one, then design rule repair
+# timing-driven placement from the first one, then a buffer at every port that switches, and design
+# rule repair
 global_placement -timing_driven -incremental -density $density
 estimate_parasitics -placement
+buffer_ports
 repair_design -case_ports
 global_connect
 detailed_placement
