@@ -1,0 +1,136 @@
+source flow/common.tcl
+source flow/top_common.tcl
+set ::clock_tree_built 1
+load_top_stage 4_cts
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# global route
+# Over the cores only M6 and M7 are free: the cores' views block M1 to M5.
+tee -variable route_text [list global_route -congestion_report_file $results/reports/5_route.congestion.rpt \
+  -guide_file $results/5_route.guide -verbose]
+set overflow {}
+foreach line [split $route_text "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq {}} {
+  error "route: no congestion table in the global route's report"
+}
+puts "route: global route overflow $overflow"
+
+# The climb at the cut above the south strip: nets whose vertical guides on M5 and M7 cross it in the
+# spine, against the tracks there.
+set spine_west [[[$block findInst u_core0] getBBox] xMax]
+set spine_east [[[$block findInst u_core1] getBBox] xMin]
+set cut [expr {[[[$block findInst u_core0] getBBox] yMin] + 2000}]
+set climbing {M5 {} M7 {}}
+set in [open $results/5_route.guide]
+set net {}
+while {[gets $in line] >= 0} {
+  set fields [split [string trim $line]]
+  if {[llength $fields] == 1 && $line ni {( )}} {
+    set net $line
+  } elseif {[llength $fields] == 5} {
+    lassign $fields x0 y0 x1 y1 layer
+    if {[dict exists $climbing $layer] && $y0 < $cut && $y1 > $cut && $x1 > $spine_west && $x0 < $spine_east} {
+      dict lappend climbing $layer $net
+    }
+  }
+}
+close $in
+set out [open $results/reports/5_route.climb.rpt w]
+foreach layer {M5 M7} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks 0
+  foreach x [$grid getGridX] {
+    if {$x > $spine_west && $x < $spine_east} {
+      incr tracks
+    }
+  }
+  set line [format "%s: %d nets climb across y = %.1f um in the spine, on %d tracks" $layer \
+    [llength [lsort -unique [dict get $climbing $layer]]] [um $cut] $tracks]
+  puts $out $line
+  puts "route: $line"
+}
+close $out
+if {$overflow > 0} {
+  error "route: global route leaves an overflow of $overflow, see $results/reports/5_route.congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_corners 5_route_global
+report_clock_plan $results/reports/5_route_global.plan.rpt
+
+# Repairs on the global routes keep the tree; the margins cover what detailed routing and
+# extraction may still take.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+global_route -start_incremental
+repair_top_limits 10
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_hold 8
+detailed_placement
+global_route -end_incremental
+set_dont_use $dont_use
+estimate_parasitics -global_routing
+report_corners 5_route_repaired
+
+# detailed routing starts only from timing that is close to met
+foreach corner [dict keys $corners] {
+  set worst [get_property [lindex [find_timing_paths -path_delay max -corner $corner] 0] slack]
+  if {$worst < -20} {
+    error "route: worst setup slack $worst ps at the $corner corner on the global routes"
+  }
+}
+
+# The kit's technology LEF has no antenna rules and the kit no diode, so this guards a changed kit.
+set antennas [check_antennas -report_file $results/reports/5_route.antenna_global.rpt]
+if {$antennas > 0} {
+  error "route: $antennas antenna violations on the global routes, and the kit has no diode cell"
+}
+
+# detailed route
+set route_options [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+detailed_route -output_drc $results/reports/5_route.drc.rpt {*}$route_options
+
+# hold on extracted wires
+# Port and link paths are timed against clocks that the routed tree moves by a few picoseconds, so
+# hold is repaired again on the extracted routes and the nets it touched are routed once more. The
+# margin is wider here: timed flat, the port budgets count from the mean of the cores' registers too,
+# whose reference register comes up to 12 ps earlier than the top's own.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_corners 5_route_extracted
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+global_route -start_incremental
+repair_hold 16
+detailed_placement
+global_route -end_incremental
+set_dont_use $dont_use
+detailed_route -output_drc $results/reports/5_route.eco_drc.rpt {*}$route_options
+
+# Every row is filled, taps kept. Each threshold has its own implant, so a gap takes the fill of its
+# neighbours' threshold.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# checks of the routed database
+tee -variable check_text [list drt::check_drc -output_file $results/reports/5_route.check_drc.rpt]
+if {![regexp {check_drc: ([0-9]+) violations} $check_text -> markers]} {
+  error "route: no count in the rule check's report"
+}
+set antennas [check_antennas -report_file $results/reports/5_route.antenna.rpt]
+puts "route: $markers rule markers, $antennas antenna violations"
+if {$markers > 0 || $antennas > 0} {
+  error "route: the routed top breaks the rules, see $results/reports/5_route.check_drc.rpt"
+}
+
+save_stage 5_route

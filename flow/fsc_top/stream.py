@@ -1,0 +1,99 @@
+import os
+import re
+import sys
+
+import pya
+
+# klayout -zz -r flow/fsc_top/stream.py -rd def_file=D -rd gds_file=G -rd top=T -rd lefs="L..."
+#   -rd cell_gds="C..." -rd blocks="NAME=GDS ..." -rd allow_empty=REGEX
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+# The kit's technology holds the layer map. Its LEF paths are relative to the folder of the DEF, so
+# they are replaced by the absolute ones given here.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(top).cell_index()
+
+# the LEF views of the cells and blocks give way to their drawn layout; vias stay
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cell_gds.split():
+    layout.read(path)
+
+
+def same_cell(one_layout, one, other_layout, other):
+    """Both cells hold the same shapes on every layer."""
+    for layer in one_layout.layer_indexes():
+        info = one_layout.get_info(layer)
+        other_layer = other_layout.find_layer(info)
+        mine = pya.Region(one.begin_shapes_rec(layer))
+        theirs = pya.Region() if other_layer is None else pya.Region(other.begin_shapes_rec(other_layer))
+        if not (mine ^ theirs).is_empty():
+            return False
+    return True
+
+
+def copy_cell(source, index, target, cells, prefix):
+    """Draws a cell of the block's stream into the top, with what it calls; returns the top's cell."""
+    if index in cells:
+        return cells[index]
+    cell = source.cell(index)
+    own = layout.cell(cell.name)
+    if target is None and own is not None and same_cell(source, cell, layout, own):
+        cells[index] = own
+        return own
+    if target is None:
+        target = layout.create_cell(cell.name if own is None else f"{prefix}_{cell.name}")
+    cells[index] = target
+    for layer in source.layer_indexes():
+        target.shapes(layout.layer(source.get_info(layer))).insert(cell.shapes(layer))
+    for instance in cell.each_inst():
+        placed = instance.cell_inst
+        placed.cell_index = copy_cell(source, instance.cell_index, None, cells, prefix).cell_index()
+        target.insert(placed)
+    return target
+
+
+# Each block's own stream fills its empty cell. The block's cells that the top already holds under the
+# same name (the kit's cells, the vias of the technology) are shared where they are drawn alike; any
+# other cell of the block keeps its drawing under a name of its own.
+for entry in blocks.split():
+    name, path = entry.split("=", 1)
+    block = pya.Layout()
+    block.read(path)
+    if block.cell(name) is None or layout.cell(name) is None:
+        sys.exit(f"gds: no cell {name} in {path} or in the top")
+    before = {cell.name for cell in layout.each_cell()} - {name}
+    cells = {}
+    copy_cell(block, block.cell(name).cell_index(), layout.cell(name), cells, name)
+    shared = sum(1 for cell in cells.values() if cell.name in before)
+    print(f"gds: {name} from {path}, {len(cells) - 1} cells below it, {shared} of them shared with the top")
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top).copy_tree(layout.cell(top))
+
+allowed = re.compile(allow_empty) if allow_empty else None
+errors = 0
+for cell in merged.each_cell():
+    if cell.is_empty():
+        if allowed and allowed.match(cell.name):
+            print(f"gds: {cell.name} has no drawn layout and stays empty, as allowed")
+        else:
+            print(f"gds: {cell.name} has no drawn layout")
+            errors += 1
+    if cell.name != top and cell.parent_cells() == 0:
+        print(f"gds: {cell.name} is placed nowhere")
+        errors += 1
+
+if errors:
+    sys.exit(1)
+merged.write(gds_file)
+print(f"gds: wrote {gds_file} with {merged.cells()} cells")
