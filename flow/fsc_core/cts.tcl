@@ -56,9 +56,9 @@ if {![llength $leaves]} {
 }
 
 # macros on the register tree
-# Each macro gets a buffer of its own beside the nearest free-running leaf buffer, on that buffer's
-# input net, so it is clocked with the registers around it. Its two clock pins load 50 fF, as much
-# as a full leaf, so they share no leaf net.
+# Each macro gets a buffer of its own on the input net of the free-running leaf buffer nearest its
+# pins, so it is clocked with the registers around it. Its two clock pins load 50 fF, as much as a
+# full leaf, so they share no leaf net.
 set db [ord::get_db]
 set macro_buffer BUFx12f_ASAP7_75t_L
 foreach inst [$block getInsts] {
@@ -93,8 +93,9 @@ foreach inst [$block getInsts] {
   }
 
   # The buffer stands just past the rows' cut from the pin edge, level with the pins, so that its
-  # wires reach them straight along M4. The rclk pins lie one spacing below a supply bar of the macro, and a wire that
-  # drops onto them from above gets a metal patch running into the macro that breaks the spacing.
+  # wires reach them straight along M4. The rclk pins lie one spacing below a supply bar of the
+  # macro, and a wire that drops onto them from above gets a metal patch that runs into the macro
+  # and breaks the spacing.
   set outline [$inst getBBox]
   set reach [expr {int(2.7 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
@@ -104,7 +105,7 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s, beside %s %.1f um from its pins" [$inst getName] [$buffer getName] \
+  puts [format "cts: %s on %s, fed beside %s %.1f um from its pins" [$inst getName] [$buffer getName] \
     [$nearest getName] [ord::dbu_to_microns $distance]]
 }
 
