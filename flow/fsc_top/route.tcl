@@ -11,7 +11,7 @@ tee -variable route_text [list global_route -congestion_report_file $results/rep
   -guide_file $results/5_route.guide -verbose]
 set overflow {}
 foreach line [split $route_text "\n"] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> across along total]} {
     set overflow $total
   }
 }
@@ -20,12 +20,18 @@ if {$overflow eq {}} {
 }
 puts "route: global route overflow $overflow"
 
-# The climb at the cut above the south strip: nets whose vertical guides on M5 and M7 cross it in the
-# spine, against the tracks there.
+# The climb up the spine, from the guides: the nets whose vertical guides cross a cut just above the
+# south strip and one in each channel between rows, against the tracks of the spine.
 set spine_west [[[$block findInst u_core0] getBBox] xMax]
 set spine_east [[[$block findInst u_core1] getBBox] xMin]
-set cut [expr {[[[$block findInst u_core0] getBBox] yMin] + 2000}]
-set climbing {M5 {} M7 {}}
+set cuts [list [expr {[[[$block findInst u_core0] getBBox] yMin] + 2000}]]
+for {set row 1} {$row < 4} {incr row} {
+  set below [[[$block findInst u_core[expr {2 * $row - 2}]] getBBox] yMax]
+  set above [[[$block findInst u_core[expr {2 * $row}]] getBBox] yMin]
+  lappend cuts [expr {($below + $above) / 2}]
+}
+set vertical {M3 M5 M7}
+set climbing {}
 set in [open $results/5_route.guide]
 set net {}
 while {[gets $in line] >= 0} {
@@ -34,25 +40,32 @@ while {[gets $in line] >= 0} {
     set net $line
   } elseif {[llength $fields] == 5} {
     lassign $fields x0 y0 x1 y1 layer
-    if {[dict exists $climbing $layer] && $y0 < $cut && $y1 > $cut && $x1 > $spine_west && $x0 < $spine_east} {
-      dict lappend climbing $layer $net
+    if {$layer ni $vertical || $x1 <= $spine_west || $x0 >= $spine_east} {
+      continue
+    }
+    foreach cut $cuts {
+      if {$y0 < $cut && $y1 > $cut} {
+        dict lappend climbing "$cut $layer" $net
+      }
     }
   }
 }
 close $in
 set out [open $results/reports/5_route.climb.rpt w]
-foreach layer {M5 M7} {
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set tracks 0
-  foreach x [$grid getGridX] {
-    if {$x > $spine_west && $x < $spine_east} {
-      incr tracks
+foreach cut $cuts {
+  set line [format "y = %.1f um:" [um $cut]]
+  foreach layer $vertical {
+    set tracks 0
+    foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX] {
+      if {$x > $spine_west && $x < $spine_east} {
+        incr tracks
+      }
     }
+    set nets [expr {[dict exists $climbing "$cut $layer"] ? [llength [lsort -unique [dict get $climbing "$cut $layer"]]] : 0}]
+    append line [format " %s %d nets on %d tracks," $layer $nets $tracks]
   }
-  set line [format "%s: %d nets climb across y = %.1f um in the spine, on %d tracks" $layer \
-    [llength [lsort -unique [dict get $climbing $layer]]] [um $cut] $tracks]
-  puts $out $line
-  puts "route: $line"
+  puts $out [string trimright $line ,]
+  puts "route: climb at [string trimright $line ,]"
 }
 close $out
 if {$overflow > 0} {
