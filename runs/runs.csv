@@ -8,3 +8,6 @@ core-signoff-ports,2026-12-20,e088272,fsc_core,sign-off --only slack electrical 
 core-hold-trials,2026-12-20,e088272 and working tree,fsc_core,6_final,0.0251,0.0,0.0058,0,0,7722,,hold repair of missed ends only saves 830 cells but leaves 5.8 ps; default repair kept
 core-flow-3,2026-12-20,ac3f87b,fsc_core,6_final,0.0589,0.0,0.0106,0,0,7774,30606,slew and load repaired with scan_en switching and a margin
 core-signoff-2,2026-12-20,ac3f87b,fsc_core,sign-off,0.0655,0.0,0.0101,0,0,7774,30606,SIGNOFF PASS: 27 checks passed; figures recorded in runs/signoff.csv
+core-flow-4,2026-12-20,762ea3a,fsc_core,6_final,0.0239,0.0,0.0082,0,0,7787,30797,outline sized for the routed cell area (127.17 um square); SRAM clock buffers level with the pins; hold repaired on extracted routes
+core-signoff-3,2026-12-20,762ea3a,fsc_core,sign-off,0.0287,0.0,0.0079,0,0,7787,30797,all design checks pass at 48.15% utilisation; FAIL only on the two pending rows (goals and record) that nothing fails under; figures recorded
+core-signoff-gds,2026-12-20,9e9497f,fsc_core,sign-off --only drc lvs,,,,,0,,,the stream without time stamps passes drc and lvs
