@@ -73,8 +73,8 @@ reason = "the acknowledge is held until the request falls and returns to the pcl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_slave.pwrite_q", "u_apb_slave.paddr_q", "u_apb_slave.pwdata_q"]
-reason = "the master holds write flag, address and data through the access, so they are steady from before the request rises until after the acknowledge, and the clk side takes them only in the cycle that serves its synchronized request"
+from = ["u_apb_slave.held_write_q", "u_apb_slave.held_address_q", "u_apb_slave.held_write_data_q"]
+reason = "write flag, address and data are loaded in the cycle before the request rises and held until the next access starts, after the acknowledge has fallen, and the clk side takes them only in the cycle that serves its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
