@@ -11,3 +11,7 @@ core-signoff-2,2026-12-20,ac3f87b,fsc_core,sign-off,0.0655,0.0,0.0101,0,0,7774,3
 core-flow-4,2026-12-20,762ea3a,fsc_core,6_final,0.0239,0.0,0.0082,0,0,7787,30797,outline sized for the routed cell area (127.17 um square); SRAM clock buffers level with the pins; hold repaired on extracted routes
 core-signoff-3,2026-12-20,762ea3a,fsc_core,sign-off,0.0287,0.0,0.0079,0,0,7787,30797,all design checks pass at 48.15% utilisation; FAIL only on the two pending rows (goals and record) that nothing fails under; figures recorded
 core-signoff-gds,2026-12-20,9e9497f,fsc_core,sign-off --only drc lvs,,,,,0,,,the stream without time stamps passes drc and lvs
+top-place-check,2026-12-20,7aa4b6f,fsc_top,3_place,0.1908,0.0,,,,,,floorplan as specified (orientations; M4 tracks; 11.07 um channels; 10.8 um strip; pin order; row links); inclusive regions for the row stages tried and dropped at -595 ps
+top-cts-trials,2026-12-20,2b79d73 and working tree,fsc_top,5_route,0.1464,0.0,0.0081,0,0,,,one clock per tree while built (row spread 180 to 10 ps); branch delays to the view's latency; crosstalk sharpening and hold padding turned off (13246 and 4529 cells saved); scan_in bound counts latency
+top-route-1,2026-12-20,7aa4b6f,fsc_top,5_route global,0.2258,0.0,-0.0055,0,0,,,first routes short of 3356 tracks then 0; tightest gcells 111% beside row 2; at most 720 nets climb the spine on 2319 vertical tracks (31%)
+top-flow-1,2026-12-20,7aa4b6f,fsc_top,6_final,0.3038,0.0,0.0161,0,0,139863,36019,GDS with the cores' own streams; flat timing met in func and shift with link skew at most 25.2 ps
