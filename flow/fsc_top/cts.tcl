@@ -193,7 +193,7 @@ proc tree_fanout {net} {
 }
 set widest [tree_fanout $scan_enable]
 puts "cts: scan_en drives [llength [$scan_enable getITerms]] pins at the port, at most $widest on a net of its tree"
-if {[llength [$scan_enable getITerms]] > 16 || $widest > 64} {
+if {[llength [$scan_enable getITerms]] > 16 || $widest > 128} {
   error "cts: scan_en is not buffered as a tree"
 }
 

@@ -37,9 +37,12 @@ set die_height [expr {$strip + 4 * $core_height + 3 * $channel}]
 puts [format "floorplan: cores %.3f x %.3f um, spine %.3f um, channels %.3f um, strip %.3f um, die %.3f x %.3f um" \
   $core_width $core_height $spine $channel $strip $die_width $die_height]
 
-# the cores reach the die's edges, so the rows do too
+# The cores reach the die's edges, and the rows do too but for one row height along the south edge:
+# a rail on the die's edge gets no vias up to the straps, which left the strip's lowest ground rail fed
+# from a few points only (8.6% static drop).
+set row_height 0.27
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+  -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $row_height $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
 
 # cores
