@@ -90,13 +90,14 @@ if {$mode eq "func"} {
   port_budget $at_pclk 4000 $apb_inputs $apb_outputs
 
   # The scan ports carry data only while shifting, where they get 4 ns outside. In func a chain may
-  # run through a core of the top row, 500 um from its pins, so they get no outside delay, and the
-  # inputs, which feed the cores' chains directly, are bounded to one clk period. The bound counts
-  # clock latency: the inputs are timed from the registers' mean arrival, so a bound without it
-  # would charge the tree's insertion delay to the wire.
+  # run through a core of the top row, 500 um from its pins, so they get no outside delay, and both
+  # directions are bounded to one clk period. The bounds count clock latency: the ports are timed
+  # against the registers' mean arrival, so a bound without it would charge the tree's insertion
+  # delay to the wire.
   port_budget $at_clk 0 $clk_scan_inputs $clk_scan_outputs
   port_budget $at_pclk 0 {scan_in[32]} {scan_out[32]}
   set_max_delay -from [get_ports {scan_in[*]}] $clk_period
+  set_max_delay -to [get_ports {scan_out[*]}] $clk_period
 } else {
   port_budget $at_clk 4000 [concat $clk_inputs $clk_scan_inputs rst_n] [concat $clk_outputs $clk_scan_outputs]
   port_budget $at_pclk 4000 [concat $apb_inputs {scan_in[32]} presetn] [concat $apb_outputs {scan_out[32]}]
