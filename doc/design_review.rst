@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and were given only the requirements and the
 plan. Each finding below is a concrete case that failed when it was worked
 through the plan. The specification carries every fix. Bench runs are those of
-the ``fsc_top`` testbench, selected by ``+test=NAME``. The last column says
-whether the covering test or run has been run.
+the ``fsc_top`` testbench, selected by ``+test=NAME``. The last column gives the
+result of the covering test or run and the run or commit that made it.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ whether the covering test or run has been run.
        the limit of 14. Dispatch and returns take the other two cycles of four.
      - ``pairing``, every vector and scalar pairing to one bank, back to back,
        with texture returns to the same bank
-     - planned
+     - passed, CI at bc434dd
    * - DR-02
      - A program load write took the single-port program RAM in a fetch cycle.
        The repeated fetch moved that instruction's writes onto a cycle of
@@ -41,7 +41,7 @@ whether the covering test or run has been run.
      - ``pload``, programs loaded during a sustained workload, with an
        assertion in the core that every issued instruction writes in cycles 11
        and 12
-     - planned
+     - passed, CI at bc434dd; the assertion held in every run
    * - DR-03
      - With equal fixed windows at 40 threads, each thread had 12 registers. A
        program that needed 16 was refused by holding ``disp_ready`` low, and
@@ -52,7 +52,7 @@ whether the covering test or run has been run.
        context and never refuses. A register index at or above W sets
        ``window_fault``, its write is dropped and its read gives zero.
      - ``window``, two window sizes and an access outside the window
-     - planned
+     - passed, CI at bc434dd
    * - DR-04
      - With dispatch steered by pixel bits, clearing one core's enable made the
        first fragment steered to it block the stream, so the cluster hung or
@@ -62,7 +62,7 @@ whether the covering test or run has been run.
        low bits to a core, is the identity after reset and is written only
        while dispatch is idle.
      - ``steer``, a steering table that leaves one core unused
-     - planned
+     - passed, CI at bc434dd
    * - DR-05
      - ``mad r0, r1, c0, c1`` needs two reads of the uniform RAM, which has one
        read port, and reads staggered from two slots could meet in one cycle.
@@ -71,7 +71,7 @@ whether the covering test or run has been run.
        Two or more set ``illegal``.
      - ``arith``, a uniform operand in each source position and an
        instruction with two
-     - planned
+     - passed, CI at bc434dd
    * - DR-06
      - At 36 or 40 threads up to 320 texture requests could be outstanding,
        but the 72-bit return holds only 8 tag bits beside the 64-bit texel.
@@ -80,7 +80,7 @@ whether the covering test or run has been run.
        32 outstanding requests and maps each slot back to its thread.
      - ``texture``, every thread waiting on a texture at once and returns out
        of order
-     - planned
+     - passed, CI at bc434dd
    * - DR-07
      - With synchronous resets, a register behind a clock gate whose enable is
        held by the reset never saw an edge during reset and kept its power-up
@@ -90,7 +90,7 @@ whether the covering test or run has been run.
        ``scan_en``. The specification gives the shortest ``rst_n`` pulse.
      - the four-state simulation of the outputs after reset, and every bench
        run on the netlists from random start states
-     - planned
+     - passed for the core RTL, the core netlist and the top RTL (CI at bc434dd); netlist runs from random starts passed on the core (core-signoff-3)
    * - DR-08
      - ``rst_n`` asserted for a few ns during an APB write. The ``clk`` end
        wrote, was reset, saw the request still high and wrote again, while the
@@ -103,7 +103,7 @@ whether the covering test or run has been run.
        only from that bit.
      - ``reset_core`` and ``reset_apb``, each reset alone in mid-traffic and
        an access in the first cycle after it ends, and ``apb``
-     - planned
+     - passed, CI at bc434dd
    * - DR-09
      - A0 synthesis removed the unread reserved-bit pipeline, the guard and
        sticky bits of the convert and the ``ctl_status_clr[15]`` register, so
@@ -115,7 +115,7 @@ whether the covering test or run has been run.
        through synthesis.
      - a netlist check that the kept registers exist, and the B0 ECO runs
        with their sign-off
-     - planned
+     - netlist check passed (CI at bc434dd); the B0 ECOs have not run
    * - DR-10
      - Rounding to nearest even in B0 adds a 16-bit increment, a carry select
        and a saturation select after the truncated value, about 230 ps at the
@@ -124,7 +124,7 @@ whether the covering test or run has been run.
      - The final stage of F2I keeps at least 250 ps of setup slack at the slow
        corner in A0.
      - the slack report of the final F2I stage, on every routed run
-     - planned
+     - passed, 603 ps at the slow corner (CI at bc434dd)
    * - DR-11
      - At the cut above the south strip about 2,100 wires climbed a 25 um spine
        that holds about 910 vertical tracks on M5 and M7.
@@ -135,7 +135,7 @@ whether the covering test or run has been run.
        track count, 30 to 40 um.
      - global-route overflow and congestion map of the top, in the first full
        pass
-     - planned
+     - overflow 0; at most 720 nets climb on 2,319 vertical tracks (top-route-1)
    * - DR-12
      - A spine flop fed a core's port register directly, and the core's flops
        sit behind its own tree (85 ps late on this kit), so hold failed by
@@ -145,7 +145,7 @@ whether the covering test or run has been run.
        registers, taken from the core's timing model. Flat timing holds that
        skew to 30 ps at both corners.
      - the flat timing script across the hierarchy, at both corners
-     - planned
+     - passed, link skew at most 25.2 ps (top-flow-1)
    * - DR-13
      - The plan counted utilization without macros, while the sign-off figure
        counts cells, taps and macros over the core, so 48% by the plan was 60%
@@ -156,4 +156,4 @@ whether the covering test or run has been run.
        540 um.
      - the core's sign-off figure ``utilisation_pct``, and the outline check
        script
-     - planned
+     - passed, 48.15% on the routed core (core-signoff-3)
