@@ -56,12 +56,6 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously at the pins and released through a two-flop synchronizer in their own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets released, and the synchronizer flops shift through plain scan muxes"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_slave.request"]
 reason = "the APB request is held until its acknowledge returns and enters the clk domain through a two-flop synchronizer"
@@ -81,8 +75,24 @@ scheme = "qualified"
 from = ["u_apb_target.response_data", "u_apb_target.response_error"]
 reason = "the response is loaded with the acknowledge and held until the next request, and the pclk side takes it only when its synchronized acknowledge arrives"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan inputs carry data only while shifting; in func scan_en is 0, so every scan flop takes its functional input"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core*.sts_word[15]"]
+reason = "fp16_overflow reads 0 in A0, so the core's timing view gives this constant pin no clock"
+
 # structure
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are word aligned and the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 23 (STEER is the widest), so the top byte of the write data is never stored"
