@@ -15,3 +15,4 @@ top-place-check,2026-12-20,7aa4b6f,fsc_top,3_place,0.1908,0.0,,,,,,floorplan as 
 top-cts-trials,2026-12-20,2b79d73 and working tree,fsc_top,5_route,0.1464,0.0,0.0081,0,0,,,one clock per tree while built (row spread 180 to 10 ps); branch delays to the view's latency; crosstalk sharpening and hold padding turned off (13246 and 4529 cells saved); scan_in bound counts latency
 top-route-1,2026-12-20,7aa4b6f,fsc_top,5_route global,0.2258,0.0,-0.0055,0,0,,,first routes short of 3356 tracks then 0; tightest gcells 111% beside row 2; at most 720 nets climb the spine on 2319 vertical tracks (31%)
 top-flow-1,2026-12-20,7aa4b6f,fsc_top,6_final,0.3038,0.0,0.0161,0,0,139863,36019,GDS with the cores' own streams; flat timing met in func and shift with link skew at most 25.2 ps
+top-signoff-1,2026-12-20,7aa4b6f,fsc_top,sign-off,0.0979,0.0,0.0073,0,0,139863,36019,FAIL: 16 checks only on stale pending rows; own failures ir (VSS 8.63%) and sdc (scan_out) in the top's scope; gatesim; structure; crossings; levels and record outside it
