@@ -326,3 +326,14 @@ f2i-reserve-bad:
 	  LIBS='$(filter %_SEQ_RVT_SS_nldm_220123.lib %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(F2I_LIBS))' \
 	  RESERVE_PS=$(F2I_RESERVE_PS) REPORT=$(CHECKS)/f2i_reserve/bad.rpt,4),$(CHECKS)/f2i_reserve/bad.txt,\
 	  $(F2I_BAD)/expected_failures.txt,s|^FAIL  ([a-z0-9_/]+):.*|\1|p)
+
+# whole sign-off: every level from its sources to GDS, the sign-off command on each level, then the
+# project's own checks; every step runs, and the target fails at the end if any step failed
+.PHONY: signoff
+signoff: core-gds core-views top-gds
+	@status=0; \
+	signoff run signoff/fsc_core.toml --out build/signoff/fsc_core || status=1; \
+	signoff run signoff/fsc_top.toml --out build/signoff/fsc_top || status=1; \
+	$(MAKE) --no-print-directory top-flat || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
+	exit $$status
