@@ -1,4 +1,6 @@
 run,date,commit,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,cells,note
+core-place-1,2026-12-19,62783e0,fsc_core,3_place,0.0379,0.0,,,,7515,25964,first full-size synthesis and placement; THREADS 32 kept as nearest to 26000 cells
+top-place-1,2026-12-19,1c20942,fsc_top,3_place,0.0935,0.0,,,,,29686,first top synthesis (25023 cells) and placement with the cores as blocks
 core-cts-trials,2026-12-19,296e6e5 and working tree,fsc_core,4_cts,0.0458,0.0,0.0080,,,7711,,SRAMs clocked from buffers of their own on the free-running tree; delay cells cut hold repair from 2005 to 1197 cells
 core-route-access,2026-12-19,296e6e5 and working tree,fsc_core,5_route (stopped),0.0177,0.0,0.0104,0,,,,router found no access point on 1294 SRAM pins; macro origins moved onto the M4 track pitch
 core-flow-1,2026-12-19,e0cd8e3,fsc_core,6_final,0.0447,0.0,0.0096,0,0,7770,30624,first route to GDS and views; extracted timing met at both corners
