@@ -9,8 +9,9 @@ Synthesis gave 25,964 cells and 7,090 registers with ``THREADS`` = 32: 3,952 um2
 2,762 um2 of SRAMs. The specification plans about 26,000 cells per core and allows ``THREADS``
 from 24 to 40 in steps of four. Thread contexts drive the size through the per-thread state, the
 pixel compare and the send and slot tables (about 40% of the core's registers), so 28 or 36
-threads would move the count by roughly 1,500 cells either way. 32 is the nearest to 26,000 and
-was kept.
+threads would move the count by roughly 1,500 cells either way. That figure is estimated from the
+register counts per unit; no synthesis at 28 or 36 was run. 32 is the nearest to 26,000 and was
+kept.
 
 .. list-table:: Cells per unit (a run that keeps the hierarchy, 27,349 cells in all)
    :header-rows: 1
