@@ -12,8 +12,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, instruction word a
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
 and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** The core passes every sign-off check on its routed layout; the
-top is routed to GDS and its first whole sign-off run is open. The RTL is not frozen yet. Figures
+**Status: not signed off.** The core passes every sign-off check on its routed layout. The
+top is routed to GDS; its first whole sign-off run (top-signoff-1) failed on the static drop of
+VSS, the scan outputs' func delay, the netlist runs (a core assertion judges the random start
+state before reset), one unread input and the crossing list, and the fixes made since are not
+yet confirmed by a whole run. The RTL is not frozen yet. Figures
 below come from commit `762ea3a` for the core (run core-signoff-3) and `7aa4b6f` for the top (run
 top-flow-1), on RTL unchanged since `5bed524`.
 
@@ -32,7 +35,7 @@ top-flow-1), on RTL unchanged since `5bed524`.
 | die | two columns of four, channels at most 12 um, spine 30 to 40 um | 294.8 x 561.3 um, channels 11.07 um, spine 36.1 um, south strip 10.8 um | top-flow-1 |
 | routing layers | core M1 to M5, top to M7 | core: 0 nets above M5 | core-signoff-3 |
 | SLVT share | at most 35% of cells | core 2.5% after placement | CI at `bc434dd` |
-| static IR drop | 3% per rail: 1% core, 2% top | core 0.69% (VDD), top open | core-signoff-3 |
+| static IR drop | 3% per rail: 1% core, 2% top | core 0.69% (VDD); top VSS 8.63%, VDD 0.46% before the grid fixes | core-signoff-3, top-signoff-1 |
 | spine-to-core clock skew | at most 30 ps, both corners | at most 25.2 ps | top-flow-1 |
 | F2I final-stage reserve (revision B0) | at least 250 ps at SS | 603 ps | CI at `bc434dd` |
 | scan | 4 chains per core, 33 at the top | core chains of 1,772 and 1,773 flops shift clean; top 32 clk chains and one pclk chain shift clean | CI at `bc434dd`; scan-shift-top on top-flow-1 |
@@ -53,7 +56,9 @@ Closed:
 - the project's own checks: scan shift through every chain, four-state outputs after reset, F2I reserve and kept B0 registers, floorplan and scan targets, SLVT share, flat timing with the spine-to-core skew.
 
 Open (each in `signoff/pending` with its figure where it is a miss):
-- the top's whole sign-off run, and its IR drop, power, DRC and LVS figures;
+- the top's whole sign-off: top-signoff-1 passed placement, routing, LVS, DRC (no marker beyond a
+  stock block's rule classes), slack (setup +97.9 ps, hold +7.3 ps), mutants and coverage, and
+  failed ir (VSS 8.63%), sdc, gatesim, structure and crossings, each in `signoff/pending`;
 - a confirming whole run of the core on the current commit (its last run failed only on two pending rows that nothing failed under, since removed);
 - RTL freeze, the outlines' final derivation in the specification, and the B0 revisions;
 - the hand-off views of the top (the core's LEF and three Liberty views are built by `make core-views`).
