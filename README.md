@@ -12,13 +12,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, instruction word a
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
 and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** The core passes every sign-off check on its routed layout. The
-top is routed to GDS; its first whole sign-off run (top-signoff-1) failed on the static drop of
-VSS, the scan outputs' func delay, the netlist runs (a core assertion judges the random start
-state before reset), one unread input and the crossing list, and the fixes made since are not
-yet confirmed by a whole run. The RTL is not frozen yet. Figures
-below come from commit `762ea3a` for the core (run core-signoff-3) and `7aa4b6f` for the top (run
-top-flow-1), on RTL unchanged since `5bed524`.
+**Status: not signed off.** The core gave SIGNOFF PASS in a whole run from a clean clone at `bc434dd`
+(29 checks). The top is routed to GDS; its whole run at `ea1d2c6` passed every design check but gate
+simulation (a core assertion judges the random start state before reset) and the static drop (3.57%
+against 2%), which the new top grid brings to 0.93% on VDD and 0.87% on VSS in an `--only ir` run at
+`b978d6b`. The top's gate simulation and its record row stay in `signoff/pending`. The RTL is not
+frozen yet. Other figures below come from commit `762ea3a` for the core (run core-signoff-3) and
+`7aa4b6f` for the top (runs top-flow-1 and top-signoff-1), on RTL unchanged since `5bed524`.
 
 ## Targets and results
 
@@ -56,10 +56,8 @@ Closed:
 - the project's own checks: scan shift through every chain, four-state outputs after reset, F2I reserve and kept B0 registers, floorplan and scan targets, SLVT share, flat timing with the spine-to-core skew.
 
 Open (each in `signoff/pending` with its figure where it is a miss):
-- the top's whole sign-off: top-signoff-1 passed placement, routing, LVS, DRC (no marker beyond a
-  stock block's rule classes), slack (setup +97.9 ps, hold +7.3 ps), mutants and coverage, and
-  failed ir (VSS 8.63%), sdc, gatesim, structure and crossings, each in `signoff/pending`;
-- a confirming whole run of the core on the current commit (its last run failed only on two pending rows that nothing failed under, since removed);
+- the top's whole sign-off: gate simulation fails on a core assertion that judges the random start
+  state before reset, and the top has no record row yet (both in `signoff/pending`);
 - RTL freeze, the outlines' final derivation in the specification, and the B0 revisions;
 - the hand-off views of the top (the core's LEF and three Liberty views are built by `make core-views`).
 
