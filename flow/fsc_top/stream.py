@@ -95,5 +95,9 @@ for cell in merged.each_cell():
 
 if errors:
     sys.exit(1)
-merged.write(gds_file)
+
+# no time stamps, so that the same layout streams to the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"gds: wrote {gds_file} with {merged.cells()} cells")
