@@ -18,3 +18,5 @@ top-cts-trials,2026-12-20,2b79d73 and working tree,fsc_top,5_route,0.1464,0.0,0.
 top-route-1,2026-12-20,7aa4b6f,fsc_top,5_route global,0.2258,0.0,-0.0055,0,0,,,first routes short of 3356 tracks then 0; tightest gcells 111% beside row 2; at most 720 nets climb the spine on 2319 vertical tracks (31%)
 top-flow-1,2026-12-20,7aa4b6f,fsc_top,6_final,0.3038,0.0,0.0161,0,0,139863,36019,GDS with the cores' own streams; flat timing met in func and shift with link skew at most 25.2 ps
 top-signoff-1,2026-12-20,7aa4b6f,fsc_top,sign-off,0.0979,0.0,0.0073,0,0,139863,36019,FAIL: 16 checks only on stale pending rows; own failures ir (VSS 8.63%) and sdc (scan_out) in the top's scope; gatesim; structure; crossings; levels and record outside it
+top-flow-2,2026-12-20,2b131cd,fsc_top,6_final,0.1973,0.0,0.0157,0,0,139865,35559,rows one row above the south edge; scan outputs bounded in func; M6 straps every 2.7 um and M7 every 10.8 um (drop to the cores 3.56 to 0.92%); flat timing met with link skew at most 22.2 ps
+top-signoff-2,2026-12-20,2b131cd,fsc_top,sign-off --only (18 layout and timing checks) and levels,0.0484,0.0,0.0113,0,0,139865,35559,no item fails: ir 0.93%; drc 0 judged markers; lvs clean; hold 11.3 ps at FF; only stale pending rows failed; levels passes
