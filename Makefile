@@ -7,7 +7,7 @@ CORE_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/arith/*.sv rtl/core/*.sv))
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 CORE_DIR ?= build/fsc_core
 TOP_DIR ?= build/fsc_top
-CORE_KEEP := *final_guard* *final_round* *final_sticky* *final_rnd* status_clr_q[15]*
+CORE_KEEP := *final_guard* *final_round* *final_sticky* *final_rnd* status_clr_q[15]* *result_overflow* *scalar_overflow_q*
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl tools/tools.mk
 CORE_FLOW := $(FLOW_COMMON) flow/fsc_core/routing.tcl

@@ -162,9 +162,15 @@ Texture return credits
 The return buffer has 16 entries. The texture unit may send a return only while
 it holds a credit, and every return uses one. ``texret_credit`` pulses once for
 each entry that the cluster frees. The texture unit clears its credit count
-whenever ``rst_n`` is asserted, since both sides share that reset. After the
-cluster leaves reset it sends 16 pulses, one per cycle. A return that arrives
-while ``rst_n`` is asserted is dropped.
+whenever ``rst_n`` is asserted, since both sides share that reset. A return
+that arrives while ``rst_n`` is asserted is dropped.
+
+Each side synchronizes ``rst_n`` in its own way, so the two may leave reset
+some cycles apart. Counting the rising edges of ``clk`` from the first one after
+``rst_n`` rises, the texture unit must count every pulse from the tenth edge
+on. The cluster sends its 16 initial pulses one per cycle, and the first is
+sampled no earlier than the twelfth edge. Its own synchronizer may take one edge
+more to resolve, so the first pulse comes at the twelfth or thirteenth edge.
 
 Fragment word
 ~~~~~~~~~~~~~
@@ -624,10 +630,14 @@ writes, without error.
 The cycle counter and the issue counters are 32 bits, free-running from the end
 of ``rst_n`` and wrapping.
 
-``busy`` is high while any fragment is in the south strip, the spine or a core's
-input buffer, or any core has a resident thread. It falls only after all of
-these have been idle for eight consecutive cycles, which covers the register
-stages between a core and the register map. ``load pending`` is high while any program load beat is in the south strip, the
+``busy`` is high from the cycle in which a fragment is taken at the ``disp``
+pins until its color has been taken at the ``color`` pins. It covers every
+place a fragment or its color can be: the south strip, the spine, a core's
+input buffer, a resident thread, a core's color register and the color merges.
+The strip counts fragments taken less colors taken, so ``busy`` is exact while
+the count is not zero, and it falls eight cycles after the count reaches zero.
+A thread never ends without its color, so every fragment is counted out once.
+``load pending`` is high while any program load beat is in the south strip, the
 spine or a core's input buffer, or a load's header still expects data beats. It
 falls only after eight idle cycles, as ``busy`` does. Fragments and program loads travel in separate streams, so their order is free.
 A program is loaded to addresses that no resident or waiting fragment uses, and

@@ -164,6 +164,11 @@ becomes zero of the result's sign. An exact zero sum is +0, except that the sum
 of two −0 is −0. Every NaN result is 0x7E00. Infinity times zero gives NaN, and
 so does the sum of opposite infinities.
 
+An FP16 overflow is a result that becomes infinity by this rule, or an EX2 of a
+finite input of 16 or more, while no operand is infinite or NaN. Infinities that
+come from an infinite operand, or from RCP, RSQ or LG2 of a zero, are not
+overflows. A0 records each overflow beside its result for revision B0.
+
 MIN and MAX treat −0 as below +0, and return the other operand when one is NaN
 (0x7E00 when both are). The compares are false for a NaN operand, except SNE,
 which is true, and −0 equals +0.
@@ -715,6 +720,13 @@ of each core's status word. A0 is built for them:
   ignores it;
 - A0 registers the guard, round and sticky bits at that stage, and the core's
   input register for ``ctl_status_clr[15]``, all kept through synthesis;
+- A0 registers an overflow bit beside each lane's result (``result_overflow``,
+  cycle 11, with the vector write and its mask) and beside the scalar result
+  (``scalar_overflow_q``, cycle 12, with the scalar write and its component),
+  all five kept through synthesis. The B0 flag is then the OR of these bits,
+  each gated by its write, into one new flop, because the result register alone
+  cannot tell an overflow from an infinite operand (65504 × 2 and ∞ × 1 both
+  leave 0x7C00);
 - bit 15 of ``sts_word`` is a port that reads 0 in A0 and is wired through the
   top's register map;
 - the final stage of F2I keeps at least 250 ps of setup slack at the slow corner

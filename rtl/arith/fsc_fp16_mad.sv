@@ -6,7 +6,8 @@ module fsc_fp16_mad (
   input  logic [15:0] a,
   input  logic [15:0] b,
   input  logic [15:0] c,
-  output logic [15:0] rounded
+  output logic [15:0] rounded,
+  output logic        overflowed
 );
 
   localparam logic [15:0] ONE = 16'h3C00;
@@ -314,6 +315,9 @@ module fsc_fp16_mad (
   assign exponent_next = exponent_q3[4:0] + 5'd1;
   assign overflow = exponent > 8'sd30 || (exponent == 8'sd30 && carry);
   assign underflow = exponent < 8'sd0 || (exponent == 8'sd0 && !carry);
+
+  // finite operands whose rounded result leaves the range
+  assign overflowed = ~special_q3 & overflow;
 
   always_comb begin
     if (special_q3) begin

@@ -5,7 +5,8 @@ module fsc_scalar_unit (
   input  logic [15:0] a,
   input  logic [15:0] b,
   input  logic [15:0] c,
-  output logic [15:0] result
+  output logic [15:0] result,
+  output logic        result_overflow
 );
 
   localparam logic [3:0] SOP_MAD = 4'd1;
@@ -51,6 +52,7 @@ module fsc_scalar_unit (
 
   // multiply-add and integer to float
   logic [15:0] mad_result;
+  logic        mad_overflowed;
 
   fsc_fp16_mad u_mad (
     .clk(clk),
@@ -60,7 +62,8 @@ module fsc_scalar_unit (
     .a(a),
     .b(b),
     .c(c),
-    .rounded(mad_result)
+    .rounded(mad_result),
+    .overflowed(mad_overflowed)
   );
 
   // stage 1: float to integer, magnitude with guard, round and sticky
@@ -303,6 +306,11 @@ module fsc_scalar_unit (
     endcase
   end
 
+  // EX2 of a finite input of 16 or more
+  logic fixed_overflow;
+
+  assign fixed_overflow = sop == SOP_EX2 && !sign && !inf && !nan && exponent >= 5'd19;
+
   logic [4:0] source;
 
   always_comb begin
@@ -332,6 +340,7 @@ module fsc_scalar_unit (
   logic        lg2_known_q1;
   logic [2:0]  lg2_shift_q1;
   logic [15:0] fixed_value_q1;
+  logic        fixed_overflow_q1;
   logic [4:0]  source_q1;
 
   always_ff @(posedge clk) begin
@@ -346,6 +355,7 @@ module fsc_scalar_unit (
     lg2_known_q1 <= lg2_known;
     lg2_shift_q1 <= lg2_shift;
     fixed_value_q1 <= fixed_value;
+    fixed_overflow_q1 <= fixed_overflow;
     source_q1 <= source;
   end
 
@@ -398,6 +408,7 @@ module fsc_scalar_unit (
   logic        lg2_known_q2;
   logic [2:0]  lg2_shift_q2;
   logic [15:0] fixed_value_q2;
+  logic        fixed_overflow_q2;
   logic [4:0]  source_q2;
 
   always_ff @(posedge clk) begin
@@ -411,6 +422,7 @@ module fsc_scalar_unit (
     lg2_known_q2 <= lg2_known_q1;
     lg2_shift_q2 <= lg2_shift_q1;
     fixed_value_q2 <= fixed_value_q1;
+    fixed_overflow_q2 <= fixed_overflow_q1;
     source_q2 <= source_q1;
   end
 
@@ -439,6 +451,7 @@ module fsc_scalar_unit (
   logic        lg2_known_q3;
   logic [2:0]  lg2_shift_q3;
   logic [15:0] fixed_value_q3;
+  logic        fixed_overflow_q3;
   logic [4:0]  source_q3;
 
   always_ff @(posedge clk) begin
@@ -448,6 +461,7 @@ module fsc_scalar_unit (
     lg2_known_q3 <= lg2_known_q2;
     lg2_shift_q3 <= lg2_shift_q2;
     fixed_value_q3 <= fixed_value_q2;
+    fixed_overflow_q3 <= fixed_overflow_q2;
     source_q3 <= source_q2;
   end
 
@@ -521,6 +535,7 @@ module fsc_scalar_unit (
 
   // final select
   always_ff @(posedge clk) begin
+    result_overflow <= (source_q3[SOURCE_MAD] & mad_overflowed) | (source_q3[SOURCE_FIXED] & fixed_overflow_q3);
     result <= ({16{source_q3[SOURCE_MAD]}} & mad_result) | ({16{source_q3[SOURCE_F2I]}} & final_value) | ({16{source_q3[SOURCE_TABLE]}} & table_result_q3) | ({16{source_q3[SOURCE_LG2]}} & lg2_result) | ({16{source_q3[SOURCE_FIXED]}} & fixed_value_q3);
   end
 

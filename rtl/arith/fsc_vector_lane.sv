@@ -7,6 +7,9 @@ module fsc_vector_lane (
   output logic [15:0] result
 );
 
+  // overflow beside the result, kept for the sticky flag of revision B0
+  (* keep *) logic result_overflow;
+
   localparam logic [3:0] VOP_MAD = 4'd1;
   localparam logic [3:0] VOP_MUL = 4'd2;
   localparam logic [3:0] VOP_ADD = 4'd3;
@@ -24,6 +27,7 @@ module fsc_vector_lane (
 
   // multiply-add
   logic [15:0] mad_result;
+  logic        mad_overflowed;
   logic        use_mad;
 
   assign use_mad = vop == VOP_MAD || vop == VOP_MUL || vop == VOP_ADD;
@@ -36,7 +40,8 @@ module fsc_vector_lane (
     .a(a),
     .b(b),
     .c(c),
-    .rounded(mad_result)
+    .rounded(mad_result),
+    .overflowed(mad_overflowed)
   );
 
   // subnormal inputs read as zero of their sign
@@ -157,6 +162,7 @@ module fsc_vector_lane (
 
   always_ff @(posedge clk) begin
     result <= use_mad_q3 ? mad_result : simple_q3;
+    result_overflow <= use_mad_q3 & mad_overflowed;
   end
 
 endmodule

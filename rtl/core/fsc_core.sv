@@ -396,6 +396,7 @@ module fsc_core
   // execute
   logic [3:0][15:0] lane_result;
   logic [15:0]      scalar_result;
+  logic             scalar_overflow;
 
   fsc_vector_lane u_lane0 (
     .clk    (clk),
@@ -440,7 +441,8 @@ module fsc_core
     .a      (execute_scalar_a_q),
     .b      (execute_scalar_b_q),
     .c      (execute_scalar_c_q),
-    .result (scalar_result)
+    .result (scalar_result),
+    .result_overflow (scalar_overflow)
   );
 
   // write-back
@@ -467,6 +469,7 @@ module fsc_core
     .read0_scalar_q     (read0_scalar_q),
     .lane_result        (lane_result),
     .scalar_result      (scalar_result),
+    .scalar_overflow    (scalar_overflow),
     .return_valid       (return_valid),
     .return_bank        (return_bank),
     .return_write       (return_write),
@@ -616,6 +619,15 @@ module fsc_core
   assign scan_out = 4'd0;
 
 `ifndef SYNTHESIS
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [3:0] read0_bank;
   logic [3:0] slot_q;
 
@@ -638,15 +650,15 @@ module fsc_core
     end
   end
 
-  vector_write_at_11: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  vector_write_at_11: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     vector_valid_q == pick_history_q[10]);
-  scalar_write_at_12: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  scalar_write_at_12: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     scalar_valid_q == pick_history_q[11]);
-  vector_write_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  vector_write_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(vector_valid_q && u_writeback.vector_stage.write) || (bank_write_enable & {slot_q[2:0], slot_q[3]}) != 4'd0);
-  scalar_write_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  scalar_write_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(scalar_valid_q && u_writeback.scalar_stage.write) || (bank_write_enable & slot_q) != 4'd0);
-  source0_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  source0_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !read0_valid_q || read0_bank == {slot_q[2:0], slot_q[3]});
 `endif
 

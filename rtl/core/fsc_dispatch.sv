@@ -164,10 +164,19 @@ module fsc_dispatch #(
   assign pop              = load_done_valid;
 
 `ifndef SYNTHESIS
-  alloc_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0) !allocate || $onehot(lowest_open_q));
-  alloc_still_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  alloc_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !allocate || $onehot(lowest_open_q));
+  alloc_still_free: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !allocate || (lowest_open_q & ~free_threads) == '0);
-  accept_when_pending: assert property (@(posedge clk) disable iff (reset !== 1'b0) !write_accept || head_taken_q);
+  accept_when_pending: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !write_accept || head_taken_q);
 `endif
 
 endmodule

@@ -78,9 +78,18 @@ module fsc_link_receiver #(
   end
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && valid1_q && !pop));
-  no_empty_pop: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && !valid0_q));
-  credit_balance: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(in_valid && valid1_q && !pop));
+  no_empty_pop: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(pop && !valid0_q));
+  credit_balance: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     {1'b0, owed_q} + {2'b0, valid0_q} + {2'b0, valid1_q} <= 3'd2);
 `endif
 

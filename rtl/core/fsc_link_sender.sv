@@ -23,8 +23,17 @@ module fsc_link_sender (
   end
 
 `ifndef SYNTHESIS
-  credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(grant && credit_q == 2'd2));
-  send_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(send && credit_q == 2'd0 && !grant));
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(grant && credit_q == 2'd2));
+  send_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(send && credit_q == 2'd0 && !grant));
 `endif
 
 endmodule

@@ -270,8 +270,17 @@ module fsc_operand
   end
 
 `ifndef SYNTHESIS
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_read_check
-    one_reader: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    one_reader: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
       $onehot0({source0_read[b], source1_read[b], source2_read[b], send_read[b]}));
   end
 `endif

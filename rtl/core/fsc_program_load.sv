@@ -64,7 +64,16 @@ module fsc_program_load (
   assign pop = head_valid & (is_uniform | ~is_upper | program_write_q);
 
 `ifndef SYNTHESIS
-  write_holds_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  write_holds_head: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !program_write_q || (head_valid && is_upper && !is_uniform));
 `endif
 

@@ -264,23 +264,32 @@ module fsc_scheduler #(
   end
 
 `ifndef SYNTHESIS
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [LOCALS-1:0] slot_pickable;
 
   for (genvar l = 0; l < LOCALS; l++) begin : g_pickable
     assign slot_pickable[l] = |(slot_q & ready_threads[4 * l +: 4] & ~blocked_threads[4 * l +: 4]);
   end
 
-  pick_is_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  pick_is_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !pick_valid || ((pick_local & ~slot_pickable) == '0 && $onehot(pick_local)));
-  alloc_is_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  alloc_is_free: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !alloc_valid || (alloc_thread & ~free_threads) == '0);
-  load_done_is_load: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  load_done_is_load: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !load_done_valid || $onehot(load_done_thread));
-  send_mark_is_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  send_mark_is_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !send_mark_valid || (send_mark_thread & ~ready_threads) == '0);
-  send_taken_is_send: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  send_taken_is_send: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !send_taken_valid || $onehot(send_taken_thread));
-  return_is_sleep: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  return_is_sleep: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !return_done_valid || $onehot(return_done_thread));
 `endif
 

@@ -282,9 +282,18 @@ module fsc_send
   end
 
 `ifndef SYNTHESIS
-  color_load_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  color_load_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(data_valid_q && data_emit_q && color_full_q));
-  one_send_choice: assert property (@(posedge clk) disable iff (reset !== 1'b0) !read_valid_q || $onehot(read_thread_q));
+  one_send_choice: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !read_valid_q || $onehot(read_thread_q));
 `endif
 
 endmodule

@@ -194,8 +194,17 @@ module fsc_texture #(
   end
 
 `ifndef SYNTHESIS
-  load_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !load_valid || (!request_full_q && !slot_busy_q[free_slot_q]));
-  return_slot_busy: assert property (@(posedge clk) disable iff (reset !== 1'b0) !return_accept || slot_busy_q[head_slot]);
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  load_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !load_valid || (!request_full_q && !slot_busy_q[free_slot_q]));
+  return_slot_busy: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !return_accept || slot_busy_q[head_slot]);
 `endif
 
 endmodule

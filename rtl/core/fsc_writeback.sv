@@ -9,6 +9,7 @@ module fsc_writeback
   input  scalar_fields_t   read0_scalar_q,
   input  logic [3:0][15:0] lane_result,
   input  logic [15:0]      scalar_result,
+  input  logic             scalar_overflow,
 
   input  logic             return_valid,
   input  logic [3:0]       return_bank,
@@ -45,6 +46,9 @@ module fsc_writeback
   scalar_fields_t           scalar_stage;
   logic [15:0]              scalar_result_q;
 
+  // overflow beside the scalar result, kept for the sticky flag of revision B0
+  (* keep *) logic          scalar_overflow_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       vector_valid_pipe_q <= '0;
@@ -71,6 +75,7 @@ module fsc_writeback
 
   always_ff @(posedge clk) begin
     scalar_result_q <= scalar_result;
+    scalar_overflow_q <= scalar_overflow;
   end
 
   assign vector_stage   = vector_pipe_q[VECTOR_STAGES - 1];
@@ -139,18 +144,27 @@ module fsc_writeback
   end
 
 `ifndef SYNTHESIS
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_write_check
-    one_writer: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    one_writer: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
       $onehot0({phase3[b] & vector_stage.write, phase0[b] & scalar_stage.write, return_banks[b], dispatch_banks[b]}));
   end
 
-  one_return_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0) !return_valid || $onehot(return_bank));
-  one_dispatch_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0) !dispatch_valid || $onehot(dispatch_bank));
-  return_before_dispatch: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_return_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !return_valid || $onehot(return_bank));
+  one_dispatch_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !dispatch_valid || $onehot(dispatch_bank));
+  return_before_dispatch: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(return_accept && dispatch_accept && (return_bank & dispatch_bank) != 4'd0));
-  vector_write_is_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  vector_write_is_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !vector_stage.write || vector_valid_q);
-  scalar_write_is_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  scalar_write_is_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !scalar_stage.write || scalar_valid_q);
 `endif
 

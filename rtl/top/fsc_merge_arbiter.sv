@@ -72,8 +72,17 @@ module fsc_merge_arbiter #(
   end
 
 `ifndef SYNTHESIS
-  grant_onehot: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant));
-  grant_requested: assert property (@(posedge clk) disable iff (reset !== 1'b0) (grant & ~request) == 3'b000);
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  grant_onehot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) $onehot0(grant));
+  grant_requested: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (grant & ~request) == 3'b000);
 `endif
 
 endmodule

@@ -69,7 +69,16 @@ module fsc_pin_input #(
   assign occupied = beat_valid | head_valid;
 
 `ifndef SYNTHESIS
-  push_only_beats: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> beat_valid);
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  push_only_beats: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) push |-> beat_valid);
 `endif
 
 endmodule

@@ -40,7 +40,6 @@ module fsc_register_map (
   logic        dropped_q;
   logic [3:0]  busy_idle_q;
   logic [3:0]  load_idle_q;
-  logic        resident;
   logic        window_write;
   logic        steer_write;
   logic        snapshot;
@@ -58,19 +57,12 @@ module fsc_register_map (
   assign core         = address[2:0];
 
   // busy and load pending fall after eight idle cycles
-  always_comb begin
-    resident = 1'b0;
-    for (int n = 0; n < 8; n++) begin
-      resident = resident | (status[n][8:3] != 6'd0);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       busy_idle_q <= 4'd8;
       load_idle_q <= 4'd8;
     end else begin
-      if (fragment_activity || resident) begin
+      if (fragment_activity) begin
         busy_idle_q <= 4'd0;
       end else if (busy) begin
         busy_idle_q <= busy_idle_q + 4'd1;
@@ -83,7 +75,9 @@ module fsc_register_map (
     end
   end
 
-  assign busy         = ~busy_idle_q[3];
+  // a fragment in the disp pin register is steered in the next cycle, so it
+  // blocks a steering write at once
+  assign busy         = ~busy_idle_q[3] | fragment_activity;
   assign load_pending = ~load_idle_q[3];
 
   // configuration, written only while idle

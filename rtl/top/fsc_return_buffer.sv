@@ -17,6 +17,7 @@ module fsc_return_buffer (
   logic [4:0]  write_pointer_q;
   logic [4:0]  read_pointer_q;
   logic [4:0]  owed_q;
+  logic [3:0]  hold_q;
   logic        empty;
   logic        pop;
   logic        give;
@@ -67,24 +68,37 @@ module fsc_return_buffer (
   assign out_data = entry_q[read_pointer_q[3:0]];
   assign out_mask = empty ? 8'd0 : 8'd1 << out_data[7:5];
 
-  // credits: sixteen after reset, then one for every freed entry
-  assign give = owed_q != 5'd0;
+  // credits: sixteen after reset, then one for every freed entry. the first
+  // waits eight cycles, so that a texture unit whose own reset synchronizer is
+  // slower than ours is already counting.
+  assign give = owed_q != 5'd0 && hold_q == 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       owed_q     <= 5'd16;
+      hold_q     <= 4'd8;
       pin_credit <= 1'b0;
     end else begin
       owed_q     <= owed_q - 5'(give) + 5'(pop);
+      hold_q     <= hold_q - 4'(hold_q != 4'd0);
       pin_credit <= give;
     end
   end
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(capture_valid_q && write_pointer_q == {~read_pointer_q[4], read_pointer_q[3:0]}));
-  credit_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0) owed_q <= 5'd16);
-  credit_balance: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  credit_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) owed_q <= 5'd16);
+  credit_balance: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     owed_q + (write_pointer_q - read_pointer_q) <= 5'd16);
 `endif
 

@@ -58,6 +58,7 @@ module fsc_south_strip (
   logic         loading;
   logic         texreq_mask;
   logic         color_mask;
+  logic [9:0]   in_flight_q;
 
   // dispatch, steered by {y[0], x[1:0]} before it queues
   fsc_pin_input #(
@@ -79,7 +80,7 @@ module fsc_south_strip (
     .pop        (disp_head_valid & spine_disp_ready),
     .head_valid (disp_head_valid),
     .head_data  (disp_head),
-    .occupied   (fragment_activity)
+    .occupied   ()
   );
 
   assign steer_index = {disp_beat_data[108], disp_beat_data[97:96]};
@@ -177,8 +178,31 @@ module fsc_south_strip (
 
   assign color_valid = color_mask;
 
+  // fragments in flight, from the pin register of disp to the color pins
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_flight_q <= 10'd0;
+    end else begin
+      in_flight_q <= in_flight_q + 10'(disp_beat_valid) - 10'(color_mask & color_ready);
+    end
+  end
+
+  assign fragment_activity = disp_beat_valid | (in_flight_q != 10'd0);
+
 `ifndef SYNTHESIS
-  steer_onehot: assert property (@(posedge clk) disable iff (reset !== 1'b0) disp_beat_valid |-> $onehot(steer_mask));
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  steer_onehot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) disp_beat_valid |-> $onehot(steer_mask));
+  color_of_fragment: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
+    (color_mask & color_ready) |-> (in_flight_q != 10'd0 || disp_beat_valid));
+  in_flight_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) in_flight_q != 10'h3FF);
 `endif
 
 endmodule

@@ -77,8 +77,17 @@ module fsc_spine_climb #(
     end
 
 `ifndef SYNTHESIS
-    credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(core_grant[c] && credit_q[c] == 2'd2));
-    send_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(core_valid[c] && credit_q[c] == 2'd0));
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+    credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(core_grant[c] && credit_q[c] == 2'd2));
+    send_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(core_valid[c] && credit_q[c] == 2'd0));
 `endif
   end
 

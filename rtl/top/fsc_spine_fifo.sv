@@ -67,9 +67,18 @@ module fsc_spine_fifo #(
   assign head_data  = entry_q[0];
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
-  no_empty_pop: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && count == '0));
+  no_empty_pop: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(pop && count == '0));
 `endif
 
 endmodule

@@ -46,7 +46,16 @@ module fsc_spine_receiver #(
   end
 
 `ifndef SYNTHESIS
-  credit_balance: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credit_balance: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     {1'b0, owed_q} + {1'b0, count} <= 3'd2);
 `endif
 

@@ -67,8 +67,6 @@ module fsc_spine_row #(
   // verilator lint_on UNUSEDSIGNAL
   output logic [7:0][15:0]    status,
   output logic [7:0]          issue,
-  input  logic                busy_above,
-  output logic                busy,
   input  logic                load_above,
   output logic                load,
   input  logic                cores_up_above,
@@ -105,7 +103,6 @@ module fsc_spine_row #(
   logic [CORES-1:0] texret_stage_up;
   logic [1:0]       disp_full;
   logic [1:0]       pload_full;
-  logic             disp_occupied;
   logic             pload_occupied;
   logic [1:0]       disp_primed_q;
   logic [1:0]       pload_primed_q;
@@ -155,7 +152,7 @@ module fsc_spine_row #(
     .up_data     (disp_up_data),
     .up_ready    (disp_up_ready),
     .credit_full (disp_full),
-    .occupied    (disp_occupied)
+    .occupied    ()
   );
 
   // program load
@@ -306,23 +303,30 @@ module fsc_spine_row #(
     if (reset_q) begin
       disp_primed_q  <= 2'b00;
       pload_primed_q <= 2'b00;
-      busy           <= 1'b0;
       load           <= 1'b0;
       cores_up       <= 1'b0;
     end else begin
       disp_primed_q  <= disp_primed_q | disp_full;
       pload_primed_q <= pload_primed_q | pload_full;
-      busy           <= busy_above | disp_occupied | ((disp_primed_q & ~disp_full) != 2'b00);
       load           <= load_above | pload_occupied | ((pload_primed_q & ~pload_full) != 2'b00);
       cores_up       <= cores_up_above & (&disp_primed_q) & (&pload_primed_q);
     end
   end
 
 `ifndef SYNTHESIS
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_q === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a core sees its inputs one cycle late, together with its registered reset
-  quiet_core_in_reset: assert property (@(posedge clk) reset_q === 1'b1 |->
+  quiet_core_in_reset: assert property (@(posedge clk) reset_seen && reset_q === 1'b1 |->
     (core_disp_valid == 2'b00 && core_texret_valid == 2'b00 && core_pload_valid == 2'b00));
-  grants_after_start: assert property (@(posedge clk) disable iff (reset_q !== 1'b0)
+  grants_after_start: assert property (@(posedge clk) disable iff (reset_q !== 1'b0 || !reset_seen)
     (core_texreq_ready != 2'b00 || core_color_ready != 2'b00) |-> $past(start));
 `endif
 

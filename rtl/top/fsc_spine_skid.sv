@@ -90,7 +90,16 @@ module fsc_spine_skid #(
   assign occupied = (main_mask_q != '0) | skid_valid;
 
 `ifndef SYNTHESIS
-  no_skid_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(skid_load && skid_valid));
+  // a random start holds no state worth judging, so the checks wait for a reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_skid_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(skid_load && skid_valid));
 `endif
 
 endmodule

@@ -65,7 +65,6 @@ module fsc_top (
   logic             color_ready_row [4];
   logic [7:0][15:0] status_row [4];
   logic [7:0]       issue_row [4];
-  logic             busy_row [4];
   logic             load_row [4];
   logic             cores_up_row [4];
   logic             reset_row [4];
@@ -219,8 +218,6 @@ module fsc_top (
     .issue_above        (issue_row[1]),
     .status             (status_row[0]),
     .issue              (issue_row[0]),
-    .busy_above         (busy_row[1]),
-    .busy               (busy_row[0]),
     .load_above         (load_row[1]),
     .load               (load_row[0]),
     .cores_up_above     (cores_up_row[1]),
@@ -295,8 +292,6 @@ module fsc_top (
     .issue_above        (issue_row[2]),
     .status             (status_row[1]),
     .issue              (issue_row[1]),
-    .busy_above         (busy_row[2]),
-    .busy               (busy_row[1]),
     .load_above         (load_row[2]),
     .load               (load_row[1]),
     .cores_up_above     (cores_up_row[2]),
@@ -371,8 +366,6 @@ module fsc_top (
     .issue_above        (issue_row[3]),
     .status             (status_row[2]),
     .issue              (issue_row[2]),
-    .busy_above         (busy_row[3]),
-    .busy               (busy_row[2]),
     .load_above         (load_row[3]),
     .load               (load_row[2]),
     .cores_up_above     (cores_up_row[3]),
@@ -447,8 +440,6 @@ module fsc_top (
     .issue_above        (8'd0),
     .status             (status_row[3]),
     .issue              (issue_row[3]),
-    .busy_above         (1'b0),
-    .busy               (busy_row[3]),
     .load_above         (1'b0),
     .load               (load_row[3]),
     .cores_up_above     (1'b1),
@@ -752,7 +743,7 @@ module fsc_top (
     .address           (apb_address),
     .write_data        (apb_write_data),
     .read_data         (register_read_data),
-    .fragment_activity (fragment_activity | busy_row[0]),
+    .fragment_activity (fragment_activity),
     .load_activity     (load_activity | load_row[0]),
     .status            (status_row[0]),
     .issue             (issue_row[0]),
