@@ -81,9 +81,14 @@ foreach cell [all_registers -cells] {
     lappend result_cells $cell
   } elseif {[regexp {^status_clr_q\[15\](\$|$)} $name]} {
     dict set kept {status_clr_q[15]} $name
+  } elseif {[regexp {(^|\.)(u_lane[0-3]\.result_overflow|u_writeback\.scalar_overflow_q)(\$|$)} $name -> _ field]} {
+    dict set kept $field $name
   }
 }
-set wanted {guard round sticky rnd sign {status_clr_q[15]}}
+set wanted {guard round sticky rnd sign {status_clr_q[15]} u_writeback.scalar_overflow_q}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend wanted "u_lane$lane.result_overflow"
+}
 for {set index 0} {$index < 16} {incr index} {
   lappend wanted "value\[$index\]"
 }
