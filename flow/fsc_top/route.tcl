@@ -106,44 +106,11 @@ if {$antennas > 0} {
 set route_options [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
 detailed_route -output_drc $results/reports/5_route.drc.rpt {*}$route_options
 
-# hold on extracted wires
+# hold on extracted wires, fill and checks
 # Port and link paths are timed against clocks that the routed tree moves by a few picoseconds, so
-# hold is repaired again on the extracted routes and the nets it touched are routed once more. The
-# margin is wider here: timed flat, the port budgets count from the mean of the cores' registers too,
-# whose reference register comes up to 12 ps earlier than the top's own.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-report_corners 5_route_extracted
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-global_route -start_incremental
-repair_hold 16
-detailed_placement
-global_route -end_incremental
-set_dont_use $dont_use
-detailed_route -output_drc $results/reports/5_route.eco_drc.rpt {*}$route_options
-
-# Every row is filled, taps kept. Each threshold has its own implant, so a gap takes the fill of its
-# neighbours' threshold.
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
-
-# checks of the routed database
-tee -variable check_text [list drt::check_drc -output_file $results/reports/5_route.check_drc.rpt]
-if {![regexp {check_drc: ([0-9]+) violations} $check_text -> markers]} {
-  error "route: no count in the rule check's report"
-}
-set antennas [check_antennas -report_file $results/reports/5_route.antenna.rpt]
-puts "route: $markers rule markers, $antennas antenna violations"
-if {$markers > 0 || $antennas > 0} {
-  error "route: the routed top breaks the rules, see $results/reports/5_route.check_drc.rpt"
-}
+# hold is repaired again on the extracted routes. The margin is wider here: timed flat, the port
+# budgets count from the mean of the cores' registers too, whose reference register comes up to 12 ps
+# earlier than the top's own.
+finish_route {repair_hold 16} $route_options
 
 save_stage 5_route

@@ -1,8 +1,10 @@
 import os
-import re
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir))
+from gds import write_stream
 
 # klayout -zz -r flow/fsc_top/stream.py -rd def_file=D -rd gds_file=G -rd top=T -rd lefs="L..."
 #   -rd cell_gds="C..." -rd blocks="NAME=GDS ..." -rd allow_empty=REGEX
@@ -76,28 +78,4 @@ for entry in blocks.split():
     shared = sum(1 for cell in cells.values() if cell.name in before)
     print(f"gds: {name} from {path}, {len(cells) - 1} cells below it, {shared} of them shared with the top")
 
-merged = pya.Layout()
-merged.dbu = layout.dbu
-merged.create_cell(top).copy_tree(layout.cell(top))
-
-allowed = re.compile(allow_empty) if allow_empty else None
-errors = 0
-for cell in merged.each_cell():
-    if cell.is_empty():
-        if allowed and allowed.match(cell.name):
-            print(f"gds: {cell.name} has no drawn layout and stays empty, as allowed")
-        else:
-            print(f"gds: {cell.name} has no drawn layout")
-            errors += 1
-    if cell.name != top and cell.parent_cells() == 0:
-        print(f"gds: {cell.name} is placed nowhere")
-        errors += 1
-
-if errors:
-    sys.exit(1)
-
-# no time stamps, so that the same layout streams to the same file
-save_options = pya.SaveLayoutOptions()
-save_options.gds2_write_timestamps = False
-merged.write(gds_file, save_options)
-print(f"gds: wrote {gds_file} with {merged.cells()} cells")
+write_stream(layout, top, allow_empty, gds_file)
