@@ -7,7 +7,6 @@ module fsc_core_scan_tb;
   logic clk = 0;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
-  logic [CHAINS-1:0] done;
 
   // shift at 100 MHz
   always #5 clk = ~clk;
@@ -40,19 +39,10 @@ module fsc_core_scan_tb;
     .scan_out       (scan_out)
   );
 
-  for (genvar chain = 0; chain < CHAINS; chain++) begin : g_chain
-    scan_chain_check #(.INDEX(chain)) u_check (
-      .clk      (clk),
-      .scan_in  (scan_in[chain]),
-      .scan_out (scan_out[chain]),
-      .done     (done[chain])
-    );
-  end
-
-  initial begin
-    wait (&done);
-    $display("scan shift done at %0t", $time);
-    $finish;
-  end
+  scan_chains #(.CHAINS(CHAINS)) u_chains (
+    .clk      (clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
 
 endmodule

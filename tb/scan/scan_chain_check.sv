@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 // Drives one chain's scan input and compares its scan output with the bits shifted in a chain length
 // earlier. The stream fills the chain with alternating bits, then sends 0011 blocks, a walking one and a
 // walking zero; the scan output must stay unknown until the first bit has passed every flop.
@@ -65,5 +67,33 @@ module scan_chain_check #(
   end
 
   always @(posedge clk) cycle++;
+
+endmodule
+
+// One check a chain, and the end of the run once every chain is through.
+module scan_chains #(
+  parameter int CHAINS = 1
+) (
+  input  logic              clk,
+  output logic [CHAINS-1:0] scan_in,
+  input  logic [CHAINS-1:0] scan_out
+);
+
+  logic [CHAINS-1:0] done;
+
+  for (genvar chain = 0; chain < CHAINS; chain++) begin : g_chain
+    scan_chain_check #(.INDEX(chain)) u_check (
+      .clk      (clk),
+      .scan_in  (scan_in[chain]),
+      .scan_out (scan_out[chain]),
+      .done     (done[chain])
+    );
+  end
+
+  initial begin
+    wait (&done);
+    $display("scan shift done at %0t", $time);
+    $finish;
+  end
 
 endmodule

@@ -57,11 +57,7 @@ module fsc_core_xcheck_tb;
 
   // the shortest reset pulse, from the start
   initial begin
-    repeat (RESET_CYCLES) @(posedge clk);
-    #0.25 rst_n = 1'b1;
-    repeat (SETTLE_CYCLES) @(posedge clk);
-    checking = 1'b1;
-    repeat (CHECK_CYCLES) @(posedge clk);
+    reset_and_open(clk, rst_n, checking, RESET_CYCLES, SETTLE_CYCLES, CHECK_CYCLES);
     checking = 1'b0;
     report();
     $finish;

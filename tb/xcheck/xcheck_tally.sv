@@ -2,6 +2,9 @@
 // unknown, and prints one line per output at the end.
 package xcheck_tally;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   int sampled [string];
   int unknown [string];
   int active [string];
@@ -38,6 +41,17 @@ package xcheck_tally;
     enter(name);
     if (valid === 1'b1) sample(name, value, width, cycle);
   endfunction
+
+  // The shortest reset pulse from the start, then the window in which the outputs are sampled. The
+  // caller closes the window.
+  task automatic reset_and_open(ref logic clk, ref logic rst_n, ref bit checking,
+                                input int reset_cycles, input int settle_cycles, input int check_cycles);
+    repeat (reset_cycles) @(posedge clk);
+    #0.25 rst_n = 1'b1;
+    repeat (settle_cycles) @(posedge clk);
+    checking = 1'b1;
+    repeat (check_cycles) @(posedge clk);
+  endtask
 
   function automatic void report();
     foreach (sampled[name]) begin
