@@ -170,7 +170,7 @@ $(TOP_DIR)/%.odb:
 TOP_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(abspath $(CORE_DIR)/fsc_core.lef)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.stamp flow/fsc_top/stream.py $(CORE_DIR)/6_final.stamp | $(TOP_DIR)/6_final.odb \
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.stamp flow/fsc_top/stream.py flow/gds.py $(CORE_DIR)/6_final.stamp | $(TOP_DIR)/6_final.odb \
   $(CORE_DIR)/6_final.gds
 	@echo "stream of fsc_top"
 	@klayout -zz -r flow/fsc_top/stream.py -rd def_file=$(TOP_DIR)/6_final.def -rd gds_file=$@ -rd top=fsc_top \
