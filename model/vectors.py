@@ -5,13 +5,14 @@
 Two files are written, one vector a line, every field in hex and separated by
 single spaces, with no comment lines so that $fscanf can read them directly:
 
-    vector_lane.txt   vop a b c result
-    scalar_unit.txt   sop rnd a b c result guard round sticky
+    vector_lane.txt   vop a b c result overflow
+    scalar_unit.txt   sop rnd a b c result guard round sticky overflow
 
-vop and sop are one digit, rnd, guard, round and sticky one bit, the others
-four digits.  guard, round and sticky are the F2I final-stage bits and 0 for
-every other operation.  NOP and undefined codes are not written, because the
-units give any value for them.
+vop and sop are one digit, rnd, guard, round, sticky and overflow one bit, the
+others four digits.  guard, round and sticky are the F2I final-stage bits and 0
+for every other operation.  overflow is the FP16 overflow that A0 registers
+beside the result for revision B0.  NOP and undefined codes are not written,
+because the units give any value for them.
 
 Each defined operation gets a fixed set of corner operands (zeros,
 subnormals, infinities, NaNs, extreme finite values, rounding ties, overflow
@@ -206,7 +207,7 @@ def vector_cases(rng, count):
                          for _ in range(count)]
 
         for a, b, c in operand_sets:
-            cases.append((vop, a, b, c, fp16.vector_op(vop, a, b, c)))
+            cases.append((vop, a, b, c, fp16.vector_op(vop, a, b, c), int(fp16.vector_overflow(vop, a, b, c))))
     return cases
 
 
@@ -225,6 +226,8 @@ def table_inputs(rng, sop):
                 inputs += neighbours(nearest(Fraction(x, 1024)), 1)
         inputs += [fp16.make(s, e, m) for s in (0, 1) for e in (1, 5, 10, 14, 15, 16, 17, 18)
                    for m in (0, 1, 0x3FF, rng.getrandbits(10))]
+        # both sides of the overflow bound at 16 and of the flush bound at -15
+        inputs += [0x4BFF, 0x4C00, 0x4C01, 0x4E00, 0xCB80, 0xCB81, 0xCBFF, 0xCC00]
         return inputs
 
     exponents = (1, 2, 3, 14, 15, 16, 17, 28, 29, 30)
@@ -293,7 +296,8 @@ def scalar_cases(rng, count, exhaustive):
             guard = round_bit = sticky = 0
             if sop == fp16.SOP_F2I:
                 _, guard, round_bit, sticky = fp16.f2i(a)
-            cases.append((sop, rnd, a, b, c, result, guard, round_bit, sticky))
+            overflow = int(fp16.scalar_overflow(sop, a, b, c))
+            cases.append((sop, rnd, a, b, c, result, guard, round_bit, sticky, overflow))
     return cases
 
 
@@ -301,15 +305,15 @@ def scalar_cases(rng, count, exhaustive):
 
 def write_vector_file(path, cases):
     with open(path, "w") as handle:
-        for vop, a, b, c, result in cases:
-            handle.write(f"{vop:x} {a:04x} {b:04x} {c:04x} {result:04x}\n")
+        for vop, a, b, c, result, overflow in cases:
+            handle.write(f"{vop:x} {a:04x} {b:04x} {c:04x} {result:04x} {overflow:x}\n")
 
 
 def write_scalar_file(path, cases):
     with open(path, "w") as handle:
-        for sop, rnd, a, b, c, result, guard, round_bit, sticky in cases:
+        for sop, rnd, a, b, c, result, guard, round_bit, sticky, overflow in cases:
             handle.write(f"{sop:x} {rnd:x} {a:04x} {b:04x} {c:04x} {result:04x} "
-                         f"{guard:x} {round_bit:x} {sticky:x}\n")
+                         f"{guard:x} {round_bit:x} {sticky:x} {overflow:x}\n")
 
 
 def main(argv=None):

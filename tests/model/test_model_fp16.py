@@ -424,3 +424,99 @@ def test_overflow_predicate():
     assert fp16.scalar_overflow(fp16.SOP_MAD, 0x7BFF, 0x4000, 0x0000)
     assert not fp16.scalar_overflow(fp16.SOP_MAD, 0x7BFF, 0x4000, 0x7E00)
     assert not fp16.scalar_overflow(fp16.SOP_RCP, 0x0000, 0, 0)
+
+
+# the same infinity with and without an overflow, as revision B0 must tell them apart
+@pytest.mark.parametrize(
+    "vop, a, b, c, result, overflow",
+    [
+        (fp16.VOP_MUL, 0x7BFF, 0x4000, 0x0000, 0x7C00, True),    # 65504 x 2
+        (fp16.VOP_MUL, 0xFBFF, 0x4000, 0x0000, 0xFC00, True),    # -65504 x 2
+        (fp16.VOP_MUL, 0x7C00, 0x3C00, 0x0000, 0x7C00, False),   # inf x 1
+        (fp16.VOP_MUL, 0x7BFF, 0x4000, 0x7C00, 0x7C00, True),    # c is not an operand of MUL
+        (fp16.VOP_ADD, 0x7BFF, 0x7BFF, 0x0000, 0x7C00, True),    # 65504 + 65504
+        (fp16.VOP_ADD, 0x7BFF, 0x4C00, 0x0000, 0x7C00, True),    # 65520 is a tie, rounded up to 2^16
+        (fp16.VOP_ADD, 0x7BFF, 0x4BFF, 0x0000, 0x7BFF, False),   # just below the tie
+        (fp16.VOP_ADD, 0x7BFF, 0x7C00, 0x0000, 0x7C00, False),   # infinite operand
+        (fp16.VOP_MAD, 0x7BFF, 0x4000, 0xFBFF, 0x7BFF, False),   # the product leaves the range, the sum does not
+        (fp16.VOP_MAD, 0x7BFF, 0x4000, 0x7C00, 0x7C00, False),
+        (fp16.VOP_MAD, 0x7BFF, 0x4000, 0x7E00, 0x7E00, False),   # NaN operands
+        (fp16.VOP_MUL, 0x7E00, 0x4000, 0x0000, 0x7E00, False),
+        (fp16.VOP_ADD, 0x7C01, 0x7BFF, 0x0000, 0x7E00, False),
+        (fp16.VOP_MUL, 0x03FF, 0x7BFF, 0x0000, 0x0000, False),   # subnormal read as zero
+        (fp16.VOP_MAX, 0x7BFF, 0x7C00, 0x0000, 0x7C00, False),
+        (fp16.VOP_MOV, 0x7C00, 0x0000, 0x0000, 0x7C00, False),
+    ])
+def test_vector_overflow_cases(vop, a, b, c, result, overflow):
+    assert fp16.vector_op(vop, a, b, c) == result
+    assert fp16.vector_overflow(vop, a, b, c) is overflow
+
+
+@pytest.mark.parametrize(
+    "sop, a, b, c, result, overflow",
+    [
+        (fp16.SOP_MAD, 0x7BFF, 0x4000, 0x0000, 0x7C00, True),    # 65504 x 2
+        (fp16.SOP_MAD, 0x7C00, 0x3C00, 0x0000, 0x7C00, False),   # inf x 1
+        (fp16.SOP_MAD, 0x7BFF, 0x3C00, 0x7BFF, 0x7C00, True),    # 65504 + 65504
+        (fp16.SOP_MAD, 0x7E00, 0x4000, 0x7BFF, 0x7E00, False),   # NaN operand
+        (fp16.SOP_EX2, 0x4C00, 0x0000, 0x0000, 0x7C00, True),    # EX2(16)
+        (fp16.SOP_EX2, 0x7BFF, 0x0000, 0x0000, 0x7C00, True),
+        (fp16.SOP_EX2, 0x7C00, 0x0000, 0x0000, 0x7C00, False),   # EX2(+inf)
+        (fp16.SOP_EX2, 0x4BFF, 0x0000, 0x0000, 0x7BF5, False),   # EX2(15.99)
+        (fp16.SOP_EX2, 0x7E00, 0x0000, 0x0000, 0x7E00, False),
+        (fp16.SOP_EX2, 0xCC00, 0x0000, 0x0000, 0x0000, False),
+        (fp16.SOP_RCP, 0x0000, 0x0000, 0x0000, 0x7C00, False),   # RCP(0)
+        (fp16.SOP_RCP, 0x8001, 0x0000, 0x0000, 0xFC00, False),   # subnormal read as -0
+        (fp16.SOP_RSQ, 0x0000, 0x0000, 0x0000, 0x7C00, False),
+        (fp16.SOP_LG2, 0x0000, 0x0000, 0x0000, 0xFC00, False),
+        (fp16.SOP_LG2, 0x7C00, 0x0000, 0x0000, 0x7C00, False),
+        (fp16.SOP_I2F, 0x7FFF, 0x0000, 0x0000, 0x7800, False),
+        (fp16.SOP_MOV, 0x7C00, 0x0000, 0x0000, 0x7C00, False),
+    ])
+def test_scalar_overflow_cases(sop, a, b, c, result, overflow):
+    assert fp16.scalar_op(sop, a, b, c) == result
+    assert fp16.scalar_overflow(sop, a, b, c) is overflow
+
+
+def reference_overflow(a, b, c):
+    """Finite a * b + c whose rounded magnitude, with an unbounded exponent, reaches 2^16."""
+    a, b, c = fp16.flush(a), fp16.flush(b), fp16.flush(c)
+    if not all(fp16.is_finite(x) for x in (a, b, c)):
+        return False
+    total = abs(exact(a) * exact(b) + exact(c))
+    if total == 0:
+        return False
+    exponent = 0
+    while total >= Fraction(2) ** (exponent + 1):
+        exponent += 1
+    while total < Fraction(2) ** exponent:
+        exponent -= 1
+    significand = round(total / Fraction(2) ** (exponent - 10))
+    return significand * Fraction(2) ** (exponent - 10) >= 2 ** 16
+
+
+def test_overflow_against_reference():
+    rng = random.Random(11)
+    seen = 0
+    for _ in range(6000):
+        a = operand(rng)
+        b = fp16.make(rng.getrandbits(1), rng.randint(14, 30), rng.getrandbits(10))
+        c = operand(rng) if rng.random() < 0.5 else fp16.make(rng.getrandbits(1), 30, rng.getrandbits(10))
+        expected = reference_overflow(a, b, c)
+        seen += expected
+        assert fp16.vector_overflow(fp16.VOP_MAD, a, b, c) is expected, (hex(a), hex(b), hex(c))
+        assert fp16.scalar_overflow(fp16.SOP_MAD, a, b, c) is expected
+        assert fp16.vector_overflow(fp16.VOP_MUL, a, b, c) is reference_overflow(a, b, fp16.NEG_ZERO)
+        assert fp16.vector_overflow(fp16.VOP_ADD, a, c, b) is reference_overflow(a, fp16.ONE, c)
+    assert seen > 300
+
+
+def test_overflow_of_one_operand_functions():
+    # only EX2 of a finite 16 or more overflows; every other infinity has an infinite or zero input
+    for a in range(1 << 16):
+        finite = fp16.is_finite(a)
+        assert fp16.scalar_overflow(fp16.SOP_EX2, a) is (finite and exact(a) >= 16)
+        for sop in (fp16.SOP_F2I, fp16.SOP_I2F, fp16.SOP_RCP, fp16.SOP_RSQ, fp16.SOP_LG2, fp16.SOP_MOV):
+            assert not fp16.scalar_overflow(sop, a)
+            if sop in (fp16.SOP_RCP, fp16.SOP_RSQ, fp16.SOP_LG2) and fp16.is_inf(fp16.scalar_op(sop, a, 0, 0)):
+                assert not finite or fp16.is_zero(fp16.flush(a))

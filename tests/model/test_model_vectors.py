@@ -22,17 +22,19 @@ def test_generator_writes_checked_vectors(tmp_path):
         cwd=REPOSITORY, capture_output=True, text=True, timeout=60)
     assert completed.returncode == 0, completed.stderr
 
-    lane = read_rows(tmp_path / "vector_lane.txt", 5)
+    lane = read_rows(tmp_path / "vector_lane.txt", 6)
     assert {row[0] for row in lane} == set(range(1, 12))
-    for vop, a, b, c, result in lane:
+    for vop, a, b, c, result, overflow in lane:
         assert fp16.vector_op(vop, a, b, c) == result
+        assert overflow == int(fp16.vector_overflow(vop, a, b, c))
 
-    scalar = read_rows(tmp_path / "scalar_unit.txt", 9)
+    scalar = read_rows(tmp_path / "scalar_unit.txt", 10)
     assert {row[0] for row in scalar} == set(range(1, 9))
-    for sop, rnd, a, b, c, result, guard, round_bit, sticky in scalar:
+    for sop, rnd, a, b, c, result, guard, round_bit, sticky, overflow in scalar:
         assert fp16.scalar_op(sop, a, b, c, rnd) == result
         expected_bits = fp16.f2i(a)[1:] if sop == fp16.SOP_F2I else (0, 0, 0)
         assert (guard, round_bit, sticky) == expected_bits
+        assert overflow == int(fp16.scalar_overflow(sop, a, b, c))
 
 
 def test_generator_is_repeatable(tmp_path):
@@ -44,13 +46,22 @@ def test_generator_is_repeatable(tmp_path):
 
 def test_generator_covers_corners(tmp_path):
     vectors.main([str(tmp_path), "--count", "0", "--seed", "5"])
-    lane = read_rows(tmp_path / "vector_lane.txt", 5)
-    scalar = read_rows(tmp_path / "scalar_unit.txt", 9)
+    lane = read_rows(tmp_path / "vector_lane.txt", 6)
+    scalar = read_rows(tmp_path / "scalar_unit.txt", 10)
 
-    rounded = [(a, b, c) for vop, a, b, c, _ in lane if vop == fp16.VOP_MUL]
+    rounded = [(a, b, c) for vop, a, b, c, _, _ in lane if vop == fp16.VOP_MUL]
     assert sum(vectors.rounding_case(a, b, c) == "tie" for a, b, c in rounded) >= 32
     assert any(result == fp16.POS_INF and fp16.is_finite(a) and fp16.is_finite(b)
-               for vop, a, b, c, result in lane if vop == fp16.VOP_MUL)
+               for vop, a, b, c, result, _ in lane if vop == fp16.VOP_MUL)
+
+    # the overflow bit is set and clear beside the same infinite result, in every rounded operation
+    for vop in (fp16.VOP_MAD, fp16.VOP_MUL, fp16.VOP_ADD):
+        infinite = {row[5] for row in lane if row[0] == vop and fp16.is_inf(row[4])}
+        assert infinite == {0, 1}
+    for sop in (fp16.SOP_MAD, fp16.SOP_EX2):
+        infinite = {row[9] for row in scalar if row[0] == sop and fp16.is_inf(row[5])}
+        assert infinite == {0, 1}
+    assert {0x4BFF, 0x4C00} <= {row[2] for row in scalar if row[0] == fp16.SOP_EX2}
 
     # results at the overflow and flush boundaries from operands that are not corners
     boundary = [row for row in lane if row[0] == fp16.VOP_MUL and row[4] & 0x7FFF in (0x0400, 0x7BFF)

@@ -1,7 +1,8 @@
 module tb_fsc_scalar_unit;
 
   localparam int MAX_VECTORS = 1048576;
-  localparam int WORDS = 9;
+  localparam int WORDS = 10;
+  localparam int DIRECTED = 17;
   localparam int LATENCY = 4;
   localparam logic [3:0] SOP_F2I = 4'd2;
 
@@ -12,6 +13,7 @@ module tb_fsc_scalar_unit;
   logic [15:0] b;
   logic [15:0] c;
   logic [15:0] result;
+  logic        result_overflow;
 
   logic [15:0] vectors [MAX_VECTORS * WORDS];
   string       path;
@@ -21,6 +23,28 @@ module tb_fsc_scalar_unit;
   int          failed [16];
   int          bits_checked;
   int          bits_failed;
+  int          overflows;
+
+  // sop rnd a b c result guard round sticky overflow: one infinity with and without an overflow
+  logic [15:0] directed [DIRECTED][WORDS] = '{
+    '{16'd1, 16'd0, 16'h7BFF, 16'h4000, 16'h0000, 16'h7C00, 16'd0, 16'd0, 16'd0, 16'd1},  // 65504 x 2
+    '{16'd1, 16'd0, 16'h7C00, 16'h3C00, 16'h0000, 16'h7C00, 16'd0, 16'd0, 16'd0, 16'd0},  // inf x 1
+    '{16'd1, 16'd1, 16'h7BFF, 16'h3C00, 16'h7BFF, 16'h7C00, 16'd0, 16'd0, 16'd0, 16'd1},  // 65504 + 65504
+    '{16'd1, 16'd0, 16'h7E00, 16'h4000, 16'h7BFF, 16'h7E00, 16'd0, 16'd0, 16'd0, 16'd0},  // NaN operands
+    '{16'd1, 16'd0, 16'h7BFF, 16'h4000, 16'hFE00, 16'h7E00, 16'd0, 16'd0, 16'd0, 16'd0},
+    '{16'd1, 16'd0, 16'h7BFF, 16'h4000, 16'hFBFF, 16'h7BFF, 16'd0, 16'd0, 16'd0, 16'd0},
+    '{16'd6, 16'd0, 16'h4C00, 16'h4000, 16'h7BFF, 16'h7C00, 16'd0, 16'd0, 16'd0, 16'd1},  // EX2(16)
+    '{16'd6, 16'd1, 16'h7BFF, 16'h0000, 16'h0000, 16'h7C00, 16'd0, 16'd0, 16'd0, 16'd1},
+    '{16'd6, 16'd0, 16'h7C00, 16'h7BFF, 16'h4000, 16'h7C00, 16'd0, 16'd0, 16'd0, 16'd0},  // EX2(+inf)
+    '{16'd6, 16'd0, 16'h4BFF, 16'h7BFF, 16'h7BFF, 16'h7BF5, 16'd0, 16'd0, 16'd0, 16'd0},  // EX2(15.99)
+    '{16'd6, 16'd0, 16'h7E00, 16'h0000, 16'h0000, 16'h7E00, 16'd0, 16'd0, 16'd0, 16'd0},
+    '{16'd4, 16'd0, 16'h0000, 16'h7BFF, 16'h4000, 16'h7C00, 16'd0, 16'd0, 16'd0, 16'd0},  // RCP(0)
+    '{16'd4, 16'd0, 16'h8001, 16'h0000, 16'h0000, 16'hFC00, 16'd0, 16'd0, 16'd0, 16'd0},
+    '{16'd5, 16'd0, 16'h0000, 16'h0000, 16'h0000, 16'h7C00, 16'd0, 16'd0, 16'd0, 16'd0},  // RSQ(0)
+    '{16'd7, 16'd0, 16'h0000, 16'h0000, 16'h0000, 16'hFC00, 16'd0, 16'd0, 16'd0, 16'd0},  // LG2(0)
+    '{16'd7, 16'd0, 16'h7C00, 16'h0000, 16'h0000, 16'h7C00, 16'd0, 16'd0, 16'd0, 16'd0},
+    '{16'd3, 16'd0, 16'h7FFF, 16'h0000, 16'h0000, 16'h7800, 16'd0, 16'd0, 16'd0, 16'd0}
+  };
 
   fsc_scalar_unit dut (
     .clk(clk),
@@ -29,7 +53,8 @@ module tb_fsc_scalar_unit;
     .a(a),
     .b(b),
     .c(c),
-    .result(result)
+    .result(result),
+    .result_overflow(result_overflow)
   );
 
   initial clk = 1'b0;
@@ -47,14 +72,18 @@ module tb_fsc_scalar_unit;
     end
   endtask
 
-  // result, four edges after the inputs
+  // result and the overflow register beside it, four edges after the inputs
   task automatic check_result(input int index);
     logic [3:0] op;
     op = word(index, 0)[3:0];
     applied[op]++;
+    overflows += word(index, 9)[0];
     if (result !== word(index, 5)) begin
       failed[op]++;
       report_mismatch(index, "result", result, word(index, 5));
+    end else if (result_overflow !== word(index, 9)[0] || dut.result_overflow !== word(index, 9)[0]) begin
+      failed[op]++;
+      report_mismatch(index, "overflow", 16'(result_overflow), word(index, 9));
     end
   endtask
 
@@ -93,10 +122,25 @@ module tb_fsc_scalar_unit;
     if (vectors[count * WORDS - 1] === 16'hFFFF) begin
       $fatal(1, "last vector of %s is incomplete", path);
     end
+    for (int i = 0; i < count; i++) begin
+      if (word(i, 9) > 16'd1) begin
+        $fatal(1, "vector %0d of %s has no overflow bit in its last field", i, path);
+      end
+    end
+    if (count + DIRECTED > MAX_VECTORS) begin
+      $fatal(1, "%s holds more vectors than the bench", path);
+    end
+    for (int i = 0; i < DIRECTED; i++) begin
+      for (int field = 0; field < WORDS; field++) begin
+        vectors[(count + i) * WORDS + field] = directed[i][field];
+      end
+    end
+    count += DIRECTED;
 
     errors = 0;
     bits_checked = 0;
     bits_failed = 0;
+    overflows = 0;
     sop = 4'd0;
     rnd = 1'b0;
     a = 16'h0000;
@@ -125,10 +169,11 @@ module tb_fsc_scalar_unit;
       end
     end
     $display("F2I final-stage bits: %0d vectors, %0d mismatches", bits_checked, bits_failed);
+    $display("overflow set in %0d vectors", overflows);
     if (errors != 0) begin
-      $fatal(1, "FAIL: %0d mismatches in %0d vectors from %s", errors, count, path);
+      $fatal(1, "FAIL: %0d mismatches in %0d vectors from %s and directed", errors, count, path);
     end
-    $display("PASS: %0d vectors from %s", count, path);
+    $display("PASS: %0d vectors from %s and directed", count, path);
     $finish;
   end
 
