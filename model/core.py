@@ -131,6 +131,16 @@ class TextureRequest:
 
 
 @dataclass
+class Overflow:
+    """An FP16 overflow of one vector lane or of the scalar unit, recorded in every revision."""
+    unit: str               # "vector" or "scalar"
+    lane: int               # vector lane, 0 for the scalar unit
+    op: int                 # vop or sop
+    inputs: tuple           # operands a, b and c as the unit receives them
+    written: bool           # the result is written (lane in vmask, or swe, and inside the window)
+
+
+@dataclass
 class _Thread:
     state: str = "free"     # free, ready, sleep
     pc: int = 0
@@ -165,6 +175,7 @@ class Core:
         self.thread_state = [_Thread() for _ in range(threads)]
         self.timing_dependent = []
         self.requests = []
+        self.overflows = []
         self.issued = 0
         self._pending_lower = None
 
@@ -302,18 +313,22 @@ class Core:
         used = isa.VECTOR_OPERANDS[instr.vop]
         result = []
         defined = 0
-        overflow = False
+        overflows = []
         for lane in range(4):
             inputs = [component(operands[slot].value, instr.src[slot].lane(lane)) for slot in range(3)]
             flags = [operands[slot].defined >> instr.src[slot].lane(lane) & 1 for slot in range(3)]
             result.append(fp16.vector_op(instr.vop, *inputs))
             if all(flags[:used]):
                 defined |= 1 << lane
-            if instr.vmask >> lane & 1 and fp16.vector_overflow(instr.vop, *inputs):
-                overflow = True
-        if self._writable(instr.vdst):
+            if fp16.vector_overflow(instr.vop, *inputs):
+                overflows.append(Overflow("vector", lane, instr.vop, tuple(inputs), bool(instr.vmask >> lane & 1)))
+        writable = self._writable(instr.vdst)
+        for overflow in overflows:
+            overflow.written = overflow.written and writable
+            self.overflows.append(overflow)
+        if writable:
             self._write(thread, instr.vdst, pack(result), instr.vmask, defined)
-            if overflow and instr.vmask and self.revision == "B0":
+            if any(overflow.written for overflow in overflows) and self.revision == "B0":
                 self.sticky |= STATUS_FP16_OVERFLOW
 
     def _scalar(self, thread, instr, operands):
@@ -331,9 +346,13 @@ class Core:
                 flags.append(operands[source].defined >> lane & 1)
         result = fp16.scalar_op(instr.sop, *inputs, rnd=instr.rnd, revision=self.revision)
         defined = 0xF if all(flags[:isa.SCALAR_OPERANDS[instr.sop]]) else 0
-        if self._writable(instr.sdst):
+        writable = self._writable(instr.sdst)
+        overflow = fp16.scalar_overflow(instr.sop, *inputs)
+        if overflow:
+            self.overflows.append(Overflow("scalar", 0, instr.sop, tuple(inputs), writable))
+        if writable:
             self._write(thread, instr.sdst, result << (16 * instr.scomp), 1 << instr.scomp, defined)
-            if self.revision == "B0" and fp16.scalar_overflow(instr.sop, *inputs):
+            if self.revision == "B0" and overflow:
                 self.sticky |= STATUS_FP16_OVERFLOW
 
     def _send_register(self, thread, instr):

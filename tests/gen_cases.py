@@ -17,6 +17,8 @@ trailer line (1 followed by fives):
     pK_status.hex  five words a core: status value, status mask, instructions
                    issued, status while held threads wait (apb and status
                    cases), texture requests
+    pK_overflow.hex  core arith only: one word for every FP16 overflow of a
+                   lane or of the scalar unit, see overflow_word
 
 The core bench reads the same layout from tests/cases/core, with load beats in
 the core's 74-bit port format.  The expected values come from the reference
@@ -260,6 +262,7 @@ class Case:
         self.level = level
         self.seed = seed
         self.phases = []
+        self.overflows = False      # write the core's overflow events of each phase
 
     def write(self, out, cluster):
         directory = out / self.level / self.name
@@ -283,8 +286,13 @@ class Case:
             colors, status, issued, core_requests, resident = run_phase(cluster, phase, self.name)
             loads, mid_loads = phase.loads, phase.mid_loads
         else:
+            first_overflow = len(cluster.overflows)
             colors, status, issued, core_requests, resident = run_core_phase(cluster, phase, self.name)
             loads, mid_loads = core_beats(phase.loads), core_beats(phase.mid_loads)
+            if self.overflows:
+                words = [overflow_word(event) for event in cluster.overflows[first_overflow:]]
+                self.write_hex(directory / f"p{number}_overflow.hex", words, 14,
+                               "overflow events: written, unit, lane, op, a, b, c")
         split = len(phase.fragments) if phase.split is None else phase.split
         meta = dict(loads=len(loads), fragments=len(phase.fragments), window=phase.window,
                     steer=phase.steer, requests=sum(core_requests), resident=resident,
@@ -309,6 +317,21 @@ class Case:
             words += [value, mask, issued[core], held, core_requests[core]]
         self.write_hex(Path(f"{prefix}status.hex"), words, 8,
                        "per core: status, status mask, instructions issued, status while held, texture requests")
+
+
+def overflow_word(event):
+    """{written, scalar, lane[1:0], op[3:0], a, b, c} of one overflow, as the bench keys it.
+
+    Operands that the operation does not use are 0: c of MUL and ADD, b and c of EX2.
+    """
+    a, b, c = event.inputs
+    scalar = event.unit == "scalar"
+    if not scalar and event.op in (fp16.VOP_MUL, fp16.VOP_ADD):
+        c = 0
+    if scalar and event.op == fp16.SOP_EX2:
+        b = c = 0
+    return (int(event.written) << 55) | (int(scalar) << 54) | (event.lane << 52) | (event.op << 48) \
+        | (a << 32) | (b << 16) | c
 
 
 def run_phase(cluster, phase, name):
@@ -1148,12 +1171,33 @@ def core_case_window(seed):
     return case
 
 
+# one infinity with and without an overflow, in written, masked and dropped results
+OVERFLOW_PROGRAM = """
+mul r2.xyz, r0, r1.xyxx ; ex2 r3.x, r0.x
+add r4, r0, r0 ; ex2 r3.y, r0.y
+mad r5, r0, r1.xxyy, r0.wzyx ; mad r3.z, r0.x, r1.x, r0.w
+mul r20, r0, r1.xyxy ; ex2 r3.x, r0.x ; set swe=0
+rcp r3.w, r0.z
+emit r3, 0x5f
+"""
+
+# attr0 and attr1 of its fragments
+OVERFLOW_OPERANDS = (
+    ((0x7BFF, 0x7C00, 0x7E00, 0x7BFF), (0x4000, 0x3C00)),   # 65504 x 2, inf x 1, NaN, 65504 + 65504, EX2(65504)
+    ((0x4C00, 0x4BFF, 0x0000, 0xFBFF), (0x4000, 0xBC00)),   # EX2(16), EX2(15.99), RCP(0), 65504 + 16 as a tie
+    ((0x0000, 0x7BFF, 0x3C00, 0x7C00), (0x7BFF, 0x4000)),   # EX2(0), inf + inf, inf x 0 + inf
+)
+
+
 def core_case_arith(seed):
     rng = random.Random(seed)
     top = case_arith(seed)
     case = Case("arith", seed, "core")
+    case.overflows = True
     phase = Phase()
-    phase.loads = top.phases[0].loads
+    overflow_address = 0xE0
+    assert max(f.pc for f in top.phases[0].fragments) < overflow_address
+    phase.loads = top.phases[0].loads + program_beats([(overflow_address, isa.assemble(OVERFLOW_PROGRAM))])
     starts = sorted({f.pc for f in top.phases[0].fragments} - set(top.cancelling) - set(top.sweeps))
     for serial, start in enumerate(starts):
         phase.fragments.append(fragment(rng, *pixel(serial), start, corner=True))
@@ -1163,6 +1207,10 @@ def core_case_arith(seed):
         which = serial % 2
         phase.fragments.append(sweep_fragment(rng, *pixel(serial, 64, 8), top.sweeps[which], SWEEP_ORDERS[which],
                                               serial // 2))
+    for serial in range(2 * len(OVERFLOW_OPERANDS)):
+        lanes, factors = OVERFLOW_OPERANDS[serial % len(OVERFLOW_OPERANDS)]
+        phase.fragments.append(core_model.Fragment(attr0=core_model.pack(lanes), attr1=core_model.pack(factors),
+                                                   x=serial, y=12, pc=overflow_address))
     rng.shuffle(phase.fragments)
     case.phases.append(phase)
     return case

@@ -176,6 +176,32 @@ def test_revision_b0_hooks():
     assert component(colors[0].color, 0) == 2
 
 
+def test_overflow_events():
+    # a masked lane, a write beyond the window and a scalar without swe keep their overflow unwritten
+    program = """
+        mul r2.xyz, r0, r1.xyxx ; ex2 r3.x, r0.x
+        mul r20, r0, r1.x ; ex2 r3.y, r0.x ; set swe=0
+        add r4, r0.yyyy, r0 ; rcp r3.y, r0.z
+        emit r2, 0
+    """
+    attr0 = pack([0x7BFF, 0x7C00, 0x0000, 0x7BFF])
+    events = []
+    for revision in ("A0", "B0"):
+        unit = make_core(program, revision=revision)
+        unit.run([Fragment(attr0=attr0, attr1=pack([0x4000, 0x3C00]))], no_texture)
+        events.append([(e.unit, e.lane, e.op, e.inputs, e.written) for e in unit.overflows])
+        expected_sticky = core.STATUS_FP16_OVERFLOW if revision == "B0" else 0
+        assert unit.status_word() & ~core.STATUS_WINDOW_FAULT == expected_sticky
+    assert events[0] == events[1]
+    assert events[0] == [
+        ("vector", 0, fp16.VOP_MUL, (0x7BFF, 0x4000, 0x7BFF), True),
+        ("vector", 3, fp16.VOP_MUL, (0x7BFF, 0x4000, 0x7BFF), False),
+        ("scalar", 0, fp16.SOP_EX2, (0x7BFF, 0x0000, 0x0000), True),
+        ("vector", 0, fp16.VOP_MUL, (0x7BFF, 0x4000, 0x7BFF), False),
+        ("vector", 3, fp16.VOP_MUL, (0x7BFF, 0x4000, 0x7BFF), False),
+    ]
+
+
 def test_load_port_and_errors():
     unit = Core()
     word = isa.assemble("emit r0, 3")[0]

@@ -23,16 +23,34 @@ if ! cmp -s "$work/fsc_mul11.sv" rtl/arith/fsc_mul11.sv; then
   failed=1
 fi
 
+# the core benches wrap the core testbench, so they need the whole core, its SRAM models and the kit's clock gate
+kit_cells=${FLOW_HOME:-/missing}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 for bench in "$@"; do
   echo "== $bench"
+  case $bench in
+    tb_fsc_core_*)
+      if [ ! -f "$kit_cells" ]; then
+        echo "$bench: no cell models at $kit_cells"
+        failed=1
+        continue
+      fi
+      sources="$(ls rtl/common/*.sv rtl/arith/*.sv rtl/core/*.sv | sort) sim/macros/*.v tb/fsc_core_tb.sv -v $kit_cells"
+      arguments="+test=arith +seed=1"
+      ;;
+    *)
+      sources="rtl/arith/*.sv"
+      arguments=""
+      ;;
+  esac
   if ! verilator --binary --timing -j 4 -Wall -Wno-fatal --top-module "$bench" \
-      --Mdir "$work/$bench" -o "$bench" rtl/arith/*.sv "tests/units/$bench.sv" \
+      --Mdir "$work/$bench" -o "$bench" $sources "tests/units/$bench.sv" \
       > "$work/$bench.build.log" 2>&1; then
     echo "$bench: build failed, see $work/$bench.build.log"
     failed=1
     continue
   fi
-  if "$work/$bench/$bench" ${UNIT_PLUSARGS:-} > "$work/$bench.log" 2>&1 && grep -q "^PASS" "$work/$bench.log"; then
+  if "$work/$bench/$bench" $arguments ${UNIT_PLUSARGS:-} > "$work/$bench.log" 2>&1 && grep -q "^PASS" "$work/$bench.log"; then
     grep -v "^- " "$work/$bench.log"
   else
     grep -v "^- " "$work/$bench.log" | tail -30
