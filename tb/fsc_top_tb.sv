@@ -180,6 +180,10 @@ module fsc_top_tb;
   int unsigned tex_last_request_cycle = 0;
   int unsigned core_requests [CORES];
   int credits = 0;
+  int unsigned release_edges = 0;
+  int unsigned first_credit_edge = 0;
+  int unsigned credit_run = 0;
+  int unsigned returns_since_release = 0;
   bit texreq_fire = 1'b0;
   bit texreq_pending = 1'b0;
   logic [79:0] texreq_last = '0;
@@ -223,12 +227,19 @@ module fsc_top_tb;
     tex_outstanding = 0;
   endtask
 
+  // rising edges since rst_n rose, the first one after the rise counting 1
+  always @(posedge clk) begin
+    if (!rst_n) release_edges <= 0;
+    else release_edges <= release_edges + 1;
+  end
+
   // all pin activity of the clk domain happens at the falling edge
   always @(negedge clk) begin
     logic [7:0] tag;
     logic [7:0] index;
     int ready_tags [$];
     int pick;
+    int unsigned credit_edge;
 
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles", cycle));
@@ -239,6 +250,9 @@ module fsc_top_tb;
       rst_low_cycles++;
       rst_high_cycles = 0;
       credits = 0;
+      first_credit_edge = 0;
+      credit_run = 0;
+      returns_since_release = 0;
       if (rst_low_cycles >= 6) clk_side_judged = 1'b1;
     end else begin
       rst_low_cycles = 0;
@@ -318,9 +332,15 @@ module fsc_top_tb;
       end
     end
 
-    // credits come back one pulse per freed entry
+    // credits come back one pulse per freed entry. the texture unit's own reset synchronizer is as slow
+    // as allowed, so it counts pulses only from the tenth edge after rst_n rises, and none may come before
+    // the twelfth.
     if (rst_n && clk_side_judged && texret_credit === 1'b1) begin
-      credits++;
+      credit_edge = release_edges + 1;
+      if (credit_edge < 12) fail($sformatf("texret_credit sampled high at edge %0d after rst_n rose", credit_edge));
+      if (first_credit_edge == 0) first_credit_edge = credit_edge;
+      if (credit_edge == first_credit_edge + credit_run) credit_run++;
+      if (credit_edge >= 10) credits++;
       if (credits > RETURN_ENTRIES) fail($sformatf("return credits exceed %0d", RETURN_ENTRIES));
     end
 
@@ -344,6 +364,7 @@ module fsc_top_tb;
         tex_busy[pick] = 1'b0;
         tex_outstanding--;
         tex_returns++;
+        returns_since_release++;
         credits--;
       end
     end
@@ -710,8 +731,20 @@ module fsc_top_tb;
     presetn = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
-    wait_cycles(40);
-    if (credits != RETURN_ENTRIES) fail($sformatf("%0d return credits 40 cycles after reset", credits));
+    check_reset_credits();
+  endtask
+
+  // sixteen initial pulses, one a cycle from the twelfth or thirteenth edge, all counted by the slow texture unit
+  task automatic check_reset_credits();
+    while (!rst_n || release_edges < 40) @(negedge clk);
+    if (first_credit_edge != 12 && first_credit_edge != 13) begin
+      fail($sformatf("first return credit sampled at edge %0d after rst_n rose", first_credit_edge));
+    end
+    $display("cycle %0d: %0d return credits in a run of %0d pulses from edge %0d, %0d returns since rst_n rose",
+             cycle, credits, credit_run, first_credit_edge, returns_since_release);
+    if (returns_since_release == 0 && (credits != RETURN_ENTRIES || credit_run != RETURN_ENTRIES)) begin
+      fail($sformatf("%0d return credits counted, %0d pulses in a row, 40 cycles after reset", credits, credit_run));
+    end
   endtask
 
   // one whole phase: configuration, loads, fragments, final checks
@@ -1015,7 +1048,8 @@ module fsc_top_tb;
       fail($sformatf("reset did not meet traffic: %0d colors, %0d requests outstanding", colors_received, tex_outstanding));
     end
 
-    // colors seen so far must be a prefix of each pixel's sequence
+    // colors seen so far must be a prefix of each pixel's sequence, and the reset finds returns in flight
+    while (credits == RETURN_ENTRIES) @(negedge clk);
     rst_n = 1'b0;
     disp_queue.delete();
     pload_queue.delete();
@@ -1034,6 +1068,7 @@ module fsc_top_tb;
     if (error ? (data !== 32'd0) : (data !== ID_VALUE)) begin
       fail($sformatf("read in the first cycle after reset: pslverr %0b data %08h", error, data));
     end
+    check_reset_credits();
     wait_loads_done();
     queue_fragments(1, meta[META_FRAGMENTS] - 1);
     wait_colors(8000);
@@ -1058,6 +1093,7 @@ module fsc_top_tb;
         end
       join
       wait_cycles(30);
+      check_reset_credits();
       apb_read(ADDR_WINDOW, data);
       if (error && data[3:0] != 4'd4) fail($sformatf("write with pslverr took effect: WINDOW %0d", data[3:0]));
       if (!error && data[3:0] != 4'd4 && data[3:0] != window[3:0]) fail($sformatf("WINDOW reads %0d", data[3:0]));
