@@ -191,6 +191,7 @@ module fsc_top_tb;
   // color sink
   typedef logic [95:0] color_word_t;
   color_word_t expected_colors [int][$];
+  int unsigned color_cycles [int][$];
   int unsigned colors_expected = 0;
   int unsigned colors_received = 0;
   bit color_fire = 1'b0;
@@ -218,6 +219,7 @@ module fsc_top_tb;
     disp_queue.delete();
     pload_queue.delete();
     expected_colors.delete();
+    color_cycles.delete();
     colors_expected = 0;
     colors_received = 0;
     for (int tag = 0; tag < 256; tag++) begin
@@ -396,6 +398,7 @@ module fsc_top_tb;
                      expected_colors[key][0], color));
     end
     void'(expected_colors[key].pop_front());
+    color_cycles[key].push_back(cycle);
     colors_received++;
   endtask
 
@@ -1173,6 +1176,94 @@ module fsc_top_tb;
     check_issue_counts();
   endtask
 
+  // a write to WINDOW or STEER while busy is dropped and flagged
+  task automatic expect_dropped(input logic [31:0] window, input logic [31:0] steer, input logic [31:0] window_now,
+                                input logic [31:0] steer_now);
+    apb_expect(ADDR_CLUSTER, 32'd1, 32'h3);
+    apb_write(ADDR_STEER, steer);
+    apb_expect(ADDR_CLUSTER, 32'd3, 32'h3);
+    apb_expect(ADDR_STEER, steer_now, 32'hFF_FFFF);
+    apb_write(ADDR_CLUSTER, 32'd2);
+    apb_expect(ADDR_CLUSTER, 32'd1, 32'h3);
+    apb_write(ADDR_WINDOW, window);
+    apb_expect(ADDR_CLUSTER, 32'd3, 32'h3);
+    apb_expect(ADDR_WINDOW, window_now, 32'hF);
+    apb_write(ADDR_CLUSTER, 32'd2);
+    apb_expect(ADDR_CLUSTER, 32'd1, 32'h3);
+  endtask
+
+  // busy covers a fragment from the disp pins until its color is taken at the color pins
+  task automatic test_steer_busy();
+    logic [31:0] data;
+    logic [31:0] window;
+    logic [31:0] steer;
+    logic [31:0] next_window;
+    logic [31:0] next_steer;
+    int core;
+    int key;
+    int unsigned b_cycle;
+
+    read_phase(1);
+    next_window = 32'd0;
+    next_steer = meta[META_STEER];
+    clear_expectations();
+    read_phase(0);
+    window = meta[META_WINDOW];
+    steer = meta[META_STEER];
+    configure(window, steer);
+    queue_loads(1'b0, meta[META_LOADS]);
+    wait_loads_done();
+    core = int'(steer >> (3 * {fragments[0][108], fragments[0][97:96]})) & 7;
+    key = pixel_key(colors[0]);
+    if (next_steer[3 * {fragments[0][108], fragments[0][97:96]} +: 3] == 3'(core)) fail("case file: the pixel stays on its core");
+
+    // fragment A sleeps on a withheld texture, and dispatch is otherwise idle
+    tex_release = 1'b0;
+    queue_fragments(0, 1);
+    while (tex_outstanding == 0) @(negedge clk);
+    wait_cycles(40);
+    apb_expect(ADDR_STATUS + 12'(4 * core), (32'd1 << 9) | (32'd1 << 3), 32'h7FF8);
+    expect_dropped(next_window, next_steer, window, steer);
+
+    // A's thread ends while its color waits behind the colors of six other cores
+    color_ready_pct = 0;
+    queue_fragments(1, meta[META_FRAGMENTS] - 1);
+    tex_release = 1'b1;
+    for (int n = 0; n < CORES; n++) begin
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        apb_read(ADDR_STATUS + 12'(4 * n), data);
+        if (data[14:3] == 12'd0) break;
+      end
+      if (data[14:3] != 12'd0) fail($sformatf("STATUS%0d: threads still resident with color_ready low: %08h", n, data));
+    end
+    if (disp_queue.size() != 0 || tex_outstanding != 0 || colors_received != 0) begin
+      fail($sformatf("%0d fragments, %0d requests left and %0d colors taken with every thread ended", disp_queue.size(),
+                     tex_outstanding, colors_received));
+    end
+    wait_cycles(40);
+    if (color_valid !== 1'b1) fail("no color waits at the color pins");
+    expect_dropped(next_window, next_steer, window, steer);
+
+    // once the colors have left and busy has fallen, the pixel moves to another core
+    color_ready_pct = 100;
+    wait_colors(4000);
+    wait_idle();
+    check_status();
+    read_phase(1);
+    configure(meta[META_WINDOW], next_steer);
+    b_cycle = cycle;
+    queue_fragments(0, 1);
+    wait_colors(4000);
+    wait_idle();
+    if (color_cycles[key].size() != 2 || color_cycles[key][0] >= b_cycle || color_cycles[key][1] <= b_cycle) begin
+      fail($sformatf("colors of the moved pixel taken at cycles %p, its second fragment queued at %0d", color_cycles[key],
+                     b_cycle));
+    end
+    check_status();
+    check_credits_and_requests();
+    check_issue_counts();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1198,6 +1289,7 @@ module fsc_top_tb;
       "window":       test_window();
       "steer":        test_steer();
       "arith":        test_standard(1, 8000);
+      "steer_busy":   test_steer_busy();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -901,6 +901,34 @@ def case_steer(seed):
     return case
 
 
+def case_steer_busy(seed):
+    """A fragment of pixel (3, 1) on core 7 sleeps on a held texture, then its color waits in the
+    merges behind one color from each of cores 0 to 5.  Once it has left, steering index 7 moves
+    to core 0 and a second fragment of the pixel follows."""
+    rng = random.Random(seed)
+    case = Case("steer_busy", seed)
+    phase = Phase()
+    held = ProgramBuilder(rng, 16, range(16))
+    held.prologue()
+    held.alu()
+    held.tex(TEX_HELD | rng.randrange(64))
+    held.alu()
+    held.emit()
+    quick_address = 0x10 + len(held.words)
+    quick = random_program(rng, 4, 0)
+    phase.loads = cluster_model.uniform_load(ALL_CORES, 0, uniform_values(rng)) + \
+        program_beats([(0x10, held.encoded()), (quick_address, quick)])
+    phase.fragments = [fragment(rng, 3, 1, 0x10)]
+    for core in range(6):
+        phase.fragments.append(fragment(rng, *pixel_of_core(core, 1), quick_address))
+    case.phases.append(phase)
+
+    phase = Phase(steer=cluster_model.steer_table([0, 1, 2, 3, 4, 5, 6, 0]))
+    phase.fragments = [fragment(rng, 3, 1, quick_address)]
+    case.phases.append(phase)
+    return case
+
+
 def cancelling_addend(rng, a, b):
     """An addend close to -a*b, so the sum loses a random number of leading bits."""
     product = fp16.mul(a, b)
@@ -1277,7 +1305,7 @@ CORE_CASES = (core_case_workload, core_case_backpressure, core_case_texture, cor
               core_case_reset, core_case_status)
 
 CASES = (case_workload, case_texture, case_backpressure, case_pload, case_reset_core, case_reset_apb,
-         case_apb, case_pairing, case_window, case_steer, case_arith)
+         case_apb, case_pairing, case_window, case_steer, case_arith, case_steer_busy)
 
 
 def main():
