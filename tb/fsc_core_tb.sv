@@ -153,6 +153,7 @@ module fsc_core_tb;
   logic [5:0] tex_group [32];
   int tex_outstanding = 0;
   int tex_max_outstanding = 0;
+  int unsigned max_resident = 0;
   int unsigned tex_requests = 0;
   int unsigned tex_last_request_cycle = 0;
 
@@ -236,6 +237,7 @@ module fsc_core_tb;
       // status word
       if (sts_issue === 1'b1) issue_count++;
       if (32'(sts_word[8:3]) > resident_limit) fail($sformatf("%0d threads resident", sts_word[8:3]));
+      if (32'(sts_word[8:3]) > max_resident) max_resident = 32'(sts_word[8:3]);
       if (sts_word[14:9] > 6'd32) fail($sformatf("%0d texture requests pending", sts_word[14:9]));
       if ((sts_word[2:0] & ~sticky_allowed) != 3'd0) fail($sformatf("sticky bits %03b", sts_word[2:0]));
       if (sts_word[15] !== 1'b0) fail("fp16_overflow set in A0");
@@ -257,6 +259,9 @@ module fsc_core_tb;
           tex_group[slot] = texreq_data[74:69];
           tex_outstanding++;
           if (tex_outstanding > tex_max_outstanding) tex_max_outstanding = tex_outstanding;
+          if (tex_outstanding > int'(resident_limit)) begin
+            fail($sformatf("%0d texture requests outstanding, %0d contexts", tex_outstanding, resident_limit));
+          end
           tex_requests++;
           tex_last_request_cycle = cycle;
         end
@@ -494,6 +499,7 @@ module fsc_core_tb;
     tex_hold_count = meta[META_HOLD];
     tex_last_request_cycle = cycle;
     tex_max_outstanding = 0;
+    max_resident = 0;
     if (meta[META_RELEASE] > 0) begin
       tex_release = 1'b0;
       held_group = '0;
@@ -515,6 +521,11 @@ module fsc_core_tb;
     if (tex_max_outstanding < meta[META_HOLD]) begin
       fail($sformatf("phase %0d: only %0d requests outstanding at once, %0d wanted", phase, tex_max_outstanding,
                      meta[META_HOLD]));
+    end
+
+    // a phase that holds a request of every context sees every context resident at once
+    if (meta[META_HOLD] >= resident_limit && max_resident != resident_limit) begin
+      fail($sformatf("phase %0d: at most %0d threads resident, %0d contexts", phase, max_resident, resident_limit));
     end
   endtask
 

@@ -175,6 +175,8 @@ module fsc_top_tb;
   logic [5:0] tex_group [256];
   int tex_outstanding = 0;
   int tex_max_outstanding = 0;
+  int tex_core_outstanding [CORES];
+  int tex_core_max [CORES];
   int unsigned tex_requests = 0;
   int unsigned tex_returns = 0;
   int unsigned tex_last_request_cycle = 0;
@@ -227,6 +229,7 @@ module fsc_top_tb;
       tex_held[tag] = 1'b0;
     end
     tex_outstanding = 0;
+    for (int n = 0; n < CORES; n++) tex_core_outstanding[n] = 0;
   endtask
 
   // rising edges since rst_n rose, the first one after the rise counting 1
@@ -329,6 +332,14 @@ module fsc_top_tb;
         if (tex_outstanding > tex_max_outstanding) tex_max_outstanding = tex_outstanding;
         tex_requests++;
         core_requests[tag[7:5]]++;
+
+        // a sleeping thread holds one request, so a core never has more than its contexts
+        tex_core_outstanding[tag[7:5]]++;
+        if (tex_core_outstanding[tag[7:5]] > tex_core_max[tag[7:5]]) tex_core_max[tag[7:5]] = tex_core_outstanding[tag[7:5]];
+        if (tex_core_outstanding[tag[7:5]] > int'(resident_limit)) begin
+          fail($sformatf("core %0d: %0d texture requests outstanding, %0d contexts", tag[7:5], tex_core_outstanding[tag[7:5]],
+                         resident_limit));
+        end
         tex_last_request_cycle = cycle;
         if (tex_outstanding > CORES * 32) fail("more texture requests outstanding than request slots");
       end
@@ -365,6 +376,7 @@ module fsc_top_tb;
         texret_data = {tex_texel[pick], 8'(pick)};
         tex_busy[pick] = 1'b0;
         tex_outstanding--;
+        tex_core_outstanding[pick / 32]--;
         tex_returns++;
         returns_since_release++;
         credits--;
@@ -786,6 +798,7 @@ module fsc_top_tb;
     tex_hold_count = meta[META_HOLD];
     tex_last_request_cycle = cycle;
     tex_max_outstanding = 0;
+    for (int n = 0; n < CORES; n++) tex_core_max[n] = 0;
     if (meta[META_RELEASE] > 0) begin
       tex_release = 1'b0;
       held_group = '0;
@@ -811,6 +824,16 @@ module fsc_top_tb;
     if (tex_max_outstanding < meta[META_HOLD]) begin
       fail($sformatf("phase %0d: only %0d requests outstanding at once, %0d wanted", phase, tex_max_outstanding,
                      meta[META_HOLD]));
+    end
+
+    // a phase that holds a request of every context sees every context of every core resident at once
+    if (meta[META_HOLD] >= CORES * resident_limit) begin
+      for (int n = 0; n < CORES; n++) begin
+        if (tex_core_max[n] != int'(resident_limit)) begin
+          fail($sformatf("phase %0d: core %0d held %0d requests at once, %0d contexts", phase, n, tex_core_max[n],
+                         resident_limit));
+        end
+      end
     end
   endtask
 

@@ -790,8 +790,12 @@ def case_pairing(seed):
     return case
 
 
-def window_program(rng, registers, length, fault=None):
-    """Writes the top registers of the window early and reads them back at the end."""
+def window_program(rng, registers, length, fault=None, offset=0, texture=False):
+    """Writes the top registers of the window early and reads two of them back at the end.
+
+    offset picks the two, and texture puts a request between, so that every context of a core
+    can hold its top registers while it sleeps.
+    """
     builder = ProgramBuilder(rng, registers, range(64))
     builder.prologue()
     high = [registers - 1 - n for n in range(min(4, registers - 2))]
@@ -802,6 +806,9 @@ def window_program(rng, registers, length, fault=None):
         instr = builder.alu(vdst=rng.choice([r for r in range(2, registers) if r not in keep]))
         if instr.sdst in keep:
             instr.sdst = 2
+    if texture:
+        builder.tex(rng.randrange(64), tdst=rng.choice([r for r in range(3, registers) if r not in keep]),
+                    with_alu=False)
     if fault == "read":
         instr = builder.alu(vop=fp16.VOP_ADD, uniform_slot=None, vdst=2, vmask=0xF)
         instr.src[0] = source(registers + rng.randrange(64 - registers))
@@ -820,7 +827,7 @@ def window_program(rng, registers, length, fault=None):
     # a uniform before a high register, so every uniform address bit reaches the color
     instr = builder.alu(vop=fp16.VOP_MAD, uniform_slot=None, vdst=2, vmask=0xF)
     uniform_slot = rng.randrange(2)
-    registers_left = list(high[:3])
+    registers_left = [high[(offset + n) % len(high)] for n in range(3)]
     for slot in range(3):
         if slot == uniform_slot:
             index = rng.choice([n for n in range(64) if not n & 16]) if rng.random() < 0.75 else rng.randrange(64)
@@ -830,6 +837,20 @@ def window_program(rng, registers, length, fault=None):
     builder.emit()
     builder.words[-1].src[0] = source(2)
     return builder.encoded()
+
+
+def check_top_registers(programs, registers):
+    """Every register of the window's top four is written, and read by some program's last operation."""
+    top = set(range(registers - 4, registers))
+    written = set()
+    read = set()
+    for _, words in programs:
+        instrs = [isa.Instr.decode(word) for word in words]
+        written |= {instr.vdst for instr in instrs if instr.vop and instr.vmask == 0xF}
+        read |= {source.reg for source in instrs[-2].src if not source.uni}
+    if not top <= written or not top <= read:
+        raise SystemExit(f"window of {registers}: top registers written {sorted(top & written)}, "
+                         f"read back {sorted(top & read)}")
 
 
 def case_window(seed):
@@ -842,10 +863,16 @@ def case_window(seed):
         registers = core_model.window_size(window)
         programs = []
         address = 0x10
-        for _ in range(3):
-            words = window_program(rng, registers, 6 if registers < 64 else 10)
+        for serial in range(3):
+            words = window_program(rng, registers, 6 if registers < 64 else 10, offset=2 * serial,
+                                   texture=registers == 64)
             programs.append((address, words))
             address += len(words)
+        if registers == 64:
+            # two contexts in each bank, all of them asleep at once with r60 to r63 live
+            assert window == 0 and core_model.contexts_per_bank(THREADS, window) == 2
+            check_top_registers(programs, registers)
+            phase.hold = CORES * 8
         if fault:
             faulty = window_program(rng, registers, 4, fault)
             fault_address = address
@@ -1176,10 +1203,15 @@ def core_case_window(seed):
         registers = core_model.window_size(window)
         programs = []
         address = 0x10
-        for _ in range(2):
-            words = window_program(rng, registers, 5 if registers < 64 else 8)
+        for serial in range(2):
+            words = window_program(rng, registers, 5 if registers < 64 else 8, offset=2 * serial,
+                                   texture=registers == 64)
             programs.append((address, words))
             address += len(words)
+        if registers == 64:
+            assert window == 0 and core_model.contexts_per_bank(THREADS, window) == 2
+            check_top_registers(programs, registers)
+            phase.hold = 8
         fault_addresses = []
         for fault in faults:
             words = window_program(rng, registers, 3, fault)
