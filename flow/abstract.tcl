@@ -4,7 +4,15 @@ source flow/common.tcl
 # out, because the model would count the clock port's driver into every arc.
 set ::env(SDC_IDEAL_DRIVERS) 1
 set ::clock_tree_built 1
-load_stage 6_final
+if {$level eq "fsc_top"} {
+  source flow/top_common.tcl
+  read_timing_libraries
+  read_db $results/6_final.odb
+  read_top_constraints
+  set_layout_parasitics
+} else {
+  load_stage 6_final
+}
 read_spef $results/6_final.spef
 
 set view [dict get {SS slow TT typical FF fast} $corner]
