@@ -365,7 +365,7 @@ f2i-reserve-bad:
 # whole sign-off: every level from its sources to GDS, the sign-off command on each level, then the
 # project's own checks; every step runs, and the target fails at the end if any step failed
 .PHONY: signoff
-signoff: core-gds core-views top-gds
+signoff: core-gds core-views top-gds top-views
 	@status=0; \
 	signoff run signoff/fsc_core.toml --out build/signoff/fsc_core || status=1; \
 	signoff run signoff/fsc_top.toml --out build/signoff/fsc_top || status=1; \

@@ -92,6 +92,7 @@
       "+test=pairing",
       "+test=window",
       "+test=steer",
+      "+test=steer_busy",
       "+test=arith"
     ]
   },

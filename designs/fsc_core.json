@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=texture",
+      "+test=backpressure",
       "+test=pload",
       "+test=window",
       "+test=arith",

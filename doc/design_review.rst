@@ -157,3 +157,68 @@ result of the covering test or run and the run or commit that made it.
      - the core's sign-off figure ``utilisation_pct``, and the outline check
        script
      - passed, 48.15% on the routed core (core-signoff-3)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised the cases below.
+Each was run on the design as it then stood (commit ``cfaba66``) before any fix,
+and again after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - DR-14
+     - ``busy`` fell once no thread was resident, while a color could still
+       wait in a core's color register or the merges. Software could then move
+       a pixel to another core, and a later fragment of that pixel could leave
+       its color first.
+     - serious
+     - The strip counts fragments taken at the ``disp`` pins less colors taken
+       at the ``color`` pins, and ``busy`` is high while the count is not zero
+       or a fragment waits in the pin register. A ``WINDOW`` or ``STEER``
+       write while ``busy`` is high is dropped and sets ``CLUSTER[1]``.
+     - ``steer_busy``: writes tried while a thread sleeps on a texture and
+       while its color waits behind a low ``color_ready``, then a pixel moved
+       after ``busy`` falls, with the colors' order checked
+     - failed at ``cfaba66`` (second write taken); passed at ``74dc635``
+   * - DR-15
+     - The 16 initial credits started two cycles after the cluster's own reset
+       synchronizer released, so a texture unit with a slower synchronizer
+       lost the first pulses, and with a slow enough one every texture read
+       hung.
+     - serious
+     - The texture unit must count pulses from the tenth ``clk`` edge after
+       ``rst_n`` rises. The cluster holds its first pulse until the twelfth
+       edge at the earliest.
+     - every top run, with a texture unit that counts from the tenth edge and
+       an assertion on the first pulse; ``reset_core`` also resets mid-traffic
+     - failed at ``cfaba66`` (first pulse at edge 4, 10 credits counted);
+       passed at ``74dc635`` (first pulse at edge 12, 16 counted)
+   * - DR-16
+     - A0 kept no overflow decision. The result register cannot tell
+       65504 × 2 from ∞ × 1, and the B0 patch could not register five late
+       overflow nets with its one new flop.
+     - serious
+     - A0 registers an overflow bit beside each lane's result and the scalar
+       result, aligned with its write, all kept through synthesis. The F2I
+       reserve check also requires the five registers in the routed netlist.
+     - the arithmetic unit benches on every vector and directed cases; a
+       core-level check of each overflow against the model at its write
+     - passed at ``74dc635``; no register at ``cfaba66``
+   * - DR-17
+     - ``ctl_window[3:0]`` holds W/4, and W = 64 gives 16, which does not fit
+       four bits.
+     - serious
+     - Already settled in the interface: 0 means 64, at the core port and in
+       ``WINDOW``. No change.
+     - ``window`` at both levels, with W = 64, two contexts a bank resident
+       together and registers r60 to r63 written and read back
+     - passed at ``74dc635``

@@ -128,8 +128,11 @@ The cluster's return buffer has 16 entries, and returns are sent on credit:
 
 #. While ``rst_n`` is asserted, the texture unit clears its credit count. A
    return sent then is dropped.
+#. The texture unit must count pulses from the tenth rising edge of ``clk``
+   after ``rst_n`` rises, counting the first edge after the rise as the first,
+   however its own reset synchronizer is built.
 #. After reset the cluster sends 16 pulses on ``texret_credit``, one per
-   cycle.
+   cycle. The first is sampled at the twelfth or thirteenth edge.
 #. Every return uses one credit, and the texture unit sends a return only
    while it holds one.
 #. Each later pulse gives back one credit, when the cluster frees an entry.
@@ -173,10 +176,12 @@ Registers while the cluster is busy
 -----------------------------------
 
 ``WINDOW`` (register window size) and ``STEER`` (steering table) may be written
-only while ``CLUSTER.busy`` is low. ``busy`` covers fragments in the strip, the
-spine and the cores' input buffers, and resident threads, and it falls only
-after eight idle cycles. A write while ``busy`` is high has no effect and sets
-``CLUSTER[1]`` (config write dropped). To change either register:
+only while ``CLUSTER.busy`` is low. ``busy`` is high from the cycle a fragment
+is taken at the ``disp`` pins until its color has been taken at the ``color``
+pins, so it covers threads that sleep on a texture and colors held back by
+``color_ready``. It falls eight cycles after the last color has left. A write
+while ``busy`` is high has no effect and sets ``CLUSTER[1]`` (config write
+dropped). To change either register:
 
 #. Stop dispatch by holding ``disp_valid`` low.
 #. Read ``CLUSTER`` until ``busy`` is 0.

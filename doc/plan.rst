@@ -165,7 +165,8 @@ of two −0 is −0. Every NaN result is 0x7E00. Infinity times zero gives NaN, 
 so does the sum of opposite infinities.
 
 An FP16 overflow is a result that becomes infinity by this rule, or an EX2 of a
-finite input of 16 or more, while no operand is infinite or NaN. Infinities that
+finite input of 16 or more, while no operand that the operation uses is
+infinite or NaN (the third source of MUL and ADD is not one). Infinities that
 come from an infinite operand, or from RCP, RSQ or LG2 of a zero, are not
 overflows. A0 records each overflow beside its result for revision B0.
 
@@ -532,6 +533,65 @@ wide, and the global route of the top sets the width within that range. Its
 cells (about 12,000, near 2,000 um²) fill about a tenth of spine and strip, so
 the spine is sized by its wires.
 
+Final outlines
+~~~~~~~~~~~~~~
+
+The outlines below replace the estimates. They follow from the routed core of
+run core-signoff-5, whose cell area is measured after the clock tree, timing
+repair and hold repair, and they are the outlines that the layout uses.
+
+.. list-table:: Core outline
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size
+   * - standard cells
+     - measured on the routed core
+     - 4,938 um²
+   * - taps
+     - 2,671 taps of 0.029 um²
+     - 78 um²
+   * - macros
+     - six SRAMs, as in the first outline
+     - 2,762 um²
+   * - core area at 48%
+     - (4,938 + 78 + 2,762) / 0.48
+     - 16,205 um², a square of 127.3 um
+   * - core
+     - near square, in whole sites (0.054 um) and rows (0.270 um)
+     - 127.224 × 127.440 um (16,213 um²)
+   * - die of the core
+     - core and a margin of 1.08 um on every side
+     - 129.384 × 129.600 um
+
+The floorplan sizes the core from the scan netlist's cell area and a growth of
+9% for the tree and repairs, which the routed core confirmed (8.9%). Sign-off
+counts 47.98% on the routed core.
+
+.. list-table:: Die outline
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Size
+   * - spine
+     - at least 36 um for the climb and the spine's cells, rounded to the
+       placement grid
+     - 36.072 um
+   * - channel between rows
+     - at least 9.8 um for the links and straps, rounded to the placement grid
+     - 10.800 um
+   * - south strip
+     - one row of pin registers and their wiring, rounded to the grid
+     - 10.800 um
+   * - width
+     - 2 × 129.384 + 36.072
+     - 294.840 um
+   * - height
+     - 10.800 + 4 × 129.600 + 3 × 10.800
+     - 561.600 um
+
 Clock tree
 ~~~~~~~~~~
 
@@ -723,8 +783,9 @@ of each core's status word. A0 is built for them:
 - A0 registers an overflow bit beside each lane's result (``result_overflow``,
   cycle 11, with the vector write and its mask) and beside the scalar result
   (``scalar_overflow_q``, cycle 12, with the scalar write and its component),
-  all five kept through synthesis. The B0 flag is then the OR of these bits,
-  each gated by its write, into one new flop, because the result register alone
+  all five kept through synthesis. A bit follows the arithmetic alone, also
+  for a lane that the mask leaves out or a write that is dropped. The B0 flag
+  is then the OR of these bits, each gated by its write, into one new flop, because the result register alone
   cannot tell an overflow from an infinite operand (65504 × 2 and ∞ × 1 both
   leave 0x7C00);
 - bit 15 of ``sts_word`` is a port that reads 0 in A0 and is wired through the
