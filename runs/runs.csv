@@ -20,3 +20,10 @@ top-flow-1,2026-12-20,7aa4b6f,fsc_top,6_final,0.3038,0.0,0.0161,0,0,139863,36019
 top-signoff-1,2026-12-20,7aa4b6f,fsc_top,sign-off,0.0979,0.0,0.0073,0,0,139863,36019,FAIL: 16 checks only on stale pending rows; own failures ir (VSS 8.63%) and sdc (scan_out) in the top's scope; gatesim; structure; crossings; levels and record outside it
 top-flow-2,2026-12-20,2b131cd,fsc_top,6_final,0.1973,0.0,0.0157,0,0,139865,35559,rows one row above the south edge; scan outputs bounded in func; M6 straps every 2.7 um and M7 every 10.8 um (drop to the cores 3.56 to 0.92%); flat timing met with link skew at most 22.2 ps
 top-signoff-2,2026-12-20,2b131cd,fsc_top,sign-off --only (18 layout and timing checks) and levels,0.0484,0.0,0.0113,0,0,139865,35559,no item fails: ir 0.93%; drc 0 judged markers; lvs clean; hold 11.3 ps at FF; only stale pending rows failed; levels passes
+core-signoff-clone,2026-12-20,bc434dd,fsc_core,sign-off (whole; clean clone),0.0287,0.0,0.0079,0,0,7787,30797,SIGNOFF PASS (29 checks) on the layout of core-flow-4; run from a clean clone
+top-signoff-whole,2026-12-20,ea1d2c6,fsc_top,sign-off (whole),,,,0,0,,,FAIL: gatesim (core assertions judged the random start before reset) and ir (3.57% before the M6 and M7 grid of 2b131cd); every other design check passed
+core-flow-5,2026-12-20,17ab346,fsc_core,6_final,0.0503,0.0,0.0089,0,0,7778,30448,RTL of f2dbf94 (overflow registers kept for B0); outline 127.224 x 127.440 um; route 0 markers
+core-signoff-4,2026-12-20,17ab346,fsc_core,sign-off (whole),0.0561,0.0,0.0088,0,0,7778,30448,every design check passes at 47.98%; FAIL only on record (setup slack recorded from the earlier layout)
+top-flow-3,2026-12-20,b1ea68d,fsc_top,6_final,0.2113,0.0,0.0158,0,0,140082,36415,top RTL of f2dbf94 (busy by fragment count; credit start held); flat timing met in func and shift with link skew at most 17.7 ps
+top-gatesim-1,2026-12-20,b1ea68d,fsc_top,sign-off --only gatesim,,,,,,,,gatesim passes on both netlists from every start; the assertion guard cured it
+top-signoff-3,2026-12-20,b1ea68d,fsc_top,sign-off (whole),0.0286,0.0,0.0082,0,0,140082,36415,every design check passes (ir 1.02%; drc 0 judged markers); FAIL only on levels (core run beside it failed on record) and record open
