@@ -52,7 +52,9 @@ Issue slots
 Cycle n is an issue slot of bank ``n mod 4``. In its slot the scheduler picks one
 ready thread of that bank, round robin, and sends its program address to the
 program RAM. The ready vector and the program counters come from registers, so
-the pick and the address fit in one cycle.
+the pick and the address fit in one cycle. The round robin takes the ready
+thread of the lowest context above the bank's last pick, or else the ready
+thread of the lowest context. After reset it starts from context 0.
 
 .. list-table:: Pipeline, counted from the pick
    :header-rows: 1
@@ -112,8 +114,9 @@ send once the instruction's own writes are done. Sends read register
 ``src0.reg`` in the bank's free read cycle (``≡ b+2``), from cycle n+14 on, and
 the word goes to the texture request register or the color register of the core
 as soon as that register and, for TEX, a request slot are free. Sends of one
-bank are served round robin. A thread that is waiting to send, or sleeping on a
-texture request, is not picked.
+bank are served round robin in the same way, among the threads whose register
+is free, and after reset from context 0. A thread that is waiting to send, or
+sleeping on a texture request, is not picked.
 
 A texture request carries a 5-bit request slot. Each core has 32 slots and a
 table from slot to thread, with the destination register. The return is written
@@ -323,7 +326,10 @@ one register per row; each core registers it once more.
 strip, APB registers, counters and the return buffer) except the ``clk`` end of
 the APB handshake. The APB side keeps working and returns errors while the
 synchronized ``rst_n`` is asserted. Fragments, colors, requests and returns in
-flight are lost, and the texture unit clears its credits.
+flight are lost, and the texture unit clears its credits. The banks, the program
+RAM and the uniform RAM have no reset, so registers, programs and uniforms keep
+their contents through ``rst_n``. A write in flight when ``rst_n`` is asserted
+may be lost.
 
 The shortest ``presetn`` pulse is 3 ``pclk`` cycles, and ``pclk`` must run
 during it, because its synchronizer samples assertion as well as release.
