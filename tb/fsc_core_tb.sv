@@ -125,6 +125,7 @@ module fsc_core_tb;
   int unsigned tex_hold_timeout = 400;
   bit tex_release = 1'b1;
 
+  bit texreq_hold = 1'b0;
   int unsigned rst_low_cycles = 0;
   int unsigned rst_high_cycles = 0;
   bit judged = 1'b0;
@@ -165,6 +166,12 @@ module fsc_core_tb;
   int unsigned issue_count = 0;
   int unsigned resident_limit = 32;
   logic [2:0] sticky_allowed = 3'b111;
+
+  // order of colors and requests of a group, by pixel and by coordinates
+  logic [31:0] order_words [MAX_FRAGMENTS + 1];
+  logic [31:0] color_order [int];
+  logic [31:0] request_order [logic [63:0]];
+  int last_rank [int];
 
   function automatic int pixel_key(input logic [95:0] color);
     return int'({color[87:76], color[75:64]});
@@ -264,6 +271,7 @@ module fsc_core_tb;
           end
           tex_requests++;
           tex_last_request_cycle = cycle;
+          if (request_order.exists(texreq_data[68:5])) check_order(request_order[texreq_data[68:5]], "texture request");
         end
         texreq_frees.push_back(cycle + $urandom_range(6));
       end
@@ -288,7 +296,7 @@ module fsc_core_tb;
     end
     texreq_ready = 1'b0;
     color_ready = 1'b0;
-    if (rst_n && texreq_free > 0 && chance(grant_pct)) begin
+    if (rst_n && texreq_free > 0 && !texreq_hold && chance(grant_pct)) begin
       texreq_ready = 1'b1;
       texreq_free--;
       texreq_granted++;
@@ -340,6 +348,16 @@ module fsc_core_tb;
     end
   end
 
+  // colors or requests of one group that must leave in increasing rank
+  task automatic check_order(input logic [31:0] word, input string what);
+    int group;
+    group = int'(word[23:8]);
+    if (last_rank.exists(group) && int'(word[7:0]) <= last_rank[group]) begin
+      fail($sformatf("%s of bank %0d: context %0d after context %0d", what, group % 4, word[7:0], last_rank[group]));
+    end
+    last_rank[group] = int'(word[7:0]);
+  endtask
+
   bit color_trace = 1'b0;
 
   task automatic check_color(input logic [95:0] color);
@@ -350,6 +368,7 @@ module fsc_core_tb;
       fail($sformatf("unexpected color %024h for pixel x=%0d y=%0d", color, color[75:64], color[87:76]));
       return;
     end
+    if (color_order.exists(key)) check_order(color_order[key], "color");
     if (color !== expected_colors[key][0]) begin
       fail($sformatf("color x=%0d y=%0d: expected %024h, seen %024h", color[75:64], color[87:76],
                      expected_colors[key][0], color));
@@ -405,6 +424,25 @@ module fsc_core_tb;
     requests_expected += meta[META_REQUESTS];
     resident_limit = meta[META_RESIDENT];
     for (int b = 0; b < 3; b++) sticky_allowed[b] = !(status_words[1][b] && !status_words[0][b]);
+  endtask
+
+  task automatic read_order(input int phase);
+    string name;
+    name = $sformatf("%s/p%0d_order.hex", case_dir, phase);
+    order_words[meta[META_FRAGMENTS]] = '0;
+    $readmemh(name, order_words);
+    if (order_words[meta[META_FRAGMENTS]] !== TRAILER_NARROW) begin
+      fail($sformatf("%s missing or short", name));
+      finish_run();
+    end
+    color_order.delete();
+    request_order.delete();
+    last_rank.delete();
+    for (int i = 0; i < meta[META_FRAGMENTS]; i++) begin
+      if (!order_words[i][31]) continue;
+      if (order_words[i][30]) request_order[fragments[i][63:0]] = order_words[i];
+      else color_order[pixel_key(colors[i])] = order_words[i];
+    end
   endtask
 
   task automatic wait_cycles(input int count);
@@ -591,6 +629,44 @@ module fsc_core_tb;
     if (colors_received == 0 || tex_outstanding == 0) fail("reset did not meet traffic");
     reset_core(8);
     run_phase(1, 6000);
+    test_retention(2);
+  endtask
+
+  // rst_n during a fill of r2. r2 of every filled context and the programs loaded before the reset
+  // must survive it, and both round robins start from context 0 after it. texture grants are held
+  // back until every thread waits, so the first send of a bank chooses among all its threads.
+  localparam int SEND_HOLD_CYCLES = 1000;
+
+  task automatic test_retention(input int phase);
+    int unsigned colors_before;
+    read_phase(phase);
+    ctl_window = meta[META_WINDOW][3:0];
+    queue_loads(1'b0, meta[META_LOADS]);
+    wait_loads_done();
+    tex_hold_count = meta[META_HOLD];
+    tex_last_request_cycle = cycle;
+    tex_max_outstanding = 0;
+    colors_before = colors_received;
+    queue_fragments(0, meta[META_FRAGMENTS]);
+    while (tex_hold_count > 0) @(negedge clk);
+    if (tex_max_outstanding < meta[META_HOLD]) begin
+      fail($sformatf("fill: only %0d requests outstanding at once, %0d wanted", tex_max_outstanding, meta[META_HOLD]));
+    end
+    while (tex_outstanding > 0) @(negedge clk);
+    wait_cycles(30);
+    if (colors_received != colors_before) fail("a fill thread ended before the reset");
+    texreq_hold = 1'b1;
+    reset_core(8);
+    read_phase(phase + 1);
+    read_order(phase + 1);
+    queue_fragments(0, meta[META_FRAGMENTS]);
+    while (disp_queue.size() > 0) @(negedge clk);
+    wait_cycles(SEND_HOLD_CYCLES);
+    texreq_hold = 1'b0;
+    wait_colors(6000);
+    check_phase_end();
+    color_order.delete();
+    request_order.delete();
   endtask
 
   // live bits ignore clears; held threads give exact counts

@@ -200,6 +200,12 @@ module fsc_top_tb;
   bit color_pending = 1'b0;
   logic [95:0] color_last = '0;
 
+  // order of colors and requests of a group, by pixel and by coordinates
+  logic [31:0] order_words [MAX_FRAGMENTS + 1];
+  logic [31:0] color_order [int];
+  logic [31:0] request_order [logic [63:0]];
+  int last_rank [int];
+
   // texel function shared with the case generator
   function automatic logic [63:0] texel_of(input logic [63:0] coords, input logic [7:0] index);
     logic [63:0] texel;
@@ -332,6 +338,7 @@ module fsc_top_tb;
         if (tex_outstanding > tex_max_outstanding) tex_max_outstanding = tex_outstanding;
         tex_requests++;
         core_requests[tag[7:5]]++;
+        if (request_order.exists(texreq_data[71:8])) check_order(request_order[texreq_data[71:8]], "texture request");
 
         // a sleeping thread holds one request, so a core never has more than its contexts
         tex_core_outstanding[tag[7:5]]++;
@@ -398,6 +405,16 @@ module fsc_top_tb;
     if (color_fire) check_color(color_data);
   end
 
+  task automatic check_order(input logic [31:0] word, input string what);
+    int group;
+    group = int'(word[23:8]);
+    if (last_rank.exists(group) && int'(word[7:0]) <= last_rank[group]) begin
+      fail($sformatf("%s of core %0d bank %0d: context %0d after context %0d", what, group / 4, group % 4, word[7:0],
+                     last_rank[group]));
+    end
+    last_rank[group] = int'(word[7:0]);
+  endtask
+
   task automatic check_color(input logic [95:0] color);
     int key;
     key = pixel_key(color);
@@ -405,6 +422,7 @@ module fsc_top_tb;
       fail($sformatf("unexpected color %024h for pixel x=%0d y=%0d", color, color[75:64], color[87:76]));
       return;
     end
+    if (color_order.exists(key)) check_order(color_order[key], "color");
     if (color !== expected_colors[key][0]) begin
       fail($sformatf("color x=%0d y=%0d: expected %024h, seen %024h", color[75:64], color[87:76],
                      expected_colors[key][0], color));
@@ -571,6 +589,25 @@ module fsc_top_tb;
     end
     requests_expected += meta[META_REQUESTS];
     resident_limit = meta[META_RESIDENT];
+  endtask
+
+  task automatic read_order(input int phase);
+    string name;
+    name = $sformatf("%s/p%0d_order.hex", case_dir, phase);
+    order_words[meta[META_FRAGMENTS]] = '0;
+    $readmemh(name, order_words);
+    if (order_words[meta[META_FRAGMENTS]] !== TRAILER_NARROW) begin
+      fail($sformatf("%s missing or short", name));
+      finish_run();
+    end
+    color_order.delete();
+    request_order.delete();
+    last_rank.delete();
+    for (int i = 0; i < meta[META_FRAGMENTS]; i++) begin
+      if (!order_words[i][31]) continue;
+      if (order_words[i][30]) request_order[fragments[i][63:0]] = order_words[i];
+      else color_order[pixel_key(colors[i])] = order_words[i];
+    end
   endtask
 
   task automatic wait_cycles(input int count);
@@ -1125,6 +1162,51 @@ module fsc_top_tb;
       if (!error && data[3:0] != 4'd4 && data[3:0] != window[3:0]) fail($sformatf("WINDOW reads %0d", data[3:0]));
       apb_write(ADDR_WINDOW, 32'd4);
     end
+    test_retention(2);
+  endtask
+
+  // rst_n during a fill of r2. r2 of every filled context and the programs loaded before the reset
+  // must survive it, and both round robins start from context 0 after it. texreq_ready is held low
+  // until every thread waits, so the first send of a bank chooses among all its threads.
+  localparam int SEND_HOLD_CYCLES = 1000;
+
+  task automatic test_retention(input int phase);
+    int unsigned colors_before;
+    read_phase(phase);
+    queue_loads(1'b0, meta[META_LOADS]);
+    wait_loads_done();
+    tex_hold_count = meta[META_HOLD];
+    tex_last_request_cycle = cycle;
+    tex_max_outstanding = 0;
+    colors_before = colors_received;
+    queue_fragments(0, meta[META_FRAGMENTS]);
+    while (tex_hold_count > 0) @(negedge clk);
+    if (tex_max_outstanding < meta[META_HOLD]) begin
+      fail($sformatf("fill: only %0d requests outstanding at once, %0d wanted", tex_max_outstanding, meta[META_HOLD]));
+    end
+    while (tex_outstanding > 0) @(negedge clk);
+    wait_cycles(30);
+    if (colors_received != colors_before) fail("a fill thread ended before the reset");
+    rst_n = 1'b0;
+    clear_expectations();
+    texreq_ready_pct = 0;
+    wait_cycles(12);
+    read_phase(phase + 1);
+    read_order(phase + 1);
+    queue_fragments(0, meta[META_FRAGMENTS]);
+    @(negedge clk);
+    rst_n = 1'b1;
+    check_reset_credits();
+    while (disp_queue.size() > 0) @(negedge clk);
+    wait_cycles(SEND_HOLD_CYCLES);
+    texreq_ready_pct = 100;
+    wait_colors(8000);
+    wait_idle();
+    check_status();
+    check_credits_and_requests();
+    check_issue_counts();
+    color_order.delete();
+    request_order.delete();
   endtask
 
   // presetn alone in mid-traffic, then an access in the first pclk cycle after it ends

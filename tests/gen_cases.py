@@ -19,6 +19,7 @@ trailer line (1 followed by fives):
                    cases), texture requests
     pK_overflow.hex  core arith only: one word for every FP16 overflow of a
                    lane or of the scalar unit, see overflow_word
+    pK_order.hex   reset cases only: one word a fragment, see order_word
 
 The core bench reads the same layout from tests/cases/core, with load beats in
 the core's 74-bit port format.  The expected values come from the reference
@@ -254,6 +255,7 @@ class Phase:
         self.release = 0            # colors to wait for before held textures return
         self.pixel_hold = {}        # core -> expected pixel_hold value when certain
         self.held_status = False
+        self.order = None           # order_word of each fragment
 
 
 class Case:
@@ -311,6 +313,9 @@ class Case:
         if phase.fragments:
             self.write_hex(Path(f"{prefix}disp.hex"), [f.word() for f in phase.fragments], 32, "fragments")
             self.write_hex(Path(f"{prefix}color.hex"), colors, 24, "expected colors, fragment order")
+        if phase.order is not None:
+            self.write_hex(Path(f"{prefix}order.hex"), phase.order, 8,
+                           "per fragment: checked, request, group, rank")
         words = []
         for core in range(len(status)):
             value, mask, held = status[core]
@@ -541,6 +546,88 @@ def ordering_phase(rng, programs, parity, cores, place):
     return phase
 
 
+# registers and round robins across a reset
+
+RETAINED = 28       # contexts of a core filled before the reset, so context 7 of every bank starts fresh
+FILL_CHAIN = 24
+READ_CHAIN = 40
+TEX_CHAIN = 24
+CHAIN_LENGTHS = {0: 32, 2: 36}
+
+
+def order_word(request, group, rank):
+    """{checked, request, group[15:0], rank[7:0]}: colors, or texture requests when request is set,
+    of one group leave in increasing rank."""
+    return (1 << 31) | (int(request) << 30) | (group << 8) | rank
+
+
+def retention_programs(rng, address):
+    """The fill program, and the chains and sleepers that read its registers back after the reset.
+
+    A chain of n moves is entered n words before its end, so one chain serves every length.
+    """
+    target = rng.randrange(256)
+    texts = {
+        "fill": "mov r2, r0\ntex r3, r0, 5\n" + "mov r2, r0\n" * FILL_CHAIN + f"emit r2, {target}",
+        "chain": "mov r4, r2\n" * READ_CHAIN + f"emit r4, {target}",
+        "fresh_chain": "mov r4, r0\n" * READ_CHAIN + f"emit r4, {target}",
+        "tex_chain": "mov r4, r2\n" * TEX_CHAIN + f"tex r3, r0, 6\nemit r4, {target}",
+        "fresh_tex_chain": "mov r4, r0\n" * TEX_CHAIN + f"tex r3, r0, 6\nemit r4, {target}",
+        "sleeper": f"tex r3, r0, 7\nmov r4, r2\nemit r4, {target}",
+        "fresh_sleeper": f"tex r3, r0, 7\nmov r4, r0\nemit r4, {target}",
+    }
+    programs = {}
+    for name, text in texts.items():
+        programs[name] = (address, isa.assemble(text))
+        address += len(programs[name][1])
+    assert address <= 256
+    return programs, address
+
+
+def retention_phases(rng, programs, cores, place):
+    """r2 of the first RETAINED contexts filled, a reset in the fill's chains, then every context read.
+
+    Every fill thread writes only its own r0 to r2, so r2 holds it whenever the reset comes.  After
+    the reset fragment k of a core is thread k again, and contexts below RETAINED emit their r2.
+
+    Banks 0 and 2 run eight chains of one length, started in context order, so their colors leave in
+    context order.  Bank 1 keeps context 0 running and its other contexts asleep, so its round-robin
+    pointer stays low beside the other banks' pointers.  Bank 3 ends its chains with texture requests,
+    which the bench holds at a closed texture port until all eight wait, so the first send of bank 3
+    after the reset chooses among all of them.  Before the reset the last send of every bank came from
+    context 6, so a pointer that kept its value through the reset would start at context 7.
+    """
+    fill = Phase()
+    fill.loads = program_beats(sorted(programs.values()))
+    for serial in range(RETAINED):
+        for core in cores:
+            x, y = place(core, serial, 0)
+            fill.fragments.append(fragment(rng, x, y, programs["fill"][0]))
+    fill.hold = RETAINED * len(cores)
+
+    def entry(name, length):
+        return programs[name][0] + READ_CHAIN - length
+
+    read = Phase()
+    read.order = []
+    for serial in range(THREADS):
+        bank, context = serial % 4, serial // 4
+        fresh = "fresh_" if serial >= RETAINED else ""
+        for core in cores:
+            x, y = place(core, serial, 1)
+            if bank == 1 and context > 0:
+                pc, order = programs[fresh + "sleeper"][0], 0
+            elif bank == 1:
+                pc, order = entry(fresh + "chain", READ_CHAIN), 0
+            elif bank == 3:
+                pc, order = programs[fresh + "tex_chain"][0], order_word(True, 4 * core + bank, context)
+            else:
+                pc, order = entry(fresh + "chain", CHAIN_LENGTHS[bank]), order_word(False, 4 * core + bank, context)
+            read.fragments.append(fragment(rng, x, y, pc))
+            read.order.append(order)
+    return fill, read
+
+
 # cluster cases
 
 def case_workload(seed):
@@ -655,11 +742,16 @@ def case_reset_core(seed):
 
     # after the reset: the same programs again and one more
     phase = Phase()
-    extra, _ = workload_programs(rng, 1, address, 10, 1)
+    extra, address = workload_programs(rng, 1, address, 10, 1)
     phase.loads = program_beats(programs) + program_beats(extra)
     phase.fragments = workload_fragments(rng, 200, programs + extra, row=64)
     phase.fragments[0].pc = programs[0][0]
     case.phases.append(phase)
+
+    # a reset in the fill of r2, then r2 of every context and the round robins after it
+    programs, _ = retention_programs(rng, address)
+    case.phases += retention_phases(rng, programs, range(CORES),
+                                    lambda core, serial, part: pixel_of_core(core, serial, row=100 + 20 * part))
     return case
 
 
@@ -1288,6 +1380,10 @@ def core_case_reset(seed):
     phase.loads = program_beats(programs)
     phase.fragments = workload_fragments(rng, 60, programs, row=10)
     case.phases.append(phase)
+
+    # a reset in the fill of r2, then r2 of every context and the round robins after it
+    programs, _ = retention_programs(rng, address)
+    case.phases += retention_phases(rng, programs, [0], lambda core, serial, part: pixel(serial, 64, 20 + 2 * part))
     return case
 
 
