@@ -27,6 +27,12 @@ Levels
      - 1
      - M1 to M7
 
+The A0 RTL of both levels is frozen at commit ``f2dbf94``, after both levels
+had reached GDS and a whole sign-off run (core-signoff-4 and top-signoff-3).
+Since then an RTL change needs a reason from a report, a review or a failing
+test, given with the change, and CI holds the benches of both levels to 90% of
+lines and branches.
+
 Core
 ----
 
