@@ -172,6 +172,7 @@ module fsc_core_tb;
   logic [31:0] color_order [int];
   logic [31:0] request_order [logic [63:0]];
   int last_rank [int];
+  int last_context [int];
 
   function automatic int pixel_key(input logic [95:0] color);
     return int'({color[87:76], color[75:64]});
@@ -348,14 +349,15 @@ module fsc_core_tb;
     end
   end
 
-  // colors or requests of one group that must leave in increasing rank
+  // colors or requests of one group leave with ranks that never fall
   task automatic check_order(input logic [31:0] word, input string what);
     int group;
     group = int'(word[23:8]);
-    if (last_rank.exists(group) && int'(word[7:0]) <= last_rank[group]) begin
-      fail($sformatf("%s of bank %0d: context %0d after context %0d", what, group % 4, word[7:0], last_rank[group]));
+    if (last_rank.exists(group) && int'(word[7:0]) < last_rank[group]) begin
+      fail($sformatf("%s of bank %0d: context %0d after context %0d", what, group % 4, word[26:24], last_context[group]));
     end
     last_rank[group] = int'(word[7:0]);
+    last_context[group] = int'(word[26:24]);
   endtask
 
   bit color_trace = 1'b0;
@@ -630,6 +632,7 @@ module fsc_core_tb;
     reset_core(8);
     run_phase(1, 6000);
     test_retention(2);
+    test_priority(4);
   endtask
 
   // rst_n during a fill of r2. r2 of every filled context and the programs loaded before the reset
@@ -659,6 +662,24 @@ module fsc_core_tb;
     reset_core(8);
     read_phase(phase + 1);
     read_order(phase + 1);
+    queue_fragments(0, meta[META_FRAGMENTS]);
+    while (disp_queue.size() > 0) @(negedge clk);
+    wait_cycles(SEND_HOLD_CYCLES);
+    texreq_hold = 1'b0;
+    wait_colors(6000);
+    check_phase_end();
+    color_order.delete();
+    request_order.delete();
+  endtask
+
+  // round robins that a fixed priority of the lowest context would break, with texture grants held
+  // back while the fragments arrive and their chains run
+  task automatic test_priority(input int phase);
+    read_phase(phase);
+    read_order(phase);
+    queue_loads(1'b0, meta[META_LOADS]);
+    wait_loads_done();
+    texreq_hold = 1'b1;
     queue_fragments(0, meta[META_FRAGMENTS]);
     while (disp_queue.size() > 0) @(negedge clk);
     wait_cycles(SEND_HOLD_CYCLES);

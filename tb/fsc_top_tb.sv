@@ -205,6 +205,7 @@ module fsc_top_tb;
   logic [31:0] color_order [int];
   logic [31:0] request_order [logic [63:0]];
   int last_rank [int];
+  int last_context [int];
 
   // texel function shared with the case generator
   function automatic logic [63:0] texel_of(input logic [63:0] coords, input logic [7:0] index);
@@ -408,11 +409,12 @@ module fsc_top_tb;
   task automatic check_order(input logic [31:0] word, input string what);
     int group;
     group = int'(word[23:8]);
-    if (last_rank.exists(group) && int'(word[7:0]) <= last_rank[group]) begin
-      fail($sformatf("%s of core %0d bank %0d: context %0d after context %0d", what, group / 4, group % 4, word[7:0],
-                     last_rank[group]));
+    if (last_rank.exists(group) && int'(word[7:0]) < last_rank[group]) begin
+      fail($sformatf("%s of core %0d bank %0d: context %0d after context %0d", what, group / 4, group % 4,
+                     word[26:24], last_context[group]));
     end
     last_rank[group] = int'(word[7:0]);
+    last_context[group] = int'(word[26:24]);
   endtask
 
   task automatic check_color(input logic [95:0] color);
@@ -1163,6 +1165,7 @@ module fsc_top_tb;
       apb_write(ADDR_WINDOW, 32'd4);
     end
     test_retention(2);
+    test_priority(4);
   endtask
 
   // rst_n during a fill of r2. r2 of every filled context and the programs loaded before the reset
@@ -1197,6 +1200,27 @@ module fsc_top_tb;
     @(negedge clk);
     rst_n = 1'b1;
     check_reset_credits();
+    while (disp_queue.size() > 0) @(negedge clk);
+    wait_cycles(SEND_HOLD_CYCLES);
+    texreq_ready_pct = 100;
+    wait_colors(8000);
+    wait_idle();
+    check_status();
+    check_credits_and_requests();
+    check_issue_counts();
+    color_order.delete();
+    request_order.delete();
+  endtask
+
+  // round robins that a fixed priority of the lowest context would break, with texreq_ready low while
+  // the fragments arrive and their chains run
+  task automatic test_priority(input int phase);
+    read_phase(phase);
+    read_order(phase);
+    queue_loads(1'b0, meta[META_LOADS]);
+    wait_loads_done();
+    texreq_ready_pct = 0;
+    queue_fragments(0, meta[META_FRAGMENTS]);
     while (disp_queue.size() > 0) @(negedge clk);
     wait_cycles(SEND_HOLD_CYCLES);
     texreq_ready_pct = 100;

@@ -555,10 +555,12 @@ TEX_CHAIN = 24
 CHAIN_LENGTHS = {0: 32, 2: 36}
 
 
-def order_word(request, group, rank):
-    """{checked, request, group[15:0], rank[7:0]}: colors, or texture requests when request is set,
-    of one group leave in increasing rank."""
-    return (1 << 31) | (int(request) << 30) | (group << 8) | rank
+def order_word(request, core, bank, context, rank):
+    """{checked, request, context[2:0], group[15:0], rank[7:0]}, group = 4 * core + bank.
+
+    Colors, or texture requests when request is set, of one group leave with ranks that never fall.
+    """
+    return (1 << 31) | (int(request) << 30) | (context << 24) | ((4 * core + bank) << 8) | rank
 
 
 def retention_programs(rng, address):
@@ -620,12 +622,68 @@ def retention_phases(rng, programs, cores, place):
             elif bank == 1:
                 pc, order = entry(fresh + "chain", READ_CHAIN), 0
             elif bank == 3:
-                pc, order = programs[fresh + "tex_chain"][0], order_word(True, 4 * core + bank, context)
+                pc, order = programs[fresh + "tex_chain"][0], order_word(True, core, bank, context, context)
             else:
-                pc, order = entry(fresh + "chain", CHAIN_LENGTHS[bank]), order_word(False, 4 * core + bank, context)
+                pc, order = entry(fresh + "chain", CHAIN_LENGTHS[bank]), order_word(False, core, bank, context, context)
             read.fragments.append(fragment(rng, x, y, pc))
             read.order.append(order)
     return fill, read
+
+
+# round robins against a fixed priority
+
+PRIORITY_CHAIN = 40
+PRIORITY_SHORT = {0: 8, 3: 16}
+
+
+def priority_programs(rng, address):
+    """A chain that ends in EMIT and one that ends in TEX and EMIT, both of moves of r0."""
+    target = rng.randrange(256)
+    programs = {
+        "chain": (address, isa.assemble("mov r4, r0\n" * PRIORITY_CHAIN + f"emit r4, {target}")),
+    }
+    address += PRIORITY_CHAIN + 1
+    programs["tex_chain"] = (address, isa.assemble("mov r4, r0\n" * PRIORITY_CHAIN + f"tex r3, r0, 6\nemit r4, {target}"))
+    address += PRIORITY_CHAIN + 2
+    assert address <= 256
+    return programs
+
+
+def priority_phase(rng, programs, cores, place):
+    """Round robins that a fixed priority of the lowest context would break.
+
+    In bank 3 contexts 3 to 7 run short chains and contexts 0 to 2 long ones, so under round robin every
+    short thread emits before any long one.  In bank 0 contexts 2 to 7 run short chains and contexts 0
+    and 1 long ones, all ending in texture requests that wait at a closed texture port.  The first
+    requests leave or fill the request register, and when the port opens the round robin serves the
+    rest of the short threads before it returns to context 0.  Banks 1 and 2 run long chains, so that
+    no context is free before every fragment has one.
+    """
+    phase = Phase()
+    phase.loads = program_beats(sorted(programs.values()))
+    phase.order = []
+
+    def entry(name, length):
+        return programs[name][0] + PRIORITY_CHAIN - length
+
+    for serial in range(THREADS):
+        bank, context = serial % 4, serial // 4
+        for core in cores:
+            x, y = place(core, serial)
+            order = 0
+            if bank == 0:
+                short = context >= 2
+                pc = entry("tex_chain", PRIORITY_SHORT[0] if short else PRIORITY_CHAIN)
+                order = order_word(True, core, bank, context, context - 2 if short else 6 + context)
+            elif bank == 3:
+                short = context >= 3
+                pc = entry("chain", PRIORITY_SHORT[3] if short else PRIORITY_CHAIN)
+                order = order_word(False, core, bank, context, 0 if short else 1)
+            else:
+                pc = entry("chain", PRIORITY_CHAIN)
+            phase.fragments.append(fragment(rng, x, y, pc))
+            phase.order.append(order)
+    return phase
 
 
 # cluster cases
@@ -752,6 +810,11 @@ def case_reset_core(seed):
     programs, _ = retention_programs(rng, address)
     case.phases += retention_phases(rng, programs, range(CORES),
                                     lambda core, serial, part: pixel_of_core(core, serial, row=100 + 20 * part))
+
+    # then round robins that a fixed priority would break, without a reset
+    programs = priority_programs(rng, 0x10)
+    case.phases.append(priority_phase(rng, programs, range(CORES),
+                                      lambda core, serial: pixel_of_core(core, serial, row=140)))
     return case
 
 
@@ -1384,6 +1447,10 @@ def core_case_reset(seed):
     # a reset in the fill of r2, then r2 of every context and the round robins after it
     programs, _ = retention_programs(rng, address)
     case.phases += retention_phases(rng, programs, [0], lambda core, serial, part: pixel(serial, 64, 20 + 2 * part))
+
+    # then round robins that a fixed priority would break, without a reset
+    programs = priority_programs(rng, 0x10)
+    case.phases.append(priority_phase(rng, programs, [0], lambda core, serial: pixel(serial, 64, 24)))
     return case
 
 
