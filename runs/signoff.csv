@@ -1,15 +1,32 @@
 name,figure,value
 fsc_core,bench_cycles,3672
 fsc_core,bench_issue_permille,1000
-fsc_core,cell_area_um2,4947.37
-fsc_core,core_area_um2,16172.2
-fsc_core,die_area_um2,16726.2
+fsc_core,cell_area_um2,4938.46
+fsc_core,core_area_um2,16213.4
+fsc_core,die_area_um2,16768.2
 fsc_core,excepted_endpoints,0
 fsc_core,exceptions,1
-fsc_core,hold_slack_ns,0.007911
+fsc_core,hold_slack_ns,0.008788
 fsc_core,period_ns,1
-fsc_core,power_mw,54.2322
-fsc_core,setup_slack_ns,0.028659
-fsc_core,synth_cells,25958
-fsc_core,timed_endpoints,30512
-fsc_core,wire_length_um,218771
+fsc_core,power_mw,54.1414
+fsc_core,setup_slack_ns,0.05612
+fsc_core,synth_cells,26035
+fsc_core,timed_endpoints,30548
+fsc_core,wire_length_um,223041
+fsc_top,bench_cycles,4973
+fsc_top,bench_issue_permille,1000
+fsc_top,bench_window_end_ns,2413
+fsc_top,bench_window_start_ns,1423
+fsc_top,cell_area_um2,5937.03
+fsc_top,core_area_um2,165503
+fsc_top,die_area_um2,165582
+fsc_top,excepted_endpoints,574
+fsc_top,exceptions,9
+fsc_top,hold_slack_ns,0.008152
+fsc_top,max_delays_ns,11
+fsc_top,period_ns,1
+fsc_top,power_mw,440.475
+fsc_top,setup_slack_ns,0.028558
+fsc_top,synth_cells,24849
+fsc_top,timed_endpoints,45694
+fsc_top,wire_length_um,501447
