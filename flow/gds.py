@@ -34,11 +34,9 @@ def write_stream(layout, top, allow_empty, gds_file):
     print(f"gds: wrote {gds_file} with {merged.cells()} cells")
 
 
-# The top's stream imports write_stream from here, so the core's stream runs only when this file is
-# the script.
-if __name__ == "__main__":
-    # klayout -zz -r flow/gds.py -rd def_file=D -rd gds_file=G -rd top=T -rd lefs="L..." -rd cell_gds="C..."
-    #   -rd allow_empty=REGEX
+def read_placed_layout(def_file, lefs, cell_gds, top):
+    """Reads the DEF with the kit's layer map, and puts the drawn layout of the cells in place of their
+    LEF views."""
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
     # The kit's technology holds the layer map. Its LEF paths are relative to the folder of the DEF, so
@@ -53,11 +51,18 @@ if __name__ == "__main__":
     layout.read(def_file, options)
     top_index = layout.cell(top).cell_index()
 
-    # the LEF views of the cells give way to their drawn layout; vias stay
+    # the LEF views of the cells and blocks give way to their drawn layout; vias stay
     for cell in layout.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
             cell.clear()
     for path in cell_gds.split():
         layout.read(path)
+    return layout
 
+
+# The top's stream imports from here, so the core's stream runs only when this file is the script.
+if __name__ == "__main__":
+    # klayout -zz -r flow/gds.py -rd def_file=D -rd gds_file=G -rd top=T -rd lefs="L..." -rd cell_gds="C..."
+    #   -rd allow_empty=REGEX
+    layout = read_placed_layout(def_file, lefs, cell_gds, top)
     write_stream(layout, top, allow_empty, gds_file)

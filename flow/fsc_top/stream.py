@@ -4,30 +4,11 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir))
-from gds import write_stream
+from gds import read_placed_layout, write_stream
 
 # klayout -zz -r flow/fsc_top/stream.py -rd def_file=D -rd gds_file=G -rd top=T -rd lefs="L..."
 #   -rd cell_gds="C..." -rd blocks="NAME=GDS ..." -rd allow_empty=REGEX
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-
-# The kit's technology holds the layer map. Its LEF paths are relative to the folder of the DEF, so
-# they are replaced by the absolute ones given here.
-technology = pya.Technology()
-technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
-options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.read_lef_with_def = False
-
-layout = pya.Layout()
-layout.read(def_file, options)
-top_index = layout.cell(top).cell_index()
-
-# the LEF views of the cells and blocks give way to their drawn layout; vias stay
-for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
-        cell.clear()
-for path in cell_gds.split():
-    layout.read(path)
+layout = read_placed_layout(def_file, lefs, cell_gds, top)
 
 
 def same_cell(one_layout, one, other_layout, other):
