@@ -31,3 +31,4 @@ mutants-1,2026-12-20,cd2fbc4,both,sign-off --only lock design bench mutants,,,,,
 core-signoff-5,2026-12-20,cd2fbc4,fsc_core,sign-off (whole; --record),0.0561,0.0,0.0088,0,0,7778,30448,SIGNOFF PASS (28 checks; frozen antenna rebuilt levels faults record N/A); coverage 99.4% lines 98.6% branches; mutants 28 of 30
 top-signoff-4,2026-12-20,cd2fbc4,fsc_top,sign-off (whole; --record),0.0286,0.0,0.0082,0,0,140082,36415,all 29 design checks pass (levels too); FAIL only on the stale pending row for record; figures recorded
 handoff-1,2026-12-20,8de229d,both,make handoff (clean clone),,,,,,,,both levels rebuilt from an empty build/ in 7 min 11 s; every hand-off file byte-identical to the signed-off build
+top-signoff-5,2026-12-20,eb76ed9,fsc_top,sign-off (whole),0.0286,0.0,0.0082,0,0,140082,36415,SIGNOFF PASS (30 checks; frozen antenna rebuilt faults N/A); record compares 19 figures; levels reads core-signoff-5
