@@ -51,7 +51,7 @@ Closed:
 - specification, interface, review table (DR-01 to DR-17) and integration notes (`doc/`);
 - reference model, RTL of both levels at full size, frozen at `f2dbf94`; benches of both levels (12 top runs, 8 core runs), arithmetic unit benches and model tests;
 - constraints of both modes, synthesis, floorplan, grid, placement with scan, clock tree, routing and GDS of both levels, and the hand-off views of both (`make handoff`), which a clean clone rebuilds byte for byte in about 7 minutes (handoff-1);
-- whole sign-off of both levels: SIGNOFF PASS for `fsc_core` (core-signoff-5) and `fsc_top` (top-signoff-5), and CI (`.ci/run`) from a clean clone at `cd2fbc4`: 24 passed, 0 failed;
+- whole sign-off of both levels: SIGNOFF PASS for `fsc_core` (core-signoff-5) and `fsc_top` (top-signoff-5), and CI (`.ci/run`) from a clean clone at `d6c0464`: 24 passed, 0 failed;
 - the project's own checks: scan shift through every chain, four-state outputs after reset, F2I reserve and the kept B0 registers, floorplan and scan targets, SLVT share, flat timing with the spine-to-core skew.
 
 Open:
