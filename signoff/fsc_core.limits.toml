@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: cells, taps and macros at 48% of the core, and a 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 16800

@@ -97,3 +97,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_issue_permille"
 min = 1000
+
+# outline at RTL freeze: two columns of four core outlines, the spine, three channels and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 165600
