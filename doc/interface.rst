@@ -360,8 +360,12 @@ Core status word
      - texture requests sent and not yet returned
    * - 15
      - ``fp16_overflow``
+     - reserved
+     - A0: reads 0
+   * - 15 (B0)
+     - ``fp16_overflow``
      - sticky
-     - reserved for revision B0, reads 0 in A0
+     - an FP16 overflow in a vector lane or scalar result that is written, `Revision B0`_
 
 A sticky bit is cleared by a ``ctl_status_clr`` pulse on its bit, and a set in
 the same cycle wins over the clear. Clear pulses on live bits have no effect.
@@ -429,7 +433,10 @@ the three sources is one register read.
      - destination of the texture return (TEX)
    * - ``[106]``
      - ``rnd``
-     - convert rounding select, ignored in A0 (B0: round to nearest even)
+     - convert rounding select, ignored in A0
+   * - ``[106]`` (B0)
+     - ``rnd``
+     - 1 rounds F2I to nearest even, 0 truncates, `Revision B0`_
    * - ``[127:107]``
      - reserved
      - ignored
@@ -530,6 +537,9 @@ Scalar operations on operands a, b and c:
    * - 2
      - F2I
      - FP16 a to a signed 16-bit integer, truncated toward zero
+   * - 2 (B0)
+     - F2I
+     - as A0 when ``rnd`` is 0, rounded to nearest even when ``rnd`` is 1
    * - 3
      - I2F
      - signed 16-bit integer a to FP16
@@ -674,6 +684,82 @@ two ``pclk`` flops. ``apb_pready`` is high for one ``pclk`` cycle at the end.
      - the bit stays set
    * - snapshot while an instruction issues
      - the issue is counted in the snapshot if it happened in an earlier cycle
+
+Revision B0
+-----------
+
+B0 differs from A0 in the F2I result when ``rnd`` is 1 and in bit 15 of the
+status word. Ports, the APB map and every other register and bit are the same.
+
+F2I rounding
+~~~~~~~~~~~~
+
+With ``rnd`` set, F2I rounds the input to the nearest integer, and a value
+exactly halfway goes to the even neighbour. Inputs that A0 saturates or maps
+to zero give the same result in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input a
+     - ``rnd`` = 0 (A0 and B0)
+     - ``rnd`` = 1 (B0)
+   * - 0.5, 1.5, 2.5, 3.5
+     - 0, 1, 2, 3
+     - 0, 2, 2, 4
+   * - −0.5, −1.5, −2.5, −3.5
+     - 0, −1, −2, −3
+     - 0, −2, −2, −4
+   * - 0.75, 1.25, −0.75, −1.25
+     - 0, 1, 0, −1
+     - 1, 1, −1, −1
+   * - 1023.5, −1023.5
+     - 1023, −1023
+     - 1024, −1024
+   * - 0.25, −0.25, subnormal, ±0
+     - 0
+     - 0
+   * - 32768 and above, +inf
+     - 32767
+     - 32767
+   * - −32768 and below, −inf
+     - −32768
+     - −32768
+   * - NaN
+     - 0
+     - 0
+
+A value with a fraction has a magnitude below 1024, so rounding never reaches
+the saturation limits. The integer result has no negative zero.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+``fp16_overflow`` is set when a result that is written overflows, as the
+specification's section on arithmetic defines an overflow: in a vector lane
+whose mask bit is 1, or in the scalar result with ``swe`` set. A lane that the
+mask leaves out, or a write that the window drops, does not set it, and neither
+does an infinite result that comes from an infinite operand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - 65504 × 2 in any written lane or in the scalar MAD
+     - set at the clock edge that writes the result, so ``sts_word[15]`` is high from the next cycle
+   * - ∞ × 1, RCP of zero, EX2 of +inf
+     - not set
+   * - overflow in a masked lane, or with ``swe`` clear, or to a destination at or above W
+     - not set
+   * - ``ctl_status_clr[15]`` (APB: write one to ``STATUS<n>`` bit 15)
+     - cleared
+   * - a clear in the cycle of a set
+     - stays set, as for the other sticky bits
+   * - ``rst_n``
+     - cleared, and reads 0 from the first access served after ``rst_n`` ends
+   * - ``presetn`` alone
+     - unchanged, because the flag is in the ``clk`` domain; an access in the first ``pclk`` cycle after ``presetn`` ends reads it
 
 Meeting points inside a core
 ----------------------------

@@ -786,7 +786,8 @@ Revision B0
 
 B0 adds two functional changes to the routed A0 databases by script: rounding to
 nearest even in F2I when ``rnd`` is 1, and a sticky FP16 overflow flag in bit 15
-of each core's status word. A0 is built for them:
+of each core's status word. Their behaviour at the ports and registers is given
+in the interface document (Revision B0). A0 is built for them:
 
 - ``rnd`` (instruction bit 106) is carried to the final stage of F2I, where A0
   ignores it;
@@ -797,16 +798,57 @@ of each core's status word. A0 is built for them:
   (``scalar_overflow_q``, cycle 12, with the scalar write and its component),
   all five kept through synthesis. A bit follows the arithmetic alone, also
   for a lane that the mask leaves out or a write that is dropped. The B0 flag
-  is then the OR of these bits, each gated by its write, into one new flop, because the result register alone
-  cannot tell an overflow from an infinite operand (65504 × 2 and ∞ × 1 both
-  leave 0x7C00);
+  is then the OR of these bits, each gated by its write, into one new flop,
+  because the result register alone cannot tell an overflow from an infinite
+  operand (65504 × 2 and ∞ × 1 both leave 0x7C00);
 - bit 15 of ``sts_word`` is a port that reads 0 in A0 and is wired through the
   top's register map;
 - the final stage of F2I keeps at least 250 ps of setup slack at the slow corner
   in A0, the depth of a 16-bit increment, its carry select and the saturation
-  select;
-- each core carries about 120 spare gates in four groups near the scalar unit and
-  the status logic, inputs tied.
+  select.
 
-At most 300 cells per core change. New flops join existing clock leaves and scan
-chains, and the SRAMs, pins and clock tree stay as they are.
+Rounding
+~~~~~~~~
+
+The final stage holds the A0 result ``final_value`` (already signed and
+saturated) with ``final_guard``, ``final_round``, ``final_sticky``,
+``final_sign`` and ``final_rnd``. The guard, round and sticky bits are zero
+for a saturated, NaN or zero input. B0 inserts one function between these
+registers and the scalar result select::
+
+    up      = rnd & guard & (round | sticky | final_value[0])
+    rounded = final_value + (sign ? -up : up)
+
+The magnitude of a value with fraction bits is below 1024, so the increment
+never reaches the saturation limits, and ``final_value[0]`` is the magnitude's
+lowest bit in both signs. No register is added.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+One flop beside the status register holds the flag. It is set when a write
+that is taken carries an overflow bit: a lane of the vector write whose mask bit
+is 1, or the scalar write. The write fields that reach the writeback stage are
+already cleared for a write that the window drops, so each overflow bit is gated
+by its write field and, for a lane, its mask bit. The flag is cleared by ``status_clr_q[15]`` unless a set arrives in the
+same cycle, and by the core's reset.
+
+ECO
+~~~
+
+Each change is a script on the routed A0 core. The patched RTL is
+resynthesized, and the changed registers' fan-in is compared with A0's. The new
+logic lies between registers that both netlists share (the F2I final-stage
+registers and the scalar result select; the five overflow registers, the
+writeback's write fields and ``status_clr_q[15]``), so only those cells are
+brought into the database and joined by register name. A0 carries no spare
+gates: the new cells are placed in free sites next to the scalar unit's final
+stage and the status register, where the core's 48% utilization leaves about
+half of each row free. The new flop takes the clock from the leaf buffer that
+drives the status register's flops and joins the scan chain that passes
+nearest, which becomes one flop longer.
+
+At most 300 cells per core are added or moved. New flops join existing clock
+leaves and scan chains, and the SRAMs, pins and clock tree stay as they are.
+The top of B0 keeps A0's netlist, placement and wiring, and takes the B0 core's
+abstract, timing views and GDS.
