@@ -58,10 +58,14 @@ clock tree starts.
      - ``scan_en``, ``test_mode``, ``scan_in[32:0]``, ``scan_out[32:0]``
      - 68
 
-Every input is captured in a register at its pin and every output comes from a
-register. The external delays, drivers and loads that the cluster is closed
-against are given in the specification, section Timing budgets. The SoC must
-meet them at the pins.
+Every output comes from a register, and every input is captured in a register
+at its pin except ``color_ready`` and ``texreq_ready``. These two reach the load
+enables of their output registers, and ``color_ready`` also the south strip's
+fragment count, in the same cycle, so their external delays of 500 ps and
+350 ps are hard limits with no slack behind them at the top's worst end
+(+28.6 ps at the slow corner in top-signoff-5). The external delays, drivers and
+loads that the cluster is closed against are given in the specification,
+section Timing budgets. The SoC must meet them at the pins.
 
 Clocks
 ------
