@@ -476,7 +476,7 @@ is at most 12 um high.
      - 4 × 123 um of core + 3 × 12 um of channel + 12 um of strip
      - 540 um
 
-The die then holds about 8 × 26,000 + 12,000 = 220,000 placed cells and 48
+The die then holds about 8 × 26,000 + 25,000 = 233,000 placed cells and 48
 macros. The 603 ports of ``fsc_top`` on the 290 um south edge leave 0.48 um of
 edge for each port.
 
@@ -541,9 +541,69 @@ Buses climb on M5 (pitch 0.048 um) and M7 (pitch 0.064 um), which give 20.8 and
 The tracks that the climb leaves serve the spine's own cells, the M7 straps of
 the top grid and the row stages' links into the cores. Buses may also run on M7
 over the cores, between the straps of the top grid. The spine is 30 to 40 um
-wide, and the global route of the top sets the width within that range. Its
-cells (about 12,000, near 2,000 um²) fill about a tenth of spine and strip, so
-the spine is sized by its wires.
+wide, and the global route of the top sets the width within that range. The
+top's cells (see `Size of the top`_) fill about a fifth of the spine, the strip
+and the channels, so the spine is sized by its wires.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The top holds about 25,000 cells, of which 10,100 are registers. Its registers
+follow from the widths and depths of its buffers, and the logic that selects
+among them adds about one and a half cells for each register.
+
+.. list-table:: Registers and cells of ``fsc_top`` by unit (synthesis, run signoff-a0-1)
+   :header-rows: 1
+
+   * - Unit
+     - Registers, by structure
+     - Registers
+     - Cells
+   * - south strip
+     - return buffer 16 × 72 = 1,152; dispatch pin register and queue 541;
+       program load pin register and queue 315; color and texture request
+       output registers, two entries each, 195 + 163; load decoder and
+       fragment count 37
+     - 2,496
+     - 4,667
+   * - spine row 0 to 2, each
+     - receive buffers of two entries for each core's texture request and
+       color link, 2 × 2 × (80 + 98) ≈ 712; skid entries for the stage above,
+       163 + 195; dispatch, program load and texture return stages 273 + 165
+       + 161; status words of the cores at and above the row, 16 per core
+     - 1,767 to 1,865
+     - 4,084 to 5,144
+   * - spine row 3
+     - as rows 0 to 2, without the skid entries and with two status words
+     - 1,359
+     - 3,095
+   * - register map
+     - cycle counter and snapshot, 2 × 32; eight issue counters and their
+       snapshots, 2 × 256; configuration and status clear 61
+     - 637
+     - 1,873
+   * - APB slave and target
+     - request, address, data and response registers on both sides of the
+       handshake, with the reset synchronizers
+     - 153
+     - 524
+   * - port buffers and shared logic
+     - 
+     - 
+     - about 1,030
+   * - total
+     - 
+     - 10,094
+     - 24,857
+
+The first estimate of 12,000 cells counted one pipeline register for each bus
+at each row and the registers at the south pins. It left out the two-entry
+receive buffers that the credit links need on the spine side of every core's
+texture request and color link (2,848 registers over the four rows), the skid
+entries where each row's merge takes the stage above (1,074), the status words
+carried down the rows (320) and the depth of the return buffer. The selects of
+the weighted merges grow with the entries behind them. The routed top has
+5,937 um² of cells (top-signoff-5).
 
 Final outlines
 ~~~~~~~~~~~~~~
