@@ -590,11 +590,11 @@ among them adds about one and a half cells for each register.
    * - port buffers and shared logic
      - 
      - 
-     - about 1,030
+     - 1,025
    * - total
      - 
      - 10,094
-     - 24,857
+     - 24,849
 
 The first estimate of 12,000 cells counted one pipeline register for each bus
 at each row and the registers at the south pins. It left out the two-entry
