@@ -368,7 +368,9 @@ Core status word
      - an FP16 overflow in a vector lane or scalar result that is written, `Revision B0`_
 
 A sticky bit is cleared by a ``ctl_status_clr`` pulse on its bit, and a set in
-the same cycle wins over the clear. Clear pulses on live bits have no effect.
+the same cycle wins over the clear. The core registers the clear pulses, so a
+pulse at the pin in cycle t clears the bit at the edge that ends cycle t + 1,
+and "the same cycle" is that cycle. Clear pulses on live bits have no effect.
 
 Instruction word
 ----------------
