@@ -32,3 +32,4 @@ core-signoff-5,2026-12-20,cd2fbc4,fsc_core,sign-off (whole; --record),0.0561,0.0
 top-signoff-4,2026-12-20,cd2fbc4,fsc_top,sign-off (whole; --record),0.0286,0.0,0.0082,0,0,140082,36415,all 29 design checks pass (levels too); FAIL only on the stale pending row for record; figures recorded
 handoff-1,2026-12-20,8de229d,both,make handoff (clean clone),,,,,,,,both levels rebuilt from an empty build/ in 7 min 11 s; every hand-off file byte-identical to the signed-off build
 top-signoff-5,2026-12-20,eb76ed9,fsc_top,sign-off (whole),0.0286,0.0,0.0082,0,0,140082,36415,SIGNOFF PASS (30 checks; frozen antenna rebuilt faults N/A); record compares 19 figures; levels reads core-signoff-5
+b0-bench-1,2026-12-20,2313882,both,sign-off --only lock design bench coverage mutants (B0 sources),,,,,,,,B0 RTL: core 11 of 11 runs and top 12 of 12 pass with issue_permille 1000; every B0 run fails on A0 RTL; coverage core 99.4% lines 98.6% branches and top 99.5% 99.1%; mutants core 28 of 30 (20 of 20 control; A0 survivors 14 and 26) and top 30 of 30
