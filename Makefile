@@ -26,8 +26,8 @@ define hash_inputs
 endef
 
 .PHONY: core-synth core-place core-cts core-route core-final core-gds core-picture core-views core-equiv core-signoff \
-  top-synth top-place top-cts top-route top-final top-gds top-picture top-views top-flat top-signoff handoff sim-core sim-top \
-  clean-core clean-top
+  top-synth top-place top-cts top-route top-final top-gds top-picture top-views top-flat top-signoff core-sdc top-sdc handoff \
+  sim-core sim-top clean-core clean-top
 
 core-synth: $(CORE_DIR)/synth.v
 core-place: $(CORE_DIR)/3_place.odb
@@ -204,8 +204,32 @@ $(TOP_DIR)/fsc_top_%.lib: $(TOP_DIR)/views.stamp | $(TOP_DIR)/6_final.odb $(CORE
 	  CORE_LIB=$(CORE_DIR)/fsc_core_$*.lib,$(TOP_THREADS))
 $(TOP_DIR)/fsc_top.lef: $(TOP_DIR)/fsc_top_slow.lib
 
-# hand-off of both levels: GDS, abstract, timing views, netlist, parasitics and constraints, with a
-# list of their checksums
+# Stand-alone constraints of each level and mode, written from the routed layout. Clocks, case analysis,
+# port environment, derates, port delays and exceptions come out as plain SDC, the port delays against
+# the register that the project's constraints chose at the mean clock arrival.
+MODES := func shift
+CORE_SDC_DIR ?= $(CORE_DIR)
+TOP_SDC_DIR ?= $(TOP_DIR)
+CORE_SDC := $(foreach mode,$(MODES),$(CORE_SDC_DIR)/fsc_core_$(mode).sdc)
+TOP_SDC := $(foreach mode,$(MODES),$(TOP_SDC_DIR)/fsc_top_$(mode).sdc)
+core-sdc: $(CORE_SDC)
+top-sdc: $(TOP_SDC)
+
+$(CORE_SDC_DIR)/fsc_core_%.sdc: $(CORE_DIR)/6_final.stamp constraints/fsc_core.sdc flow/handoff_sdc.tcl flow/common.tcl \
+  | $(CORE_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	@$(call route,flow/handoff_sdc.tcl,$(@D)/fsc_core_$*.log,LEVEL=fsc_core RESULTS=$(CORE_DIR) MODE=$* OUTPUT=$@ THREADS=$(THREADS))
+	@grep '^hand-off constraints:' $(@D)/fsc_core_$*.log
+
+$(TOP_SDC_DIR)/fsc_top_%.sdc: $(TOP_DIR)/6_final.stamp $(CORE_DIR)/views.stamp constraints/fsc_top.sdc flow/handoff_sdc.tcl \
+  flow/common.tcl flow/top_common.tcl | $(TOP_DIR)/6_final.odb $(CORE_VIEWS)
+	@mkdir -p $(@D)
+	@$(call route,flow/handoff_sdc.tcl,$(@D)/fsc_top_$*.log,LEVEL=fsc_top RESULTS=$(TOP_DIR) MODE=$* OUTPUT=$@ THREADS=$(THREADS) \
+	  CORE_LIB=$(CORE_DIR)/fsc_core_slow.lib CORE_FAST_LIB=$(CORE_DIR)/fsc_core_fast.lib CORE_VIEW_DIR=$(CORE_DIR))
+	@grep '^hand-off constraints:' $(@D)/fsc_top_$*.log
+
+# hand-off of both levels: GDS, abstract, timing views, netlist, parasitics and the stand-alone
+# constraints of each mode, with a list of their checksums
 HANDOFF := build/handoff
 define hand_off
 	@mkdir -p $(HANDOFF)/$(1)
@@ -213,13 +237,13 @@ define hand_off
 	@cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	@cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	@cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	@cp constraints/$(1).sdc $(HANDOFF)/$(1)/$(1).sdc
+	@cp $(foreach mode,$(MODES),$(3)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
 endef
 
-handoff: core-gds core-views top-gds top-views
+handoff: core-gds core-views core-sdc top-gds top-views top-sdc
 	@rm -rf $(HANDOFF)
-	$(call hand_off,fsc_core,$(CORE_DIR))
-	$(call hand_off,fsc_top,$(TOP_DIR))
+	$(call hand_off,fsc_core,$(CORE_DIR),$(CORE_SDC_DIR))
+	$(call hand_off,fsc_top,$(TOP_DIR),$(TOP_SDC_DIR))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
 
 # flat timing of the cluster, from the final netlists and parasitics of both levels
