@@ -282,18 +282,19 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # the project's own checks: a scan shift through every chain, outputs known after the shortest resets,
-# and the setup reserve of the final F2I stage
+# the setup reserve of the final F2I stage, and the slacks of the stand-alone constraints
 CHECKS := build/checks
 CORE_FINAL_V := $(CORE_DIR)/6_final.v
 TOP_FINAL_V := $(TOP_DIR)/6_final.v
 KIT_CELL_MODELS := $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v)) $(ASAP7)/verilog/stdcell/empty.v
 GATE_MODELS = $(sort $(wildcard $(CHECKS)/cells/*.v))
 
-.PHONY: checks scan-shift-core scan-shift-top four-state f2i-reserve checks-bad scan-shift-bad four-state-bad \
-  f2i-reserve-bad
+.PHONY: checks scan-shift-core scan-shift-top four-state f2i-reserve handoff-sdc handoff-sdc-core handoff-sdc-top checks-bad \
+  scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad
 
-checks: scan-shift-core scan-shift-top four-state f2i-reserve
-checks-bad: scan-shift-bad four-state-bad f2i-reserve-bad
+checks: scan-shift-core scan-shift-top four-state f2i-reserve handoff-sdc
+checks-bad: scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad
+handoff-sdc: handoff-sdc-core handoff-sdc-top
 
 # The kit models its cells in RVT only. The LVT and SLVT copies differ from them in the module names alone.
 # Each copy is renamed into place, so that a run beside this one never reads half a file.
@@ -385,6 +386,52 @@ f2i-reserve-bad:
 	  LIBS='$(filter %_SEQ_RVT_SS_nldm_220123.lib %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(F2I_LIBS))' \
 	  RESERVE_PS=$(F2I_RESERVE_PS) REPORT=$(CHECKS)/f2i_reserve/bad.rpt,4),$(CHECKS)/f2i_reserve/bad.txt,\
 	  $(F2I_BAD)/expected_failures.txt,s|^FAIL  ([a-z0-9_/]+):.*|\1|p)
+
+# The stand-alone constraints of each level and mode, read into a fresh timing session on the level's
+# hand-off netlist and parasitics at every corner, must give the worst setup and hold slack of the
+# sign-off run within the tolerance. The sign-off times the port delays against the register nearest
+# the mean clock arrival at each corner, while a stand-alone file names one register for all three.
+HANDOFF_SDC_TOLERANCE_PS := 5
+CORE_SIGNOFF ?= build/signoff/fsc_core
+TOP_SIGNOFF ?= build/signoff/fsc_top
+CORE_CHECK_SPEF ?= $(CORE_DIR)/6_final.spef
+TOP_CHECK_SPEF ?= $(TOP_DIR)/6_final.spef
+CHECK_CORNERS := SS TT FF
+CORE_VIEW_NAMES := slow typical fast
+CORE_CHECK_LIBS := $(foreach corner,$(CHECK_CORNERS),--libs $(corner) $(call asap7_libs,$(corner)) $(SRAM_LIBS))
+TOP_CHECK_LIBS := $(foreach index,1 2 3,--libs $(word $(index),$(CHECK_CORNERS)) \
+  $(call asap7_libs,$(word $(index),$(CHECK_CORNERS))) $(CORE_DIR)/fsc_core_$(word $(index),$(CORE_VIEW_NAMES)).lib)
+
+# $(call check_handoff_sdc,level,netlist,spef,sdc_dir,libraries,sign-off_dir,out_dir)
+check_handoff_sdc = python3 scripts/handoff_sdc.py --level $(1) --netlist $(2) --spef $(3) \
+  $(foreach mode,$(MODES),--sdc $(mode)=$(4)/$(1)_$(mode).sdc) $(5) --report $(6)/report.json --out $(7) \
+  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --jobs $(THREADS)
+
+handoff-sdc-core: $(CORE_SDC) | $(CORE_DIR)/6_final.odb
+	@$(call check_handoff_sdc,fsc_core,$(CORE_FINAL_V),$(CORE_CHECK_SPEF),$(CORE_SDC_DIR),$(CORE_CHECK_LIBS),\
+	  $(CORE_SIGNOFF),$(CHECKS)/handoff_sdc/fsc_core)
+
+handoff-sdc-top: $(TOP_SDC) | $(TOP_DIR)/6_final.odb $(CORE_VIEWS)
+	@$(call check_handoff_sdc,fsc_top,$(TOP_FINAL_V),$(TOP_CHECK_SPEF),$(TOP_SDC_DIR),$(TOP_CHECK_LIBS),\
+	  $(TOP_SIGNOFF),$(CHECKS)/handoff_sdc/fsc_top)
+
+# A small ring of registers with lumped parasitics. Its report holds the slacks that func.sdc and
+# shift.sdc give, which the first run confirms, and func_bad.sdc shortens the func period by 10 ps.
+HANDOFF_SDC_BAD := tests/cases/handoff_sdc_bad
+HANDOFF_SDC_BAD_LIBS := $(foreach corner,$(CHECK_CORNERS),--libs $(corner) \
+  $(filter %_SEQ_RVT_$(corner)_nldm_220123.lib %_INVBUF_RVT_$(corner)_nldm_220122.lib.gz,$(call asap7_libs,$(corner))))
+handoff_sdc_bad = python3 scripts/handoff_sdc.py --level fsc_core --netlist $(HANDOFF_SDC_BAD)/netlist.v \
+  --spef $(CHECKS)/handoff_sdc/bad/netlist.spef --sdc func=$(HANDOFF_SDC_BAD)/$(1).sdc --sdc shift=$(HANDOFF_SDC_BAD)/shift.sdc \
+  $(HANDOFF_SDC_BAD_LIBS) --report $(HANDOFF_SDC_BAD)/report.json --out $(CHECKS)/handoff_sdc/bad/$(1) \
+  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --jobs $(THREADS)
+
+handoff-sdc-bad:
+	@mkdir -p $(CHECKS)/handoff_sdc/bad
+	@python3 tests/cases/f2i_reserve_bad/parasitics.py $(HANDOFF_SDC_BAD)/netlist.v $(CHECKS)/handoff_sdc/bad/netlist.spef
+	@$(call handoff_sdc_bad,func) > $(CHECKS)/handoff_sdc/bad/good.txt 2>&1 || { cat $(CHECKS)/handoff_sdc/bad/good.txt; \
+	  echo "the unchanged constraints of the bad case must pass"; exit 1; }
+	$(call expect_rejection,$(call handoff_sdc_bad,func_bad),$(CHECKS)/handoff_sdc/bad/bad.txt,\
+	  $(HANDOFF_SDC_BAD)/expected_failures.txt,s|^FAIL  ([A-Za-z0-9_/]+):.*|\1|p)
 
 # whole sign-off: every level from its sources to GDS, the sign-off command on each level, then the
 # project's own checks; every step runs, and the target fails at the end if any step failed
