@@ -249,12 +249,120 @@ with the views below, built from the repository by make.
      - parasitics of the top's own nets, at the slow and fast corners
      - parasitics of one core, at the slow and fast corners
    * - SDC
-     - ``func`` and ``shift``, with the south-edge delays
-     - ``func`` and ``shift``, with the half-period boundary budget
+     - one stand-alone file for each of ``func`` and ``shift``, with the
+       south-edge delays
+     - one stand-alone file for each of ``func`` and ``shift``, with the
+       half-period boundary budget
 
 The SRAMs have typical timing only, so both levels use the typical SRAM model
 at every corner, and their timing views are estimates for the paths through the
 macros. A flat timing run reads the top's netlist and SPEF with the core's
 netlist and SPEF for each of the eight instances.
 
-No view has been built yet.
+``make handoff`` gathers the views of both levels in ``build/handoff/<level>/``
+with a list of their checksums.
+
+Hand-off constraints
+--------------------
+
+The project's own constraints, ``constraints/fsc_core.sdc`` and
+``constraints/fsc_top.sdc``, take their mode from the variable
+``SIGNOFF_MODE`` and derive the port delays from the layout's clock tree
+through a helper of the sign-off, so another timer cannot read them. Each level
+is therefore handed over with one stand-alone file for each mode,
+``<level>_func.sdc`` and ``<level>_shift.sdc``, which ``make core-sdc`` and
+``make top-sdc`` write from the routed database. The project's file is read in
+that mode behind the built tree, with the slow, typical and fast libraries
+loaded, and written back as plain SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - ``fsc_core``
+     - ``fsc_top``
+   * - clocks
+     - ``clk``, propagated, with setup and hold uncertainty
+     - ``clk`` and ``pclk``, propagated, with setup and hold uncertainty
+   * - case analysis
+     - ``test_mode`` and ``scan_en`` at 0 in ``func`` and 1 in ``shift``
+     - the same
+   * - port environment
+     - a load on every output, and ``BUFx4_ASAP7_75t_R`` driving every input,
+       the clock included
+     - the same
+   * - derates
+     - early and late on the whole design, and twice that on the SRAMs
+     - early and late on the whole design
+   * - port delays
+     - the half-period budget of every link port, minimum and maximum
+     - the south-edge budgets, on ``clk`` or ``pclk``
+   * - exceptions
+     - none
+     - delay bounds without clock latency and without hold checks on the
+       crossings and on ``rst_n`` and ``presetn``; in ``func`` a bound of one
+       ``clk`` period on every scan port
+
+The values are those of the specification, section Timing budgets. Times are in
+picoseconds and capacitances in femtofarads, the units of the kit's Liberty, and
+the files set no units. Driving cells and derated cells are named without their
+library, so that the Liberty of any corner takes them.
+
+Every port delay names a register's clock pin with ``-reference_pin``, so it
+counts from the clock's arrival at that register and not at the clock port. The
+register is the one nearest the mean arrival of its clock over the three
+corners, on the hand-off parasitics. In the A0 layout (handoff-sdc-1) these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Reference pin
+   * - ``fsc_core``
+     - ``clk``
+     - ``u_scheduler.recent2_q[1][2]$_SDFFE_PP0P_/CLK``
+   * - ``fsc_top``
+     - ``clk``
+     - ``u_registers.clear_mask[7]$_DFF_P_/CLK``
+   * - ``fsc_top``
+     - ``pclk``
+     - ``u_apb_slave.pready$_DFF_P_/CLK``
+
+Read the netlist, the Liberty of the corner (with the SRAMs' Liberty, or the
+core's view of the same corner for the top), the constraints and then the SPEF.
+A load that is set after the parasitics have been read is timed wrongly until
+they are read again.
+
+Checking the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-sdc`` reads each stand-alone file into a fresh OpenSTA session
+on the level's hand-off netlist and SPEF, with the kit's Liberty, at SS, TT and
+FF, and compares the worst setup and hold slack with those of the level's
+sign-off run. It fails on a figure more than 5 ps from the sign-off's, on a
+figure missing on either side, on a constraint that does not read cleanly and
+on a session that breaks. The 5 ps cover the choice of reference register, since
+the sign-off takes the register nearest the mean arrival at each corner and a
+stand-alone file names one for all three. ``make handoff-sdc-bad`` runs the
+check on a small case whose ``func`` period is 10 ps short, which must fail on
+its three ``func`` setup figures and on nothing else.
+
+In handoff-sdc-1 the check fails on 3 of the 12 figures of each level. Read with
+the parasitics that the sign-off extracts and with its reading of the
+sequential libraries, the stand-alone files give all 24 figures within 3.8 ps,
+and the top's ``func`` figures at SS came out exactly as signed off once its
+file named the sign-off's own reference registers. The differences come from two
+inputs beside the constraints:
+
+- The hand-off SPEF is the router's extraction, whose nets carry 9% more
+  capacitance in all than the sign-off's in the core and 6% more in the top. It moves the worst setup by up to 6.2 ps and
+  the top's worst hold at FF by 6.8 ps.
+- The kit's sequential Liberty gives each clock gate's falling clock arc a
+  ``when`` condition, which the sign-off leaves out. With ``scan_en`` held at
+  1, the worst hold in ``shift`` comes out 15.7 ps higher at SS in the core and
+  3.1 ps higher in the top.
+
+A timer that reads the hand-off set with the kit's Liberty therefore reports up
+to 14.5 ps more hold slack than the sign-off, and setup slack from 6.6 ps less
+to 6.3 ps more. Both differences are open.
