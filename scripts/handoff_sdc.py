@@ -14,7 +14,7 @@ import subprocess
 import sys
 
 
-KINDS = {"setup": "max", "hold": "min"}
+KINDS = ("setup", "hold")
 SESSION_SECONDS = 1800
 
 SESSION = """\
