@@ -26,8 +26,8 @@ define hash_inputs
 endef
 
 .PHONY: core-synth core-place core-cts core-route core-final core-gds core-picture core-views core-equiv core-signoff \
-  top-synth top-place top-cts top-route top-final top-gds top-picture top-views top-flat top-signoff core-sdc top-sdc handoff \
-  sim-core sim-top clean-core clean-top
+  top-synth top-place top-cts top-route top-final top-gds top-picture top-views top-flat top-signoff core-sdc top-sdc \
+  core-spef top-spef handoff sim-core sim-top clean-core clean-top
 
 core-synth: $(CORE_DIR)/synth.v
 core-place: $(CORE_DIR)/3_place.odb
@@ -228,22 +228,53 @@ $(TOP_SDC_DIR)/fsc_top_%.sdc: $(TOP_DIR)/6_final.stamp $(CORE_DIR)/views.stamp c
 	  CORE_LIB=$(CORE_DIR)/fsc_core_slow.lib CORE_FAST_LIB=$(CORE_DIR)/fsc_core_fast.lib CORE_VIEW_DIR=$(CORE_DIR))
 	@grep '^hand-off constraints:' $(@D)/fsc_top_$*.log
 
+# Hand-off parasitics of each level, extracted by OpenROAD from the final DEF with the platform's rules
+# and via resistances, as the sign-off extracts them. The router's own extraction, 6_final.spef, carries
+# more capacitance and stays for the flow's reports.
+CORE_SPEF_DIR ?= $(CORE_DIR)
+TOP_SPEF_DIR ?= $(TOP_DIR)
+CORE_HANDOFF_SPEF := $(CORE_SPEF_DIR)/fsc_core.spef
+TOP_HANDOFF_SPEF := $(TOP_SPEF_DIR)/fsc_top.spef
+core-spef: $(CORE_HANDOFF_SPEF)
+top-spef: $(TOP_HANDOFF_SPEF)
+
+# The date in the header is cleared, so that a rerun on the same layout gives the same file.
+# $(call extract,def,spef,log[,variables])
+define extract
+	@mkdir -p $(dir $(2))
+	@$(4) DEF=$(1) OUTPUT=$(2).partial openroad -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $(2).partial
+	@mv $(2).partial $(2)
+	@grep -h 'RCX-0045' $(3)
+endef
+
+$(CORE_HANDOFF_SPEF): $(CORE_DIR)/6_final.stamp flow/handoff_spef.tcl | $(CORE_DIR)/6_final.odb
+	@echo "parasitics of fsc_core"
+	$(call extract,$(CORE_DIR)/6_final.def,$@,$(@D)/fsc_core_spef.log)
+
+$(TOP_HANDOFF_SPEF): $(TOP_DIR)/6_final.stamp $(CORE_DIR)/views.stamp flow/handoff_spef.tcl | $(TOP_DIR)/6_final.odb \
+  $(CORE_DIR)/fsc_core.lef
+	@echo "parasitics of fsc_top"
+	$(call extract,$(TOP_DIR)/6_final.def,$@,$(@D)/fsc_top_spef.log,CORE_LEF=$(CORE_DIR)/fsc_core.lef)
+
 # hand-off of both levels: GDS, abstract, timing views, netlist, parasitics and the stand-alone
 # constraints of each mode, with a list of their checksums
 HANDOFF := build/handoff
+# $(call hand_off,level,level_dir,sdc_dir,spef)
 define hand_off
 	@mkdir -p $(HANDOFF)/$(1)
 	@cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	@cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	@cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	@cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	@cp $(4) $(HANDOFF)/$(1)/$(1).spef
 	@cp $(foreach mode,$(MODES),$(3)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
 endef
 
-handoff: core-gds core-views core-sdc top-gds top-views top-sdc
+handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-spef
 	@rm -rf $(HANDOFF)
-	$(call hand_off,fsc_core,$(CORE_DIR),$(CORE_SDC_DIR))
-	$(call hand_off,fsc_top,$(TOP_DIR),$(TOP_SDC_DIR))
+	$(call hand_off,fsc_core,$(CORE_DIR),$(CORE_SDC_DIR),$(CORE_HANDOFF_SPEF))
+	$(call hand_off,fsc_top,$(TOP_DIR),$(TOP_SDC_DIR),$(TOP_HANDOFF_SPEF))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
 
 # flat timing of the cluster, from the final netlists and parasitics of both levels
