@@ -420,13 +420,16 @@ f2i-reserve-bad:
 
 # The stand-alone constraints of each level and mode, read into a fresh timing session on the level's
 # hand-off netlist and parasitics at every corner, must give the worst setup and hold slack of the
-# sign-off run within the tolerance. The sign-off times the port delays against the register nearest
-# the mean clock arrival at each corner, while a stand-alone file names one register for all three.
+# sign-off run within the tolerance. The session reads the Liberty that the sign-off timed with: the
+# kit's files, with the run's own copies from its liberty folder in place of those it copied. Those
+# copies leave out the when condition of the clock gate's falling clock arc, which moves hold in shift.
+# The sign-off times the port delays against the register nearest the mean clock arrival at each
+# corner, while a stand-alone file names one register for all three.
 HANDOFF_SDC_TOLERANCE_PS := 5
 CORE_SIGNOFF ?= build/signoff/fsc_core
 TOP_SIGNOFF ?= build/signoff/fsc_top
-CORE_CHECK_SPEF ?= $(CORE_DIR)/6_final.spef
-TOP_CHECK_SPEF ?= $(TOP_DIR)/6_final.spef
+CORE_CHECK_SPEF ?= $(CORE_HANDOFF_SPEF)
+TOP_CHECK_SPEF ?= $(TOP_HANDOFF_SPEF)
 CHECK_CORNERS := SS TT FF
 CORE_VIEW_NAMES := slow typical fast
 CORE_CHECK_LIBS := $(foreach corner,$(CHECK_CORNERS),--libs $(corner) $(call asap7_libs,$(corner)) $(SRAM_LIBS))
@@ -435,14 +438,15 @@ TOP_CHECK_LIBS := $(foreach index,1 2 3,--libs $(word $(index),$(CHECK_CORNERS))
 
 # $(call check_handoff_sdc,level,netlist,spef,sdc_dir,libraries,sign-off_dir,out_dir)
 check_handoff_sdc = python3 scripts/handoff_sdc.py --level $(1) --netlist $(2) --spef $(3) \
-  $(foreach mode,$(MODES),--sdc $(mode)=$(4)/$(1)_$(mode).sdc) $(5) --report $(6)/report.json --out $(7) \
+  $(foreach mode,$(MODES),--sdc $(mode)=$(4)/$(1)_$(mode).sdc) $(5) --report $(6)/report.json \
+  --signoff-liberty $(6)/liberty --out $(7) \
   --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --jobs $(THREADS)
 
-handoff-sdc-core: $(CORE_SDC) | $(CORE_DIR)/6_final.odb
+handoff-sdc-core: $(CORE_SDC) $(CORE_CHECK_SPEF) | $(CORE_DIR)/6_final.odb
 	@$(call check_handoff_sdc,fsc_core,$(CORE_FINAL_V),$(CORE_CHECK_SPEF),$(CORE_SDC_DIR),$(CORE_CHECK_LIBS),\
 	  $(CORE_SIGNOFF),$(CHECKS)/handoff_sdc/fsc_core)
 
-handoff-sdc-top: $(TOP_SDC) | $(TOP_DIR)/6_final.odb $(CORE_VIEWS)
+handoff-sdc-top: $(TOP_SDC) $(TOP_CHECK_SPEF) | $(TOP_DIR)/6_final.odb $(CORE_VIEWS)
 	@$(call check_handoff_sdc,fsc_top,$(TOP_FINAL_V),$(TOP_CHECK_SPEF),$(TOP_SDC_DIR),$(TOP_CHECK_LIBS),\
 	  $(TOP_SIGNOFF),$(CHECKS)/handoff_sdc/fsc_top)
 

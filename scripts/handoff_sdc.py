@@ -70,6 +70,7 @@ def parse_args():
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
     parser.add_argument("--libs", action="append", nargs="+", required=True, metavar=("CORNER", "LIB"))
     parser.add_argument("--report", required=True)
+    parser.add_argument("--signoff-liberty", metavar="DIR")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--jobs", type=int, default=3)
@@ -88,6 +89,33 @@ def signed_off(report, kind, mode, corner):
     if isinstance(value, (int, float)) and math.isfinite(value):
         return 1000.0 * value
     return None
+
+
+def take_signoff_copies(folder, corners):
+    """Read the sign-off run's own copy of a library in place of the file of the same name."""
+    if not os.path.isdir(folder):
+        give_up(f"cannot read the sign-off run's Liberty folder {folder}")
+    copies = {}
+    for root, _, names in os.walk(folder):
+        for name in names:
+            if re.search(r"\.lib(\.gz)?$", name):
+                key = name.removesuffix(".gz")
+                if key in copies:
+                    give_up(f"{folder} holds two copies of {key}")
+                copies[key] = os.path.join(root, name)
+    if not copies:
+        give_up(f"{folder} holds no Liberty file")
+    taken = set()
+    for libs in corners.values():
+        for index, lib in enumerate(libs):
+            key = os.path.basename(lib).removesuffix(".gz")
+            if key in copies:
+                libs[index] = copies[key]
+                taken.add(key)
+    unread = sorted(set(copies) - taken)
+    if unread:
+        give_up(f"the sign-off timed with its copies of {', '.join(unread)}, which this check does not read")
+    print(f"Liberty: {len(taken)} files from the sign-off run's copies in {folder}")
 
 
 def run_session(args, mode, sdc, corner, libs):
@@ -146,6 +174,8 @@ def main():
         if len(item) < 2 or item[0] in corners:
             give_up(f"--libs {' '.join(item)} names no library, or its corner twice")
         corners[item[0]] = item[1:]
+    if args.signoff_liberty is not None:
+        take_signoff_copies(args.signoff_liberty, corners)
     inputs = [args.netlist, args.spef, args.report, *modes.values()] + [lib for libs in corners.values() for lib in libs]
     for path in inputs:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
