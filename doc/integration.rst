@@ -311,7 +311,8 @@ library, so that the Liberty of any corner takes them.
 Every port delay names a register's clock pin with ``-reference_pin``, so it
 counts from the clock's arrival at that register and not at the clock port. The
 register is the one nearest the mean arrival of its clock over the three
-corners, on the hand-off parasitics. In the A0 layout (handoff-sdc-1) these are:
+corners, on the router's own parasitics of the routed layout. In the A0 layout
+(handoff-sdc-1) these are:
 
 .. list-table::
    :header-rows: 1
@@ -337,32 +338,32 @@ they are read again.
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+The hand-off SPEF of each level, written by ``make core-spef`` and
+``make top-spef``, is extracted from the routed DEF in OpenROAD with the
+platform's extraction rules and via resistances, as the sign-off extracts its
+parasitics.
+
 ``make handoff-sdc`` reads each stand-alone file into a fresh OpenSTA session
-on the level's hand-off netlist and SPEF, with the kit's Liberty, at SS, TT and
-FF, and compares the worst setup and hold slack with those of the level's
-sign-off run. It fails on a figure more than 5 ps from the sign-off's, on a
-figure missing on either side, on a constraint that does not read cleanly and
-on a session that breaks. The 5 ps cover the choice of reference register, since
-the sign-off takes the register nearest the mean arrival at each corner and a
-stand-alone file names one for all three. ``make handoff-sdc-bad`` runs the
-check on a small case whose ``func`` period is 10 ps short, which must fail on
-its three ``func`` setup figures and on nothing else.
+on the level's hand-off netlist and SPEF at SS, TT and FF, and compares the
+worst setup and hold slack with those of the level's sign-off run. The session
+reads the Liberty that the sign-off timed with, which is the kit's with the
+sign-off run's own copies of the sequential libraries in their place, taken from
+that run's folder. The check fails on a figure more than 5 ps from the
+sign-off's, on a figure missing on either side, on a constraint that does not
+read cleanly, on a session that breaks and on a missing Liberty copy. The 5 ps
+cover the choice of reference register, since the sign-off takes the register
+nearest the mean arrival at each corner and a stand-alone file names one for all
+three. ``make handoff-sdc-bad`` runs the check on a small case whose ``func``
+period is 10 ps short, which must fail on its three ``func`` setup figures and
+on nothing else.
 
-In handoff-sdc-1 the check fails on 3 of the 12 figures of each level. Read with
-the parasitics that the sign-off extracts and with its reading of the
-sequential libraries, the stand-alone files give all 24 figures within 3.8 ps,
-and the top's ``func`` figures at SS came out exactly as signed off once its
-file named the sign-off's own reference registers. The differences come from two
-inputs beside the constraints:
+In handoff-sdc-1 the hand-off SPEF of each level equals the sign-off's
+parasitics below its header, and all 24 figures lie within 3.8 ps of the
+sign-off's. The largest difference is the top's setup at SS, where the sign-off
+takes another reference register.
 
-- The hand-off SPEF is the router's extraction, whose nets carry 9% more
-  capacitance in all than the sign-off's in the core and 6% more in the top. It moves the worst setup by up to 6.2 ps and
-  the top's worst hold at FF by 6.8 ps.
-- The kit's sequential Liberty gives each clock gate's falling clock arc a
-  ``when`` condition, which the sign-off leaves out. With ``scan_en`` held at
-  1, the worst hold in ``shift`` comes out 15.7 ps higher at SS in the core and
-  3.1 ps higher in the top.
-
-A timer that reads the hand-off set with the kit's Liberty therefore reports up
-to 14.5 ps more hold slack than the sign-off, and setup slack from 6.6 ps less
-to 6.3 ps more. Both differences are open.
+The kit's Liberty puts a ``when`` condition on the clock gate's falling clock
+arc, which the sign-off's copies leave out. A timer that reads the kit's files
+unchanged therefore reports more ``shift`` hold slack in the core than the
+sign-off found, 39.3 ps against 23.8 ps at SS in handoff-sdc-1 (15.5 ps more).
+The sign-off's figures stand.
