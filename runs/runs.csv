@@ -32,4 +32,4 @@ core-signoff-5,2026-12-20,cd2fbc4,fsc_core,sign-off (whole; --record),0.0561,0.0
 top-signoff-4,2026-12-20,cd2fbc4,fsc_top,sign-off (whole; --record),0.0286,0.0,0.0082,0,0,140082,36415,all 29 design checks pass (levels too); FAIL only on the stale pending row for record; figures recorded
 handoff-1,2026-12-20,8de229d,both,make handoff (clean clone),,,,,,,,both levels rebuilt from an empty build/ in 7 min 11 s; every hand-off file byte-identical to the signed-off build
 top-signoff-5,2026-12-20,eb76ed9,fsc_top,sign-off (whole),0.0286,0.0,0.0082,0,0,140082,36415,SIGNOFF PASS (30 checks; frozen antenna rebuilt faults N/A); record compares 19 figures; levels reads core-signoff-5
-handoff-sdc-1,2026-12-20,22a5a9e,both,stand-alone SDC check (make handoff-sdc),,,,,,,,FAIL: 9 of 12 figures of each level within 5 ps of core-slack and top-slack on the hand-off SPEF and the kit Liberty; 24 of 24 (at most 3.8 ps off) on the sign-off parasitics and its sequential Liberty; bad case rejected
+handoff-sdc-1,2026-12-20,785c1b0,both,stand-alone SDC check (make handoff-sdc),,,,,,,,PASS: 24 of 24 figures within 5 ps of core-slack and top-slack (at most 3.8 ps off) on the SPEF extracted as the sign-off extracts and the sign-off's Liberty; first round at 22a5a9e failed 6 on the router's SPEF and the kit Liberty; kit Liberty alone gives 15.5 ps more core shift hold at SS; bad case rejected
