@@ -26,8 +26,8 @@ define hash_inputs
 endef
 
 .PHONY: core-synth core-place core-cts core-route core-final core-gds core-picture core-views core-equiv core-signoff \
-  top-synth top-place top-cts top-route top-final top-gds top-picture top-views top-flat top-signoff handoff sim-core sim-top \
-  clean-core clean-top
+  top-synth top-place top-cts top-route top-final top-gds top-picture top-views top-flat top-signoff core-sdc top-sdc \
+  core-spef top-spef handoff sim-core sim-top clean-core clean-top
 
 core-synth: $(CORE_DIR)/synth.v
 core-place: $(CORE_DIR)/3_place.odb
@@ -204,22 +204,77 @@ $(TOP_DIR)/fsc_top_%.lib: $(TOP_DIR)/views.stamp | $(TOP_DIR)/6_final.odb $(CORE
 	  CORE_LIB=$(CORE_DIR)/fsc_core_$*.lib,$(TOP_THREADS))
 $(TOP_DIR)/fsc_top.lef: $(TOP_DIR)/fsc_top_slow.lib
 
-# hand-off of both levels: GDS, abstract, timing views, netlist, parasitics and constraints, with a
-# list of their checksums
+# Stand-alone constraints of each level and mode, written from the routed layout. Clocks, case analysis,
+# port environment, derates, port delays and exceptions come out as plain SDC, the port delays against
+# the register that the project's constraints chose at the mean clock arrival.
+MODES := func shift
+CORE_SDC_DIR ?= $(CORE_DIR)
+TOP_SDC_DIR ?= $(TOP_DIR)
+CORE_SDC := $(foreach mode,$(MODES),$(CORE_SDC_DIR)/fsc_core_$(mode).sdc)
+TOP_SDC := $(foreach mode,$(MODES),$(TOP_SDC_DIR)/fsc_top_$(mode).sdc)
+core-sdc: $(CORE_SDC)
+top-sdc: $(TOP_SDC)
+
+$(CORE_SDC_DIR)/fsc_core_%.sdc: $(CORE_DIR)/6_final.stamp constraints/fsc_core.sdc flow/handoff_sdc.tcl flow/common.tcl \
+  | $(CORE_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	@$(call route,flow/handoff_sdc.tcl,$(@D)/fsc_core_$*.log,LEVEL=fsc_core RESULTS=$(CORE_DIR) MODE=$* OUTPUT=$@ THREADS=$(THREADS))
+	@grep '^hand-off constraints:' $(@D)/fsc_core_$*.log
+
+$(TOP_SDC_DIR)/fsc_top_%.sdc: $(TOP_DIR)/6_final.stamp $(CORE_DIR)/views.stamp constraints/fsc_top.sdc flow/handoff_sdc.tcl \
+  flow/common.tcl flow/top_common.tcl | $(TOP_DIR)/6_final.odb $(CORE_VIEWS)
+	@mkdir -p $(@D)
+	@$(call route,flow/handoff_sdc.tcl,$(@D)/fsc_top_$*.log,LEVEL=fsc_top RESULTS=$(TOP_DIR) MODE=$* OUTPUT=$@ THREADS=$(THREADS) \
+	  CORE_LIB=$(CORE_DIR)/fsc_core_slow.lib CORE_FAST_LIB=$(CORE_DIR)/fsc_core_fast.lib CORE_VIEW_DIR=$(CORE_DIR))
+	@grep '^hand-off constraints:' $(@D)/fsc_top_$*.log
+
+# Hand-off parasitics of each level, extracted by OpenROAD from the final DEF with the platform's rules
+# and via resistances, as the sign-off extracts them. The router's own extraction, 6_final.spef, carries
+# more capacitance and stays for the flow's reports.
+CORE_SPEF_DIR ?= $(CORE_DIR)
+TOP_SPEF_DIR ?= $(TOP_DIR)
+CORE_HANDOFF_SPEF := $(CORE_SPEF_DIR)/fsc_core.spef
+TOP_HANDOFF_SPEF := $(TOP_SPEF_DIR)/fsc_top.spef
+core-spef: $(CORE_HANDOFF_SPEF)
+top-spef: $(TOP_HANDOFF_SPEF)
+
+# The date in the header is cleared, so that a rerun on the same layout gives the same file.
+# $(call extract,def,spef,log[,variables])
+define extract
+	@mkdir -p $(dir $(2))
+	@$(4) DEF=$(1) OUTPUT=$(2).partial openroad -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $(2).partial
+	@mv $(2).partial $(2)
+	@grep -h 'RCX-0045' $(3)
+endef
+
+$(CORE_HANDOFF_SPEF): $(CORE_DIR)/6_final.stamp flow/handoff_spef.tcl | $(CORE_DIR)/6_final.odb
+	@echo "parasitics of fsc_core"
+	$(call extract,$(CORE_DIR)/6_final.def,$@,$(@D)/fsc_core_spef.log)
+
+$(TOP_HANDOFF_SPEF): $(TOP_DIR)/6_final.stamp $(CORE_DIR)/views.stamp flow/handoff_spef.tcl | $(TOP_DIR)/6_final.odb \
+  $(CORE_DIR)/fsc_core.lef
+	@echo "parasitics of fsc_top"
+	$(call extract,$(TOP_DIR)/6_final.def,$@,$(@D)/fsc_top_spef.log,CORE_LEF=$(CORE_DIR)/fsc_core.lef)
+
+# hand-off of both levels: GDS, abstract, timing views, netlist, parasitics and the stand-alone
+# constraints of each mode, with a list of their checksums
 HANDOFF := build/handoff
+# $(call hand_off,level,level_dir,sdc_dir,spef)
 define hand_off
 	@mkdir -p $(HANDOFF)/$(1)
 	@cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	@cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	@cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	@cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	@cp constraints/$(1).sdc $(HANDOFF)/$(1)/$(1).sdc
+	@cp $(4) $(HANDOFF)/$(1)/$(1).spef
+	@cp $(foreach mode,$(MODES),$(3)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
 endef
 
-handoff: core-gds core-views top-gds top-views
+handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-spef
 	@rm -rf $(HANDOFF)
-	$(call hand_off,fsc_core,$(CORE_DIR))
-	$(call hand_off,fsc_top,$(TOP_DIR))
+	$(call hand_off,fsc_core,$(CORE_DIR),$(CORE_SDC_DIR),$(CORE_HANDOFF_SPEF))
+	$(call hand_off,fsc_top,$(TOP_DIR),$(TOP_SDC_DIR),$(TOP_HANDOFF_SPEF))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
 
 # flat timing of the cluster, from the final netlists and parasitics of both levels
@@ -258,18 +313,19 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # the project's own checks: a scan shift through every chain, outputs known after the shortest resets,
-# and the setup reserve of the final F2I stage
+# the setup reserve of the final F2I stage, and the slacks of the stand-alone constraints
 CHECKS := build/checks
 CORE_FINAL_V := $(CORE_DIR)/6_final.v
 TOP_FINAL_V := $(TOP_DIR)/6_final.v
 KIT_CELL_MODELS := $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v)) $(ASAP7)/verilog/stdcell/empty.v
 GATE_MODELS = $(sort $(wildcard $(CHECKS)/cells/*.v))
 
-.PHONY: checks scan-shift-core scan-shift-top four-state f2i-reserve checks-bad scan-shift-bad four-state-bad \
-  f2i-reserve-bad
+.PHONY: checks scan-shift-core scan-shift-top four-state f2i-reserve handoff-sdc handoff-sdc-core handoff-sdc-top checks-bad \
+  scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad
 
-checks: scan-shift-core scan-shift-top four-state f2i-reserve
-checks-bad: scan-shift-bad four-state-bad f2i-reserve-bad
+checks: scan-shift-core scan-shift-top four-state f2i-reserve handoff-sdc
+checks-bad: scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad
+handoff-sdc: handoff-sdc-core handoff-sdc-top
 
 # The kit models its cells in RVT only. The LVT and SLVT copies differ from them in the module names alone.
 # Each copy is renamed into place, so that a run beside this one never reads half a file.
@@ -361,6 +417,56 @@ f2i-reserve-bad:
 	  LIBS='$(filter %_SEQ_RVT_SS_nldm_220123.lib %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(F2I_LIBS))' \
 	  RESERVE_PS=$(F2I_RESERVE_PS) REPORT=$(CHECKS)/f2i_reserve/bad.rpt,4),$(CHECKS)/f2i_reserve/bad.txt,\
 	  $(F2I_BAD)/expected_failures.txt,s|^FAIL  ([a-z0-9_/]+):.*|\1|p)
+
+# The stand-alone constraints of each level and mode, read into a fresh timing session on the level's
+# hand-off netlist and parasitics at every corner, must give the worst setup and hold slack of the
+# sign-off run within the tolerance. The session reads the Liberty that the sign-off timed with: the
+# kit's files, with the run's own copies from its liberty folder in place of those it copied. Those
+# copies leave out the when condition of the clock gate's falling clock arc, which moves hold in shift.
+# The sign-off times the port delays against the register nearest the mean clock arrival at each
+# corner, while a stand-alone file names one register for all three.
+HANDOFF_SDC_TOLERANCE_PS := 5
+CORE_SIGNOFF ?= build/signoff/fsc_core
+TOP_SIGNOFF ?= build/signoff/fsc_top
+CORE_CHECK_SPEF ?= $(CORE_HANDOFF_SPEF)
+TOP_CHECK_SPEF ?= $(TOP_HANDOFF_SPEF)
+CHECK_CORNERS := SS TT FF
+CORE_VIEW_NAMES := slow typical fast
+CORE_CHECK_LIBS := $(foreach corner,$(CHECK_CORNERS),--libs $(corner) $(call asap7_libs,$(corner)) $(SRAM_LIBS))
+TOP_CHECK_LIBS := $(foreach index,1 2 3,--libs $(word $(index),$(CHECK_CORNERS)) \
+  $(call asap7_libs,$(word $(index),$(CHECK_CORNERS))) $(CORE_DIR)/fsc_core_$(word $(index),$(CORE_VIEW_NAMES)).lib)
+
+# $(call check_handoff_sdc,level,netlist,spef,sdc_dir,libraries,sign-off_dir,out_dir)
+check_handoff_sdc = python3 scripts/handoff_sdc.py --level $(1) --netlist $(2) --spef $(3) \
+  $(foreach mode,$(MODES),--sdc $(mode)=$(4)/$(1)_$(mode).sdc) $(5) --report $(6)/report.json \
+  --signoff-liberty $(6)/liberty --out $(7) \
+  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --jobs $(THREADS)
+
+handoff-sdc-core: $(CORE_SDC) $(CORE_CHECK_SPEF) | $(CORE_DIR)/6_final.odb
+	@$(call check_handoff_sdc,fsc_core,$(CORE_FINAL_V),$(CORE_CHECK_SPEF),$(CORE_SDC_DIR),$(CORE_CHECK_LIBS),\
+	  $(CORE_SIGNOFF),$(CHECKS)/handoff_sdc/fsc_core)
+
+handoff-sdc-top: $(TOP_SDC) $(TOP_CHECK_SPEF) | $(TOP_DIR)/6_final.odb $(CORE_VIEWS)
+	@$(call check_handoff_sdc,fsc_top,$(TOP_FINAL_V),$(TOP_CHECK_SPEF),$(TOP_SDC_DIR),$(TOP_CHECK_LIBS),\
+	  $(TOP_SIGNOFF),$(CHECKS)/handoff_sdc/fsc_top)
+
+# A small ring of registers with lumped parasitics. Its report holds the slacks that func.sdc and
+# shift.sdc give, which the first run confirms, and func_bad.sdc shortens the func period by 10 ps.
+HANDOFF_SDC_BAD := tests/cases/handoff_sdc_bad
+HANDOFF_SDC_BAD_LIBS := $(foreach corner,$(CHECK_CORNERS),--libs $(corner) \
+  $(filter %_SEQ_RVT_$(corner)_nldm_220123.lib %_INVBUF_RVT_$(corner)_nldm_220122.lib.gz,$(call asap7_libs,$(corner))))
+handoff_sdc_bad = python3 scripts/handoff_sdc.py --level fsc_core --netlist $(HANDOFF_SDC_BAD)/netlist.v \
+  --spef $(CHECKS)/handoff_sdc/bad/netlist.spef --sdc func=$(HANDOFF_SDC_BAD)/$(1).sdc --sdc shift=$(HANDOFF_SDC_BAD)/shift.sdc \
+  $(HANDOFF_SDC_BAD_LIBS) --report $(HANDOFF_SDC_BAD)/report.json --out $(CHECKS)/handoff_sdc/bad/$(1) \
+  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --jobs $(THREADS)
+
+handoff-sdc-bad:
+	@mkdir -p $(CHECKS)/handoff_sdc/bad
+	@python3 tests/cases/f2i_reserve_bad/parasitics.py $(HANDOFF_SDC_BAD)/netlist.v $(CHECKS)/handoff_sdc/bad/netlist.spef
+	@$(call handoff_sdc_bad,func) > $(CHECKS)/handoff_sdc/bad/good.txt 2>&1 || { cat $(CHECKS)/handoff_sdc/bad/good.txt; \
+	  echo "the unchanged constraints of the bad case must pass"; exit 1; }
+	$(call expect_rejection,$(call handoff_sdc_bad,func_bad),$(CHECKS)/handoff_sdc/bad/bad.txt,\
+	  $(HANDOFF_SDC_BAD)/expected_failures.txt,s|^FAIL  ([A-Za-z0-9_/]+):.*|\1|p)
 
 # whole sign-off: every level from its sources to GDS, the sign-off command on each level, then the
 # project's own checks; every step runs, and the target fails at the end if any step failed
