@@ -468,10 +468,10 @@ handoff-sdc-bad:
 	$(call expect_rejection,$(call handoff_sdc_bad,func_bad),$(CHECKS)/handoff_sdc/bad/bad.txt,\
 	  $(HANDOFF_SDC_BAD)/expected_failures.txt,s|^FAIL  ([A-Za-z0-9_/]+):.*|\1|p)
 
-# whole sign-off: every level from its sources to GDS, the sign-off command on each level, then the
+# whole sign-off: every level from its sources to GDS and its hand-off views, the sign-off command on each level, then the
 # project's own checks; every step runs, and the target fails at the end if any step failed
 .PHONY: signoff
-signoff: core-gds core-views top-gds top-views
+signoff: handoff
 	@status=0; \
 	signoff run signoff/fsc_core.toml --out build/signoff/fsc_core || status=1; \
 	signoff run signoff/fsc_top.toml --out build/signoff/fsc_top || status=1; \
