@@ -75,7 +75,9 @@
     "files": [
       "tb/fsc_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/fsc_bench_tasks.svh"
+    ],
     "data": [
       "tests/cases/top"
     ],

@@ -48,7 +48,9 @@
     "files": [
       "tb/fsc_core_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/fsc_bench_tasks.svh"
+    ],
     "data": [
       "tests/cases/core"
     ],

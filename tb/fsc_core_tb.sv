@@ -428,24 +428,7 @@ module fsc_core_tb;
     for (int b = 0; b < 3; b++) sticky_allowed[b] = !(status_words[1][b] && !status_words[0][b]);
   endtask
 
-  task automatic read_order(input int phase);
-    string name;
-    name = $sformatf("%s/p%0d_order.hex", case_dir, phase);
-    order_words[meta[META_FRAGMENTS]] = '0;
-    $readmemh(name, order_words);
-    if (order_words[meta[META_FRAGMENTS]] !== TRAILER_NARROW) begin
-      fail($sformatf("%s missing or short", name));
-      finish_run();
-    end
-    color_order.delete();
-    request_order.delete();
-    last_rank.delete();
-    for (int i = 0; i < meta[META_FRAGMENTS]; i++) begin
-      if (!order_words[i][31]) continue;
-      if (order_words[i][30]) request_order[fragments[i][63:0]] = order_words[i];
-      else color_order[pixel_key(colors[i])] = order_words[i];
-    end
-  endtask
+  `include "fsc_bench_tasks.svh"
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
@@ -635,11 +618,22 @@ module fsc_core_tb;
     test_priority(4);
   endtask
 
+  localparam int SEND_HOLD_CYCLES = 1000;
+
+  // texture grants open once every fragment is in and the chains have run
+  task automatic finish_held_phase();
+    while (disp_queue.size() > 0) @(negedge clk);
+    wait_cycles(SEND_HOLD_CYCLES);
+    texreq_hold = 1'b0;
+    wait_colors(6000);
+    check_phase_end();
+    color_order.delete();
+    request_order.delete();
+  endtask
+
   // rst_n during a fill of r2. r2 of every filled context and the programs loaded before the reset
   // must survive it, and both round robins start from context 0 after it. texture grants are held
   // back until every thread waits, so the first send of a bank chooses among all its threads.
-  localparam int SEND_HOLD_CYCLES = 1000;
-
   task automatic test_retention(input int phase);
     int unsigned colors_before;
     read_phase(phase);
@@ -663,13 +657,7 @@ module fsc_core_tb;
     read_phase(phase + 1);
     read_order(phase + 1);
     queue_fragments(0, meta[META_FRAGMENTS]);
-    while (disp_queue.size() > 0) @(negedge clk);
-    wait_cycles(SEND_HOLD_CYCLES);
-    texreq_hold = 1'b0;
-    wait_colors(6000);
-    check_phase_end();
-    color_order.delete();
-    request_order.delete();
+    finish_held_phase();
   endtask
 
   // round robins that a fixed priority of the lowest context would break, with texture grants held
@@ -681,13 +669,7 @@ module fsc_core_tb;
     wait_loads_done();
     texreq_hold = 1'b1;
     queue_fragments(0, meta[META_FRAGMENTS]);
-    while (disp_queue.size() > 0) @(negedge clk);
-    wait_cycles(SEND_HOLD_CYCLES);
-    texreq_hold = 1'b0;
-    wait_colors(6000);
-    check_phase_end();
-    color_order.delete();
-    request_order.delete();
+    finish_held_phase();
   endtask
 
   // live bits ignore clears; held threads give exact counts

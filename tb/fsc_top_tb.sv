@@ -593,24 +593,7 @@ module fsc_top_tb;
     resident_limit = meta[META_RESIDENT];
   endtask
 
-  task automatic read_order(input int phase);
-    string name;
-    name = $sformatf("%s/p%0d_order.hex", case_dir, phase);
-    order_words[meta[META_FRAGMENTS]] = '0;
-    $readmemh(name, order_words);
-    if (order_words[meta[META_FRAGMENTS]] !== TRAILER_NARROW) begin
-      fail($sformatf("%s missing or short", name));
-      finish_run();
-    end
-    color_order.delete();
-    request_order.delete();
-    last_rank.delete();
-    for (int i = 0; i < meta[META_FRAGMENTS]; i++) begin
-      if (!order_words[i][31]) continue;
-      if (order_words[i][30]) request_order[fragments[i][63:0]] = order_words[i];
-      else color_order[pixel_key(colors[i])] = order_words[i];
-    end
-  endtask
+  `include "fsc_bench_tasks.svh"
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
@@ -1168,11 +1151,25 @@ module fsc_top_tb;
     test_priority(4);
   endtask
 
+  localparam int SEND_HOLD_CYCLES = 1000;
+
+  // texreq_ready rises once every fragment is in and the chains have run
+  task automatic finish_held_phase();
+    while (disp_queue.size() > 0) @(negedge clk);
+    wait_cycles(SEND_HOLD_CYCLES);
+    texreq_ready_pct = 100;
+    wait_colors(8000);
+    wait_idle();
+    check_status();
+    check_credits_and_requests();
+    check_issue_counts();
+    color_order.delete();
+    request_order.delete();
+  endtask
+
   // rst_n during a fill of r2. r2 of every filled context and the programs loaded before the reset
   // must survive it, and both round robins start from context 0 after it. texreq_ready is held low
   // until every thread waits, so the first send of a bank chooses among all its threads.
-  localparam int SEND_HOLD_CYCLES = 1000;
-
   task automatic test_retention(input int phase);
     int unsigned colors_before;
     read_phase(phase);
@@ -1200,16 +1197,7 @@ module fsc_top_tb;
     @(negedge clk);
     rst_n = 1'b1;
     check_reset_credits();
-    while (disp_queue.size() > 0) @(negedge clk);
-    wait_cycles(SEND_HOLD_CYCLES);
-    texreq_ready_pct = 100;
-    wait_colors(8000);
-    wait_idle();
-    check_status();
-    check_credits_and_requests();
-    check_issue_counts();
-    color_order.delete();
-    request_order.delete();
+    finish_held_phase();
   endtask
 
   // round robins that a fixed priority of the lowest context would break, with texreq_ready low while
@@ -1221,16 +1209,7 @@ module fsc_top_tb;
     wait_loads_done();
     texreq_ready_pct = 0;
     queue_fragments(0, meta[META_FRAGMENTS]);
-    while (disp_queue.size() > 0) @(negedge clk);
-    wait_cycles(SEND_HOLD_CYCLES);
-    texreq_ready_pct = 100;
-    wait_colors(8000);
-    wait_idle();
-    check_status();
-    check_credits_and_requests();
-    check_issue_counts();
-    color_order.delete();
-    request_order.delete();
+    finish_held_phase();
   endtask
 
   // presetn alone in mid-traffic, then an access in the first pclk cycle after it ends

@@ -43,7 +43,7 @@ for bench in "$@"; do
       arguments=""
       ;;
   esac
-  if ! verilator --binary --timing -j 4 -Wall -Wno-fatal --top-module "$bench" \
+  if ! verilator --binary --timing -j 4 -Wall -Wno-fatal --top-module "$bench" -Itests/units -Itb \
       --Mdir "$work/$bench" -o "$bench" $sources "tests/units/$bench.sv" \
       > "$work/$bench.build.log" 2>&1; then
     echo "$bench: build failed, see $work/$bench.build.log"
