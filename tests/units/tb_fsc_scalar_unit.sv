@@ -46,6 +46,8 @@ module tb_fsc_scalar_unit;
     '{16'd3, 16'd0, 16'h7FFF, 16'h0000, 16'h0000, 16'h7800, 16'd0, 16'd0, 16'd0, 16'd0}
   };
 
+  `include "unit_vectors.svh"
+
   fsc_scalar_unit dut (
     .clk(clk),
     .sop(sop),
@@ -105,37 +107,7 @@ module tb_fsc_scalar_unit;
   endtask
 
   initial begin
-    if (!$value$plusargs("vectors=%s", path)) begin
-      path = "tests/cases/arith/scalar_unit.txt";
-    end
-    for (int i = 0; i < MAX_VECTORS * WORDS; i++) begin
-      vectors[i] = 16'hFFFF;
-    end
-    $readmemh(path, vectors);
-    count = 0;
-    while (count < MAX_VECTORS && vectors[count * WORDS] != 16'hFFFF) begin
-      count++;
-    end
-    if (count == 0) begin
-      $fatal(1, "no vectors read from %s", path);
-    end
-    if (vectors[count * WORDS - 1] === 16'hFFFF) begin
-      $fatal(1, "last vector of %s is incomplete", path);
-    end
-    for (int i = 0; i < count; i++) begin
-      if (word(i, 9) > 16'd1) begin
-        $fatal(1, "vector %0d of %s has no overflow bit in its last field", i, path);
-      end
-    end
-    if (count + DIRECTED > MAX_VECTORS) begin
-      $fatal(1, "%s holds more vectors than the bench", path);
-    end
-    for (int i = 0; i < DIRECTED; i++) begin
-      for (int field = 0; field < WORDS; field++) begin
-        vectors[(count + i) * WORDS + field] = directed[i][field];
-      end
-    end
-    count += DIRECTED;
+    read_vectors("tests/cases/arith/scalar_unit.txt");
 
     errors = 0;
     bits_checked = 0;
@@ -163,18 +135,9 @@ module tb_fsc_scalar_unit;
       end
     end
 
-    for (int op = 0; op < 16; op++) begin
-      if (applied[op] > 0) begin
-        $display("sop %0d: %0d vectors, %0d mismatches", op, applied[op], failed[op]);
-      end
-    end
+    report_operations("sop");
     $display("F2I final-stage bits: %0d vectors, %0d mismatches", bits_checked, bits_failed);
-    $display("overflow set in %0d vectors", overflows);
-    if (errors != 0) begin
-      $fatal(1, "FAIL: %0d mismatches in %0d vectors from %s and directed", errors, count, path);
-    end
-    $display("PASS: %0d vectors from %s and directed", count, path);
-    $finish;
+    finish_vectors();
   end
 
 endmodule
