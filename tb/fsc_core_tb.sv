@@ -129,6 +129,7 @@ module fsc_core_tb;
   int unsigned rst_low_cycles = 0;
   int unsigned rst_high_cycles = 0;
   bit judged = 1'b0;
+  bit quiet_after_reset = 1'b0;
 
   // links the bench sends on: grants from the core
   logic [127:0] disp_queue [$];
@@ -207,6 +208,7 @@ module fsc_core_tb;
       rst_low_cycles++;
       rst_high_cycles = 0;
       if (rst_low_cycles >= 4) judged = 1'b1;
+      quiet_after_reset = 1'b1;
       disp_grants = 0;
       pload_grants = 0;
       texret_grants = 0;
@@ -225,6 +227,13 @@ module fsc_core_tb;
       if (texreq_valid !== 1'b0 || color_valid !== 1'b0) fail("transfer in reset");
       if (sts_issue !== 1'b0) fail("sts_issue in reset");
       if (sts_word !== 16'd0) fail($sformatf("sts_word %04h in reset", sts_word));
+    end
+
+    // status and outputs keep their reset values until the first transfer into the core
+    if (rst_n && judged && quiet_after_reset) begin
+      if (texreq_valid !== 1'b0 || color_valid !== 1'b0) fail("transfer after reset with no input");
+      if (sts_issue !== 1'b0) fail("sts_issue after reset with no input");
+      if (sts_word !== 16'd0) fail($sformatf("sts_word %04h after reset with no input", sts_word));
     end
 
     // the spine's receive buffers open four cycles after reset
@@ -324,6 +333,7 @@ module fsc_core_tb;
       pload_data = pload_queue.pop_front();
       pload_grants--;
     end
+    if (disp_valid || pload_valid) quiet_after_reset = 1'b0;
 
     // texture returns, out of order
     if (tex_hold_count > 0 && (tex_outstanding >= tex_hold_count || cycle - tex_last_request_cycle > tex_hold_timeout)) begin
@@ -345,6 +355,7 @@ module fsc_core_tb;
         tex_busy[pick] = 1'b0;
         tex_outstanding--;
         texret_grants--;
+        quiet_after_reset = 1'b0;
       end
     end
   end
