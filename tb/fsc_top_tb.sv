@@ -159,6 +159,10 @@ module fsc_top_tb;
   int unsigned presetn_low_pclks = 0;
   bit pclk_side_judged = 1'b0;
 
+  // a fragment or a color placed to transfer at the clk edge that makes cycle equal to this, 0 for none
+  int unsigned disp_edge = 0;
+  int unsigned color_edge = 0;
+
   // dispatch and load sources
   logic [127:0] disp_queue [$];
   logic [63:0]  pload_queue [$];
@@ -292,12 +296,13 @@ module fsc_top_tb;
       fragments_sent++;
       disp_valid = 1'b0;
     end
-    if (!disp_valid && disp_queue.size() > 0 && chance(disp_valid_pct)) begin
+    if (!disp_valid && disp_queue.size() > 0 && (chance(disp_valid_pct) || cycle + 1 == disp_edge)) begin
       disp_valid = 1'b1;
       disp_data = disp_queue[0];
     end
     if (disp_valid && disp_queue.size() == 0) disp_valid = 1'b0;
     disp_fire = disp_valid && (disp_ready === 1'b1);
+    if (cycle + 1 == disp_edge && !disp_fire) fail("no fragment taken at its placed edge");
 
     // program load source
     if (pload_fire) begin
@@ -399,8 +404,9 @@ module fsc_top_tb;
         else if (color_data !== color_last) fail("color_data changed before transfer");
       end
     end
-    color_ready = chance(color_ready_pct);
+    color_ready = chance(color_ready_pct) || cycle + 1 == color_edge;
     color_fire = clk_side_judged && (color_valid === 1'b1) && color_ready && (rst_n || rst_low_cycles < 6);
+    if (cycle + 1 == color_edge && !color_fire) fail("no color taken at its placed edge");
     color_pending = rst_n && clk_side_judged && (color_valid === 1'b1);
     color_last = color_data;
     if (color_fire) check_color(color_data);
@@ -1367,6 +1373,101 @@ module fsc_top_tb;
       fail($sformatf("colors of the moved pixel taken at cycles %p, its second fragment queued at %0d", color_cycles[key],
                      b_cycle));
     end
+    check_status();
+    check_credits_and_requests();
+    check_issue_counts();
+    busy_edges();
+  endtask
+
+  // A CLUSTER read samples busy at one clk edge, which the pins show only through the transfers
+  // around it; the bench reaches nothing inside the cluster, so that it runs on the netlists too.
+  // pclk is ten clk periods, so a read started at a falling pclk edge always samples the same number
+  // of edges later. That number is found from the rise of busy, which a read sees once the fragment
+  // was taken at an earlier edge, and the fall is then judged against it.
+  localparam int BUSY_TAIL = 8;
+  logic [31:0] probe_window = '0;
+
+  task automatic busy_probe(input bit at_color, input int offset, input bit write, output bit busy);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    @(negedge pclk);
+    if (at_color) color_edge = cycle + offset;
+    else disp_edge = cycle + offset;
+    apb_access(write, write ? ADDR_WINDOW : ADDR_CLUSTER, probe_window, data, error, aborted, 1'b1);
+    if (error || aborted) fail($sformatf("busy probe: pslverr %0b aborted %0b", error, aborted));
+    busy = data[0];
+  endtask
+
+  // one fragment of the moved pixel, taken at an edge placed against a read that starts with it
+  task automatic busy_rise(input int offset, output bit busy);
+    read_phase(1);
+    disp_valid_pct = 0;
+    queue_fragments(0, 1);
+    busy_probe(1'b0, offset, 1'b0, busy);
+    wait_colors(4000);
+    wait_idle();
+    disp_edge = 0;
+    disp_valid_pct = 100;
+  endtask
+
+  // one fragment whose color waits at the pins until an edge placed against an access that starts with it
+  task automatic busy_fall(input int offset, input bit write, output bit busy);
+    read_phase(1);
+    color_ready_pct = 0;
+    queue_fragments(0, 1);
+    while (color_valid !== 1'b1) @(negedge clk);
+    wait_cycles(20);
+    if (colors_received == colors_expected) fail("busy probe: color taken before its placed edge");
+    busy_probe(1'b1, offset, write, busy);
+    wait_colors(4000);
+    wait_idle();
+    color_edge = 0;
+    color_ready_pct = 100;
+  endtask
+
+  task automatic busy_edges();
+    int seen;
+    int unseen;
+    int middle;
+    int access;
+    bit busy;
+    logic [31:0] window;
+
+    // the access edge from the rise, where two edges into the read is the earliest placed transfer
+    seen = 2;
+    unseen = 200;
+    busy_rise(seen, busy);
+    if (!busy) fail("busy not seen after a fragment taken two edges into the read");
+    busy_rise(unseen, busy);
+    if (busy) fail($sformatf("busy seen before a fragment taken %0d edges into the read", unseen));
+    while (unseen - seen > 1) begin
+      middle = (seen + unseen) / 2;
+      busy_rise(middle, busy);
+      if (busy) seen = middle;
+      else unseen = middle;
+    end
+    access = unseen;
+    $display("busy: a CLUSTER read samples %0d clk edges after its start", access);
+
+    // the read sampling BUSY_TAIL edges after the color's transfer still sees busy, the one a cycle later not
+    busy_fall(access - BUSY_TAIL, 1'b0, busy);
+    if (!busy) fail($sformatf("busy already low %0d edges after the last color, falling after %0d expected", BUSY_TAIL, BUSY_TAIL));
+    busy_fall(access - BUSY_TAIL - 1, 1'b0, busy);
+    if (busy) fail($sformatf("busy still high %0d edges after the last color, falling after %0d expected", BUSY_TAIL + 1, BUSY_TAIL));
+
+    // a WINDOW write at the same edges is dropped, then taken
+    apb_read(ADDR_WINDOW, window);
+    probe_window = {28'd0, window[3:0] ^ 4'd1};
+    busy_fall(access - BUSY_TAIL, 1'b1, busy);
+    apb_expect(ADDR_CLUSTER, 32'd2, 32'h7);
+    apb_expect(ADDR_WINDOW, window, 32'hF);
+    apb_write(ADDR_CLUSTER, 32'd2);
+    busy_fall(access - BUSY_TAIL - 1, 1'b1, busy);
+    apb_expect(ADDR_CLUSTER, 32'd0, 32'h7);
+    apb_expect(ADDR_WINDOW, probe_window, 32'hF);
+    apb_write(ADDR_WINDOW, window);
+
     check_status();
     check_credits_and_requests();
     check_issue_counts();
