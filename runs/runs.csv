@@ -32,3 +32,5 @@ core-signoff-5,2026-12-20,cd2fbc4,fsc_core,sign-off (whole; --record),0.0561,0.0
 top-signoff-4,2026-12-20,cd2fbc4,fsc_top,sign-off (whole; --record),0.0286,0.0,0.0082,0,0,140082,36415,all 29 design checks pass (levels too); FAIL only on the stale pending row for record; figures recorded
 handoff-1,2026-12-20,8de229d,both,make handoff (clean clone),,,,,,,,both levels rebuilt from an empty build/ in 7 min 11 s; every hand-off file byte-identical to the signed-off build
 top-signoff-5,2026-12-20,eb76ed9,fsc_top,sign-off (whole),0.0286,0.0,0.0082,0,0,140082,36415,SIGNOFF PASS (30 checks; frozen antenna rebuilt faults N/A); record compares 19 figures; levels reads core-signoff-5
+mutants-2-core,2026-12-20,9733535,fsc_core,sign-off --only lock design bench coverage mutants,,,,,,,,bench 8 of 8 runs pass with reset values held after every rst_n; coverage 99.4% lines 98.6% branches; mutants 28 of 30 (20 of 20 control); survivors 14 and 26 change nothing a port or register shows; lock N/A in the worktree
+mutants-2-top,2026-12-20,bf15dca,fsc_top,sign-off --only lock design bench coverage mutants,,,,,,,,bench 12 of 12 runs pass with busy falling exactly eight cycles after the last color; coverage 99.5% lines 99.1% branches; mutants 30 of 30 (20 of 20 control); lock N/A in the worktree
