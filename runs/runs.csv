@@ -34,3 +34,5 @@ handoff-1,2026-12-20,8de229d,both,make handoff (clean clone),,,,,,,,both levels 
 top-signoff-5,2026-12-20,eb76ed9,fsc_top,sign-off (whole),0.0286,0.0,0.0082,0,0,140082,36415,SIGNOFF PASS (30 checks; frozen antenna rebuilt faults N/A); record compares 19 figures; levels reads core-signoff-5
 b0-bench-1,2026-12-20,2313882,both,sign-off --only lock design bench coverage mutants (B0 sources),,,,,,,,B0 RTL: core 11 of 11 runs and top 12 of 12 pass with issue_permille 1000; every B0 run fails on A0 RTL; coverage core 99.4% lines 98.6% branches and top 99.5% 99.1%; mutants core 28 of 30 (20 of 20 control; A0 survivors 14 and 26) and top 30 of 30
 handoff-sdc-1,2026-12-20,785c1b0,both,stand-alone SDC check (make handoff-sdc),,,,,,,,PASS: 24 of 24 figures within 5 ps of core-slack and top-slack (at most 3.8 ps off) on the SPEF extracted as the sign-off extracts and the sign-off's Liberty; first round at 22a5a9e failed 6 on the router's SPEF and the kit Liberty; kit Liberty alone gives 15.5 ps more core shift hold at SS; bad case rejected
+mutants-2-core,2026-12-20,9733535,fsc_core,sign-off --only lock design bench coverage mutants,,,,,,,,bench 8 of 8 runs pass with reset values held after every rst_n; coverage 99.4% lines 98.6% branches; mutants 28 of 30 (20 of 20 control); survivors 14 and 26 change nothing a port or register shows; lock N/A in the worktree
+mutants-2-top,2026-12-20,bf15dca,fsc_top,sign-off --only lock design bench coverage mutants,,,,,,,,bench 12 of 12 runs pass with busy falling exactly eight cycles after the last color; coverage 99.5% lines 99.1% branches; mutants 30 of 30 (20 of 20 control); lock N/A in the worktree
