@@ -320,7 +320,9 @@ Credit links between core and spine
 Because both sides register their inputs, the five links between a core and the
 spine use ``*_ready`` as a grant: a one-cycle pulse that allows the sender one
 transfer. A transfer is a cycle in which ``*_valid`` is high, and the receiver
-takes every transfer. The sender counts grants and clears its count while it is
+takes every transfer. A sender must never send without a grant it has not used.
+Such a transfer is a protocol error after which the receiver's buffer is
+undefined, and the receiver's RTL asserts against it. The sender counts grants and clears its count while it is
 in reset. The receiver holds a buffer of two entries for each link, grants two
 transfers after its own reset ends, and one more each time an entry is freed.
 The spine delays its first grants of ``texreq`` and ``color`` by four cycles
