@@ -372,3 +372,6 @@ signoff: core-gds core-views top-gds top-views
 	$(MAKE) --no-print-directory top-flat || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
 	exit $$status
+
+# revision B0
+include eco/b0.mk
