@@ -14,11 +14,12 @@ B0_CORE_RTL := $(sort $(addprefix $(B0_SRC)/,$(CORE_RTL) $(B0_NEW_RTL)))
 b0-src: build/b0/src.stamp
 b0-synth: $(B0_DIR)/synth.v
 
-build/b0/inputs.stamp: $(shell find $(B0_COPIED) -type f) $(wildcard $(B0_PATCHES))
+build/b0/inputs.stamp: $(shell find $(B0_COPIED) -type f) $(wildcard $(B0_PATCHES)) eco/b0.mk
 	$(hash_inputs)
 
 # The copy is made whole beside the old one and renamed into place, so that a patch that fails
-# leaves no half-patched tree behind.
+# leaves no half-patched tree behind. The stamp holds the hashes of the patched RTL, which synthesis
+# depends on.
 build/b0/src.stamp: build/b0/inputs.stamp
 	@echo "sources of B0"
 	@rm -rf $(B0_SRC).new && mkdir -p $(B0_SRC).new
@@ -30,7 +31,7 @@ build/b0/src.stamp: build/b0/inputs.stamp
 	  fi; \
 	done
 	@rm -rf $(B0_SRC) && mv $(B0_SRC).new $(B0_SRC)
-	@touch $@
+	@cd $(B0_SRC) && find rtl -type f | sort | xargs sha256sum > ../src.stamp
 
 # synthesis of the patched core, with A0's script, settings and kept registers
 $(B0_DIR)/synth.stamp: build/b0/src.stamp constraints/fsc_core.sdc tools/synth.tcl tools/tools.mk

@@ -1,9 +1,9 @@
 diff --git a/rtl/arith/fsc_f2i_round.sv b/rtl/arith/fsc_f2i_round.sv
 new file mode 100644
-index 0000000..74ba75f
+index 0000000..e3230da
 --- /dev/null
 +++ b/rtl/arith/fsc_f2i_round.sv
-@@ -0,0 +1,18 @@
+@@ -0,0 +1,38 @@
 +module fsc_f2i_round (
 +  input  logic [15:0] value,
 +  input  logic        guard,
@@ -14,12 +14,32 @@ index 0000000..74ba75f
 +  output logic [15:0] rounded
 +);
 +
-+  // a value with fraction bits is below 1024 in magnitude, so the step never
-+  // reaches the saturation limits
++  // rounded = value + (sign ? -up : up). a value with fraction bits is below
++  // 1024 in magnitude, so the step never reaches the saturation limits.
 +  logic up;
 +
 +  assign up = rnd & guard & (round | sticky | value[0]);
-+  assign rounded = value + (sign ? -16'(up) : 16'(up));
++
++  // The step flips each bit whose lower bits all pass it on: ones for an
++  // increment, zeros for a decrement. The AND of the lower bits is formed in
++  // four levels of doubling span. The levels are kept as wires, because
++  // synthesis otherwise folds them into one chain through all sixteen bits,
++  // which the final stage has no time for once it is placed.
++  logic [14:0] pass;
++  (* keep *) logic [15:0] span1;
++  (* keep *) logic [15:0] span2;
++  (* keep *) logic [15:0] span4;
++  (* keep *) logic [15:0] span8;
++  logic [15:0] below;
++
++  assign pass = sign ? ~value[14:0] : value[14:0];
++  assign span1 = {pass, 1'b1};
++  assign span2 = span1 & {span1[14:0], 1'b1};
++  assign span4 = span2 & {span2[13:0], 2'b11};
++  assign span8 = span4 & {span4[11:0], 4'hF};
++  assign below = span8 & {span8[7:0], 8'hFF};
++
++  assign rounded = value ^ ({16{up}} & below);
 +
 +endmodule
 diff --git a/rtl/arith/fsc_scalar_unit.sv b/rtl/arith/fsc_scalar_unit.sv
