@@ -9,7 +9,7 @@ B0_COPIED := rtl model tb tests sim
 B0_NEW_RTL := $(patsubst b/%,%,$(filter b/rtl/%,$(shell sed -n 's/^+++ //p' eco/b0/rtl.patch)))
 B0_CORE_RTL := $(sort $(addprefix $(B0_SRC)/,$(CORE_RTL) $(B0_NEW_RTL)))
 
-.PHONY: b0-src b0-synth b0-eco b0-gds b0-views
+.PHONY: b0-src b0-synth b0-eco b0-gds b0-views b0-signoff
 
 b0-src: build/b0/src.stamp
 b0-synth: $(B0_DIR)/synth.v
@@ -41,3 +41,67 @@ $(B0_DIR)/synth.v: $(B0_DIR)/synth.stamp
 	@echo "synthesis of fsc_core B0"
 	@$(call synthesize,fsc_core,$(B0_CORE_RTL),constraints/fsc_core.sdc,$(B0_DIR),$(SRAM_LIBS),$(CORE_KEEP))
 	@grep -E '^(cells|registers|area|worst slack)' $(B0_DIR)/results.rpt
+
+# ECO on A0's routed core
+# A0's database is read by path and stands here by its hash, so that make never weighs A0's own rules.
+B0_ROUTE := LEVEL=fsc_core RESULTS=$(B0_DIR) THREADS=$(CORE_THREADS) START=$(CORE_DIR)
+B0_FLOW := $(CORE_FLOW) flow/scan.tcl
+
+b0-eco: $(B0_DIR)/6_final.odb
+b0-gds: $(B0_DIR)/6_final.gds
+b0-views: $(foreach view,slow typical fast,$(B0_DIR)/fsc_core_$(view).lib)
+
+.PHONY: b0-start
+$(B0_DIR)/start.sha256: b0-start
+	@test -f $(CORE_DIR)/6_final.odb -a -f $(CORE_DIR)/6_final.v || { echo "no routed A0 core in $(CORE_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(CORE_DIR)/6_final.odb $(CORE_DIR)/6_final.v > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the new cells and their connections, from the B0 netlist between registers that both netlists hold
+$(B0_DIR)/eco_cells.tcl: $(B0_DIR)/synth.v $(B0_DIR)/start.sha256 flow/eco/cone.py scripts/scan_shift.py
+	@python3 flow/eco/cone.py --netlist $(B0_DIR)/synth.v --top fsc_core --start $(CORE_DIR)/6_final.v \
+	  --module u_scalar.u_f2i_round --replace u_scalar.u_f2i_round.rounded=u_scalar.final_value \
+	  --port 'sts_word[15]' --out $@
+
+$(B0_DIR)/5_eco.stamp: $(B0_DIR)/eco_cells.tcl $(B0_DIR)/start.sha256 $(B0_FLOW) flow/eco/edit.tcl
+	$(hash_inputs)
+$(B0_DIR)/5_route.stamp: $(B0_DIR)/5_eco.stamp $(B0_FLOW) flow/eco/route.tcl
+	$(hash_inputs)
+$(B0_DIR)/6_final.stamp: $(B0_DIR)/5_route.stamp $(B0_FLOW) flow/fsc_core/final.tcl
+	$(hash_inputs)
+
+$(B0_DIR)/5_eco.odb: $(B0_DIR)/5_eco.stamp
+	@echo "ECO of fsc_core B0: edit and global route"
+	@$(call route,flow/eco/edit.tcl,$(B0_DIR)/5_eco.log,$(B0_ROUTE) CELLS=$(B0_DIR)/eco_cells.tcl,$(CORE_THREADS))
+	@grep -h '^eco: .* added\|corner' $(B0_DIR)/5_eco.log | tail -5
+
+$(B0_DIR)/5_route.odb: $(B0_DIR)/5_route.stamp | $(B0_DIR)/5_eco.odb
+	@echo "ECO of fsc_core B0: detailed route"
+	@$(call route,flow/eco/route.tcl,$(B0_DIR)/5_route.log,$(B0_ROUTE),$(CORE_THREADS))
+	@grep -h '^route:' $(B0_DIR)/5_route.log
+
+$(B0_DIR)/6_final.odb: $(B0_DIR)/6_final.stamp | $(B0_DIR)/5_route.odb
+	@echo "ECO of fsc_core B0: final"
+	@$(call route,flow/fsc_core/final.tcl,$(B0_DIR)/6_final.log,$(B0_ROUTE),$(CORE_THREADS))
+	@cd $(B0_DIR)/reports && grep -H corner 6_final.corners.rpt | sed 's/.corners.rpt:/: /'
+
+$(B0_DIR)/6_final.gds: $(B0_DIR)/6_final.stamp flow/gds.py | $(B0_DIR)/6_final.odb
+	@echo "stream of fsc_core B0"
+	@$(call stream,$(B0_DIR)/6_final.def,$@,fsc_core,$(CORE_LEFS),$(CELL_GDS),fake.*,$(B0_DIR)/gds.log)
+
+# abstract and one timing view a corner, as for A0
+B0_VIEWS := $(foreach view,slow typical fast,$(B0_DIR)/fsc_core_$(view).lib)
+$(B0_DIR)/views.stamp: $(B0_DIR)/6_final.stamp $(CORE_FLOW) flow/abstract.tcl constraints/fsc_core.sdc
+	$(hash_inputs)
+
+$(B0_DIR)/fsc_core_slow.lib: CORNER := SS
+$(B0_DIR)/fsc_core_typical.lib: CORNER := TT
+$(B0_DIR)/fsc_core_fast.lib: CORNER := FF
+$(B0_VIEWS): $(B0_DIR)/views.stamp | $(B0_DIR)/6_final.odb
+	@echo "view of fsc_core B0 at $(CORNER)"
+	@$(call route,flow/abstract.tcl,$(B0_DIR)/views_$(CORNER).log,$(B0_ROUTE) CORNER=$(CORNER),$(CORE_THREADS))
+$(B0_DIR)/fsc_core.lef: $(B0_DIR)/fsc_core_slow.lib
+
+b0-signoff: $(B0_DIR)/6_final.gds
+	signoff run signoff/fsc_core-b0.toml -j 4 --out build/signoff/core-b0
