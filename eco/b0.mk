@@ -9,7 +9,7 @@ B0_COPIED := rtl model tb tests sim
 B0_NEW_RTL := $(patsubst b/%,%,$(filter b/rtl/%,$(shell sed -n 's/^+++ //p' eco/b0/rtl.patch)))
 B0_CORE_RTL := $(sort $(addprefix $(B0_SRC)/,$(CORE_RTL) $(B0_NEW_RTL)))
 
-.PHONY: b0-src b0-synth b0-eco b0-gds b0-views b0-signoff
+.PHONY: b0-src b0-synth b0-eco b0-gds b0-views b0-signoff b0-scan-shift
 
 b0-src: build/b0/src.stamp
 b0-synth: $(B0_DIR)/synth.v
@@ -105,3 +105,10 @@ $(B0_DIR)/fsc_core.lef: $(B0_DIR)/fsc_core_slow.lib
 
 b0-signoff: $(B0_DIR)/6_final.gds
 	signoff run signoff/fsc_core-b0.toml -j 4 --out build/signoff/core-b0
+
+# scan shift through every chain of the B0 core, the new flop's chain one longer
+B0_CHECKS := build/b0/checks
+b0-scan-shift: $(CHECKS)/cells.stamp | $(B0_DIR)/6_final.odb
+	$(call scan_shift,$(B0_CHECKS)/scan_shift,fsc_core_scan_tb,tb/scan/fsc_core_scan_tb.sv $(B0_DIR)/6_final.v,\
+	  --netlist $(B0_DIR)/6_final.v --top fsc_core --chains 4 --clocks clk)
+	@python3 scripts/scan_shift.py check --chains $(B0_CHECKS)/scan_shift/chains.txt --log $(B0_CHECKS)/scan_shift/shift.log
