@@ -1,0 +1,174 @@
+core-eco-1
+==========
+
+The B0 core is A0's routed core (core-flow-5, as rebuilt by ``make core-gds core-views``) with the
+revision's logic brought in by script (``make b0-eco b0-gds b0-views``). The patched RTL is
+resynthesized with A0's script and kept registers, and ``flow/eco/cone.py`` takes from that netlist
+the cells between registers that both netlists hold: the F2I rounding level ``u_scalar.u_f2i_round``,
+the new flag register ``u_status.overflow_q`` and the gates in front of both and of ``sts_word[15]``.
+``flow/eco/edit.tcl`` adds them to the database, places them in free sites with every A0 cell
+locked, and routes them globally. Three rounds were needed before the route was detailed.
+
+Rounds
+------
+
+In the first round the rounding was written as the specification's sum,
+``final_value + (sign ? -up : up)``. Synthesis met its own ideal-clock estimate with 90 ps to spare
+and built the sum as a ripple of 13 full adders. Once placed, the path from ``final_rnd`` to the
+scalar result missed by 460 ps at the slow corner on the global routes. The ripple took 660 ps, the
+``final_rnd`` register stands 70 um east of the others, beside decode, and A0's result select
+(OA332 and NAND2) was not built for a late input.
+
+::
+
+    5_eco_global: corner slow setup -460.5 setup_tns -3383.1 setup_failing 12 hold 33.1 hold_tns 0.0 hold_failing 0
+       1   11.9  164.9  150.9  625.0 v eco_b0__32841_/Y (INVx1_ASAP7_75t_R)
+       1    1.1   80.0   31.9 1515.0 ^ u_scalar.u_f2i_round._072_/SN (FAx1_ASAP7_75t_L)
+
+The RTL patch now forms the step as an XOR of each bit with ``up`` and the AND of the lower bits,
+built in four levels of doubling span. Without ``keep`` on the levels, synthesis folded them into one
+AND chain again (210 ps at its estimate); with it, the F2I stage has 431 ps at the estimate and the
+rounding level 86 cells. Both forms gave the same result as a reference on all 65,536 inputs in both
+rounding modes.
+
+In the second round the F2I paths met, and the flag missed by 20.2 ps. Its set gates had been
+placed between the writeback's and the lanes' registers and the status register, about 100 um
+apart, and each single-drive gate drove a long wire.
+
+::
+
+    5_eco_global: corner slow setup -20.2 setup_tns -20.2 setup_failing 1 hold 37.2 hold_tns 0.0 hold_failing 0
+     Endpoint: u_status.overflow_q$_SDFF_PP0_   Startpoint: u_writeback.vector_pipe_q[7][8]$_SDFF_PP0_
+
+In the third round the global routes are repaired with every A0 cell held by ``set_dont_touch`` and
+the clock tree left alone. Setup repair sized 11 new cells up and added 2 buffers. The first try
+also ran hold repair with A0's margin of 8 ps, which met no failing end but padded 881 A0 ends
+that meet hold narrowly with 517 delay cells. Hold repair now runs only where hold fails, and did
+not run.
+
+::
+
+    5_eco_repaired: corner slow setup 40.7 setup_tns 0.0 setup_failing 0 hold 37.3 hold_tns 0.0 hold_failing 0
+    5_eco_repaired: corner fast setup 299.2 setup_tns 0.0 setup_failing 0 hold 11.6 hold_tns 0.0 hold_failing 0
+    eco: 134 cells added, 2 removed, 0 resized, 0 moved
+    route: 0 rule markers, 0 antenna violations
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+   * - rounding level ``u_scalar.u_f2i_round``
+     - 86
+   * - inverters giving the rounding level its inputs from the registers' QN
+     - 21
+   * - inverters giving A0's result select the complement of each rounded bit
+     - 16
+   * - flag register (scan flop ``SDFHx1``)
+     - 1
+   * - gates of the flag's set, clear and reset, and the ``sts_word[15]`` driver
+     - 8
+   * - buffers of setup repair
+     - 2
+   * - added
+     - 134
+   * - removed (the buffer and tie cell that held ``sts_word[15]`` low)
+     - 2
+   * - moved, resized
+     - 0
+
+The flag register is clocked from ``clknet_leaf_89_clk``, which clocks most of the status register,
+takes its scan enable from the status register's ``net167``, and joins the chain behind
+``u_status.count_q[7]``, 0.5 um away, which is one flop longer. The shift simulation passed on all
+four chains (``make b0-scan-shift``: 7,100 flops, 0 mismatches). 301 nets were rerouted.
+
+Timing
+------
+
+Paths through the changed logic, from ``flow/eco/paths.tcl`` on each routed core with its own
+extracted parasitics, both corners in one session (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup SS A0
+     - Setup SS B0
+     - Setup FF B0
+     - Hold SS B0
+     - Hold FF A0
+     - Hold FF B0
+   * - F2I final stage into the scalar result
+     - 544.3
+     - 156.4
+     - 566.0
+     - 168.9
+     - 41.4
+     - 72.5
+   * - into the flag
+     -
+     - 203.1
+     - 573.8
+     - 67.3
+     -
+     - 24.0
+   * - out of the flag (``sts_word[15]``, scan)
+     -
+     - 198.9
+     - 347.7
+     - 75.6
+     -
+     - 27.6
+   * - into the sticky status bits
+     - 335.1
+     - 279.2
+     - 603.2
+     - 62.7
+     - 22.1
+     - 22.1
+
+The worst F2I path of B0 starts at ``final_rnd``, whose wire from decode remains. The sticky bits
+lose 56 ps because the reset register's output also drives the flag's reset inverter.
+
+.. list-table:: The whole core (ps)
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - setup SS, final report
+     - 50.3
+     - 50.3
+   * - hold FF, final report
+     - 8.9
+     - 8.7
+   * - setup SS, sign-off (core-signoff-5, core-b0-2)
+     - 56.1
+     - 56.1
+   * - hold FF, sign-off
+     - 8.8
+     - 8.6
+   * - placed cells
+     - 30,448
+     - 30,580
+   * - utilisation
+     - 47.98%
+     - 48.05%
+
+Sign-off run core-b0-2 (``--only`` placement, macros, grid, routing, antenna, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, size, equiv, rtl, structure,
+crossings, frozen, goals) passed all 19 checks that ran, with antenna N/A. It proved the routed
+netlist equal to the B0 synthesis and to the B0 RTL, found ports, pins, pin order, outline,
+placement and clock tree unchanged but for the three listed cells, and measured
+``eco_cells`` = 134 of the 300 allowed.
+
+Not checked here
+----------------
+
+The run used a local copy of the design file with A0's bench, so the bench, coverage, mutants,
+gate simulation, power and IR checks did not run. The B0 bench and design file are written
+separately. The rounding was checked by a reference on every input of the scalar unit, outside the
+project's benches.
