@@ -163,7 +163,9 @@ parasitics, slack, clocks, electrical, sdc, constrained, exceptions, size, equiv
 crossings, frozen, goals) passed all 19 checks that ran, with antenna N/A. It proved the routed
 netlist equal to the B0 synthesis and to the B0 RTL, found ports, pins, pin order, outline,
 placement and clock tree unchanged but for the three listed cells, and measured
-``eco_cells`` = 134 of the 300 allowed.
+``eco_cells`` = 134 of the 300 allowed. Run core-b0-3 (``--only`` drc, lvs, lock, rebuilt, levels,
+faults) passed DRC on the B0 stream, on the 36 of 169 windows that the deck drew, and the traced LVS;
+the other four had nothing to judge.
 
 Not checked here
 ----------------
