@@ -167,10 +167,33 @@ placement and clock tree unchanged but for the three listed cells, and measured
 faults) passed DRC on the B0 stream, on the 36 of 169 windows that the deck drew, and the traced LVS;
 the other four had nothing to judge.
 
+Whole run
+---------
+
+Run core-b0-5 is the whole sign-off of the B0 core (``--record``), with the B0 model, bench and design
+files of commit ``2313882`` applied by ``make b0-src``. It gave SIGNOFF PASS: 28 checks passed, and
+lock, antenna, rebuilt, levels, faults and record had nothing to judge (record wrote 15 figures to
+``runs/signoff.csv`` under ``fsc_core-b0``).
+
+::
+
+    PASS  bench        14 of 14 items passed, 956 s
+    PASS  gatesim      22 of 22 items passed, 1483 s
+    PASS  mutants      2 of 2 items passed, 1696 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS fsc_core-b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+All eleven bench runs pass on the B0 RTL, among them ``b0_round``, ``b0_flag`` and ``b0_reset``, and
+on the synthesized and the routed netlist from three random starts and from all ones. Coverage is
+99.4% of lines and 98.6% of branches, and the mutation check caught 28 of 30 and all 20 in control
+logic. The workload draws 54.2 mW at TT, with a static drop of 0.73% on VDD and 0.70% on VSS.
+Setup is 56.1 ps at SS and hold 8.6 ps at FF, as in core-b0-2.
+
+Run core-b0-4, the whole run less the bench and its checks with A0's bench, passed the same 22
+checks and failed only record, which had no ``fsc_core-b0`` figures before core-b0-5.
+
 Not checked here
 ----------------
 
-The run used a local copy of the design file with A0's bench, so the bench, coverage, mutants,
-gate simulation, power and IR checks did not run. The B0 bench and design file are written
-separately. The rounding was checked by a reference on every input of the scalar unit, outside the
-project's benches.
+The rounding was also checked by a reference on every input of the scalar unit, outside the
+project's benches. The top of B0, which takes this core's abstract, views and GDS, was not built.

@@ -35,3 +35,5 @@ top-signoff-5,2026-12-20,eb76ed9,fsc_top,sign-off (whole),0.0286,0.0,0.0082,0,0,
 core-eco-1,2026-12-20,8b29a85,fsc_core,6_final (ECO on A0's routed core),0.0503,0.0,0.0087,0,0,7791,30580,B0 by script: 134 cells added and 2 removed with none moved or resized; rounds: ripple rounding -460 ps and flag set -20 ps at global route; repaired on new cells only
 core-b0-2,2026-12-20,8b29a85,fsc_core,sign-off (--only 19 layout timing and logic checks and goals),0.0561,0.0,0.0086,0,0,7791,30580,19 passed (antenna N/A); equiv and rtl prove B0; frozen keeps ports pins pin order outline placement and clock tree; eco_cells 134 of 300; A0 bench
 core-b0-3,2026-12-20,5e79161,fsc_core,sign-off (--only drc lvs lock rebuilt levels faults),,,,,0,,,DRC (36 of 169 windows) and traced LVS pass on the B0 stream; lock rebuilt levels and faults N/A
+core-b0-4,2026-12-20,02b38db,fsc_core,sign-off (whole less bench coverage mutants gatesim power and ir),0.0561,0.0,0.0086,0,0,7791,30580,22 passed; failed only record (no fsc_core-b0 row yet); run before the B0 bench files were on their branch
+core-b0-5,2026-12-20,02b38db,fsc_core,sign-off (whole; --record),0.0561,0.0,0.0086,0,0,7791,30580,SIGNOFF PASS (28 checks; lock antenna rebuilt levels faults record N/A) with the B0 bench of 2313882; coverage 99.4% lines 98.6% branches; mutants 28 of 30; eco_cells 134

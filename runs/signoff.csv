@@ -13,6 +13,21 @@ fsc_core,setup_slack_ns,0.05612
 fsc_core,synth_cells,26035
 fsc_core,timed_endpoints,30548
 fsc_core,wire_length_um,223041
+fsc_core-b0,bench_cycles,3672
+fsc_core-b0,bench_issue_permille,1000
+fsc_core-b0,cell_area_um2,4951.18
+fsc_core-b0,core_area_um2,16213.4
+fsc_core-b0,die_area_um2,16768.2
+fsc_core-b0,eco_cells,134
+fsc_core-b0,excepted_endpoints,0
+fsc_core-b0,exceptions,1
+fsc_core-b0,hold_slack_ns,0.008577
+fsc_core-b0,period_ns,1
+fsc_core-b0,power_mw,54.179
+fsc_core-b0,setup_slack_ns,0.056115
+fsc_core-b0,synth_cells,26153
+fsc_core-b0,timed_endpoints,30554
+fsc_core-b0,wire_length_um,224507
 fsc_top,bench_cycles,4973
 fsc_top,bench_issue_permille,1000
 fsc_top,bench_window_end_ns,2413
