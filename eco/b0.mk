@@ -1,5 +1,4 @@
-# Revision B0: the patched sources, their synthesis, and the ECO on A0's routed core. A0's build in
-# $(CORE_DIR) is only read here, by path or as an order-only prerequisite, and never rebuilt.
+# A0's build in $(CORE_DIR) is read here by path alone, so that no B0 target can rebuild it.
 B0_SRC := build/b0/src
 B0_DIR := build/fsc_core_b0
 B0_PATCHES := eco/b0/rtl.patch eco/b0/model.patch eco/b0/bench.patch
