@@ -478,3 +478,6 @@ signoff: handoff
 	$(MAKE) --no-print-directory top-flat || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
 	exit $$status
+
+# revision B0
+include eco/b0.mk

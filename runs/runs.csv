@@ -36,3 +36,8 @@ b0-bench-1,2026-12-20,2313882,both,sign-off --only lock design bench coverage mu
 handoff-sdc-1,2026-12-20,785c1b0,both,stand-alone SDC check (make handoff-sdc),,,,,,,,PASS: 24 of 24 figures within 5 ps of core-slack and top-slack (at most 3.8 ps off) on the SPEF extracted as the sign-off extracts and the sign-off's Liberty; first round at 22a5a9e failed 6 on the router's SPEF and the kit Liberty; kit Liberty alone gives 15.5 ps more core shift hold at SS; bad case rejected
 mutants-2-core,2026-12-20,9733535,fsc_core,sign-off --only lock design bench coverage mutants,,,,,,,,bench 8 of 8 runs pass with reset values held after every rst_n; coverage 99.4% lines 98.6% branches; mutants 28 of 30 (20 of 20 control); survivors 14 and 26 change nothing a port or register shows; lock N/A in the worktree
 mutants-2-top,2026-12-20,bf15dca,fsc_top,sign-off --only lock design bench coverage mutants,,,,,,,,bench 12 of 12 runs pass with busy falling exactly eight cycles after the last color; coverage 99.5% lines 99.1% branches; mutants 30 of 30 (20 of 20 control); lock N/A in the worktree
+core-eco-1,2026-12-20,8b29a85,fsc_core,6_final (ECO on A0's routed core),0.0503,0.0,0.0087,0,0,7791,30580,B0 by script: 134 cells added and 2 removed with none moved or resized; rounds: ripple rounding -460 ps and flag set -20 ps at global route; repaired on new cells only
+core-b0-2,2026-12-20,8b29a85,fsc_core,sign-off (--only 19 layout timing and logic checks and goals),0.0561,0.0,0.0086,0,0,7791,30580,19 passed (antenna N/A); equiv and rtl prove B0; frozen keeps ports pins pin order outline placement and clock tree; eco_cells 134 of 300; A0 bench
+core-b0-3,2026-12-20,5e79161,fsc_core,sign-off (--only drc lvs lock rebuilt levels faults),,,,,0,,,DRC (36 of 169 windows) and traced LVS pass on the B0 stream; lock rebuilt levels and faults N/A
+core-b0-4,2026-12-20,02b38db,fsc_core,sign-off (whole less bench coverage mutants gatesim power and ir),0.0561,0.0,0.0086,0,0,7791,30580,22 passed; failed only record (no fsc_core-b0 row yet); run before the B0 bench files were on their branch
+core-b0-5,2026-12-20,02b38db,fsc_core,sign-off (whole; --record),0.0561,0.0,0.0086,0,0,7791,30580,SIGNOFF PASS (28 checks; lock antenna rebuilt levels faults record N/A) with the B0 bench of 2313882; coverage 99.4% lines 98.6% branches; mutants 28 of 30; eco_cells 134
