@@ -263,19 +263,21 @@ $(TOP_HANDOFF_SPEF): $(TOP_DIR)/6_final.stamp $(CORE_DIR)/views.stamp flow/hando
 HANDOFF := build/handoff
 # $(call hand_off,level,level_dir,sdc_dir,spef)
 define hand_off
-	@mkdir -p $(HANDOFF)/$(1)
-	@cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	@cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
-	@cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	@cp $(4) $(HANDOFF)/$(1)/$(1).spef
-	@cp $(foreach mode,$(MODES),$(3)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
+	@mkdir -p $(HANDOFF)/$(5)/$(1)
+	@cp $(2)/6_final.gds $(HANDOFF)/$(5)/$(1)/$(1).gds
+	@cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(5)/$(1)/
+	@cp $(2)/6_final.v $(HANDOFF)/$(5)/$(1)/$(1).v
+	@cp $(4) $(HANDOFF)/$(5)/$(1)/$(1).spef
+	@cp $(foreach mode,$(MODES),$(3)/$(1)_$(mode).sdc) $(HANDOFF)/$(5)/$(1)/
 endef
 
-handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-spef
+handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-spef b0-handoff-views
 	@rm -rf $(HANDOFF)
-	$(call hand_off,fsc_core,$(CORE_DIR),$(CORE_SDC_DIR),$(CORE_HANDOFF_SPEF))
-	$(call hand_off,fsc_top,$(TOP_DIR),$(TOP_SDC_DIR),$(TOP_HANDOFF_SPEF))
-	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+	$(call hand_off,fsc_core,$(CORE_DIR),$(CORE_SDC_DIR),$(CORE_HANDOFF_SPEF),A0)
+	$(call hand_off,fsc_top,$(TOP_DIR),$(TOP_SDC_DIR),$(TOP_HANDOFF_SPEF),A0)
+	$(call hand_off,fsc_core,$(B0_DIR),$(B0_DIR),$(B0_DIR)/fsc_core.spef,B0)
+	$(call hand_off,fsc_top,$(B0_TOP_DIR),$(B0_TOP_DIR),$(B0_TOP_DIR)/fsc_top.spef,B0)
+	@cd $(HANDOFF) && sha256sum */*/* > SHA256SUMS && cat SHA256SUMS
 
 # flat timing of the cluster, from the final netlists and parasitics of both levels
 FLAT_TIMING := LEVEL=fsc_top RESULTS=$(TOP_DIR) TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef \
@@ -468,16 +470,21 @@ handoff-sdc-bad:
 	$(call expect_rejection,$(call handoff_sdc_bad,func_bad),$(CHECKS)/handoff_sdc/bad/bad.txt,\
 	  $(HANDOFF_SDC_BAD)/expected_failures.txt,s|^FAIL  ([A-Za-z0-9_/]+):.*|\1|p)
 
-# whole sign-off: every level from its sources to GDS and its hand-off views, the sign-off command on each level, then the
-# project's own checks; every step runs, and the target fails at the end if any step failed
+# whole sign-off: A0 and B0 of every level from their sources to GDS and hand-off views, the sign-off
+# command on each, then the project's own checks; every step runs, and the target fails at the end if
+# any step failed
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
 	signoff run signoff/fsc_core.toml --out build/signoff/fsc_core || status=1; \
 	signoff run signoff/fsc_top.toml --out build/signoff/fsc_top || status=1; \
+	signoff run signoff/fsc_core-b0.toml --out build/signoff/fsc_core-b0 || status=1; \
+	signoff run signoff/fsc_top-b0.toml --out build/signoff/fsc_top-b0 || status=1; \
 	$(MAKE) --no-print-directory top-flat || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory b0-top-flat || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-bad b0-checks || status=1; \
 	exit $$status
 
 # revision B0
 include eco/b0.mk
+include eco/b0_top.mk
