@@ -224,10 +224,18 @@ yet.
 Hand-off views
 --------------
 
-Revisions A0 and B0 are both delivered. B0 keeps A0's pins, SRAMs and clock
-tree, so its abstract and floorplan are the same, and its logic differs in the
-F2I rounding and the ``fp16_overflow`` status bit. Each level is handed over
-with the views below, built from the repository by make.
+Revisions A0 and B0 are both delivered. A0 is the design as its RTL was frozen.
+B0 is A0's routed layout with two functional changes made by script: F2I rounds
+to nearest even when the instruction's ``rnd`` bit is 1, and bit 15 of each
+core's status word becomes the sticky ``fp16_overflow`` flag, read and cleared
+through ``STATUS<n>``. The interface document (Revision B0) gives both at the
+pins and registers. B0 keeps A0's ports, pins, SRAMs, outline, placement and
+clock tree, so its abstracts equal A0's. Each core of B0 holds 134 more cells
+and one more flop, which lengthens one of its scan chains by one. The top of B0
+is A0's top with the B0 core in each of the eight places.
+
+Each level of each revision is handed over with the views below, built from the
+repository by make.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +258,8 @@ with the views below, built from the repository by make.
      - Verilog of the top's own cells, with the cores as instances
      - Verilog of one core, with the SRAMs as instances
    * - SPEF
-     - parasitics of the top's own nets, at the slow and fast corners
-     - parasitics of one core, at the slow and fast corners
+     - parasitics of the top's own nets, one file for every corner
+     - parasitics of one core, one file for every corner
    * - SDC
      - one stand-alone file for each of ``func`` and ``shift``, with the
        south-edge delays
@@ -263,8 +271,12 @@ at every corner, and their timing views are estimates for the paths through the
 macros. A flat timing run reads the top's netlist and SPEF with the core's
 netlist and SPEF for each of the eight instances.
 
-``make handoff`` gathers the views of both levels in ``build/handoff/<level>/``
-with a list of their checksums.
+``make handoff`` gathers the views in ``build/handoff/A0/<level>/`` and
+``build/handoff/B0/<level>/`` with a list of their checksums. Each set is
+signed off by its own sign-off configuration: ``signoff/fsc_core.toml`` and
+``signoff/fsc_top.toml`` for A0, ``signoff/fsc_core-b0.toml`` and
+``signoff/fsc_top-b0.toml`` for B0. The runs that signed each off are named in
+the README.
 
 Hand-off constraints
 --------------------
