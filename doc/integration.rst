@@ -284,7 +284,7 @@ Hand-off constraints
 The project's own constraints, ``constraints/fsc_core.sdc`` and
 ``constraints/fsc_top.sdc``, take their mode from the variable
 ``SIGNOFF_MODE`` and derive the port delays from the layout's clock tree
-through a helper of the sign-off, so another timer cannot read them. Each level
+through a procedure that the sign-off provides, so another timer cannot read them. Each level
 is therefore handed over with one stand-alone file for each mode,
 ``<level>_func.sdc`` and ``<level>_shift.sdc``, which ``make core-sdc`` and
 ``make top-sdc`` write from the routed database. The project's file is read in
