@@ -192,6 +192,26 @@ Setup is 56.1 ps at SS and hold 8.6 ps at FF, as in core-b0-2.
 Run core-b0-4, the whole run less the bench and its checks with A0's bench, passed the same 22
 checks and failed only record, which had no ``fsc_core-b0`` figures before core-b0-5.
 
+Fourth round: a buffer at the flag's pin
+----------------------------------------
+
+The top of B0 failed the electrical check on the new output in run top-b0-1 (``--only``, top at
+``40dd5ab``). The flag's port was driven by the ECO's inverter among the status logic, which also
+feeds the flag's hold gate, and at the top the wire continues up the spine to the register map::
+
+    fail slew/func/SS: 4 pins over; worst _29060_/A 0.3403 ns (at most 0.32), u_core0/sts_word[15] 0.3392 ns (at most 0.32)
+
+``flow/eco/edit.tcl`` now gives each new output a ``BUFx4_ASAP7_75t_R`` of its own, placed at the pin
+before the other new cells gather, while the inverter keeps the inner net. The round adds one cell::
+
+    eco: 135 cells added, 2 removed, 0 resized, 0 moved
+    6_final: corner slow setup 50.3 ... hold 19.1
+    6_final: corner fast setup 326.2 ... hold 8.8
+    route: 0 rule markers, 0 antenna violations
+
+Runs core-b0-2 to core-b0-5 above were made on the third round (134 cells), and the B0 core is signed
+off again on the fourth.
+
 Not checked here
 ----------------
 

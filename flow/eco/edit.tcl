@@ -180,6 +180,22 @@ proc eco_move_loads {register pin reference} {
 }
 
 source $::env(CELLS)
+
+# The flag leaves the core through a buffer of its own at the pin, because at the top its wire runs to
+# the register map and a gate placed among the status logic cannot drive both wires within the slew limit.
+set port_buffers {}
+foreach port {sts_word[15]} {
+  set bterm [$block findBTerm $port]
+  set inner [$bterm getNet]
+  set outer [odb::dbNet_create $block "eco_b0_[string map {[ _ ] {}} $port]_pin"]
+  $bterm disconnect
+  $bterm connect $outer
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "eco_b0_[string map {[ _ ] {}} $port]_buffer"]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $outer
+  lappend new_cells $buffer
+  dict set port_buffers $buffer $bterm
+}
 puts "eco: [llength $new_cells] cells added, [llength $removed_cells] removed ([join $removed_cells {, }])"
 
 # power pins, and the new registers on the clock leaf and scan enable of their own module's registers
@@ -262,6 +278,12 @@ foreach flop $clocked {
   set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
   dict set places $flop [list $x $y]
   lappend anchored $flop
+}
+
+dict for {buffer bterm} $port_buffers {
+  set box [$bterm getBBox]
+  dict set places $buffer [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend anchored $buffer
 }
 
 for {set round 0} {$round < 100} {incr round} {
