@@ -41,4 +41,4 @@ core-b0-2,2026-12-20,8b29a85,fsc_core,sign-off (--only 19 layout timing and logi
 core-b0-3,2026-12-20,5e79161,fsc_core,sign-off (--only drc lvs lock rebuilt levels faults),,,,,0,,,DRC (36 of 169 windows) and traced LVS pass on the B0 stream; lock rebuilt levels and faults N/A
 core-b0-4,2026-12-20,02b38db,fsc_core,sign-off (whole less bench coverage mutants gatesim power and ir),0.0561,0.0,0.0086,0,0,7791,30580,22 passed; failed only record (no fsc_core-b0 row yet); run before the B0 bench files were on their branch
 core-b0-5,2026-12-20,02b38db,fsc_core,sign-off (whole; --record),0.0561,0.0,0.0086,0,0,7791,30580,SIGNOFF PASS (28 checks; lock antenna rebuilt levels faults record N/A) with the B0 bench of 2313882; coverage 99.4% lines 98.6% branches; mutants 28 of 30; eco_cells 134
-signoff-a0-1,2026-12-20,7b046b3,both,make signoff (clean clone; A0),0.0286,0.0,0.0082,0,0,165582,36415,rc 0 in 4378 s; SIGNOFF PASS fsc_core (29 passed) and fsc_top (30 passed); flat timing met with skew at most 17.7 ps; every own check passes and every failing case is rejected; GDS netlists router SPEF and views byte-identical to core-signoff-5 and top-signoff-5
+signoff-a0-1,2026-12-20,7b046b3,both,make signoff (clean clone; A0),0.0286,0.0,0.0082,0,0,140082,36415,rc 0 in 4378 s; SIGNOFF PASS fsc_core (29 passed) and fsc_top (30 passed); flat timing met with skew at most 17.7 ps; every own check passes and every failing case is rejected; GDS netlists router SPEF and views byte-identical to core-signoff-5 and top-signoff-5
