@@ -186,10 +186,12 @@ source $::env(CELLS)
 set port_buffers {}
 foreach port {sts_word[15]} {
   set bterm [$block findBTerm $port]
-  set inner [$bterm getNet]
-  set outer [odb::dbNet_create $block "eco_b0_[string map {[ _ ] {}} $port]_pin"]
-  $bterm disconnect
-  $bterm connect $outer
+  set outer [$bterm getNet]
+  set inner [odb::dbNet_create $block "eco_b0_[string map {[ _ ] {}} $port]_flag"]
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "eco_b0_[string map {[ _ ] {}} $port]_buffer"]
   [$buffer findITerm A] connect $inner
   [$buffer findITerm Y] connect $outer
