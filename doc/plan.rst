@@ -906,7 +906,9 @@ gates: the new cells are placed in free sites next to the scalar unit's final
 stage and the status register, where the core's 48% utilization leaves about
 half of each row free. The new flop takes the clock from the leaf buffer that
 drives the status register's flops and joins the scan chain that passes
-nearest, which becomes one flop longer.
+nearest, which becomes one flop longer. The flag leaves the core through a
+buffer of its own placed at the ``sts_word[15]`` pin, because at the top the
+pin's wire runs on to the register map.
 
 At most 300 cells per core are added or moved. New flops join existing clock
 leaves and scan chains, and the SRAMs, pins and clock tree stay as they are.

@@ -6,40 +6,44 @@ runs 32 fragment threads and pairs every FP16 vec4 operation with a scalar opera
 (`fsc_core`, six SRAMs) is hardened once and placed eight times in the top (`fsc_top`), which holds
 dispatch, texture arbitration and return, color merge, program load and the APB registers.
 
-<img src="doc/images/fsc_top.png" alt="fsc_top layout" width="180"> <img src="doc/images/fsc_core.png" alt="fsc_core layout" width="180">
+<img src="doc/images/fsc_top.png" alt="fsc_top layout" width="180">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, instruction word and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
 and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Status: both levels signed off (SIGNOFF PASS).** The RTL is frozen at `f2dbf94` (A0). Both levels are built from this
-repository to GDS and judged by whole sign-off runs on the design of `cd2fbc4`: core-signoff-5 (`fsc_core`, at `cd2fbc4`) and
-top-signoff-5 (`fsc_top`, at `eb76ed9`, which changes only run records). Figures below come from those runs unless the table names another.
+**Status: revision A0 signed off at both levels; revision B0 in sign-off.** A0's RTL is frozen at
+`f2dbf94`. One `make signoff` from a clean clone of `7b046b3` (run signoff-a0-1) rebuilt both levels
+to GDS and hand-off views, gave SIGNOFF PASS for `fsc_core` and `fsc_top`, and passed every one of
+the project's own checks. B0, the two functional changes made by script on A0's routed databases,
+is built by make from the same checkout; its sign-off status is given below. Release 1.0 is not yet
+declared. The A0 figures below come from signoff-a0-1, at `7b046b3`.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; TNS 0 in every mode and corner | core-signoff-5, top-signoff-5 |
-| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | core-signoff-5, top-signoff-5 |
-| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF, with each core's extracted parasitics | top-flow-3 |
-| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | top-flow-3 |
-| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | bench `test=workload`, core-signoff-5, top-signoff-5 |
-| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | core-signoff-5 |
-| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed with the tree and repair cells | core-signoff-5 |
-| cells of the top | about 12,000 | 24,815 logic cells (the lock plans 24,000); 233,039 over both levels | top-signoff-5 |
-| core utilisation | 48%, cells, taps and macros over the core | 47.98% | core-signoff-5 |
-| core outline | near square | 127.224 x 127.440 um core, 129.384 x 129.600 um die (derived in the specification, Final outlines) | core-signoff-5 |
-| die | two columns of four, channels at most 12 um, spine 30 to 40 um | 294.84 x 561.60 um, channels 10.8 um, spine 36.07 um, south strip 10.8 um | top-signoff-5 |
-| routing layers | core M1 to M5, top to M7 | as specified | core-signoff-5, top-signoff-5 |
-| global-route overflow | none | 0 at both levels | core-flow-5, top-flow-3 |
-| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis) | core-flow-5, top-flow-3 |
-| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core-signoff-5, top-signoff-5 |
-| F2I final-stage reserve (revision B0) | at least 250 ps at SS | 544.3 ps; all 27 kept registers present | `make f2i-reserve` on core-flow-5 |
-| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | `make checks` on core-flow-5 and top-flow-3 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; lvs passes | core-signoff-5, top-signoff-5 |
-| coverage | 90% of lines and branches | core 99.2% / 98.4%, top 99.5% / 99.1% | core-signoff-5, top-signoff-5 |
-| power | | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core-signoff-5, top-signoff-5 |
+| target | specification | A0 | B0 | runs |
+|---|---|---|---|---|
+| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | B0_SETUP | signoff-a0-1; B0_RUNS |
+| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | B0_HOLD | signoff-a0-1; B0_RUNS |
+| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | signoff-a0-1; b0-checks-1 |
+| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | signoff-a0-1; b0-checks-1 |
+| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | signoff-a0-1; B0_RUNS |
+| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | signoff-a0-1; B0_RUNS |
+| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | B0_CELLS | signoff-a0-1; B0_RUNS |
+| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top | signoff-a0-1 |
+| core utilisation | 48%, cells, taps and macros over the core | 47.98% | B0_UTIL | signoff-a0-1; B0_RUNS |
+| outline | core die at most 16,800 um², top die at most 165,600 um² | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | signoff-a0-1; B0_RUNS |
+| routing layers | core M1 to M5, top to M7 | as specified | as specified | signoff-a0-1; B0_RUNS |
+| global-route overflow | none | 0 at both levels | 0 (incremental route of the ECO) | core-flow-5, top-flow-3; core-eco-1 |
+| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | core-flow-5, top-flow-3; b0-checks-1 |
+| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | B0_IR | signoff-a0-1; B0_RUNS |
+| F2I final stage | A0: at least 250 ps of setup reserve at SS | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | signoff-a0-1; b0-checks-1 |
+| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | B0_ECO | core-eco-1; B0_RUNS |
+| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | signoff-a0-1; b0-checks-1 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | B0_DRC | signoff-a0-1; B0_RUNS |
+| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | B0_COV | signoff-a0-1; B0_RUNS |
+| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | B0_MUT | signoff-a0-1; B0_RUNS |
+| power | | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | B0_POWER | signoff-a0-1; B0_RUNS |
 
 Figures come from the runs named in the table, recorded in [runs/runs.csv](runs/runs.csv) with a
 record of each run in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views, so
@@ -48,27 +52,39 @@ those figures are estimates.
 ## Closed and open
 
 Closed:
-- specification, interface, review table (DR-01 to DR-17) and integration notes (`doc/`);
-- reference model, RTL of both levels at full size, frozen at `f2dbf94`; benches of both levels (12 top runs, 8 core runs), arithmetic unit benches and model tests;
-- constraints of both modes, synthesis, floorplan, grid, placement with scan, clock tree, routing and GDS of both levels, and the hand-off views of both (`make handoff`), which a clean clone rebuilds byte for byte in about 7 minutes (handoff-1);
-- whole sign-off of both levels: SIGNOFF PASS for `fsc_core` (core-signoff-5) and `fsc_top` (top-signoff-5), and CI (`.ci/run`) from a clean clone at `d6c0464`: 24 passed, 0 failed;
-- the project's own checks: scan shift through every chain, four-state outputs after reset, F2I reserve and the kept B0 registers, floorplan and scan targets, SLVT share, flat timing with the spine-to-core skew.
+- specification, interface, review table (DR-01 to DR-17) and integration notes (`doc/`), with the
+  B0 behaviour settled before its patch was written;
+- reference model, RTL of both levels at full size, frozen at `f2dbf94`; benches of both levels
+  (12 top runs, 8 core runs), arithmetic unit benches and model tests;
+- constraints of both modes, synthesis, floorplan, grid, placement with scan, clock tree, routing
+  and GDS of both levels, and the hand-off sets (`make handoff`): GDS, abstract, three timing views,
+  netlist, parasitics extracted as the sign-off extracts them, and stand-alone constraints of each
+  mode, checked against the sign-off's slacks (`make handoff-sdc`);
+- A0 signed off by one `make signoff` from a clean clone (signoff-a0-1), every rebuilt layout,
+  netlist and view byte-identical to the build of core-signoff-5 and top-signoff-5;
+- revision B0: the RTL, model and bench patches in `eco/b0/`, the ECO on A0's routed core
+  (`flow/eco/`, runs/core-eco-1.rst), the B0 top, and B0's own checks (b0-checks-1);
+- CI (`.ci/run`) from a clean clone: CI_RESULT.
 
 Open:
-- two mutants of the core survive its benches, and no test within the interface reaches them: a
-  stuck pop in the program-load link receiver acts only on a third beat that the link never grants,
-  and an inverted reset value of the scalar write's component bit changes a write mask only while
-  that write is disabled (runs/mutants-1.rst); the check passes with 28 of 30;
-- the bench does not measure that `busy` falls exactly eight cycles after the last color;
-- revision B0 (the two functional changes on the routed A0 databases) is not started.
+- B0_OPEN
+- two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
+  only on a transfer without a grant, which the interface forbids and the receiver's RTL asserts
+  against, and an inverted reset value of the scalar write's component bit changes a write mask
+  only while that write is disabled, so no port, register or memory word changes
+  (runs/mutants-2.rst). The check passes with 28 of 30;
+- release 1.0: `signoff run --release` on the four configurations, after one `make signoff` from a
+  clean clone that covers A0 and B0 together.
 
 Known limits of the checks:
 - CI routes only the core; the top's layout, scan shift and flat timing run in `make signoff`.
 - The four-state check cannot see data registers behind clock gates whose enables stay idle; their
   reset behaviour rests on the benches and the random-start netlist runs of gate simulation.
+- A timer that reads the kit's Liberty unchanged reports about 15 ps more `shift` hold slack in the
+  core than the sign-off, because of a condition on the clock gate's arc (integration notes).
 - `texreq_ready` and `color_ready` at the south pins drive the output registers' load enables
   directly, and `color_ready` also feeds the strip's fragment count, the top's worst setup path
-  (+28.6 ps at SS).
+  (+28.6 ps at SS), so their budgets are hard limits.
 
 ## Building
 
@@ -78,14 +94,17 @@ OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 kit under `$FLOW_HOME/plat
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants of both levels, unit benches and model tests, the core through placement and routing, equivalence, early sign-off of both levels, the project's own checks and their failing cases; ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: bench, coverage and mutants of both levels, unit benches and model tests, the core through placement and routing, equivalence, early sign-off of both levels, the project's own checks and their failing cases, and the B0 patches with the patched model's tests and the B0 core's bench; ends with `N passed, N failed` |
 | `make core-place`, `make core-final`, `make core-gds` | the core to global placement, to the routed database, to GDS |
 | `make top-place`, `make top-final`, `make top-gds` | the top likewise, on the core's routed views |
-| `make core-signoff`, `make top-signoff` | the `signoff` command on each level |
-| `make checks` | the project's own checks: scan shift through every chain, four-state outputs after reset, the F2I reserve |
+| `make core-signoff`, `make top-signoff` | the `signoff` command on each level of A0 |
+| `make checks`, `make checks-bad` | the project's own checks on A0: scan shift through every chain, four-state outputs after reset, the F2I reserve, the hand-off constraints against the sign-off's slacks; and each check on its failing case |
 | `make top-flat` | flat timing of both levels at both corners, with the spine-to-core skew of every link |
-| `make core-views`, `make top-views`, `make handoff` | abstracts and timing views of each level, and the hand-off set of both in `build/handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, the `signoff` command and the project's own checks |
+| `make core-views`, `make top-views`, `make core-sdc`, `make top-sdc`, `make core-spef`, `make top-spef` | abstracts, timing views, stand-alone constraints and hand-off parasitics of each level |
+| `make b0-src`, `make b0-eco`, `make b0-gds`, `make b0-views`, `make b0-top-gds`, `make b0-top-views` | revision B0: the patched sources, the ECO on A0's routed core, the B0 core's stream and views, and the B0 top |
+| `make b0-checks`, `make b0-top-flat` | the project's own checks on B0 |
+| `make handoff` | the hand-off sets of A0 and B0 in `build/handoff/A0/` and `build/handoff/B0/`, with their checksums |
+| `make signoff` | A0 and B0 of every level from a clean checkout to GDS and hand-off views, the `signoff` command on the four configurations and the project's own checks |
 
 Build results go to `build/`, which is never committed.
 
@@ -99,8 +118,9 @@ Build results go to `build/`, which is never committed.
 | `tb/` | self-checking benches of `fsc_top` and `fsc_core`, scan and four-state benches |
 | `tests/` | model tests, arithmetic unit benches, generated cases with their generator, failing cases of each own check |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | layout stages (floorplan, grid, placement with scan, clock tree, routing, final), flat timing |
+| `flow/` | layout stages (floorplan, grid, placement with scan, clock tree, routing, final), flat timing, hand-off constraints and parasitics, and the B0 ECO (`flow/eco/`) |
+| `eco/` | revision B0: patches of the RTL, model and benches, its design files and make rules |
 | `tools/` | synthesis script, tool calls, equivalence job, tool versions |
-| `signoff/` | sign-off configuration of each level, locked limits, pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, scan shift, four-state, F2I reserve) |
+| `signoff/` | sign-off configuration of each level and revision, locked limits, pending list |
+| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, scan shift, four-state, F2I reserve, hand-off constraints) |
 | `runs/` | run table and run records |
