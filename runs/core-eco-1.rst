@@ -209,8 +209,53 @@ before the other new cells gather, while the inverter keeps the inner net. The r
     6_final: corner fast setup 326.2 ... hold 8.8
     route: 0 rule markers, 0 antenna violations
 
-Runs core-b0-2 to core-b0-5 above were made on the third round (134 cells), and the B0 core is signed
-off again on the fourth.
+The paths through the changed logic after the fourth round (``flow/eco/paths.tcl``, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup SS, third round
+     - Setup SS, fourth round
+     - Hold FF, third round
+     - Hold FF, fourth round
+   * - F2I final stage into the scalar result
+     - 156.4
+     - 156.4
+     - 72.5
+     - 72.5
+   * - into the flag
+     - 203.1
+     - 212.3
+     - 24.0
+     - 24.0
+   * - out of the flag (``sts_word[15]``, scan)
+     - 198.9
+     - 184.5
+     - 27.6
+     - 28.4
+
+The flag's output now takes the buffer's delay to the pin and still has 184.5 ps at SS against the
+core's half-period budget.
+
+The first build of this round moved the port's bterm to a new net and left the old net, named
+``sts_word[15]``, on the flag's logic. In the written netlist that name is the port's bit, so the
+sign-off's structure check found a loop through the flag's inverter and two drivers on the port. The
+port now keeps its net, the logic moves to ``eco_b0_sts_word_15_flag``, and the check passes.
+
+Runs core-b0-2 to core-b0-5 above were made on the third round (134 cells). The fourth round is
+signed off by the whole run core-b0-6 (``build/signoff/fsc_core-b0``, at ``7f6386c``)::
+
+    PASS  frozen       7 of 7 items passed, 316 s
+            note: placement: frozen.except allows 2 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fsc_core-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with 135 cells added, 2 removed, none moved or resized, 317 nets rerouted, setup +56.1 ps at SS and
+hold +8.7 ps at FF, 54.2 mW and 0.73% of static drop, coverage 99.4% of lines and 98.6% of
+branches, and 28 of 30 mutants (20 of 20 in control).
 
 Not checked here
 ----------------
