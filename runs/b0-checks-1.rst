@@ -4,8 +4,8 @@ b0-checks-1
 The project's own checks on revision B0, on the fourth ECO round of core-eco-1 (135 cells added,
 the flag's pin buffered), built in the working checkout at ``7f6386c`` by ``make b0-gds b0-views
 b0-top-gds b0-top-views`` and checked by ``make -k b0-scan-shift b0-top-scan-shift b0-four-state
-b0-f2i-slack b0-vt b0-top-flat``. The hand-off constraints check of B0 (``b0-handoff-sdc``) needs
-the B0 sign-off runs and is not part of this run.
+b0-f2i-slack b0-vt b0-top-flat``. The hand-off constraints check of B0 (``make b0-handoff-sdc``) ran after the B0
+sign-off runs core-b0-6 and top-b0-3, whose slacks it reads.
 
 Scan shift, with the new flop in core chain 3, one flop longer than in A0::
 
@@ -61,6 +61,13 @@ The largest spine-to-core skew is 17.6 ps in both modes (A0: 17.7 ps), at most 3
    * - spine-to-core skew
      - 17.7 ps
      - 17.6 ps
+
+Hand-off constraints of B0, each stand-alone file in a fresh timing session on the B0 hand-off
+netlist and parasitics, against core-b0-6 and top-b0-3::
+
+    PASS  fsc_core/hold/func/SS: signed off 21.42 ps, stand-alone 23.74 ps, difference +2.32 ps (tolerance 5 ps)
+    12 of 12 figures within 5 ps of the sign-off      (fsc_core)
+    12 of 12 figures within 5 ps of the sign-off      (fsc_top)
 
 An earlier pass of the same checks on the third ECO round (134 cells, no pin buffer) gave the same
 results except the SLVT count (30,580 cells) and a flat hold of 8.7 ps at FF.

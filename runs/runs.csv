@@ -44,3 +44,5 @@ core-b0-5,2026-12-20,02b38db,fsc_core,sign-off (whole; --record),0.0561,0.0,0.00
 signoff-a0-1,2026-12-20,7b046b3,both,make signoff (clean clone; A0),0.0286,0.0,0.0082,0,0,140082,36415,rc 0 in 4378 s; SIGNOFF PASS fsc_core (29 passed) and fsc_top (30 passed); flat timing met with skew at most 17.7 ps; every own check passes and every failing case is rejected; GDS netlists router SPEF and views byte-identical to core-signoff-5 and top-signoff-5
 b0-checks-1,2026-12-20,7f6386c,both,own checks of B0 (make b0-checks less b0-handoff-sdc; b0-top-flat),,,0.0088,,,,30581,scan shift of all 4 core and 33 top chains clean (core chain 3 one flop longer); four-state clean; F2I final stage 156.4 ps at SS; SLVT 2.8%; flat timing met in func and shift with skew at most 17.6 ps
 core-b0-6,2026-12-20,7f6386c,fsc_core,sign-off (whole; B0 fourth ECO round),0.0561,0.0,0.0087,0,0,7791,30581,SIGNOFF PASS (30 passed; antenna rebuilt levels faults N/A); 135 cells added 2 removed 0 moved; frozen and goals pass; record within 2% of the fsc_core-b0 rows
+top-b0-3,2026-12-20,7f6386c,fsc_top,sign-off (whole; B0; --record),0.0286,0.0,0.0082,0,0,140185,36415,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); frozen from A0's final netlist; levels reads core-b0-6; after top-b0-1 (frozen start equal to the final layout; slew on sts_word[15]) and top-b0-2
+b0-handoff-sdc-1,2026-12-20,7f6386c,both,hand-off constraints check of B0 (make b0-handoff-sdc),,,,,,,,PASS: 24 of 24 figures within 5 ps of core-b0-6 and top-b0-3

@@ -45,3 +45,20 @@ fsc_top,setup_slack_ns,0.028558
 fsc_top,synth_cells,24849
 fsc_top,timed_endpoints,45694
 fsc_top,wire_length_um,501447
+fsc_top-b0,bench_cycles,6253
+fsc_top-b0,bench_issue_permille,1000
+fsc_top-b0,bench_window_end_ns,2413
+fsc_top-b0,bench_window_start_ns,1423
+fsc_top-b0,cell_area_um2,5937.03
+fsc_top-b0,core_area_um2,165503
+fsc_top-b0,die_area_um2,165582
+fsc_top-b0,excepted_endpoints,574
+fsc_top-b0,exceptions,9
+fsc_top-b0,hold_slack_ns,0.008152
+fsc_top-b0,max_delays_ns,11
+fsc_top-b0,period_ns,1
+fsc_top-b0,power_mw,440.346
+fsc_top-b0,setup_slack_ns,0.028558
+fsc_top-b0,synth_cells,24849
+fsc_top-b0,timed_endpoints,45694
+fsc_top-b0,wire_length_um,501447
