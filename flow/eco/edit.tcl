@@ -318,17 +318,24 @@ foreach inst $new_cells {
 }
 
 # Only the new cells move into free sites: every other cell is locked while the placer runs.
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] < 0} {
+proc place_around {locked} {
+  set statuses {}
+  foreach inst $locked {
     dict set statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
 }
-detailed_placement
-dict for {inst status} $statuses {
-  $inst setPlacementStatus $status
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0} {
+    lappend start_cells $inst
+  }
 }
+place_around $start_cells
 check_placement
 
 # The new registers join the scan chain of the nearest start register, right behind it.
@@ -378,12 +385,6 @@ report_corners 5_eco_global
 
 # Repairs on the global routes change only the new cells: the start cells are held as they are, and
 # the clock tree with them. The margins are those of the A0 route stage.
-set start_cells {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] < 0} {
-    lappend start_cells $inst
-  }
-}
 set_dont_touch $start_cells
 global_route -start_incremental
 repair_limits 10
@@ -397,14 +398,7 @@ if {$worst_hold < 0} {
   repair_timing -hold -hold_margin -0.1 -hold_missed_only -skip_cell_moves
   set_dont_use $dont_use
 }
-foreach inst $start_cells {
-  dict set statuses $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-dict for {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
+place_around $start_cells
 clear_stale_wires
 global_route -end_incremental
 unset_dont_touch $start_cells
