@@ -472,14 +472,16 @@ handoff-sdc-bad:
 
 # whole sign-off: A0 and B0 of every level from their sources to GDS and hand-off views, the sign-off
 # command on each, then the project's own checks; every step runs, and the target fails at the end if
-# any step failed
+# any step failed. 'make signoff RELEASE=1' applies the release bars to all four configurations.
+RELEASE ?=
+SIGNOFF_ARGS := $(if $(RELEASE),--release)
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
-	signoff run signoff/fsc_core.toml --out build/signoff/fsc_core || status=1; \
-	signoff run signoff/fsc_top.toml --out build/signoff/fsc_top || status=1; \
-	signoff run signoff/fsc_core-b0.toml --out build/signoff/fsc_core-b0 || status=1; \
-	signoff run signoff/fsc_top-b0.toml --out build/signoff/fsc_top-b0 || status=1; \
+	signoff run signoff/fsc_core.toml $(SIGNOFF_ARGS) --out build/signoff/fsc_core || status=1; \
+	signoff run signoff/fsc_top.toml $(SIGNOFF_ARGS) --out build/signoff/fsc_top || status=1; \
+	signoff run signoff/fsc_core-b0.toml $(SIGNOFF_ARGS) --out build/signoff/fsc_core-b0 || status=1; \
+	signoff run signoff/fsc_top-b0.toml $(SIGNOFF_ARGS) --out build/signoff/fsc_top-b0 || status=1; \
 	$(MAKE) --no-print-directory top-flat || status=1; \
 	$(MAKE) --no-print-directory b0-top-flat || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-bad b0-checks || status=1; \

@@ -230,9 +230,11 @@ to nearest even when the instruction's ``rnd`` bit is 1, and bit 15 of each
 core's status word becomes the sticky ``fp16_overflow`` flag, read and cleared
 through ``STATUS<n>``. The interface document (Revision B0) gives both at the
 pins and registers. B0 keeps A0's ports, pins, SRAMs, outline, placement and
-clock tree, so its abstracts equal A0's. Each core of B0 holds 134 more cells
-and one more flop, which lengthens one of its scan chains by one. The top of B0
-is A0's top with the B0 core in each of the eight places.
+clock tree, so its abstracts equal A0's. Each core of B0 has 135 cells that
+A0 lacks and lacks 2 of A0's (the tie cell and buffer of A0's constant
+``sts_word[15]``); one of the new cells is a flop, which lengthens one of the
+core's scan chains by one. The top of B0 is A0's top with the B0 core in each of
+the eight places.
 
 Each level of each revision is handed over with the views below, built from the
 repository by make.

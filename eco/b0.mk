@@ -103,7 +103,7 @@ $(B0_VIEWS): $(B0_DIR)/views.stamp | $(B0_DIR)/6_final.odb
 $(B0_DIR)/fsc_core.lef: $(B0_DIR)/fsc_core_slow.lib
 
 b0-signoff: $(B0_DIR)/6_final.gds
-	signoff run signoff/fsc_core-b0.toml -j 4 --out build/signoff/core-b0
+	signoff run signoff/fsc_core-b0.toml --out build/signoff/fsc_core-b0
 
 # scan shift through every chain of the B0 core, the new flop's chain one longer
 B0_CHECKS := build/b0/checks

@@ -108,7 +108,7 @@ OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 kit under `$FLOW_HOME/plat
 | `make b0-src`, `make b0-eco`, `make b0-gds`, `make b0-views`, `make b0-top-gds`, `make b0-top-views` | revision B0: the patched sources, the ECO on A0's routed core, the B0 core's stream and views, and the B0 top |
 | `make b0-checks`, `make b0-top-flat` | the project's own checks on B0 |
 | `make handoff` | the hand-off sets of A0 and B0 in `build/handoff/A0/` and `build/handoff/B0/`, with their checksums |
-| `make signoff` | A0 and B0 of every level from a clean checkout to GDS and hand-off views, the `signoff` command on the four configurations and the project's own checks |
+| `make signoff` | A0 and B0 of every level from a clean checkout to GDS and hand-off views, the `signoff` command on the four configurations and the project's own checks; `make signoff RELEASE=1` runs the four configurations with the release bars (`--release`) |
 
 Build results go to `build/`, which is never committed.
 
