@@ -277,8 +277,11 @@ netlist and SPEF for each of the eight instances.
 ``build/handoff/B0/<level>/`` with a list of their checksums. Each set is
 signed off by its own sign-off configuration: ``signoff/fsc_core.toml`` and
 ``signoff/fsc_top.toml`` for A0, ``signoff/fsc_core-b0.toml`` and
-``signoff/fsc_top-b0.toml`` for B0. The runs that signed each off are named in
-the README.
+``signoff/fsc_top-b0.toml`` for B0. Release 1.0 is the commit ``1c47e4c``. Its
+run release-1 built both sets from a clean checkout with ``make signoff
+RELEASE=1`` and gave SIGNOFF PASS, with the release bars, for all four
+configurations. ``build/handoff/SHA256SUMS`` lists the checksum of every file of
+both sets, and the record of release-1 keeps that run's list.
 
 Hand-off constraints
 --------------------

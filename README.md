@@ -12,40 +12,38 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, instruction word a
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
 and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Status: revisions A0 and B0 pass sign-off at both levels (SIGNOFF PASS); release 1.0 is not yet
-declared.** A0's RTL is frozen at `f2dbf94`. One `make signoff` from a clean clone of `7b046b3`
-(run signoff-a0-1) rebuilt A0's two levels to GDS and hand-off views, gave SIGNOFF PASS for
-`fsc_core` and `fsc_top`, and passed every one of the project's own checks. B0, the two functional
-changes made by script on A0's routed databases, passed whole sign-off runs of its core (core-b0-6)
-and top (top-b0-3) and its own checks (b0-checks-1), built by make in the working checkout at
-`7f6386c`. The A0 figures below come from signoff-a0-1 at `7b046b3`, the B0 figures from those runs
-at `7f6386c`.
+**Release 1.0, at `1c47e4c`.** Revisions A0 and B0 pass sign-off at both levels. One
+`make signoff RELEASE=1` from a clean clone of `1c47e4c` (run release-1) rebuilt A0 from its sources,
+made B0 by its ECO on A0's routed core, built the hand-off sets of both, gave SIGNOFF PASS with the
+release bars for `fsc_core`, `fsc_top`, `fsc_core-b0` and `fsc_top-b0`, and passed every one of the
+project's own checks on both revisions. Nothing stands on the pending list. A0's RTL is frozen at
+`f2dbf94`. Every figure below comes from release-1 at `1c47e4c` unless its row names another run.
 
 ## Targets and results
 
 | target | specification | A0 | B0 | runs |
 |---|---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | signoff-a0-1; core-b0-6, top-b0-3 |
-| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | signoff-a0-1; core-b0-6, top-b0-3 |
-| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | signoff-a0-1; b0-checks-1 |
-| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | signoff-a0-1; b0-checks-1 |
-| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | signoff-a0-1; core-b0-6, top-b0-3 |
-| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | signoff-a0-1; core-b0-6, top-b0-3 |
-| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added by the ECO) | signoff-a0-1; core-b0-6, top-b0-3 |
-| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top | signoff-a0-1 |
-| core utilisation | 48%, cells, taps and macros over the core | 47.98% | 48.06% | signoff-a0-1; core-b0-6, top-b0-3 |
-| outline | core die at most 16,800 um², top die at most 165,600 um² | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | signoff-a0-1; core-b0-6, top-b0-3 |
-| routing layers | core M1 to M5, top to M7 | as specified | as specified | signoff-a0-1; core-b0-6, top-b0-3 |
-| global-route overflow | none | 0 at both levels | 0 (incremental route of the ECO) | core-flow-5, top-flow-3; core-eco-1 |
-| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | core-flow-5, top-flow-3; b0-checks-1 |
-| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | signoff-a0-1; core-b0-6, top-b0-3 |
-| F2I final stage | A0: at least 250 ps of setup reserve at SS | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | signoff-a0-1; b0-checks-1 |
-| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | core-eco-1; core-b0-6, top-b0-3 |
-| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | signoff-a0-1; b0-checks-1 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | signoff-a0-1; core-b0-6, top-b0-3 |
-| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | signoff-a0-1; core-b0-6, top-b0-3 |
-| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | signoff-a0-1; core-b0-6, top-b0-3 |
-| power | | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.3 mW (estimates, as for A0) | signoff-a0-1; core-b0-6, top-b0-3 |
+| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | release-1 |
+| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | release-1 |
+| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | release-1 |
+| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | release-1 |
+| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | release-1 |
+| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | release-1 |
+| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added and 2 removed by the ECO) | release-1 |
+| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top; 233,991 over both levels | release-1 |
+| core utilisation | 48%, cells, taps and macros over the core | 47.98% | 48.06% | release-1 |
+| outline | core die at most 16,800 um², top die at most 165,600 um² | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | release-1 |
+| routing layers | core M1 to M5, top to M7 | as specified | as specified | release-1 |
+| global-route overflow | none | 0 at both levels | not counted: the ECO's incremental global route reports no overflow; its detailed route ends with 0 markers | release-1 |
+| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | release-1 |
+| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | release-1 |
+| F2I final stage | A0: at least 250 ps of setup reserve at SS | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | release-1 |
+| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | release-1; rounds in core-eco-1 |
+| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | release-1 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | release-1 |
+| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | release-1 |
+| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | release-1 |
+| power | | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.3 mW (estimates, as for A0) | release-1 |
 
 Figures come from the runs named in the table, recorded in [runs/runs.csv](runs/runs.csv) with a
 record of each run in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views, so
@@ -62,23 +60,20 @@ Closed:
   and GDS of both levels, and the hand-off sets (`make handoff`): GDS, abstract, three timing views,
   netlist, parasitics extracted as the sign-off extracts them, and stand-alone constraints of each
   mode, checked against the sign-off's slacks (`make handoff-sdc`);
-- A0 signed off by one `make signoff` from a clean clone (signoff-a0-1), every rebuilt layout,
-  netlist and view byte-identical to the build of core-signoff-5 and top-signoff-5;
 - revision B0: the RTL, model and bench patches in `eco/b0/`, the ECO on A0's routed core
-  (`flow/eco/`, runs/core-eco-1.rst), the B0 top, whole sign-off runs of both levels with SIGNOFF
-  PASS (core-b0-6, top-b0-3), and B0's own checks, its hand-off constraints included (b0-checks-1);
-- CI (`.ci/run`) from a clean clone: 27 passed, 0 failed at `7f6386c`.
+  (`flow/eco/`, runs/core-eco-1.rst), the B0 top, and B0's own checks, its hand-off constraints
+  included;
+- A0 and B0 signed off at both levels by one `make signoff RELEASE=1` from a clean clone
+  (release-1), with the release bars on all four configurations, every hand-off file byte-identical
+  to the working build's, on which signoff-a0-1, core-b0-6 and top-b0-3 had passed;
+- CI (`.ci/run`) from a clean clone: 27 passed, 0 failed at `1c47e4c`.
 
 Open:
-- one `make signoff` from a clean clone that covers A0 and B0 together: its rules are in place, but
-  signoff-a0-1 predates them, and B0's runs were made in the working checkout;
 - two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
   only on a transfer without a grant, which the interface forbids and the receiver's RTL asserts
   against, and an inverted reset value of the scalar write's component bit changes a write mask
   only while that write is disabled, so no port, register or memory word changes
-  (runs/mutants-2.rst). The check passes with 28 of 30;
-- release 1.0: `signoff run --release` on the four configurations, after one `make signoff` from a
-  clean clone that covers A0 and B0 together.
+  (runs/mutants-2.rst). The check passes with 28 of 30.
 
 Known limits of the checks:
 - CI routes only the core; the top's layout, scan shift and flat timing run in `make signoff`.
