@@ -211,8 +211,12 @@ proc finish_route {hold_repair route_options} {
   set_dont_use $::dont_use
   detailed_route -output_drc $::results/reports/5_route.eco_drc.rpt {*}$route_options
 
-  # Every row is filled, taps kept. Each threshold has its own implant, so a gap takes the fill of its
-  # neighbours' threshold.
+  fill_and_check_route
+}
+
+# Every row is filled, taps kept. Each threshold has its own implant, so a gap takes the fill of its
+# neighbours' threshold.
+proc fill_and_check_route {} {
   set fillers {}
   foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
