@@ -18,6 +18,8 @@ made B0 by its ECO on A0's routed core, built the hand-off sets of both, gave SI
 release bars for `fsc_core`, `fsc_top`, `fsc_core-b0` and `fsc_top-b0`, and passed every one of the
 project's own checks on both revisions. Nothing stands on the pending list. A0's RTL is frozen at
 `f2dbf94`. Every figure below comes from release-1 at `1c47e4c` unless its row names another run.
+The one later flow change (`6fee09e`, a shared procedure for the route stage's fill and checks)
+rebuilt both hand-off sets byte for byte (run handoff-2).
 
 ## Targets and results
 
