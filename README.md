@@ -68,7 +68,7 @@ Closed:
 - A0 and B0 signed off at both levels by one `make signoff RELEASE=1` from a clean clone
   (release-1), with the release bars on all four configurations, every hand-off file byte-identical
   to the working build's, on which signoff-a0-1, core-b0-6 and top-b0-3 had passed;
-- CI (`.ci/run`) from a clean clone: 27 passed, 0 failed at `1c47e4c`.
+- CI (`.ci/run`) from a clean clone with an empty HOME: 27 passed, 0 failed at `1c47e4c` and at `5d61049`.
 
 Open:
 - two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
