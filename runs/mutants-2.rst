@@ -132,5 +132,5 @@ the busy counter, so the new phase adds no catch to the top's score.
 Not checked
 -----------
 
-Lock had nothing to compare, since the locked limits were not beside that checkout. Gate simulation was not
-run, so the new phases have not yet run on the netlists. No layout check was run.
+Lock had nothing to compare, since the locked limits were not beside that checkout. Gate simulation
+was not run, so the new phases have not yet run on the netlists. No layout check was run.

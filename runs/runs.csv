@@ -46,5 +46,5 @@ b0-checks-1,2026-12-20,7f6386c,both,own checks of B0 (make b0-checks less b0-han
 core-b0-6,2026-12-20,7f6386c,fsc_core,sign-off (whole; B0 fourth ECO round),0.0561,0.0,0.0087,0,0,7791,30581,SIGNOFF PASS (30 passed; antenna rebuilt levels faults N/A); 135 cells added 2 removed 0 moved; frozen and goals pass; record within 2% of the fsc_core-b0 rows
 top-b0-3,2026-12-20,7f6386c,fsc_top,sign-off (whole; B0; --record),0.0286,0.0,0.0082,0,0,140185,36415,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); frozen from A0's final netlist; levels reads core-b0-6; after top-b0-1 (frozen start equal to the final layout; slew on sts_word[15]) and top-b0-2
 b0-handoff-sdc-1,2026-12-20,7f6386c,both,hand-off constraints check of B0 (make b0-handoff-sdc),,,,,,,,PASS: 24 of 24 figures within 5 ps of core-b0-6 and top-b0-3
-release-1,2026-12-20,1c47e4c,both,make signoff RELEASE=1 (clean clone; A0 and B0),0.0286,0.0,0.0082,0,0,140082,36415,rc 0 in 8031 s; SIGNOFF PASS with the release bars for fsc_core (29 passed) fsc_top (30) fsc_core-b0 (30) and fsc_top-b0 (31); flat timing of A0 and B0 met with skew at most 17.7 ps; every own check of both revisions passes and every failing case is rejected; hand-off sets byte-identical to those judged by signoff-a0-1 core-b0-6 and top-b0-3
+release-1,2026-12-20,1c47e4c,both,make signoff RELEASE=1 (clean clone; A0 and B0),0.0286,0.0,0.0082,0,0,140082,36415,rc 0 in 8031 s; SIGNOFF PASS with the release bars for fsc_core (29 passed) fsc_top (30) fsc_core-b0 (30) and fsc_top-b0 (31); flat timing of A0 and B0 met with skew at most 17.7 ps; every own check of both revisions passes and every failing case is rejected; hand-off sets byte-identical to the working build's (equal SHA256SUMS) on which signoff-a0-1 core-b0-6 and top-b0-3 passed
 handoff-2,2026-12-20,6fee09e,both,make handoff (clean clone; A0 and B0),,,,0,0,,,rc 0 in 760 s; SHA256SUMS of both hand-off sets equal to release-1's after the route-stage fill and checks became one procedure; final DEFs and router SPEF equal
