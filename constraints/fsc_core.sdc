@@ -8,7 +8,15 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode ni {func shift}} {
   error "fsc_core.sdc: unknown mode '$mode'"
 }
-set period [dict get {func 1000 shift 10000} $mode]
+# the functional clock period in ps: 1000 for A0 and B0, and the grade's own for C0
+if {[info exists ::CLK_PERIOD]} {
+  set func_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+  set func_period $::env(CLK_PERIOD)
+} else {
+  set func_period 1000
+}
+set period [dict get [list func $func_period shift 10000] $mode]
 
 # clk
 create_clock -name clk -period $period [get_ports clk]

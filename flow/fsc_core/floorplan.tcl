@@ -74,6 +74,12 @@ set side [expr {max($side, $program_height + $uniform_height + 2 * $halo_y + 2.1
 
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
+
+# A faster grade keeps A0's core, so that its macros and pins land where A0's did and the top keeps
+# its floorplan. Its cells then fill more of the same area.
+if {[info exists ::env(CORE_OUTLINE)]} {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+}
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
