@@ -7,6 +7,8 @@ CORE_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/arith/*.sv rtl/core/*.sv))
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 CORE_DIR ?= build/fsc_core
 TOP_DIR ?= build/fsc_top
+# a grade's own settings, which its synthesis stamps include
+GRADE_FILES ?=
 CORE_KEEP := *final_guard* *final_round* *final_sticky* *final_rnd* status_clr_q[15]* *result_overflow* *scalar_overflow_q*
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl tools/tools.mk
@@ -43,7 +45,7 @@ top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds $(TOP_DIR)/fsc_top.png
 
 # core synthesis
-$(CORE_DIR)/synth.stamp: $(CORE_RTL) constraints/fsc_core.sdc tools/synth.tcl tools/tools.mk
+$(CORE_DIR)/synth.stamp: $(CORE_RTL) constraints/fsc_core.sdc tools/synth.tcl tools/tools.mk $(GRADE_FILES)
 	$(hash_inputs)
 
 $(CORE_DIR)/synth.v: $(CORE_DIR)/synth.stamp
@@ -126,7 +128,8 @@ core-signoff: $(CORE_DIR)/6_final.gds
 	signoff run signoff/fsc_core.toml --out build/signoff/fsc_core
 
 # top synthesis, with the core as a hard block
-$(TOP_DIR)/synth.stamp: $(TOP_RTL) constraints/fsc_top.sdc tools/synth.tcl tools/tools.mk $(CORE_DIR)/views.stamp
+$(TOP_DIR)/synth.stamp: $(TOP_RTL) constraints/fsc_top.sdc tools/synth.tcl tools/tools.mk $(CORE_DIR)/views.stamp \
+  $(GRADE_FILES)
 	$(hash_inputs)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp | $(CORE_DIR)/fsc_core_slow.lib
@@ -258,8 +261,8 @@ $(TOP_HANDOFF_SPEF): $(TOP_DIR)/6_final.stamp $(CORE_DIR)/views.stamp flow/hando
 	@echo "parasitics of fsc_top"
 	$(call extract,$(TOP_DIR)/6_final.def,$@,$(@D)/fsc_top_spef.log,CORE_LEF=$(CORE_DIR)/fsc_core.lef)
 
-# hand-off of both levels: GDS, abstract, timing views, netlist, parasitics and the stand-alone
-# constraints of each mode, with a list of their checksums
+# hand-off of both levels of A0, B0 and C0: GDS, abstract, timing views, netlist, parasitics and the
+# stand-alone constraints of each mode, with a list of their checksums
 HANDOFF := build/handoff
 # $(call hand_off,level,level_dir,sdc_dir,spef)
 define hand_off
@@ -271,12 +274,14 @@ define hand_off
 	@cp $(foreach mode,$(MODES),$(3)/$(1)_$(mode).sdc) $(HANDOFF)/$(5)/$(1)/
 endef
 
-handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-spef b0-handoff-views
+handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-spef b0-handoff-views c0-handoff-views
 	@rm -rf $(HANDOFF)
 	$(call hand_off,fsc_core,$(CORE_DIR),$(CORE_SDC_DIR),$(CORE_HANDOFF_SPEF),A0)
 	$(call hand_off,fsc_top,$(TOP_DIR),$(TOP_SDC_DIR),$(TOP_HANDOFF_SPEF),A0)
 	$(call hand_off,fsc_core,$(B0_DIR),$(B0_DIR),$(B0_DIR)/fsc_core.spef,B0)
 	$(call hand_off,fsc_top,$(B0_TOP_DIR),$(B0_TOP_DIR),$(B0_TOP_DIR)/fsc_top.spef,B0)
+	$(call hand_off,fsc_core,$(C0_DIR),$(C0_DIR),$(C0_DIR)/fsc_core.spef,C0)
+	$(call hand_off,fsc_top,$(C0_TOP_DIR),$(C0_TOP_DIR),$(C0_TOP_DIR)/fsc_top.spef,C0)
 	@cd $(HANDOFF) && sha256sum */*/* > SHA256SUMS && cat SHA256SUMS
 
 # flat timing of the cluster, from the final netlists and parasitics of both levels
@@ -487,6 +492,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory -k checks checks-bad b0-checks || status=1; \
 	exit $$status
 
-# revision B0
+# revision B0 and grade C0
 include eco/b0.mk
 include eco/b0_top.mk
+include eco/c0.mk
