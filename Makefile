@@ -315,17 +315,17 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # the project's own checks: a scan shift through every chain, outputs known after the shortest resets,
-# the setup reserve of the final F2I stage, and the slacks of the stand-alone constraints
+# the setup reserve of the final F2I stage, the SLVT share and the slacks of the stand-alone constraints
 CHECKS := build/checks
 CORE_FINAL_V := $(CORE_DIR)/6_final.v
 TOP_FINAL_V := $(TOP_DIR)/6_final.v
 KIT_CELL_MODELS := $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v)) $(ASAP7)/verilog/stdcell/empty.v
 GATE_MODELS = $(sort $(wildcard $(CHECKS)/cells/*.v))
 
-.PHONY: checks scan-shift-core scan-shift-top four-state f2i-reserve handoff-sdc handoff-sdc-core handoff-sdc-top checks-bad \
-  scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad
+.PHONY: checks scan-shift-core scan-shift-top four-state f2i-reserve vt-core vt-top handoff-sdc handoff-sdc-core \
+  handoff-sdc-top checks-bad scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad
 
-checks: scan-shift-core scan-shift-top four-state f2i-reserve handoff-sdc
+checks: scan-shift-core scan-shift-top four-state f2i-reserve vt-core vt-top handoff-sdc
 checks-bad: scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad
 handoff-sdc: handoff-sdc-core handoff-sdc-top
 
@@ -419,6 +419,13 @@ f2i-reserve-bad:
 	  LIBS='$(filter %_SEQ_RVT_SS_nldm_220123.lib %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(F2I_LIBS))' \
 	  RESERVE_PS=$(F2I_RESERVE_PS) REPORT=$(CHECKS)/f2i_reserve/bad.rpt,4),$(CHECKS)/f2i_reserve/bad.txt,\
 	  $(F2I_BAD)/expected_failures.txt,s|^FAIL  ([a-z0-9_/]+):.*|\1|p)
+
+# SLVT share of the routed netlists
+vt-core: | $(CORE_DIR)/6_final.odb
+	@python3 scripts/check_vt.py $(CORE_FINAL_V)
+
+vt-top: | $(TOP_DIR)/6_final.odb
+	@python3 scripts/check_vt.py $(TOP_FINAL_V)
 
 # The stand-alone constraints of each level and mode, read into a fresh timing session on the level's
 # hand-off netlist and parasitics at every corner, must give the worst setup and hold slack of the

@@ -99,7 +99,7 @@ OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 kit under `$FLOW_HOME/plat
 | `make core-place`, `make core-final`, `make core-gds` | the core to global placement, to the routed database, to GDS |
 | `make top-place`, `make top-final`, `make top-gds` | the top likewise, on the core's routed views |
 | `make core-signoff`, `make top-signoff` | the `signoff` command on each level of A0 |
-| `make checks`, `make checks-bad` | the project's own checks on A0: scan shift through every chain, four-state outputs after reset, the F2I reserve, the hand-off constraints against the sign-off's slacks; and each check on its failing case |
+| `make checks`, `make checks-bad` | the project's own checks on A0: scan shift through every chain, four-state outputs after reset, the F2I reserve, the SLVT share of both routed netlists, the hand-off constraints against the sign-off's slacks; and each check on its failing case |
 | `make top-flat` | flat timing of both levels at both corners, with the spine-to-core skew of every link |
 | `make core-views`, `make top-views`, `make core-sdc`, `make top-sdc`, `make core-spef`, `make top-spef` | abstracts, timing views, stand-alone constraints and hand-off parasitics of each level |
 | `make b0-src`, `make b0-eco`, `make b0-gds`, `make b0-views`, `make b0-top-gds`, `make b0-top-views` | revision B0: the patched sources, the ECO on A0's routed core, the B0 core's stream and views, and the B0 top |
