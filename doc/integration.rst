@@ -388,3 +388,94 @@ arc, which the sign-off's copies leave out. A timer that reads the kit's files
 unchanged therefore reports more ``shift`` hold slack in the core than the
 sign-off found, 39.3 ps against 23.8 ps at SS in handoff-sdc-1 (15.5 ps more).
 The sign-off's figures stand.
+
+Worst paths
+~~~~~~~~~~~
+
+The table gives the worst setup and the worst hold path of each level and
+revision in the sign-off of release-1, taken over ``func`` and ``shift`` and
+the three corners. Where both modes give the same path and slack, both are
+named. B0 keeps A0's worst paths, and only the core's hold slack moves, by
+0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Start point
+     - End point
+     - Mode
+     - Corner
+     - Slack
+     - Limited by
+   * - ``fsc_core`` A0
+     - setup
+     - ``u_lane2.u_mad.row_second_q1[0]$_DFF_P_``
+     - ``u_lane2.u_mad.magnitude_q2[24]$_DFF_P_``
+     - ``func``
+     - SS
+     - +56.1 ps
+     - Stage 2 of a lane's multiply-add, the carry-propagate addition of the
+       two product rows and the aligned addend.
+   * - ``fsc_core`` A0
+     - hold
+     - ``u_send.g_record[9].value_q[0]$_DFF_P_``
+     - ``u_send.g_record[5].value_q[7]$_DFF_P_``
+     - ``func``, ``shift``
+     - FF
+     - +8.8 ps
+     - A scan hop from one send record to the next with no logic between.
+       Each record has its own clock gate, and the capture clock reaches its
+       register 24 ps after the launch clock.
+   * - ``fsc_top`` A0
+     - setup
+     - ``color_ready`` (input port)
+     - ``u_strip.in_flight_q[5]$_DFF_P_``
+     - ``func``
+     - SS
+     - +28.6 ps
+     - The external delay of ``color_ready`` is 500 ps, and its pin buffer
+       and the decrement of the strip's fragment count take the rest of the
+       cycle.
+   * - ``fsc_top`` A0
+     - hold
+     - ``apb_pwdata[12]`` (input port)
+     - ``u_apb_slave.pwdata_q[12]$_DFF_P_``
+     - ``func``, ``shift``
+     - FF
+     - +8.2 ps
+     - The write data is captured at the pin behind one input buffer, on a
+       ``pclk`` leaf 22 ps later than the reference register's.
+   * - ``fsc_core`` B0
+     - setup
+     - ``u_lane2.u_mad.row_second_q1[0]$_DFF_P_``
+     - ``u_lane2.u_mad.magnitude_q2[24]$_DFF_P_``
+     - ``func``
+     - SS
+     - +56.1 ps
+     - As in A0.
+   * - ``fsc_core`` B0
+     - hold
+     - ``u_send.g_record[9].value_q[0]$_DFF_P_``
+     - ``u_send.g_record[5].value_q[7]$_DFF_P_``
+     - ``func``, ``shift``
+     - FF
+     - +8.7 ps
+     - As in A0.
+   * - ``fsc_top`` B0
+     - setup
+     - ``color_ready`` (input port)
+     - ``u_strip.in_flight_q[5]$_DFF_P_``
+     - ``func``
+     - SS
+     - +28.6 ps
+     - As in A0.
+   * - ``fsc_top`` B0
+     - hold
+     - ``apb_pwdata[12]`` (input port)
+     - ``u_apb_slave.pwdata_q[12]$_DFF_P_``
+     - ``func``, ``shift``
+     - FF
+     - +8.2 ps
+     - As in A0.
