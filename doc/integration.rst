@@ -236,6 +236,13 @@ A0 lacks and lacks 2 of A0's (the tie cell and buffer of A0's constant
 core's scan chains by one. The top of B0 is A0's top with the B0 core in each of
 the eight places.
 
+.. figure:: images/fsc_core_b0.png
+   :width: 320px
+
+   The routed B0 core of release-1, with the 135 cells that the ECO added marked
+   in red. Most of them are placed together in the lower left, and the flag's pin
+   buffer is at the top of the west edge.
+
 Each level of each revision is handed over with the views below, built from the
 repository by make.
 
