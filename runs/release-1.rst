@@ -1,11 +1,10 @@
 release-1
 =========
 
-``make signoff RELEASE=1`` in one command, on a fresh clone of ``1c47e4c`` at ``/work/sig2`` with an
-empty ``build/`` (a link to a new folder under ``/var/cache``) and an empty ``HOME``, 15 cores, with
-the CI run of the same commit beside it for the first 20 minutes. At this commit ``make signoff``
-covers both revisions, and ``RELEASE=1`` gives each of the four sign-off runs the release bars
-(``--release``). ``signoff/pending`` is empty.
+``make signoff RELEASE=1`` in one command, on ``1c47e4c`` in a fresh clone with a new, empty build
+folder and an empty ``HOME``, 15 cores, with the CI run of the same commit beside it for the first
+20 minutes. At this commit ``make signoff`` covers both revisions, and ``RELEASE=1`` gives each of
+the four sign-off runs the release bars (``--release``). ``signoff/pending`` is empty.
 
 The run rebuilt A0 from its sources (synthesis, layout, streams, views, stand-alone constraints and
 hand-off parasitics of both levels), applied the B0 patches, ran the ECO on A0's routed core and
@@ -241,5 +240,4 @@ the core's pins and outline and leaves the top unchanged.
 Not run
 -------
 
-Nothing of ``make signoff`` was skipped. The run's build stays in ``/var/cache/fsc-sig2`` and is not
-part of the repository.
+Nothing of ``make signoff`` was skipped.

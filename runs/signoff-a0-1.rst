@@ -1,11 +1,10 @@
 signoff-a0-1
 ============
 
-``make signoff`` in one command, on a fresh clone of ``7b046b3`` at ``/work/sig1`` with an empty
-``build/`` (a link to a new folder under ``/var/cache``) and an empty ``HOME``, 15 cores shared with
-other runs. The commit holds the outline goals of RTL freeze in the limits, the review fixes of the
-specification, benches and hand-off constraints, and A0's RTL of ``f2dbf94``. At that commit
-``make signoff`` covered A0 only: the B0 rules came later.
+``make signoff`` in one command, on ``7b046b3`` in a fresh clone with a new, empty build folder and
+an empty ``HOME``, 15 cores shared with other runs. The commit holds the outline goals of RTL freeze
+in the limits, the review fixes of the specification, benches and hand-off constraints, and A0's RTL
+of ``f2dbf94``. At that commit ``make signoff`` covered A0 only: the B0 rules came later.
 
 It rebuilt both levels from their sources (synthesis, layout, streams, the three timing views and
 the abstract of each level, the stand-alone constraints of each mode and the hand-off parasitics),
@@ -145,5 +144,4 @@ specification's Size of the top.
 Not run
 -------
 
-Revision B0, whose rules and configurations came after this commit. The run's build stays in
-``/var/cache/fsc-sig1`` and is not part of the repository.
+Revision B0, whose rules and configurations came after this commit.
