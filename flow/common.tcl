@@ -177,7 +177,7 @@ proc report_corners {name} {
   foreach corner [dict keys $::corners] {
     set figures [list corner $corner]
     foreach {kind delay} {setup max hold min} {
-      set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner] 0] slack]
+      set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack]
       set total 0.0
       set failing 0
       foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \

@@ -75,7 +75,7 @@ foreach corner [dict keys $corners] {
   foreach {kind delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
                  -slack_max 0]
-    set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner] 0] slack]
+    set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack]
     set total 0.0
     foreach path $paths {
       set total [expr {$total + min(0.0, [get_property $path slack])}]

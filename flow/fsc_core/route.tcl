@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 report_corners 5_route_repaired
 
 # detailed routing starts only from timing that is close to met
-set worst [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
+set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 if {$worst < -20} {
   error "route: worst setup slack $worst ps on the global routes"
 }

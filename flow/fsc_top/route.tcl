@@ -90,7 +90,7 @@ report_corners 5_route_repaired
 
 # detailed routing starts only from timing that is close to met
 foreach corner [dict keys $corners] {
-  set worst [get_property [lindex [find_timing_paths -path_delay max -corner $corner] 0] slack]
+  set worst [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
   if {$worst < -20} {
     error "route: worst setup slack $worst ps at the $corner corner on the global routes"
   }
