@@ -15,9 +15,39 @@ global_placement -density $density
 # first so that its scan input has a net of its own, which the core's timing model needs. Chain 32
 # holds every pclk flop.
 set block [ord::get_db_block]
+set clk_flops [scan_flops clk]
+
+# At 1.1 GHz the func bound on a scan output leaves too little for the climb from a northern row, so
+# there each clk chain ends on the strip flop nearest its scan_out pin, and the climb becomes a hop
+# inside the chain, which only shift times.
+set chain_ends {}
+if {[info exists ::env(SCAN_ENDS_SOUTH)]} {
+  for {set index 0} {$index < 32} {incr index} {
+    set pin [lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    set distance {}
+    foreach flop $clk_flops {
+      if {[string match {*.stage1*} [$flop getName]]} {
+        continue
+      }
+      lassign [scan_location $flop] x y
+      set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance eq {} || $length < $distance} {
+        set nearest $flop
+        set distance $length
+      }
+    }
+    dict set chain_ends $index $nearest
+    set clk_flops [lsearch -all -inline -exact -not $clk_flops $nearest]
+  }
+}
+
 set clk_flops [lsort -command {apply {{a b} {
   expr {[lindex [scan_location $a] 1] - [lindex [scan_location $b] 1]}
-}}} [scan_flops clk]]
+}}} $clk_flops]
 set chains {}
 for {set row 0} {$row < 4} {incr row} {
   set total [llength $clk_flops]
@@ -33,8 +63,13 @@ for {set row 0} {$row < 4} {incr row} {
       set elements [list [list $core "scan_in\[$chain\]" "scan_out\[$chain\]"]]
       lappend elements {*}[lmap flop [scan_end_clear [lindex $shares $chain]] { list $flop SI QN }]
       set index [expr {4 * (2 * $row + $column) + $chain}]
+      set share [lindex $shares $chain]
+      if {[dict exists $chain_ends $index]} {
+        lappend elements [list [dict get $chain_ends $index] SI QN]
+        lappend share [dict get $chain_ends $index]
+      }
       scan_connect "scan_in\[$index\]" $elements "scan_out\[$index\]"
-      lappend chains [lindex $shares $chain]
+      lappend chains $share
     }
   }
 }
