@@ -95,7 +95,7 @@ OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 kit under `$FLOW_HOME/plat
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants of both levels, unit benches and model tests, the core through placement and routing, equivalence, early sign-off of both levels, the project's own checks and their failing cases, and the B0 patches with the patched model's tests and the B0 core's bench; ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: bench, coverage and mutants of both levels, unit benches and model tests, the core through placement and routing, equivalence, early sign-off of both levels, the project's own checks and their failing cases, the B0 patches with the patched model's tests and the B0 core's bench, and C0's sources with the benches of both levels at the C0 clock; ends with `N passed, N failed` |
 | `make core-place`, `make core-final`, `make core-gds` | the core to global placement, to the routed database, to GDS |
 | `make top-place`, `make top-final`, `make top-gds` | the top likewise, on the core's routed views |
 | `make core-signoff`, `make top-signoff` | the `signoff` command on each level of A0 |
