@@ -765,6 +765,54 @@ does an infinite result that comes from an infinite operand.
    * - ``presetn`` alone
      - unchanged, because the flag is in the ``clk`` domain; an access in the first ``pclk`` cycle after ``presetn`` ends reads it
 
+Grade C0
+--------
+
+C0 has B0's function, ports, words, registers and cycle behaviour at every
+pin. Only the ``clk`` period and the cluster's share of each south-edge path
+change. The external delays, which belong to the SoC, stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or interface
+     - A0 and B0
+     - C0
+   * - ``clk`` period in ``func``
+     - 1.000 ns
+     - 0.909 ns
+   * - ``pclk`` period
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns, asynchronous to ``clk``
+   * - both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - ``texret_``, ``texreq_``: external delay, in and out
+     - 350 ps
+     - 350 ps
+   * - ``disp_``
+     - 400 ps
+     - 400 ps
+   * - ``pload_``
+     - 450 ps
+     - 450 ps
+   * - ``color_``
+     - 500 ps
+     - 500 ps
+   * - ``apb_``, on ``pclk``
+     - 4.0 ns
+     - 4.0 ns
+   * - every port in ``shift``
+     - 4.0 ns
+     - 4.0 ns
+   * - core ports, each side of the core edge
+     - 500 ps
+     - 454.5 ps
+
+Cycle counts at the pins are the same in every revision, among them the
+credit pulses after ``rst_n``, the shortest ``rst_n`` pulse and the eight
+``clk`` cycles after which ``CLUSTER`` bit 0 falls behind the last color.
+
 Meeting points inside a core
 ----------------------------
 

@@ -914,3 +914,145 @@ At most 300 cells per core are added or moved. New flops join existing clock
 leaves and scan chains, and the SRAMs, pins and clock tree stay as they are.
 The top of B0 keeps A0's netlist, placement and wiring, and takes the B0 core's
 abstract, timing views and GDS.
+
+Grade C0
+--------
+
+C0 is a faster grade of B0: the same function, synthesized and laid out anew
+for a ``clk`` period of 0.909 ns (1.1 GHz) at the slow corner (SS, 0.63 V,
+100 C). It is footprint-compatible with A0, so that the SoC's floorplan does not
+move: the die of each level, the core's macro positions and every pin and its
+order are A0's. A0 and B0 are built and released as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0 and B0
+     - C0
+   * - ``clk`` in ``func``
+     - 1.000 ns
+     - 0.909 ns
+   * - ``pclk``, and both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - uncertainty
+     - 30 ps setup, 8 ps hold
+     - 30 ps setup, 8 ps hold
+   * - external delays at the south pins
+     - as under `South edge`_
+     - the same: the SoC's delays do not shrink with the cycle
+   * - core partition budget, each side of the core edge
+     - 500 ps
+     - 454.5 ps
+   * - SRAM power, each
+     - 1.5, 2.5 and 0.8 mW
+     - 1.65, 2.75 and 0.88 mW
+   * - core outline
+     - as under `Final outlines`_, at 48%
+     - A0's, at most 50%
+   * - top outline, macro positions, pins
+     - as under `Final outlines`_
+     - A0's
+
+Everything else is as in A0 and B0: ``THREADS`` 32, every unit and SRAM, the
+routing layers, the IR-drop split of 1% and 2%, SLVT at most 35% of the cells of
+each level, one instruction per cycle per core, pick to last write in at most
+14 cycles, full scan and clock gating.
+
+Budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~
+
+The cluster's share of each south-edge path is the period less the external
+delay, so every share loses 91 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Cluster's share in A0
+     - Cluster's share in C0
+   * - ``texret_``, ``texreq_``
+     - 350 ps
+     - 650 ps
+     - 559 ps
+   * - ``disp_``
+     - 400 ps
+     - 600 ps
+     - 509 ps
+   * - ``pload_``
+     - 450 ps
+     - 550 ps
+     - 459 ps
+   * - ``color_``
+     - 500 ps
+     - 500 ps
+     - 409 ps
+   * - ``apb_``
+     - 4.0 ns
+     - 6.0 ns
+     - 6.0 ns
+
+A path from an SRAM's read data to a register has 909 − 218 − 30 = 661 ps, less
+the register's setup. The core's half-cycle budget is 0.5 × 909 = 454.5 ps,
+derived from the period by the constraints. The SRAM power scales with the
+clock, so a core's macros take 4 × 1.65 + 2.75 + 0.88 = 10.23 mW and the
+cluster's 81.8 mW.
+
+The core's outline stays 127.224 × 127.440 um. Its A0 netlist filled 47.98% of
+it, so C0 has 2% of the core area, about 330 um², for the larger cells and
+repairs of the faster clock, and the utilization budget becomes at most 50%.
+
+Closure
+~~~~~~~
+
+At 1.0 GHz A0's worst paths had the slacks below, and each loses 91 ps at
+0.909 ns. The figures of release-1's layout come from its sign-off run, or, where
+the sign-off lists no such path, from the router's extraction of the same
+layout (run c0-flow-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - A0 at 1.0 ns
+     - Expected at 0.909 ns
+   * - a lane's multiply-add, second to third register (core)
+     - +56.1 ps (sign-off)
+     - about −35 ps
+   * - ``color_ready`` into the strip's fragment count and color output entry
+     - +28.6 ps (sign-off)
+     - about −62 ps
+   * - ``texreq_ready`` into the texture request output entry
+     - +106.6 ps (router)
+     - about +16 ps
+   * - ``func`` bound on a scan output (``scan_out[26]``)
+     - +116.7 ps (router)
+     - about +26 ps
+
+Layout means come first: synthesis at the C0 clock, threshold swap on the
+failing cones, sizing, scan chain ends moved toward the south edge and the
+strip's output logic placed at its pins. An RTL change needs the report that
+shows the layout cannot close the path, and is a patch on B0's sources, so
+that A0's frozen RTL and B0's patches stay as they are. The pipeline keeps a
+spare cycle between pick and the last write (13 of 14) for the multiply-add.
+
+The ready pins of ``color`` and ``texreq`` stay unregistered, because the
+cluster is the sender on both interfaces and a registered copy of the ready
+would arrive one cycle after the output entry must change. If their cones
+cannot be closed in the layout, the next states of the output entries and of
+the fragment count are formed from registers for both values of the ready, so
+that the pin only selects between them, with every pin-visible cycle as in A0.
+
+Scan chain ends
+~~~~~~~~~~~~~~~
+
+In ``func`` each scan port has a bound of one period, counted from the
+registers' clock. In A0 a ``clk`` chain ends on a spine flop of its core's row,
+up to 450 um from the south edge, and at 0.909 ns that climb missed the bound
+by 9 ps in the first C0 layout (run c0-flow-1).
+In C0 every ``clk`` chain therefore ends on the strip flop nearest its
+``scan_out`` pin. The climb becomes a hop inside the chain, which only ``shift``
+times, and each chain is one flop longer than in A0. The ``pclk`` chain is
+unchanged.
