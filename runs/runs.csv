@@ -49,3 +49,5 @@ b0-handoff-sdc-1,2026-12-20,7f6386c,both,hand-off constraints check of B0 (make 
 release-1,2026-12-20,1c47e4c,both,make signoff RELEASE=1 (clean clone; A0 and B0),0.0286,0.0,0.0082,0,0,140082,36415,rc 0 in 8031 s; SIGNOFF PASS with the release bars for fsc_core (29 passed) fsc_top (30) fsc_core-b0 (30) and fsc_top-b0 (31); flat timing of A0 and B0 met with skew at most 17.7 ps; every own check of both revisions passes and every failing case is rejected; hand-off sets byte-identical to the working build's (equal SHA256SUMS) on which signoff-a0-1 core-b0-6 and top-b0-3 passed
 handoff-2,2026-12-20,6fee09e,both,make handoff (clean clone; A0 and B0),,,,0,0,,,rc 0 in 760 s; SHA256SUMS of both hand-off sets equal to release-1's after the route-stage fill and checks became one procedure; final DEFs and router SPEF equal
 c0-bench-1,2026-12-20,8f7549e,both,sign-off --only lock design bench coverage mutants (C0 sources),,,,,,,,C0 at 0.909 ns without a C0 bench patch: top steer_busy fails (busy already low 8 edges after the last color) as pclk drifts one clk edge in about 91 cycles; with pclk eleven clk periods counted from clk all 12 top runs pass with issue_permille 1000 and the core 11 of 11; coverage core 99.4% lines 98.6% branches and top 99.5% 99.1%; mutants core 28 of 30 (20 of 20 control; B0 survivors 14 and 27) and top 30 of 30
+c0-flow-1,2026-12-20,d3783f6,both,6_final (C0: synthesis at 0.909 ns; A0's flow),-0.1306,-0.589,0.0085,0,0,140249,36311,core met (+26.7 ps slow setup; 9.0 ps fast hold; 48%; SLVT 3.2%); top missed on 10 ends: the strip's fragment count from color_ready (ripple of full adders; all SLVT) -130.6 ps; color entry gates -58.3 and -40.7 ps; scan_out[26] -9.0 ps
+c0-flow-2,2026-12-20,2f1bc3c,both,6_final (C0: clk scan chains end in the strip),0.0265,0.0,0.0085,0,0,140249,36311,no failing end at the top (router extraction): fragment count +26.5 ps after the repair remapped its subtraction; color entry gate +39.8 ps; scan outputs +91.8 ps; rebuilt at bc95262 with byte-identical core DEF and GDS and top DEF

@@ -28,6 +28,20 @@ fsc_core-b0,setup_slack_ns,0.056115
 fsc_core-b0,synth_cells,26153
 fsc_core-b0,timed_endpoints,30554
 fsc_core-b0,wire_length_um,224507
+fsc_core-c0,bench_cycles,3672
+fsc_core-c0,bench_issue_permille,1000
+fsc_core-c0,cell_area_um2,4979.33
+fsc_core-c0,core_area_um2,16213.4
+fsc_core-c0,die_area_um2,16768.2
+fsc_core-c0,excepted_endpoints,0
+fsc_core-c0,exceptions,1
+fsc_core-c0,hold_slack_ns,0.008234
+fsc_core-c0,period_ns,0.909
+fsc_core-c0,power_mw,59.452
+fsc_core-c0,setup_slack_ns,0.033329
+fsc_core-c0,synth_cells,26176
+fsc_core-c0,timed_endpoints,30554
+fsc_core-c0,wire_length_um,223713
 fsc_top,bench_cycles,4973
 fsc_top,bench_issue_permille,1000
 fsc_top,bench_window_end_ns,2413
