@@ -50,9 +50,10 @@ proc read_top_constraints {} {
   }
 }
 
-# As repair_limits, with the top's reading of the constraints.
+# As repair_limits, with the top's reading of the constraints. At the top test_mode, which holds the
+# synchronized resets released, is held by case analysis as well, so its tree is released too.
 proc repair_top_limits {margin} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $margin -cap_margin $margin
   read_top_constraints
 }
