@@ -222,3 +222,92 @@ and again after it.
      - ``window`` at both levels, with W = 64, two contexts a bank resident
        together and registers r60 to r63 written and read back
      - passed at ``74dc635``
+
+Grade C0
+--------
+
+The C0 section of the specification was reviewed against the requirements, the
+limits and the released records, for failures against the budgets and at limits
+and mode changes. The cases below were checked against the released
+constraints, strip RTL, benches and run records before any C0 work, and the
+specification and the C0 limits carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - DR-18
+     - The first C0 limits scaled the port budgets with the cycle (color
+       455 ps, texture 318 ps). That hands 32 to 45 ps of the cluster's
+       problem to the SoC, whose external delays the integration notes give as
+       hard limits and which do not shrink with the clock.
+     - serious
+     - The C0 limits of the top keep A0's external delays (400, 350, 500 and
+       450 ps, APB 4 ns), and ``color_ready`` and ``texreq_ready`` are closed
+       against them.
+     - the C0 top's sign-off at the locked budgets, and the hand-off
+       constraints check of C0
+     - passed in top-c0-2 (``color_ready`` +17.3 ps at the slow corner)
+       and c0-checks-1
+   * - DR-19
+     - The planned fallback, a registered ready with a skid entry in the
+       strip, is what A0 already has on the receive side. On ``color`` and
+       ``texreq`` the cluster is the sender, and a registered copy of the pin
+       ready arrives a cycle after the output entry must change, which gives a
+       duplicate transfer or half rate.
+     - serious
+     - The pin ready stays unregistered. Its cone is shortened if the layout
+       cannot close it, so that it only selects between next states formed a
+       cycle ahead, with every pin-visible cycle as in A0. The layout closed
+       it: the repair rebuilt the fragment count's subtraction, so the ready
+       reaches the count 259 ps after the pin instead of 415 ps, and the RTL
+       is B0's.
+     - ``backpressure``, ``steer_busy`` and ``workload`` on C0's RTL and
+       netlists; the C0 top's setup on both ready paths
+     - c0-flow-1 (−130.6 ps), c0-flow-2 (+26.5 ps by the router); passed in
+       top-c0-2, benches on RTL and gates
+   * - DR-20
+     - The ``func`` bound of one period on the scan ports loses 91 ps like
+       every other path. ``scan_out[26]``, driven from a chain end in the spine
+       stage of row 3, about 450 um from the south edge, ends near −7 ps.
+     - serious
+     - Every ``clk`` chain of C0 ends on the strip flop nearest its
+       ``scan_out`` pin, so the climb is a hop inside the chain that only
+       ``shift`` times. The bound is unchanged.
+     - the C0 top's sign-off, ``func`` setup at the slow corner on every
+       port; the scan shift through all 33 chains
+     - −9.0 ps in c0-flow-1, +91.8 ps in c0-flow-2 (router); passed in
+       top-c0-2 and c0-checks-1
+   * - DR-21
+     - A0's outline leaves 32 um² (core) and 18 um² (top) under the die
+       goals. Sizing C0's larger netlist at exactly 48% grows the core by a row
+       and the top by a site, which breaks both goals.
+     - serious
+     - C0 keeps A0's outlines, macro positions and pin order, and its core
+       utilization may rise to at most 50%, about 330 um² per core for cell
+       growth.
+     - the C0 sign-off of core and top: die goals, utilization, and
+       ``[frozen]`` on ports, pins, pin order and outline against A0
+     - passed in core-c0-2 (16,768 um², 48.23%) and top-c0-2
+   * - DR-22
+     - The top bench drives ``pclk`` at 10 ns and ``clk`` at the design's
+       period. At 0.909 ns (0.910 ns at 1 ps resolution) the ratio is about
+       10.99, and the busy probe of ``steer_busy``, which assumes exactly ten,
+       drifts by one edge about every 91 ``pclk`` cycles.
+     - serious
+     - A C0 bench patch changes only the clock generation: ``pclk`` is the
+       whole number of ``clk`` periods nearest 10 ns, eleven at 0.909 ns, with
+       its edges counted from ``clk``. Every check stays.
+     - ``steer_busy`` on C0's RTL and netlists at 0.909 ns
+     - failed without the patch, passed with it (c0-bench-1); passed on the
+       netlists in top-c0-2
+
+A minor finding: the core's half-cycle budget at 0.909 ns is 0.4545 ns, not
+0.455 ns. The constraints derive it from the period, and the C0 core's
+configuration gives 0.4545 ns.

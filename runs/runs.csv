@@ -51,3 +51,8 @@ handoff-2,2026-12-20,6fee09e,both,make handoff (clean clone; A0 and B0),,,,0,0,,
 c0-bench-1,2026-12-20,8f7549e,both,sign-off --only lock design bench coverage mutants (C0 sources),,,,,,,,C0 at 0.909 ns without a C0 bench patch: top steer_busy fails (busy already low 8 edges after the last color) as pclk drifts one clk edge in about 91 cycles; with pclk eleven clk periods counted from clk all 12 top runs pass with issue_permille 1000 and the core 11 of 11; coverage core 99.4% lines 98.6% branches and top 99.5% 99.1%; mutants core 28 of 30 (20 of 20 control; B0 survivors 14 and 27) and top 30 of 30
 c0-flow-1,2026-12-20,d3783f6,both,6_final (C0: synthesis at 0.909 ns; A0's flow),-0.1306,-0.589,0.0085,0,0,140249,36311,core met (+26.7 ps slow setup; 9.0 ps fast hold; 48%; SLVT 3.2%); top missed on 10 ends: the strip's fragment count from color_ready (ripple of full adders; all SLVT) -130.6 ps; color entry gates -58.3 and -40.7 ps; scan_out[26] -9.0 ps
 c0-flow-2,2026-12-20,2f1bc3c,both,6_final (C0: clk scan chains end in the strip),0.0265,0.0,0.0085,0,0,140249,36311,no failing end at the top (router extraction): fragment count +26.5 ps after the repair remapped its subtraction; color entry gate +39.8 ps; scan outputs +91.8 ps; rebuilt at bc95262 with byte-identical core DEF and GDS and top DEF
+core-c0-1,2026-12-20,2f1bc3c,fsc_core,sign-off (whole; C0),0.0333,0.0,0.0082,0,0,7819,31010,29 design checks pass (slack setup +33.3 ps SS and hold +8.2 ps FF at 0.909 ns; frozen pins and outline as A0; 48.23%); FAIL only on record (no fsc_core-c0 row yet)
+core-c0-2,2026-12-20,bc95262,fsc_core,sign-off (whole; C0; --record),0.0333,0.0,0.0082,0,0,7819,31010,SIGNOFF PASS (29 passed; antenna rebuilt levels faults record N/A); IR 0.88%; power 59.5 mW at TT; coverage 99.4% lines 98.6% branches; mutants 28 of 30 (20 of 20 control)
+handoff-3,2026-12-20,bc95262 and 97f10c0,both,make handoff-1.0 (working build; A0 B0 and C0),,,,0,0,,,A0's and B0's 36 hand-off files equal release 1.0's after the period and outline variables the sort by slack and the strip chain ends (13 min 42 s) and again after the top's test_mode release (8 min 20 s)
+top-c0-1,2026-12-20,2f1bc3c,fsc_top,sign-off (whole; C0; stopped),,,,0,,,,stopped after 21 checks: electrical failed on slew at rebuffer535/A 0.3267 ns (at most 0.32) on test_mode's tree which the repair had not seen under case analysis; slack passed
+top-c0-2,2026-12-20,97f10c0,fsc_top,sign-off (whole; C0; --record),0.0173,0.0,0.0080,0,0,140249,36311,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); worst setup color_ready to the strip's fragment count +17.3 ps at SS; levels reads core-c0-2; power 483.1 mW at TT; 48 min 37 s

@@ -76,3 +76,20 @@ fsc_top-b0,setup_slack_ns,0.028558
 fsc_top-b0,synth_cells,24849
 fsc_top-b0,timed_endpoints,45694
 fsc_top-b0,wire_length_um,501447
+fsc_top-c0,bench_cycles,6565
+fsc_top-c0,bench_issue_permille,1000
+fsc_top-c0,bench_window_end_ns,2280
+fsc_top-c0,bench_window_start_ns,1299
+fsc_top-c0,cell_area_um2,5931.98
+fsc_top-c0,core_area_um2,165503
+fsc_top-c0,die_area_um2,165582
+fsc_top-c0,excepted_endpoints,574
+fsc_top-c0,exceptions,9
+fsc_top-c0,hold_slack_ns,0.008019
+fsc_top-c0,max_delays_ns,10.909
+fsc_top-c0,period_ns,0.909
+fsc_top-c0,power_mw,483.106
+fsc_top-c0,setup_slack_ns,0.017259
+fsc_top-c0,synth_cells,24526
+fsc_top-c0,timed_endpoints,45690
+fsc_top-c0,wire_length_um,498714
