@@ -78,7 +78,7 @@ Clocks
      - Scan shift
      - Notes
    * - ``clk``
-     - 1.0 GHz
+     - 1.0 GHz (A0 and B0), 1.1 GHz (C0)
      - 100 MHz
      - core clock of every core, the spine, the strip and the APB registers
    * - ``pclk``
@@ -207,7 +207,9 @@ Scan
 Scan is full. In scan shift, ``test_mode`` and ``scan_en`` are 1 and both
 clocks run at 100 MHz. In functional mode both are 0. Chains 0 to 31 are on
 ``clk`` and chain 32 is on ``pclk``. Each ``clk`` chain holds one core chain
-and a share of the spine's flops, and no chain crosses a clock domain.
+and a share of the spine's flops, and no chain crosses a clock domain. In C0
+each ``clk`` chain ends on an output register of the strip's color entry,
+beside the scan pins, so it is one flop longer than in A0 and B0.
 
 Power
 -----
@@ -280,8 +282,9 @@ at every corner, and their timing views are estimates for the paths through the
 macros. A flat timing run reads the top's netlist and SPEF with the core's
 netlist and SPEF for each of the eight instances.
 
-``make handoff`` gathers the views in ``build/handoff/A0/<level>/`` and
-``build/handoff/B0/<level>/`` with a list of their checksums. Each set is
+``make handoff`` gathers the views in ``build/handoff/A0/<level>/``,
+``build/handoff/B0/<level>/`` and ``build/handoff/C0/<level>/`` with a list of
+their checksums. Each set is
 signed off by its own sign-off configuration: ``signoff/fsc_core.toml`` and
 ``signoff/fsc_top.toml`` for A0, ``signoff/fsc_core-b0.toml`` and
 ``signoff/fsc_top-b0.toml`` for B0. Release 1.0 is the commit ``1c47e4c``. Its
@@ -289,6 +292,55 @@ run release-1 built both sets from a clean checkout with ``make signoff
 RELEASE=1`` and gave SIGNOFF PASS, with the release bars, for all four
 configurations. ``build/handoff/SHA256SUMS`` lists the checksum of every file of
 both sets, and the record of release-1 keeps that run's list.
+
+Grade C0
+--------
+
+C0 is a faster grade of B0: the same function, ports, registers and cycle
+behaviour at every pin, synthesized and laid out anew for ``clk`` at 0.909 ns
+(1.1 GHz). It drops into the place of A0 or B0 unchanged. The die of each level,
+every pin, its layer and its order, and the core's macro positions are A0's,
+and the abstracts of both levels are byte-identical to A0's. ``pclk`` and both
+clocks in ``shift`` stay at 10 ns.
+
+The SoC's external delays at the south pins are those of A0 (350, 400, 450 and
+500 ps, APB 4 ns), so the cluster's share of each path is 91 ps shorter. The
+two pin readies, ``color_ready`` and ``texreq_ready``, still reach the strip in
+the same cycle, and at 0.909 ns the top's worst end is ``color_ready`` into the
+strip's fragment count, with +17.3 ps at the slow corner in top-c0-2. The
+external delays are therefore hard limits in C0 too. Inside the cluster each
+core link has 454.5 ps on either side of the core's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fsc_core``
+     - ``fsc_top``
+   * - worst setup slack, slow corner
+     - +33.3 ps
+     - +17.3 ps
+   * - worst hold slack, fast corner
+     - +8.2 ps
+     - +8.0 ps
+   * - utilization, cells, taps and macros over the core
+     - 48.23% (at most 50%)
+     -
+   * - static IR drop, worse rail
+     - 0.88%
+     - 1.12%
+   * - power at TT on the workload at 1.1 GHz
+     - 59.5 mW
+     - 483.1 mW, nearly all in the eight cores
+   * - signed off by
+     - core-c0-2
+     - top-c0-2
+
+The power and drop figures rest on the SRAMs' typical-only views and on SRAM
+power scaled with the clock (1.65, 2.75 and 0.88 mW), so they are estimates.
+C0 is signed off by ``signoff/fsc_core-c0.toml`` and ``signoff/fsc_top-c0.toml``,
+whose ``[frozen]`` tables hold ports, pins, pin order and outline to A0's final
+layouts.
 
 Hand-off constraints
 --------------------
@@ -403,7 +455,7 @@ The table gives the worst setup and the worst hold path of each level and
 revision in the sign-off of release-1, taken over ``func`` and ``shift`` and
 the three corners. Where both modes give the same path and slack, both are
 named. B0 keeps A0's worst paths, and only the core's hold slack moves, by
-0.1 ps.
+0.1 ps. The C0 rows come from core-c0-2 and top-c0-2 at 0.909 ns.
 
 .. list-table::
    :header-rows: 1
@@ -486,3 +538,39 @@ named. B0 keeps A0's worst paths, and only the core's hold slack moves, by
      - FF
      - +8.2 ps
      - As in A0.
+   * - ``fsc_core`` C0
+     - setup
+     - ``u_operand.execute_b_q[59]$_DFF_P_``
+     - ``u_lane3.u_mad.addend_q1[12]$_DFF_P_``
+     - ``func``
+     - SS
+     - +33.3 ps
+     - An operand from the collector to the addend register of a lane's
+       multiply-add.
+   * - ``fsc_core`` C0
+     - hold
+     - ``u_program_load.lower_q[61]$_DFF_P_``
+     - ``u_pload_buffer.entry0_q[35]$_DFF_P_`` (scan input)
+     - ``func``, ``shift``
+     - FF
+     - +8.2 ps
+     - A scan hop with no logic between the two registers.
+   * - ``fsc_top`` C0
+     - setup
+     - ``color_ready`` (input port)
+     - ``u_strip.in_flight_q[9]$_DFF_P_``
+     - ``func``
+     - SS
+     - +17.3 ps
+     - The 500 ps external delay of ``color_ready``, its pin buffer and the
+       subtraction of a taken color from the strip's fragment count.
+   * - ``fsc_top`` C0
+     - hold
+     - ``u_row0.status_q[79]$_DFF_P_``
+     - ``u_row2.u_color.g_core[0].u_receiver.u_fifo.count[1]$_DFF_P_`` (scan
+       input)
+     - ``func``, ``shift``
+     - FF
+     - +8.0 ps
+     - A scan hop between the spine stages of rows 0 and 2. The flow's hold
+       repair works to a margin of 8 ps.

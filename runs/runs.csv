@@ -56,3 +56,4 @@ core-c0-2,2026-12-20,bc95262,fsc_core,sign-off (whole; C0; --record),0.0333,0.0,
 handoff-3,2026-12-20,bc95262 and 97f10c0,both,make handoff-1.0 (working build; A0 B0 and C0),,,,0,0,,,A0's and B0's 36 hand-off files equal release 1.0's after the period and outline variables the sort by slack and the strip chain ends (13 min 42 s) and again after the top's test_mode release (8 min 20 s)
 top-c0-1,2026-12-20,2f1bc3c,fsc_top,sign-off (whole; C0; stopped),,,,0,,,,stopped after 21 checks: electrical failed on slew at rebuffer535/A 0.3267 ns (at most 0.32) on test_mode's tree which the repair had not seen under case analysis; slack passed
 top-c0-2,2026-12-20,97f10c0,fsc_top,sign-off (whole; C0; --record),0.0173,0.0,0.0080,0,0,140249,36311,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); worst setup color_ready to the strip's fragment count +17.3 ps at SS; levels reads core-c0-2; power 483.1 mW at TT; 48 min 37 s
+c0-checks-1,2026-12-20,bc95262 and 97f10c0,both,own checks of C0 (make c0-checks),0.0267,0.0,0.0090,,,,,scan shift of all 4 core and 33 top chains clean (clk chains end in the strip); four-state clean; F2I final stage 185.4 ps; SLVT 3.2% and 1.5%; flat timing met in func and shift with skew at most 21.6 ps; hand-off constraints 24 of 24 within 5 ps of core-c0-2 and top-c0-2; flat timing rejects CLK_PERIOD=850 (-32.3 ps)
