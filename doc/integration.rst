@@ -340,7 +340,11 @@ The power and drop figures rest on the SRAMs' typical-only views and on SRAM
 power scaled with the clock (1.65, 2.75 and 0.88 mW), so they are estimates.
 C0 is signed off by ``signoff/fsc_core-c0.toml`` and ``signoff/fsc_top-c0.toml``,
 whose ``[frozen]`` tables hold ports, pins, pin order and outline to A0's final
-layouts.
+layouts. Release 1.1 is the commit ``f3647ed``. Its run release-2 built the
+hand-off sets of A0, B0 and C0 from a clean checkout with ``make signoff-c0
+RELEASE=1``, found every A0 and B0 file byte-identical to release 1.0's, and gave
+SIGNOFF PASS with the release bars for both C0 configurations, with the figures
+above. Its record keeps the checksums of the C0 set.
 
 Hand-off constraints
 --------------------

@@ -1,9 +1,11 @@
 c0-checks-1
 ===========
 
-The project's own checks on grade C0 (``make c0-checks``), on the layouts of c0-flow-2 at ``bc95262``
-and ``97f10c0`` in the working build, with the hand-off constraints compared with core-c0-2 and
-top-c0-2. Every check passed.
+The project's own checks on grade C0 (``make c0-checks``) in the working build. All but the top's
+hand-off constraints ran at ``bc95262``, on the layouts of c0-flow-2 as first routed; the top's
+hand-off constraints ran at ``97f10c0`` on the top that top-c0-2 judged, after its repairs had
+released ``test_mode``, which made one inverter SLVT. Every check passed. Release-2 ran all of
+them again on the final layouts.
 
 Scan shift through every chain of both levels, from unknown registers::
 

@@ -57,3 +57,4 @@ handoff-3,2026-12-20,bc95262 and 97f10c0,both,make handoff-1.0 (working build; A
 top-c0-1,2026-12-20,2f1bc3c,fsc_top,sign-off (whole; C0; stopped),,,,0,,,,stopped after 21 checks: electrical failed on slew at rebuffer535/A 0.3267 ns (at most 0.32) on test_mode's tree which the repair had not seen under case analysis; slack passed
 top-c0-2,2026-12-20,97f10c0,fsc_top,sign-off (whole; C0; --record),0.0173,0.0,0.0080,0,0,140249,36311,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); worst setup color_ready to the strip's fragment count +17.3 ps at SS; levels reads core-c0-2; power 483.1 mW at TT; 48 min 37 s
 c0-checks-1,2026-12-20,bc95262 and 97f10c0,both,own checks of C0 (make c0-checks),0.0267,0.0,0.0090,,,,,scan shift of all 4 core and 33 top chains clean (clk chains end in the strip); four-state clean; F2I final stage 185.4 ps; SLVT 3.2% and 1.5%; flat timing met in func and shift with skew at most 21.6 ps; hand-off constraints 24 of 24 within 5 ps of core-c0-2 and top-c0-2; flat timing rejects CLK_PERIOD=850 (-32.3 ps)
+release-2,2026-12-21,f3647ed,both,make signoff-c0 RELEASE=1 (clean clone; A0 B0 and C0 hand-off; C0 sign-off),0.0173,0.0,0.0080,0,0,140249,36311,rc 0 in 4934 s; A0's and B0's 36 hand-off files equal release 1.0's; SIGNOFF PASS with the release bars for fsc_core-c0 (30 passed) and fsc_top-c0 (31); every own check of C0 passes (flat timing met with skew at most 21.6 ps; SLVT 3.2% and 1.5%; F2I 185.4 ps; hand-off constraints 24 of 24) and every failing case is rejected; C0 layouts and hand-off set byte-identical to the working build's

@@ -1,7 +1,8 @@
 # Chiffchaff-FSC
 
 Chiffchaff-FSC is the fragment shader cluster of an automotive display GPU: eight barrel-issue shader
-cores beside a north-south spine, in ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Each core
+cores beside a north-south spine, in ASAP7 at the slow corner (SS, 0.63 V, 100 C): revisions A0 and B0
+at 1.0 GHz, and grade C0, B0's function at 1.1 GHz in the same outline. Each core
 runs 32 fragment threads and pairs every FP16 vec4 operation with a scalar operation. The core
 (`fsc_core`, six SRAMs) is hardened once and placed eight times in the top (`fsc_top`), which holds
 dispatch, texture arbitration and return, color merge, program load and the APB registers.
@@ -12,40 +13,48 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, instruction word a
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
 and the integration notes in [doc/integration.rst](doc/integration.rst).
 
+**Release 1.1, at `f3647ed`.** Grade C0 passes sign-off at both levels at 0.909 ns. One
+`make signoff-c0 RELEASE=1` from a clean clone of `f3647ed` (run release-2) built the hand-off sets of
+A0, B0 and C0 from their sources, found every A0 and B0 hand-off file byte-identical to release 1.0's,
+gave SIGNOFF PASS with the release bars for `fsc_core-c0` and `fsc_top-c0`, and passed every one of
+the project's own checks on C0 and every failing case. Nothing stands on the pending list.
+
 **Release 1.0, at `1c47e4c`.** Revisions A0 and B0 pass sign-off at both levels. One
 `make signoff RELEASE=1` from a clean clone of `1c47e4c` (run release-1) rebuilt A0 from its sources,
 made B0 by its ECO on A0's routed core, built the hand-off sets of both, gave SIGNOFF PASS with the
 release bars for `fsc_core`, `fsc_top`, `fsc_core-b0` and `fsc_top-b0`, and passed every one of the
-project's own checks on both revisions. Nothing stands on the pending list. A0's RTL is frozen at
-`f2dbf94`. Every figure below comes from release-1 at `1c47e4c` unless its row names another run.
-The one later flow change (`6fee09e`, a shared procedure for the route stage's fill and checks)
-rebuilt both hand-off sets byte for byte (run handoff-2).
+project's own checks on both revisions. A0's RTL is frozen at `f2dbf94`, and C0's RTL is B0's.
+The A0 and B0 figures below come from release-1 at `1c47e4c`, and the C0 figures from release-2 at
+`f3647ed`, unless a row names another run. The flow changes after release 1.0 (a shared procedure
+for the route stage's fill and checks, the clock period and core outline as variables, paths sorted
+by slack in the flow's reports, the top's chain ends and its repair releasing `test_mode`) rebuilt
+A0's and B0's hand-off sets byte for byte (runs handoff-2, handoff-3 and release-2).
 
 ## Targets and results
 
-| target | specification | A0 | B0 | runs |
-|---|---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | release-1 |
-| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | release-1 |
-| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | release-1 |
-| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | release-1 |
-| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | release-1 |
-| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | release-1 |
-| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added and 2 removed by the ECO) | release-1 |
-| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top; 233,991 over both levels | release-1 |
-| core utilisation | 48%, cells, taps and macros over the core | 47.98% | 48.06% | release-1 |
-| outline | core die at most 16,800 um², top die at most 165,600 um² | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | release-1 |
-| routing layers | core M1 to M5, top to M7 | as specified | as specified | release-1 |
-| global-route overflow | none | 0 at both levels | not counted: the ECO's incremental global route reports no overflow; its detailed route ends with 0 markers | release-1 |
-| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | release-1 |
-| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | release-1 |
-| F2I final stage | A0: at least 250 ps of setup reserve at SS | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | release-1 |
-| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | release-1; rounds in core-eco-1 |
-| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | release-1 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | release-1 |
-| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | release-1 |
-| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | release-1 |
-| power | | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.3 mW (estimates, as for A0) | release-1 |
+| target | specification | A0 | B0 | C0 | runs |
+|---|---|---|---|---|---|
+| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz (C0: 1.1 GHz), setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack at 0.909 ns: core +33.3 ps, top +17.3 ps; no failing end in any mode or corner | release-1; release-2 for C0 |
+| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | worst hold slack: core +8.2 ps, top +8.0 ps (FF) | release-1; release-2 for C0 |
+| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | release-1; release-2 for C0 |
+| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | at most 21.6 ps | release-1; release-2 for C0 |
+| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | release-1; release-2 for C0 |
+| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | 13 | release-1; release-2 for C0 |
+| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added and 2 removed by the ECO) | 26,170 logic cells; 31,010 placed | release-1; release-2 for C0 |
+| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top; 233,991 over both levels | 24,492 logic cells; 233,852 over both levels | release-1; release-2 for C0 |
+| core utilisation | 48% (C0: at most 50%), cells, taps and macros over the core | 47.98% | 48.06% | 48.23% | release-1; release-2 for C0 |
+| outline | core die at most 16,800 um², top die at most 165,600 um² (C0: A0's) | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | A0's: pins, pin order and outline frozen against A0 (frozen passes), abstracts byte-identical to A0's | release-1; release-2 for C0 |
+| routing layers | core M1 to M5, top to M7 | as specified | as specified | as specified | release-1; release-2 for C0 |
+| global-route overflow | none | 0 at both levels | not counted: the ECO's incremental global route reports no overflow; its detailed route ends with 0 markers | 0 at both levels | release-1; release-2 for C0 |
+| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | core 3.2%, top 1.5% (routed) | release-1; release-2 for C0 |
+| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | core 0.88%, top 1.12% | release-1; release-2 for C0 |
+| F2I final stage | A0: at least 250 ps of setup reserve at SS; B0 and C0: positive | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | 185.4 ps with the rounding | release-1; release-2 for C0 |
+| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | not an ECO | release-1; rounds in core-eco-1; release-2 for C0 |
+| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | core chains of 1,775 flops, top 32 clk chains of 2,086 or 2,087 flops ending in the strip and one pclk chain of 113, all shift clean | release-1; release-2 for C0 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | release-1; release-2 for C0 |
+| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | release-1; release-2 for C0 |
+| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | release-1; release-2 for C0 |
+| power | | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.3 mW (estimates, as for A0) | core 59.5 mW, top 483.1 mW at TT on the workload at 1.1 GHz (estimates, with SRAM power scaled with the clock) | release-1; release-2 for C0 |
 
 Figures come from the runs named in the table, recorded in [runs/runs.csv](runs/runs.csv) with a
 record of each run in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views, so
@@ -68,14 +77,26 @@ Closed:
 - A0 and B0 signed off at both levels by one `make signoff RELEASE=1` from a clean clone
   (release-1), with the release bars on all four configurations, every hand-off file byte-identical
   to the working build's, on which signoff-a0-1, core-b0-6 and top-b0-3 had passed;
-- CI (`.ci/run`) from a clean clone with an empty HOME: 27 passed, 0 failed at `1c47e4c` and at `5d61049`.
+- grade C0 at 1.1 GHz: specification and interface sections, review rows DR-18 to DR-22, the
+  clock-ratio bench patch in `eco/c0/` (c0-bench-1), its layouts in A0's outline with the top's
+  scan chains ending in the strip (c0-flow-1, c0-flow-2), whole sign-off runs core-c0-2 and
+  top-c0-2, its own checks (c0-checks-1), its hand-off set and integration notes, and release 1.1
+  by one `make signoff-c0 RELEASE=1` from a clean clone (release-2), which also found A0's and B0's
+  hand-off files equal to release 1.0's;
+- CI (`.ci/run`) from a clean clone with an empty HOME: 27 passed, 0 failed at `1c47e4c` and at
+  `5d61049`; 30 passed, 0 failed at `97f10c0` and at `8cebc26`, with the C0 lane.
 
 Open:
 - two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
   only on a transfer without a grant, which the interface forbids and the receiver's RTL asserts
   against, and an inverted reset value of the scalar write's component bit changes a write mask
   only while that write is disabled, so no port, register or memory word changes
-  (runs/mutants-2.rst). The check passes with 28 of 30.
+  (runs/mutants-2.rst). The check passes with 28 of 30. C0's sources keep both (core-c0-2).
+- C0 needs no RTL change of its own: the layout closed the strip's ready paths, at +17.3 ps, the
+  thinnest margin of any release. The pin ready's cone was closed by the repair rebuilding the
+  fragment count's subtraction (c0-flow-2), which the first layout had not done (c0-flow-1), so a
+  later layout change may need the RTL fallback that the specification describes (Grade C0,
+  Closure).
 
 Known limits of the checks:
 - CI routes only the core; the top's layout, scan shift and flat timing run in `make signoff`.
@@ -85,7 +106,10 @@ Known limits of the checks:
   core than the sign-off, because of a condition on the clock gate's arc (integration notes).
 - `texreq_ready` and `color_ready` at the south pins drive the output registers' load enables
   directly, and `color_ready` also feeds the strip's fragment count, the top's worst setup path
-  (+28.6 ps at SS), so their budgets are hard limits.
+  (+28.6 ps at SS in A0, +17.3 ps in C0), so their budgets are hard limits.
+- C0 reuses A0's checks and scripts with the grade's settings. The flat timing check was seen to
+  fail once on a clock 59 ps short of C0's (c0-checks-1), and `make handoff-1.0` once on a list
+  with one checksum changed (release-2); neither bad case is part of `make checks-bad`.
 
 ## Building
 
@@ -104,8 +128,12 @@ OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 kit under `$FLOW_HOME/plat
 | `make core-views`, `make top-views`, `make core-sdc`, `make top-sdc`, `make core-spef`, `make top-spef` | abstracts, timing views, stand-alone constraints and hand-off parasitics of each level |
 | `make b0-src`, `make b0-eco`, `make b0-gds`, `make b0-views`, `make b0-top-gds`, `make b0-top-views` | revision B0: the patched sources, the ECO on A0's routed core, the B0 core's stream and views, and the B0 top |
 | `make b0-checks`, `make b0-top-flat` | the project's own checks on B0 |
-| `make handoff` | the hand-off sets of A0 and B0 in `build/handoff/A0/` and `build/handoff/B0/`, with their checksums |
+| `make c0-src`, `make c0-core-final`, `make c0-top-gds`, `make c0-top-views` and the other `c0-` targets | grade C0: B0's sources with C0's patches, then A0's rules in C0's folders with the settings of `eco/c0/settings.mk` |
+| `make c0-signoff`, `make c0-checks`, `make c0-picture` | the `signoff` command on C0's two levels, C0's own checks, and C0's pictures |
+| `make handoff` | the hand-off sets of A0, B0 and C0 in `build/handoff/A0/`, `B0/` and `C0/`, with their checksums |
+| `make handoff-1.0` | `make handoff`, then A0's and B0's checksums compared with release 1.0's (`signoff/release-1.0.sha256`) |
 | `make signoff` | A0 and B0 of every level from a clean checkout to GDS and hand-off views, the `signoff` command on the four configurations and the project's own checks; `make signoff RELEASE=1` runs the four configurations with the release bars (`--release`) |
+| `make signoff-c0` | the hand-off sets of A0, B0 and C0 with the comparison against release 1.0, the `signoff` command on C0's two levels, C0's own checks and every failing case; `RELEASE=1` adds the release bars |
 
 Build results go to `build/`, which is never committed.
 
@@ -120,7 +148,7 @@ Build results go to `build/`, which is never committed.
 | `tests/` | model tests, arithmetic unit benches, generated cases with their generator, failing cases of each own check |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | layout stages (floorplan, grid, placement with scan, clock tree, routing, final), flat timing, hand-off constraints and parasitics, and the B0 ECO (`flow/eco/`) |
-| `eco/` | revision B0: patches of the RTL, model and benches, its design files and make rules |
+| `eco/` | revision B0: patches of the RTL, model and benches, its design files and make rules; grade C0: its bench patch, design files, settings and make rules |
 | `tools/` | synthesis script, tool calls, equivalence job, tool versions |
 | `signoff/` | sign-off configuration of each level and revision, locked limits, pending list |
 | `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, scan shift, four-state, F2I reserve, hand-off constraints) |
