@@ -54,6 +54,28 @@ run's repair left the full adders was not examined further. The cells of the con
 The top's design area is 140,249 um² (85% by the router's count, 140,254 um² in A0), and 551 of
 its 36,311 cells are SLVT (1.5%). Global routing ended with no overflow at both levels.
 
+.. list-table:: Both rounds by the router's extraction, slow-corner setup and fast-corner hold
+   :header-rows: 1
+
+   * - Level and figure
+     - c0-flow-1
+     - c0-flow-2
+   * - core: worst setup, worst hold
+     - +26.7 ps, +9.0 ps
+     - the same layout
+   * - core: SLVT, design area
+     - 978 of 31,010 (3.2%), 7,819 um² (48%)
+     - the same layout
+   * - top: worst setup, worst hold
+     - −130.6 ps, +10.2 ps
+     - +26.5 ps, +8.5 ps
+   * - top: SLVT, design area
+     - not kept
+     - 551 of 36,311 (1.5%), 140,249 um²
+   * - top: failing ends
+     - 10
+     - 0
+
 What was not done
 -----------------
 
