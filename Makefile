@@ -91,7 +91,7 @@ $(CORE_DIR)/6_final.gds: $(CORE_DIR)/6_final.stamp flow/gds.py | $(CORE_DIR)/6_f
 	@echo "stream of fsc_core"
 	@$(call stream,$(CORE_DIR)/6_final.def,$@,fsc_core,$(CORE_LEFS),$(CELL_GDS),fake.*,$(CORE_DIR)/gds.log)
 
-$(CORE_DIR)/fsc_core.png: $(CORE_DIR)/6_final.stamp flow/picture.tcl | $(CORE_DIR)/6_final.odb
+$(CORE_DIR)/fsc_core.png: $(CORE_DIR)/6_final.stamp flow/picture.tcl flow/layout_view.tcl | $(CORE_DIR)/6_final.odb
 	@$(call draw,flow/picture.tcl,$(CORE_DIR)/6_final.def,$@,$(CORE_DIR)/picture.log)
 
 # a small copy of the picture for the documents
@@ -182,7 +182,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.stamp flow/fsc_top/stream.py flow/gds
 	  -rd allow_empty='fake.*' > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	@grep '^gds: \(fsc_core\|wrote\)' $(TOP_DIR)/gds.log
 
-$(TOP_DIR)/fsc_top.png: $(TOP_DIR)/6_final.stamp flow/fsc_top/picture.tcl | $(TOP_DIR)/6_final.odb
+$(TOP_DIR)/fsc_top.png: $(TOP_DIR)/6_final.stamp flow/fsc_top/picture.tcl flow/layout_view.tcl | $(TOP_DIR)/6_final.odb
 	@CORE_LEF=$(CORE_DIR)/fsc_core.lef $(call draw,flow/fsc_top/picture.tcl,$(TOP_DIR)/6_final.def,$@,$(TOP_DIR)/picture.log)
 
 # a small copy of the picture for the documents

@@ -1,11 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef] {
-  read_lef $lef
-}
-foreach master {fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64} {
-  read_lef $platform/lef/$master.lef
-}
+source flow/layout_view.tcl
 
 # The ECO's cells are those of the B0 core whose names the A0 core's DEF lacks. The ECO's own cell list
 # would miss the flag's pin buffer and the repairs of the ECO route.
@@ -23,7 +16,6 @@ while {[gets $start line] >= 0} {
 }
 close $start
 
-read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
