@@ -28,7 +28,9 @@ The A0 and B0 figures below come from release-1 at `1c47e4c`, and the C0 figures
 `f3647ed`, unless a row names another run. The flow changes after release 1.0 (a shared procedure
 for the route stage's fill and checks, the clock period and core outline as variables, paths sorted
 by slack in the flow's reports, the top's chain ends and its repair releasing `test_mode`) rebuilt
-A0's and B0's hand-off sets byte for byte (runs handoff-2, handoff-3 and release-2).
+A0's and B0's hand-off sets byte for byte (runs handoff-2, handoff-3 and release-2). The one change
+after release 1.1 (`83196cc`, one script that the layout pictures share for reading the layout)
+touches no hand-off file, and every picture redraws pixel for pixel.
 
 ## Targets and results
 
@@ -84,7 +86,7 @@ Closed:
   by one `make signoff-c0 RELEASE=1` from a clean clone (release-2), which also found A0's and B0's
   hand-off files equal to release 1.0's;
 - CI (`.ci/run`) from a clean clone with an empty HOME: 27 passed, 0 failed at `1c47e4c` and at
-  `5d61049`; 30 passed, 0 failed at `97f10c0` and at `8cebc26`, with the C0 lane.
+  `5d61049`; 30 passed, 0 failed at `97f10c0`, `8cebc26` and `83196cc`, with the C0 lane.
 
 Open:
 - two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
