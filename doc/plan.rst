@@ -1056,3 +1056,197 @@ In C0 every ``clk`` chain therefore ends on the strip flop nearest its
 ``scan_out`` pin. The climb becomes a hop inside the chain, which only ``shift``
 times, and each chain is one flop longer than in A0. The ``pclk`` chain is
 unchanged.
+
+Grade P0
+--------
+
+P0 is a low-power grade of B0 at 1.0 GHz. It has B0's function, cycle for
+cycle at the pins, and is synthesized and laid out anew from B0's sources with
+the changes below. Its power at the typical corner (TT) on the sustained
+workload is 15% below B0's. It is footprint-compatible with A0 in the same way
+as C0: A0's outlines (core 127.224 × 127.440 um), macro positions and pin order
+are kept, and the core's utilization may rise to at most 50%. A0, B0 and C0
+stay released and rebuild byte for byte.
+
+At the pins P0 keeps one instruction per cycle per core, pick to last write in
+at most 14 cycles, the fall of ``busy`` eight cycles after the last color, and
+the old value for a uniform read in the cycle a load writes the same uniform.
+The clocks, uncertainty, south-edge budgets and the core's half-cycle budget
+of 0.5 ns are A0's and are met at the slow corner. ``THREADS`` 32, every unit
+and SRAM, the routing layers, the IR-drop split of 1% and 2%, SLVT at most 35%
+of the cells of each level, full scan, flat timing with a skew of at most
+30 ps and every check that the project runs on A0 are kept as well.
+
+Power goals
+~~~~~~~~~~~
+
+The goals are judged on the sign-off's power run in ``func`` at TT over the
+whole sustained workload (``test=workload``, no window).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0
+     - P0 goal
+   * - core, ``power_mw``
+     - 54.18 mW
+     - at most 45.8 mW
+   * - core cells, ``power_mw`` less ``macro_power_mw``
+     - 14.33 mW
+     - at most 13.0 mW
+   * - top, ``power_mw``
+     - 440.35 mW
+     - at most 374 mW
+   * - top's own cells, ``power_mw`` less ``macro_power_mw``
+     - 6.91 mW
+     - recorded
+
+The top takes each core's power from the P0 core's sign-off report. Eight
+cores at the core goal and B0's own cells give 8 × 45.8 + 6.91 = 373.3 mW.
+
+B0's core runs the workload in 3,672 cycles and issues 3,000 instructions. Of
+its 54.18 mW, the six SRAM views take 30.55 mW, of which 29.64 mW is on their
+clock pins (5.39 mW for each bank and the uniform SRAM, 2.69 mW for the
+program SRAM) and 0.77 mW is leakage. The assumed SRAM power under
+`Power and IR drop`_ adds 9.3 mW. The cells take 14.33 mW, which is 6.75 mW in
+flops, 3.07 mW in clock buffers, 0.07 mW in clock gates and 4.44 mW in other
+logic, with 0.02 mW of leakage among them.
+
+The placeholder SRAM views charge 1.345 pJ on each rising and each falling
+edge of every SRAM clock pin, whether or not the SRAM reads or writes, which is
+2.69 mW per pin at 1.0 GHz. The specification's SRAM power stays added as a
+constant. The total is therefore an estimate that rests on the placeholder
+views, and the cell goal, about 10% below B0's cells, is the part that does
+not. P0 must meet both.
+
+Means
+~~~~~
+
+Each RTL change is a patch on B0's sources with its expected saving as its
+reason. The benches are locked, and P0 passes B0's benches unchanged on its
+RTL and netlists. The table lists the means in the order of expected yield.
+
+.. list-table:: Expected saving per core on the workload
+   :header-rows: 1
+
+   * - Group
+     - B0
+     - Clock duty
+     - Saving
+   * - SRAM gates, read pins of the four banks
+     - 4 × 2.69 mW
+     - 53 to 57%
+     - 4.6 to 5.1 mW
+   * - SRAM gates, write pins of the four banks
+     - 4 × 2.69 mW
+     - 39 to 42%
+     - 6.2 to 6.6 mW
+   * - SRAM gate, uniform SRAM, both pins
+     - 5.39 mW
+     - 27%
+     - 3.9 mW
+   * - SRAM gate, program SRAM
+     - 2.69 mW
+     - 83%
+     - 0.5 mW
+   * - register gates, data registers of the dispatch, texel-return and
+       program-load links (271 flops)
+     - 0.53 mW
+     - 3% (dispatch valid)
+     - 0.5 mW
+   * - register gates, four vector lanes and the scalar unit (1,698 flops)
+     - 2.86 mW
+     - 84%
+     - 0.47 mW and the clock buffers behind the gates
+
+The duties were measured on B0's RTL over the workload, 3,743 cycles from
+reset. The banks save about 11.3 mW together and the SRAM gates about 15.6 mW,
+so the core is expected at about 54.18 − 15.6 − 1.0 = 37.6 mW. Its cells are
+expected at about 13.4 mW, so the cell goal also needs the layout means: a
+clock tree with fewer buffers and levels and the gates placed at their sinks,
+and sizing after routing, downsized where slack allows and with fewer hold
+buffers.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin is driven by an integrated clock gate,
+``fsc_sram_clock_gate``, that is enabled only in the cycles in which its port
+reads or writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock
+     - Gate
+     - Enabled by
+   * - bank read pin
+     - ``u_read_gate``
+     - a source read (the bank's phase register, the read stage's valid
+       register and its bank-read register) or a send read (``read_valid_q``
+       and not ``zero``)
+   * - bank write pin
+     - ``u_write_gate``
+     - the vector write in phase 3 or the scalar write in phase 0 (phase
+       registers and the writeback stage's write bit), a texel return (its
+       valid and write registers) or a dispatch write (its register)
+   * - uniform SRAM, both pins
+     - ``u_gate``
+     - ``read0_valid_q`` and ``read0_uniform_read_q``, or the program-load
+       buffer's head valid and its uniform bit
+   * - program SRAM
+     - ``u_gate``
+     - ``program_write_q`` or ``slot_any_q``
+
+Each enable is an AND and OR of register outputs loaded at the edge before, so
+it settles within the cycle before the SRAM's edge. No enable passes through
+the pick's priority logic or a pin's ready. The gate is placed at its SRAM's
+clock pin, and the tree is balanced through it. Its enable is timed against
+the gate's own clock arrival, which is earlier than that of its sinks, so the
+enable path has less than a period.
+
+A bank's two pins have a gate each. No cycle reads and writes one bank
+address, because a thread waits for its own writeback before it is picked
+again, and an assertion in the core, on each bank's read and write ports,
+fails on such a cycle in every bench run.
+The uniform SRAM's pins share one gate, enabled on a read or a write. A read
+in the cycle of a load to the same uniform then sees both pins take one edge
+and returns the old word, without resting on the skew between two gated
+clocks.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The data registers of the three links load only in the cycles in which the
+link's valid input is high, and each link buffer reads its data register only
+in the cycle after it loaded. The valid input drives the gate's enable
+directly. These gates are therefore the one place where a core input reaches
+logic before a register, and the enable has the core's half of the period less
+the gate's early clock arrival.
+
+The vector lanes and the scalar unit hold no state of their own, and their
+results are written only for an instruction. Each unit has a gate that is open
+while an instruction is in cycles 7 to 10, the OR of four writeback valid
+pipeline registers.
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+The SRAM gates have no reset term. Their enables come from registers that
+reset to 0, so a core held in reset stops its SRAM clocks once those registers
+have reset. This is the one exception to the rule under `Clocks and resets`_
+that a gate opens during its domain's reset. The SRAMs have no reset, and A0's
+wrapper would clock all eleven SRAM pins of a core held in reset, 29.6 mW per
+core. The link data and execute unit gates use A0's wrapper, ``fsc_clock_gate``,
+and are open during reset. Each new gate takes ``scan_en`` as its test enable,
+so ``shift`` is unchanged.
+
+Own figures
+~~~~~~~~~~~
+
+Beside the sign-off's figures, the project reports for B0 and P0 the clock
+duty of each SRAM port on the workload, the share of flops behind a clock gate
+with their clock duty, and the core's power when idle. The idle figure is
+taken with the clock running after reset and no fragment dispatched, not in
+reset, where the register gates are open.
