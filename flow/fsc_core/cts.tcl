@@ -7,16 +7,31 @@ set clock_net [[$block findBTerm clk] getNet]
 # macros off the clock
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers, so
 # their clock pins wait on a net of their own until the register tree stands.
+# An SRAM whose clock pins have gates of their own waits the same way, by its gates' clock pins.
+proc only_macro_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
 set macro_clock_pins {}
+set macro_gate_pins {}
+set gated_macro_pins 0
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
     lappend macro_clock_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]] && [only_macro_loads [[$inst findITerm GCLK] getNet]]} {
+    lappend macro_gate_pins $iterm
+    incr gated_macro_pins [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
   }
 }
-if {[llength $macro_clock_pins] != 11} {
-  error "cts: [llength $macro_clock_pins] macro clock pins on clk, 11 expected"
+if {[llength $macro_clock_pins] + $gated_macro_pins != 11} {
+  error "cts: [llength $macro_clock_pins] macro clock pins on clk and $gated_macro_pins behind gates, 11 expected"
 }
-foreach iterm $macro_clock_pins {
+foreach iterm [concat $macro_clock_pins $macro_gate_pins] {
   $iterm disconnect
 }
 
@@ -55,11 +70,65 @@ if {![llength $leaves]} {
   error "cts: the tree has no free-running leaf buffer"
 }
 
+# the free-running leaf buffer nearest a point
+proc nearest_leaf {leaves pin_x pin_y} {
+  set nearest {}
+  set distance {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance eq {} || $length < $distance} {
+      set nearest $leaf
+      set distance $length
+    }
+  }
+  return [list $nearest $distance]
+}
+
+# The buffer or gate of a macro stands just past the rows' cut from the pin edge, level with the pins,
+# so that its wires reach them straight along M4. The rclk pins lie one spacing below a supply bar of
+# the macro, and a wire that drops onto them from above gets a metal patch that runs into the macro
+# and breaks the spacing.
+proc place_beside_pins {driver macro pin_x pin_y} {
+  set outline [$macro getBBox]
+  set reach [expr {int(2.7 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+    set x [expr {[$outline xMin] - $reach - [[$driver getMaster] getWidth]}]
+  } else {
+    set x [expr {[$outline xMax] + $reach}]
+  }
+  $driver setLocation $x $pin_y
+  $driver setPlacementStatus PLACED
+}
+
+# gated macros on the register tree
+# Each SRAM gate takes the place of a leaf buffer: its clock pin joins the input net of the
+# free-running leaf buffer nearest its SRAM's pins, so that the SRAM's edges come one gate delay after
+# that net, as the registers' come one buffer delay after it. A gate is sized for the pins it drives,
+# about 25 fF each.
+set db [ord::get_db]
+foreach iterm $macro_gate_pins {
+  set gate [$iterm getInst]
+  set pins {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend pins $load
+    }
+  }
+  set macro [[lindex $pins 0] getInst]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  lassign [nearest_leaf $leaves $pin_x $pin_y] nearest distance
+  $gate swapMaster [$db findMaster [expr {[llength $pins] > 1 ? "ICGx5_ASAP7_75t_L" : "ICGx3_ASAP7_75t_L"}]]
+  $iterm connect [[$nearest findITerm A] getNet]
+  place_beside_pins $gate $macro $pin_x $pin_y
+  puts [format "cts: %s gated by %s for %d pins, fed beside %s %.1f um from its pins" [$macro getName] \
+    [$gate getName] [llength $pins] [$nearest getName] [ord::dbu_to_microns $distance]]
+}
+
 # macros on the register tree
 # Each macro gets a buffer of its own on the input net of the free-running leaf buffer nearest its
 # pins, so it is clocked with the registers around it. Its two clock pins load 50 fF, as much as a
 # full leaf, so they share no leaf net.
-set db [ord::get_db]
 set macro_buffer BUFx12f_ASAP7_75t_L
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -71,17 +140,11 @@ foreach inst [$block getInsts] {
       lappend pins $iterm
     }
   }
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set nearest {}
-  set distance {}
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance eq {} || $length < $distance} {
-      set nearest $leaf
-      set distance $length
-    }
+  if {![llength $pins]} {
+    continue
   }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  lassign [nearest_leaf $leaves $pin_x $pin_y] nearest distance
   set name [regsub -all {[.\[\]]} [$inst getName] _]
   set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clkbuf_macro_$name]
   set net [odb::dbNet_create $block clknet_macro_$name]
@@ -91,20 +154,7 @@ foreach inst [$block getInsts] {
   foreach iterm $pins {
     $iterm connect $net
   }
-
-  # The buffer stands just past the rows' cut from the pin edge, level with the pins, so that its
-  # wires reach them straight along M4. The rclk pins lie one spacing below a supply bar of the
-  # macro, and a wire that drops onto them from above gets a metal patch that runs into the macro
-  # and breaks the spacing.
-  set outline [$inst getBBox]
-  set reach [expr {int(2.7 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-    set x [expr {[$outline xMin] - $reach - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {[$outline xMax] + $reach}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
+  place_beside_pins $buffer $inst $pin_x $pin_y
   puts [format "cts: %s on %s, fed beside %s %.1f um from its pins" [$inst getName] [$buffer getName] \
     [$nearest getName] [ord::dbu_to_microns $distance]]
 }
