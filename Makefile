@@ -261,8 +261,8 @@ $(TOP_HANDOFF_SPEF): $(TOP_DIR)/6_final.stamp $(CORE_DIR)/views.stamp flow/hando
 	@echo "parasitics of fsc_top"
 	$(call extract,$(TOP_DIR)/6_final.def,$@,$(@D)/fsc_top_spef.log,CORE_LEF=$(CORE_DIR)/fsc_core.lef)
 
-# hand-off of both levels of A0, B0 and C0: GDS, abstract, timing views, netlist, parasitics and the
-# stand-alone constraints of each mode, with a list of their checksums
+# hand-off of both levels of A0, B0, C0 and P0: GDS, abstract, timing views, netlist, parasitics and
+# the stand-alone constraints of each mode, with a list of their checksums
 HANDOFF := build/handoff
 # $(call hand_off,level,level_dir,sdc_dir,spef)
 define hand_off
@@ -274,7 +274,8 @@ define hand_off
 	@cp $(foreach mode,$(MODES),$(3)/$(1)_$(mode).sdc) $(HANDOFF)/$(5)/$(1)/
 endef
 
-handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-spef b0-handoff-views c0-handoff-views
+handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-spef b0-handoff-views c0-handoff-views \
+  p0-handoff-views
 	@rm -rf $(HANDOFF)
 	$(call hand_off,fsc_core,$(CORE_DIR),$(CORE_SDC_DIR),$(CORE_HANDOFF_SPEF),A0)
 	$(call hand_off,fsc_top,$(TOP_DIR),$(TOP_SDC_DIR),$(TOP_HANDOFF_SPEF),A0)
@@ -282,7 +283,36 @@ handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-sp
 	$(call hand_off,fsc_top,$(B0_TOP_DIR),$(B0_TOP_DIR),$(B0_TOP_DIR)/fsc_top.spef,B0)
 	$(call hand_off,fsc_core,$(C0_DIR),$(C0_DIR),$(C0_DIR)/fsc_core.spef,C0)
 	$(call hand_off,fsc_top,$(C0_TOP_DIR),$(C0_TOP_DIR),$(C0_TOP_DIR)/fsc_top.spef,C0)
+	$(call hand_off,fsc_core,$(P0_DIR),$(P0_DIR),$(P0_DIR)/fsc_core.spef,P0)
+	$(call hand_off,fsc_top,$(P0_TOP_DIR),$(P0_TOP_DIR),$(P0_TOP_DIR)/fsc_top.spef,P0)
 	@cd $(HANDOFF) && sha256sum */*/* > SHA256SUMS && cat SHA256SUMS
+
+# Each released grade's lines of a hand-off list must equal its release's list, line for line. Every
+# difference is printed as the file that it names, and both releases are compared before the target
+# fails. The lists are variables, so that a bad case can feed its own.
+HANDOFF_SUMS ?= $(HANDOFF)/SHA256SUMS
+RELEASE_1_0_SUMS ?= signoff/release-1.0.sha256
+RELEASE_1_1_SUMS ?= signoff/release-1.1.sha256
+
+.PHONY: handoff-compare handoff-1.0
+handoff-compare:
+	@status=0; \
+	for release in '1.0 A0|B0 $(RELEASE_1_0_SUMS)' '1.1 C0 $(RELEASE_1_1_SUMS)'; do \
+	  set -- $$release; \
+	  if [ ! -s $$3 ] || [ ! -s $(HANDOFF_SUMS) ]; then \
+	    echo "FAIL  no checksums in $$3 or $(HANDOFF_SUMS)"; status=1; continue; \
+	  fi; \
+	  if difference=$$(grep -E "  ($$2)/" $(HANDOFF_SUMS) | diff $$3 -); then \
+	    echo "PASS  the hand-off files of $${2/|/ and } equal release $$1's: $$(wc -l < $$3) files"; \
+	  else \
+	    echo "$$difference" | sed -nE 's/^[<>] [^ ]+  (.+)$$/FAIL  \1/p' | sort -u; \
+	    echo "the hand-off files of $${2/|/ and } differ from release $$1's"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+handoff-1.0: handoff
+	@$(MAKE) --no-print-directory handoff-compare
 
 # flat timing of the cluster, from the final netlists and parasitics of both levels
 FLAT_TIMING := LEVEL=fsc_top RESULTS=$(TOP_DIR) TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef \
@@ -328,10 +358,12 @@ KIT_CELL_MODELS := $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v)) 
 GATE_MODELS = $(sort $(wildcard $(CHECKS)/cells/*.v))
 
 .PHONY: checks scan-shift-core scan-shift-top four-state f2i-reserve vt-core vt-top handoff-sdc handoff-sdc-core \
-  handoff-sdc-top checks-bad scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad
+  handoff-sdc-top checks-bad checks-bad-unrouted scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad flat-timing-bad \
+  handoff-compare-bad
 
 checks: scan-shift-core scan-shift-top four-state f2i-reserve vt-core vt-top handoff-sdc
-checks-bad: scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad
+checks-bad: checks-bad-unrouted flat-timing-bad
+checks-bad-unrouted: scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad handoff-compare-bad
 handoff-sdc: handoff-sdc-core handoff-sdc-top
 
 # The kit models its cells in RVT only. The LVT and SLVT copies differ from them in the module names alone.
@@ -482,6 +514,35 @@ handoff-sdc-bad:
 	$(call expect_rejection,$(call handoff_sdc_bad,func_bad),$(CHECKS)/handoff_sdc/bad/bad.txt,\
 	  $(HANDOFF_SDC_BAD)/expected_failures.txt,s|^FAIL  ([A-Za-z0-9_/]+):.*|\1|p)
 
+# Flat timing of A0's routed cluster on a clock 59 ps short of its own must miss setup. The routed
+# layout is read by path alone, so that the case never starts a layout run, and the report is
+# removed first, so that a run that stops early leaves no old figures to be read.
+FLAT_TIMING_BAD := $(CHECKS)/flat_timing/bad
+
+flat-timing-bad: | $(TOP_DIR)/6_final.odb
+	@mkdir -p $(FLAT_TIMING_BAD)
+	@rm -f $(FLAT_TIMING_BAD)/func.rpt
+	$(call expect_rejection,( $(call route,flow/flat_timing.tcl,$(FLAT_TIMING_BAD)/func.log,$(FLAT_TIMING) CLK_PERIOD=941 \
+	  MODE=func REPORT=$(FLAT_TIMING_BAD)/func.rpt) ); status=$$?; cat $(FLAT_TIMING_BAD)/func.rpt; exit $$status,\
+	  $(FLAT_TIMING_BAD)/check.txt,tests/cases/flat_timing_bad/expected_failures.txt,\
+	  s/^([a-z]+ [a-z]+ (setup|hold)): worst -[0-9.]+ ps.* [1-9][0-9]* ends failing$$/\1/p)
+
+# The release lists stand for a hand-off list that equals both releases, and must pass. A copy of
+# release 1.1's list with one digit of the C0 core's GDS checksum changed must then fail on that file.
+HANDOFF_COMPARE_BAD := $(CHECKS)/handoff_compare/bad
+HANDOFF_COMPARE_RUN = $(MAKE) -s --no-print-directory handoff-compare HANDOFF_SUMS=$(HANDOFF_COMPARE_BAD)/SHA256SUMS
+
+handoff-compare-bad:
+	@rm -rf $(HANDOFF_COMPARE_BAD) && mkdir -p $(HANDOFF_COMPARE_BAD)
+	@cat $(RELEASE_1_0_SUMS) $(RELEASE_1_1_SUMS) > $(HANDOFF_COMPARE_BAD)/SHA256SUMS
+	@sed -E '/  C0\/fsc_core\/fsc_core\.gds$$/ { s/^0/#/; s/^[1-9a-f]/0/; s/^#/1/ }' $(RELEASE_1_1_SUMS) \
+	  > $(HANDOFF_COMPARE_BAD)/release-1.1.sha256
+	@! cmp -s $(RELEASE_1_1_SUMS) $(HANDOFF_COMPARE_BAD)/release-1.1.sha256 || { echo "no checksum was changed"; exit 1; }
+	@$(HANDOFF_COMPARE_RUN) > $(HANDOFF_COMPARE_BAD)/good.txt 2>&1 || { cat $(HANDOFF_COMPARE_BAD)/good.txt; \
+	  echo "the unchanged release lists must pass"; exit 1; }
+	$(call expect_rejection,$(HANDOFF_COMPARE_RUN) RELEASE_1_1_SUMS=$(HANDOFF_COMPARE_BAD)/release-1.1.sha256 || exit 1,\
+	  $(HANDOFF_COMPARE_BAD)/check.txt,tests/cases/handoff_compare_bad/expected_failures.txt,s|^FAIL  ([A-Z][0-9]/.+)$$|\1|p)
+
 # whole sign-off: A0 and B0 of every level from their sources to GDS and hand-off views, the sign-off
 # command on each, then the project's own checks; every step runs, and the target fails at the end if
 # any step failed. 'make signoff RELEASE=1' applies the release bars to all four configurations.
@@ -499,7 +560,9 @@ signoff: handoff
 	$(MAKE) --no-print-directory -k checks checks-bad b0-checks || status=1; \
 	exit $$status
 
-# revision B0 and grade C0
+# revision B0 and grades C0 and P0
 include eco/b0.mk
 include eco/b0_top.mk
+include eco/grade.mk
 include eco/c0.mk
+include eco/p0.mk
