@@ -311,3 +311,78 @@ specification and the C0 limits carry the fixes.
 A minor finding: the core's half-cycle budget at 0.909 ns is 0.4545 ns, not
 0.455 ns. The constraints derive it from the period, and the C0 core's
 configuration gives 0.4545 ns.
+
+Grade P0, low power at 1.0 GHz
+------------------------------
+
+The P0 section of the specification was reviewed against the requirements,
+the interface document, B0's RTL and B0's sign-off reports, for savings that
+were counted wrongly, goals that the top cannot meet and behaviour at the pins
+that gating could change. The specification carries every fix. None of the
+covering runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - DR-23
+     - The saving of the bank write clocks counted one write in four cycles.
+       The writeback writes a bank's vector result in phase 3 and its scalar
+       result in phase 0, and dispatch and texel returns write it as well, so
+       the write clock runs in far more cycles.
+     - serious
+     - The SRAM gates are restated port by port from the enables of the RTL,
+       with the duty of each port measured on B0's RTL.
+     - the project's duty figures beside the P0 core's sign-off
+     - pending
+   * - DR-24
+     - B0's top draws 6.91 mW in its own cells, and its spine and strip stages
+       already load only when valid. Cores at 46.0 mW give a top of
+       8 × 46.0 + 6.91 = 374.9 mW, over the goal of 374 mW.
+     - serious
+     - The core goal is 45.8 mW. The top takes each core's power from the P0
+       core's sign-off report.
+     - the power goals of the P0 core and top sign-off
+     - pending
+   * - DR-25
+     - The placeholder SRAM views draw 5.39 mW per register-file SRAM on their
+       clock pins alone, where the specification assumes 1.5 mW for the whole
+       macro. A 15% cut of the total measures the placeholder, not the
+       design.
+     - serious
+     - The total is documented as an estimate that rests on the placeholder
+       views. A second goal holds the core's cells to at most 13.0 mW, about
+       10% below B0's, and the top records its own cells.
+     - the cell power goal of the P0 core's sign-off, the README and the
+       integration notes
+     - pending
+   * - DR-26
+     - The interface document gives the old value for a uniform read in the
+       cycle a load writes the same uniform. With a gate on each of the
+       uniform SRAM's two pins, that outcome rests on the skew between two
+       gated clocks, which no Liberty arc, gate-level run or timing check
+       sees.
+     - serious
+     - The uniform SRAM's two pins share one gate. A bank's pins may have a
+       gate each, because no cycle reads and writes one bank address, which a
+       check in the bank RTL shows in every bench run.
+     - the locked benches on P0's RTL and netlists, and the same-address check
+     - pending
+   * - DR-27
+     - A0's clock gate wrapper opens every gate while its domain's reset is
+       asserted. The SRAMs have no reset, so a core held in reset would still
+       clock all its SRAM pins (29.6 mW per core, 237 mW per cluster), and an
+       idle figure taken in reset would show no saving.
+     - serious
+     - The SRAM gates carry no reset term and their enables come from
+       registers that reset to 0. The idle figure is taken after reset with
+       no fragment.
+     - the four-state run after reset on P0, and the project's idle power
+       figure
+     - pending

@@ -219,9 +219,84 @@ and its supply pins are the M7 straps, to which the SoC's grid connects from
 above. The static IR drop inside the cluster is at most 3% of the supply on each
 rail, counted from those pins, 1% inside each core and 2% in the top. The SoC's
 own drop up to the pins is outside that share. The 48 SRAMs are assumed to
-draw 74.4 mW together (specification, section Power and IR drop). The power of
-the cells follows from the sustained workload run and has not been measured
-yet.
+draw 74.4 mW together (specification, section Power and IR drop).
+
+Power is measured by the sign-off in ``func`` at TT over the whole sustained
+workload run, on the activity of the final netlist. In a core the SRAM part
+(``macro_power_mw``) is the power of the six SRAM views on that activity plus
+the assumed SRAM power, and the cells are the rest. At the top each core counts
+as a macro with the power of its core report, so the top's cells are those of
+the spine, the strip and the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Total
+     - SRAMs or cores
+     - Cells
+     - Run
+   * - A0
+     - ``fsc_core``
+     - 54.14 mW
+     - 39.85 mW
+     - 14.30 mW
+     - signoff-a0-1
+   * - A0
+     - ``fsc_top``
+     - 440.48 mW
+     - 433.13 mW
+     - 7.34 mW
+     - signoff-a0-1
+   * - B0
+     - ``fsc_core``
+     - 54.18 mW
+     - 39.85 mW
+     - 14.33 mW
+     - core-b0-6
+   * - B0
+     - ``fsc_top``
+     - 440.35 mW
+     - 433.43 mW
+     - 6.91 mW
+     - top-b0-3
+   * - C0, 1.1 GHz
+     - ``fsc_core``
+     - 59.45 mW
+     - 43.71 mW
+     - 15.74 mW
+     - core-c0-2
+   * - C0, 1.1 GHz
+     - ``fsc_top``
+     - 483.11 mW
+     - 475.62 mW
+     - 7.49 mW
+     - top-c0-2
+   * - P0
+     - ``fsc_core``, ``fsc_top``
+     - from the P0 sign-off
+     -
+     -
+     -
+
+The A0 layouts of signoff-a0-1 are those of core-signoff-5 and
+top-signoff-5, and the A0 split is read from the working build's sign-off
+reports of these layouts, whose totals are the same. The B0 and C0 splits are
+read from the reports of the runs named. release-1 gave the same A0 and B0
+totals, and release-2 the same C0 totals. B0's top
+has A0's netlist, but its bench runs the workload for 6,253 ns instead of
+4,973 ns, because the status check also clears bit 15 in each core, and its
+own cells average 6.91 mW against A0's 7.34 mW. C0's SRAM part includes the
+assumed SRAM power scaled with the clock (1.65, 2.75 and 0.88 mW). The P0 row
+is filled from the P0 core and top sign-off runs.
+
+The SRAM part rests on the placeholder SRAM views, which charge 1.345 pJ on
+each edge of every SRAM clock pin whether or not the SRAM reads or writes
+(2.69 mW per pin at 1.0 GHz), and on the assumed SRAM power. It is an
+estimate, and so are the totals. The cells' figures do not rest on the SRAM
+views. The activity comes from a simulation without cell delays, so glitch
+power is left out of every figure.
 
 Hand-off views
 --------------
@@ -578,3 +653,13 @@ named. B0 keeps A0's worst paths, and only the core's hold slack moves, by
      - +8.0 ps
      - A scan hop between the spine stages of rows 0 and 2. The flow's hold
        repair works to a margin of 8 ps.
+
+Known limits
+------------
+
+The top testbench generates ``pclk`` at a fixed phase to ``clk``, so the APB
+crossing is simulated at one phase only. In A0, B0 and P0 ``pclk`` is ten
+``clk`` periods and its first edge is at 3.3 ns, so each of its edges comes
+0.3 ns after a falling ``clk`` edge. In C0 it is eleven ``clk`` periods, and
+each of its edges follows a ``clk`` edge by 0.3 of a ``clk`` period. The bench
+is locked as released, and other phases of the crossing are not simulated.
