@@ -102,11 +102,53 @@ proc place_beside_pins {driver macro pin_x pin_y} {
 }
 
 # gated macros on the register tree
-# Each SRAM gate takes the place of a leaf buffer: its clock pin joins the input net of the
-# free-running leaf buffer nearest its SRAM's pins, so that the SRAM's edges come one gate delay after
-# that net, as the registers' come one buffer delay after it. A gate is sized for the pins it drives,
-# about 25 fF each.
+# Each SRAM gate takes the place of a leaf buffer near its SRAM's pins, and is sized for the pins it
+# drives, about 25 fF each. A gate takes about 70 ps at the slow corner against a leaf buffer's 40, so
+# its clock pin joins whichever of the nets above the nearest leaf buffer, up to two levels, brings
+# its SRAM's edges nearest the registers' mean arrival, measured on the placement's wires.
+proc tree_nets_above {leaf levels} {
+  set nets {}
+  set inst $leaf
+  while {[llength $nets] < $levels} {
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set inst $driver
+  }
+  return $nets
+}
+
+proc latest_arrival {iterms} {
+  set latest {}
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$latest eq {} || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
 set db [ord::get_db]
+if {[llength $macro_gate_pins]} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[regexp {^(SDF|DFF)} [get_property [get_property $pin instance] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "cts: registers' mean clock arrival %.1f ps at the slow corner" $register_arrival]
+}
 foreach iterm $macro_gate_pins {
   set gate [$iterm getInst]
   set pins {}
@@ -119,10 +161,23 @@ foreach iterm $macro_gate_pins {
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   lassign [nearest_leaf $leaves $pin_x $pin_y] nearest distance
   $gate swapMaster [$db findMaster [expr {[llength $pins] > 1 ? "ICGx5_ASAP7_75t_L" : "ICGx3_ASAP7_75t_L"}]]
-  $iterm connect [[$nearest findITerm A] getNet]
   place_beside_pins $gate $macro $pin_x $pin_y
-  puts [format "cts: %s gated by %s for %d pins, fed beside %s %.1f um from its pins" [$macro getName] \
-    [$gate getName] [llength $pins] [$nearest getName] [ord::dbu_to_microns $distance]]
+
+  set best {}
+  foreach net [tree_nets_above $nearest 2] {
+    $iterm connect $net
+    estimate_parasitics -placement
+    set offset [expr {[latest_arrival $pins] - $register_arrival}]
+    if {$best eq {} || abs($offset) < abs([lindex $best 1])} {
+      set best [list $net $offset]
+    }
+    $iterm disconnect
+  }
+  lassign $best net offset
+  $iterm connect $net
+  puts [format "cts: %s gated by %s for %d pins on %s, near %s %.1f um from its pins, %+.1f ps from the registers" \
+    [$macro getName] [$gate getName] [llength $pins] [$net getName] [$nearest getName] \
+    [ord::dbu_to_microns $distance] $offset]
 }
 
 # macros on the register tree
