@@ -119,6 +119,12 @@ $(CORE_DIR)/fsc_core.lef: $(CORE_DIR)/fsc_core_slow.lib
 $(CORE_DIR)/6_final.equiv.v: $(CORE_DIR)/netlist.stamp | $(CORE_DIR)/6_final.odb
 	@$(call route,flow/netlist.tcl,$(CORE_DIR)/netlist.log,$(CORE_ROUTE),$(CORE_THREADS))
 
+# clock arrival of every SRAM clock pin against the registers' mean, at the slow corner
+.PHONY: core-sram-latency
+core-sram-latency: | $(CORE_DIR)/6_final.odb
+	@$(call route,flow/sram_latency.tcl,$(CORE_DIR)/sram_latency.log,$(CORE_ROUTE),4)
+	@cat $(CORE_DIR)/reports/sram_latency.rpt
+
 core-equiv: $(CORE_DIR)/6_final.equiv.v
 	@echo "equivalence of fsc_core"
 	@$(call prove,fsc_core,$(CORE_RTL),$<,$(CORE_DIR)/equiv,$(SRAM_LIBS),$(CORE_DIR)/stages)
