@@ -318,8 +318,7 @@ Grade P0, low power at 1.0 GHz
 The P0 section of the specification was reviewed against the requirements,
 the interface document, B0's RTL and B0's sign-off reports, for savings that
 were counted wrongly, goals that the top cannot meet and behaviour at the pins
-that gating could change. The specification carries every fix. None of the
-covering runs has been made yet.
+that gating could change. The specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +339,9 @@ covering runs has been made yet.
      - The SRAM gates are restated port by port from the enables of the RTL,
        with the duty of each port measured on B0's RTL.
      - the project's duty figures beside the P0 core's sign-off
-     - pending
+     - measured in p0-measure-1 and p0-checks-1: bank reads 53 to 57%, writes 39
+       to 42%; P0's pins take exactly those edges; SRAM views 15.2 mW against
+       B0's 30.6 mW in core-p0-2
    * - DR-24
      - B0's top draws 6.91 mW in its own cells, and its spine and strip stages
        already load only when valid. Cores at 46.0 mW give a top of
@@ -349,7 +350,7 @@ covering runs has been made yet.
      - The core goal is 45.8 mW. The top takes each core's power from the P0
        core's sign-off report.
      - the power goals of the P0 core and top sign-off
-     - pending
+     - core 37.5 mW in core-p0-2; top in top-p0-1
    * - DR-25
      - The placeholder SRAM views draw 5.39 mW per register-file SRAM on their
        clock pins alone, where the specification assumes 1.5 mW for the whole
@@ -361,7 +362,8 @@ covering runs has been made yet.
        10% below B0's, and the top records its own cells.
      - the cell power goal of the P0 core's sign-off, the README and the
        integration notes
-     - pending
+     - cells 12.97 mW in core-p0-2 (13.0 mW at most), with the basis stated in the
+       README and integration notes
    * - DR-26
      - The interface document gives the old value for a uniform read in the
        cycle a load writes the same uniform. With a gate on each of the
@@ -373,7 +375,9 @@ covering runs has been made yet.
        gate each, because no cycle reads and writes one bank address, which a
        check in the bank RTL shows in every bench run.
      - the locked benches on P0's RTL and netlists, and the same-address check
-     - pending
+     - passed in p0-bench-1 (11 core and 12 top tests on P0's RTL, no firing; fails
+       once on a forced same-address write) and on the netlists in core-p0-2
+       and top-p0-1
    * - DR-27
      - A0's clock gate wrapper opens every gate while its domain's reset is
        asserted. The SRAMs have no reset, so a core held in reset would still
@@ -385,4 +389,5 @@ covering runs has been made yet.
        no fragment.
      - the four-state run after reset on P0, and the project's idle power
        figure
-     - pending
+     - four-state runs pass on P0 (p0-checks-1); idle after reset 12.9 mW against
+       B0's 45.9 mW
