@@ -274,11 +274,17 @@ the spine, the strip and the registers.
      - 7.49 mW
      - top-c0-2
    * - P0
-     - ``fsc_core``, ``fsc_top``
-     - from the P0 sign-off
-     -
-     -
-     -
+     - ``fsc_core``
+     - 37.47 mW
+     - 24.50 mW
+     - 12.97 mW
+     - core-p0-2
+   * - P0
+     - ``fsc_top``
+     - 306.76 mW
+     - 299.76 mW
+     - 7.00 mW
+     - top-p0-1
 
 The A0 layouts of signoff-a0-1 are those of core-signoff-5 and
 top-signoff-5, and the A0 split is read from the working build's sign-off
@@ -288,8 +294,8 @@ totals, and release-2 the same C0 totals. B0's top
 has A0's netlist, but its bench runs the workload for 6,253 ns instead of
 4,973 ns, because the status check also clears bit 15 in each core, and its
 own cells average 6.91 mW against A0's 7.34 mW. C0's SRAM part includes the
-assumed SRAM power scaled with the clock (1.65, 2.75 and 0.88 mW). The P0 row
-is filled from the P0 core and top sign-off runs.
+assumed SRAM power scaled with the clock (1.65, 2.75 and 0.88 mW). P0's
+split is given under `Grade P0`_.
 
 The SRAM part rests on the placeholder SRAM views, which charge 1.345 pJ on
 each edge of every SRAM clock pin whether or not the SRAM reads or writes
@@ -420,6 +426,114 @@ hand-off sets of A0, B0 and C0 from a clean checkout with ``make signoff-c0
 RELEASE=1``, found every A0 and B0 file byte-identical to release 1.0's, and gave
 SIGNOFF PASS with the release bars for both C0 configurations, with the figures
 above. Its record keeps the checksums of the C0 set.
+
+Grade P0
+--------
+
+P0 is a low-power grade of B0 at 1.0 GHz: the same function, ports, registers
+and cycle behaviour at every pin, synthesized and laid out anew with clock
+gates on the SRAM clock pins, the link data registers and the execute units.
+It drops into the place of A0 or B0 unchanged. The die of each level, every
+pin, its layer and its order, and the core's macro positions are A0's, and the
+``[frozen]`` tables of ``signoff/fsc_core-p0.toml`` and
+``signoff/fsc_top-p0.toml`` hold them to A0's final layouts. Clocks, external
+delays, the core's 500 ps on each side of its edge and the uncertainty are A0's.
+
+Inside the core, the program-load, dispatch and texel-return valid inputs now
+also drive the enables of the gates on their links' data registers, so these
+three inputs reach a gate's enable latch before a register. Their paths are
+timed against the gate's clock and are the core's worst setup paths at TT and
+FF (``pload_valid``, +255 ps at TT in core-p0-2). The top's flat timing counts
+them as links into clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fsc_core``
+     - ``fsc_top``
+   * - worst setup slack, slow corner
+     - +49.1 ps
+     - +10.9 ps
+   * - worst hold slack, fast corner
+     - +10.0 ps
+     - +10.2 ps
+   * - utilization, cells, taps and macros over the core
+     - 48.17% (at most 50%)
+     -
+   * - static IR drop, worse rail
+     - 0.62%
+     - 0.71%
+   * - power at TT on the workload
+     - 37.5 mW (B0 54.2 mW)
+     - 306.8 mW (B0 440.35 mW), 7.0 mW in its own cells
+   * - signed off by
+     - core-p0-2
+     - top-p0-1
+
+The core's power splits as follows, with B0's beside it (core-b0-6 and
+core-p0-2, TT, the whole workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - B0
+     - P0
+     - Basis
+   * - SRAM views
+     - 30.55 mW
+     - 15.20 mW
+     - placeholder views: 1.345 pJ on each edge of each SRAM clock pin
+   * - assumed SRAM power
+     - 9.30 mW
+     - 9.30 mW
+     - the specification's 1.5, 2.5 and 0.8 mW per SRAM, a constant
+   * - cells
+     - 14.33 mW
+     - 12.97 mW
+     - the kit's TT Liberty on the gate-level workload run
+   * - total
+     - 54.18 mW
+     - 37.47 mW
+     -
+
+The SRAM part, and so the total, is an estimate that rests on the placeholder
+views. The cells' figure does not. The project's own figures (``make
+power-figures-b0``, ``make power-figures-p0``, p0-checks-1) show where the
+saving comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0
+     - P0
+   * - SRAM clock duty on the workload: bank reads, bank writes
+     - 100%, 100%
+     - 53 to 57%, 39 to 42%
+   * - SRAM clock duty: uniform SRAM (both pins), program SRAM
+     - 100%, 100%
+     - 27%, 83%
+   * - flops behind a clock gate
+     - 4,174 of 7,100 (58.8%)
+     - 6,143 of 7,107 (86.4%)
+   * - mean clock duty of all flops on the workload
+     - 53.8%
+     - 46.1%
+   * - core idle after reset, clock running, no fragment (TT)
+     - 45.9 mW (cells 6.2 mW)
+     - 12.9 mW (cells 2.8 mW)
+
+A core held in reset stops its SRAM clocks in P0 once the gate enables'
+registers have reset, because the SRAM gates have no reset term. The register
+gates open during reset, as A0's do.
+
+The top's worst end is ``color_ready`` into the strip's fragment count, as in
+A0 and C0, with +10.9 ps at the slow corner in top-p0-1. P0 is signed off by
+``signoff/fsc_core-p0.toml`` and ``signoff/fsc_top-p0.toml``, whose power goals
+are those of the specification: the core at most 45.8 mW and its cells at most
+13.0 mW, the top at most 374 mW.
 
 Hand-off constraints
 --------------------

@@ -73,6 +73,9 @@ Timing and layout
      - 48.24%, 30,991 (B0 48.06%, 30,581)
      -
 
+P0 places 410 cells more than B0: 18 clock gates, 7 flops, 200 repair buffers and 250 hold cells
+more, and 23 clock buffers and 42 other logic cells fewer.
+
 At TT and FF the core's worst setup path is now ``pload_valid`` into the program-load link's data
 gate enable (+245 ps at TT), the one place where a core input meets logic before a register.
 

@@ -58,3 +58,12 @@ top-c0-1,2026-12-20,2f1bc3c,fsc_top,sign-off (whole; C0; stopped),,,,0,,,,stoppe
 top-c0-2,2026-12-20,97f10c0,fsc_top,sign-off (whole; C0; --record),0.0173,0.0,0.0080,0,0,140249,36311,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); worst setup color_ready to the strip's fragment count +17.3 ps at SS; levels reads core-c0-2; power 483.1 mW at TT; 48 min 37 s
 c0-checks-1,2026-12-20,bc95262 and 97f10c0,both,own checks of C0 (make c0-checks),0.0267,0.0,0.0090,,,,,scan shift of all 4 core and 33 top chains clean (clk chains end in the strip); four-state clean; F2I final stage 185.4 ps; SLVT 3.2% and 1.5%; flat timing met in func and shift with skew at most 21.6 ps; hand-off constraints 24 of 24 within 5 ps of core-c0-2 and top-c0-2; flat timing rejects CLK_PERIOD=850 (-32.3 ps)
 release-2,2026-12-21,f3647ed,both,make signoff-c0 RELEASE=1 (clean clone; A0 B0 and C0 hand-off; C0 sign-off),0.0173,0.0,0.0080,0,0,140249,36311,rc 0 in 4934 s; A0's and B0's 36 hand-off files equal release 1.0's; SIGNOFF PASS with the release bars for fsc_core-c0 (30 passed) and fsc_top-c0 (31); every own check of C0 passes (flat timing met with skew at most 21.6 ps; SLVT 3.2% and 1.5%; F2I 185.4 ps; hand-off constraints 24 of 24) and every failing case is rejected; C0 layouts and hand-off set byte-identical to the working build's
+p0-measure-1,2026-12-21,baf0d6a,fsc_core,B0's power split and SRAM port enable duty (measure),,,,,,,,B0 core 54.18 mW at TT: SRAM clock pins 29.64 mW; assumed SRAM 9.30; cells 14.33 (flops 6.75; clock buffers 3.07); bank read enables 53 to 57% and writes 39 to 42% of 3743 cycles; uniform 27%; program 83%
+p0-bench-1,2026-12-21,7b5eb32,both,B0's benches on P0's RTL,,,,,,,,11 of 11 core and 12 of 12 top tests pass; issue_permille 1000; SRAM pins take exactly their ports' enabled cycles; same-address assertion never fires and fails once on a forced bad input
+core-p0-1,2026-12-21,242c87a,fsc_core,sign-off (whole; P0 first round; --record),0.0560,0.0,0.0098,0,0,7821,30991,SIGNOFF PASS (29 passed); power 37.43 mW; cells 12.93 mW; SRAM clocks 30 to 50 ps after the registers' mean; superseded by core-p0-2 (p0-flow-1)
+core-p0-2,2026-12-21,b5209d5,fsc_core,sign-off (whole; P0; --record),0.0491,0.0,0.0100,0,0,7810,30841,SIGNOFF PASS (29 passed; antenna rebuilt levels faults record N/A); power 37.47 mW (goal 45.8); cells 12.97 mW (goal 13.0); SRAM clocks 1 to 40 ps after the registers' mean; mutants 28 of 30 and 19 of 20 (p0-flow-2)
+top-p0-1,2026-12-21,6b3e081,fsc_top,sign-off (whole; P0; --record),0.0109,0.0,0.0102,0,0,140255,36207,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); power 306.76 mW (goal 374); own cells 7.00 mW; worst setup color_ready to the strip's fragment count +10.9 ps; levels reads core-p0-2; 49 min 10 s
+handoff-5,2026-12-21,0471883,both,make handoff and handoff-compare (working build; A0 B0 C0),,,,0,0,,,after the first tree change for gated SRAMs and the grade rules: A0's and B0's 36 files equal release 1.0's and C0's 18 equal release 1.1's
+handoff-6,2026-12-21,b5209d5 and 1077071,both,make handoff and handoff-compare (working build; A0 B0 C0),,,,0,0,,,after the second tree change: the same 54 files equal again; 30 core files of A0 B0 and C0 byte-identical to copies taken before both changes
+p0-checks-1,2026-12-21,b5209d5,both,own checks of P0 and power figures of B0 and P0,0.0375,0.0,0.0092,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 259.1 ps; SLVT 3.0% and 1.9%; flat timing met with skew at most 17.7 ps; hand-off constraints 24 of 24 within 5 ps; flops behind gates 58.8% to 86.4%; idle after reset 45.90 to 12.92 mW
+ci-p0-1,2026-12-21,6b3e081,both,.ci/run from a clean clone (empty HOME),,,,,,,,33 passed; 0 failed in about 22 min; with the P0 lane (p0-src and both P0 benches)

@@ -42,6 +42,21 @@ fsc_core-c0,setup_slack_ns,0.033329
 fsc_core-c0,synth_cells,26176
 fsc_core-c0,timed_endpoints,30554
 fsc_core-c0,wire_length_um,223713
+fsc_core-p0,bench_cycles,3672
+fsc_core-p0,bench_issue_permille,1000
+fsc_core-p0,cell_area_um2,4970.38
+fsc_core-p0,cell_power_mw,12.9665
+fsc_core-p0,core_area_um2,16213.4
+fsc_core-p0,die_area_um2,16768.2
+fsc_core-p0,excepted_endpoints,0
+fsc_core-p0,exceptions,1
+fsc_core-p0,hold_slack_ns,0.010003
+fsc_core-p0,period_ns,1
+fsc_core-p0,power_mw,37.47
+fsc_core-p0,setup_slack_ns,0.049123
+fsc_core-p0,synth_cells,26164
+fsc_core-p0,timed_endpoints,30618
+fsc_core-p0,wire_length_um,224049
 fsc_top,bench_cycles,4973
 fsc_top,bench_issue_permille,1000
 fsc_top,bench_window_end_ns,2413
@@ -93,3 +108,21 @@ fsc_top-c0,setup_slack_ns,0.017259
 fsc_top-c0,synth_cells,24526
 fsc_top-c0,timed_endpoints,45690
 fsc_top-c0,wire_length_um,498714
+fsc_top-p0,bench_cycles,6253
+fsc_top-p0,bench_issue_permille,1000
+fsc_top-p0,bench_window_end_ns,2413
+fsc_top-p0,bench_window_start_ns,1423
+fsc_top-p0,cell_area_um2,5938.05
+fsc_top-p0,core_area_um2,165503
+fsc_top-p0,die_area_um2,165582
+fsc_top-p0,excepted_endpoints,574
+fsc_top-p0,exceptions,9
+fsc_top-p0,hold_slack_ns,0.010225
+fsc_top-p0,max_delays_ns,11
+fsc_top-p0,own_cell_power_mw,6.99723
+fsc_top-p0,period_ns,1
+fsc_top-p0,power_mw,306.757
+fsc_top-p0,setup_slack_ns,0.01092
+fsc_top-p0,synth_cells,24747
+fsc_top-p0,timed_endpoints,45694
+fsc_top-p0,wire_length_um,504553
