@@ -340,8 +340,8 @@ that gating could change. The specification carries every fix.
        with the duty of each port measured on B0's RTL.
      - the project's duty figures beside the P0 core's sign-off
      - measured in p0-measure-1 and p0-checks-1: bank reads 53 to 57%, writes 39
-       to 42%; P0's pins take exactly those edges; SRAM views 15.2 mW against
-       B0's 30.6 mW in core-p0-2
+       to 42%, and P0's pins take those edges and no others; SRAM views
+       30.55 mW in core-b0-6 and 15.20 mW in core-p0-2
    * - DR-24
      - B0's top draws 6.91 mW in its own cells, and its spine and strip stages
        already load only when valid. Cores at 46.0 mW give a top of
@@ -372,12 +372,14 @@ that gating could change. The specification carries every fix.
        sees.
      - serious
      - The uniform SRAM's two pins share one gate. A bank's pins may have a
-       gate each, because no cycle reads and writes one bank address, which a
-       check in the bank RTL shows in every bench run.
-     - the locked benches on P0's RTL and netlists, and the same-address check
-     - passed in p0-bench-1 (11 core and 12 top tests on P0's RTL, no firing; fails
-       once on a forced same-address write) and on the netlists in core-p0-2
-       and top-p0-1
+       gate each, because no cycle reads and writes one bank address, which an
+       assertion in the core RTL on each bank's ports shows in every bench
+       run.
+     - the locked benches on P0's RTL and netlists, and the same-address
+       assertion on the RTL
+     - passed in p0-bench-1 (11 core and 12 top tests on P0's RTL, the
+       assertion never fired, and it failed once on a forced same-address
+       write); the benches passed on the netlists in core-p0-2 and top-p0-1
    * - DR-27
      - A0's clock gate wrapper opens every gate while its domain's reset is
        asserted. The SRAMs have no reset, so a core held in reset would still

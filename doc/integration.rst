@@ -380,8 +380,9 @@ Grade C0
 C0 is a faster grade of B0: the same function, ports, registers and cycle
 behaviour at every pin, synthesized and laid out anew for ``clk`` at 0.909 ns
 (1.1 GHz). It drops into the place of A0 or B0 unchanged. The die of each level,
-every pin, its layer and its order, and the core's macro positions are A0's,
-and the abstracts of both levels are byte-identical to A0's. ``pclk`` and both
+every pin, its layer and its order are A0's, and the abstracts of both levels
+are byte-identical to A0's. The core's SRAMs stand as in A0, the banks 0.048 um
+lower (one M4 pitch), which the abstract does not show. ``pclk`` and both
 clocks in ``shift`` stay at 10 ns.
 
 The SoC's external delays at the south pins are those of A0 (350, 400, 450 and
@@ -434,9 +435,11 @@ P0 is a low-power grade of B0 at 1.0 GHz: the same function, ports, registers
 and cycle behaviour at every pin, synthesized and laid out anew with clock
 gates on the SRAM clock pins, the link data registers and the execute units.
 It drops into the place of A0 or B0 unchanged. The die of each level, every
-pin, its layer and its order, and the core's macro positions are A0's, and the
-``[frozen]`` tables of ``signoff/fsc_core-p0.toml`` and
-``signoff/fsc_top-p0.toml`` hold them to A0's final layouts. Clocks, external
+pin, its layer and its order are A0's, and the ``[frozen]`` tables of
+``signoff/fsc_core-p0.toml`` and ``signoff/fsc_top-p0.toml`` hold them to A0's
+final layouts. The core's SRAMs stand as in C0, the banks 0.048 um (one M4
+pitch) lower than A0's, which the core's abstract does not show: it is
+byte-identical to A0's. Clocks, external
 delays, the core's 500 ps on each side of its edge and the uncertainty are A0's.
 
 Inside the core, the program-load, dispatch and texel-return valid inputs now

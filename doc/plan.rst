@@ -1064,7 +1064,7 @@ P0 is a low-power grade of B0 at 1.0 GHz. It has B0's function, cycle for
 cycle at the pins, and is synthesized and laid out anew from B0's sources with
 the changes below. Its power at the typical corner (TT) on the sustained
 workload is 15% below B0's. It is footprint-compatible with A0 in the same way
-as C0: A0's outlines (core 127.224 × 127.440 um), macro positions and pin order
+as C0: A0's outlines (core 127.224 × 127.440 um), macro placement and pin order
 are kept, and the core's utilization may rise to at most 50%. A0, B0 and C0
 stay released and rebuild byte for byte.
 
@@ -1106,7 +1106,7 @@ The top takes each core's power from the P0 core's sign-off report. Eight
 cores at the core goal and B0's own cells give 8 × 45.8 + 6.91 = 373.3 mW.
 
 B0's core runs the workload in 3,672 cycles and issues 3,000 instructions. Of
-its 54.18 mW, the six SRAM views take 30.55 mW, of which 29.64 mW is on their
+its 54.18 mW in core-b0-6, the six SRAM views take 30.55 mW, of which 29.64 mW is on their
 clock pins (5.39 mW for each bank and the uniform SRAM, 2.69 mW for the
 program SRAM) and 0.77 mW is leakage. The assumed SRAM power under
 `Power and IR drop`_ adds 9.3 mW. The cells take 14.33 mW, which is 6.75 mW in
@@ -1134,14 +1134,14 @@ RTL and netlists. The table lists the means in the order of expected yield.
      - B0
      - Clock duty
      - Saving
-   * - SRAM gates, read pins of the four banks
-     - 4 × 2.69 mW
-     - 53 to 57%
-     - 4.6 to 5.1 mW
    * - SRAM gates, write pins of the four banks
      - 4 × 2.69 mW
      - 39 to 42%
      - 6.2 to 6.6 mW
+   * - SRAM gates, read pins of the four banks
+     - 4 × 2.69 mW
+     - 53 to 57%
+     - 4.6 to 5.1 mW
    * - SRAM gate, uniform SRAM, both pins
      - 5.39 mW
      - 27%
@@ -1160,8 +1160,9 @@ RTL and netlists. The table lists the means in the order of expected yield.
      - 84%
      - 0.47 mW and the clock buffers behind the gates
 
-The duties were measured on B0's RTL over the workload, 3,743 cycles from
-reset. The banks save about 11.3 mW together and the SRAM gates about 15.6 mW,
+B0's figures come from its core sign-off, run core-b0-6. The SRAM duties were
+counted on B0's RTL over the workload, 3,743 cycles from reset release
+(p0-measure-1), and the register gates' duties on P0's RTL (p0-bench-1). The banks save about 11.3 mW together and the SRAM gates about 15.6 mW,
 so the core is expected at about 54.18 − 15.6 − 1.0 = 37.6 mW. Its cells are
 expected at about 13.4 mW, so the cell goal also needs the layout means: a
 clock tree with fewer buffers and levels and the gates placed at their sinks,
@@ -1202,7 +1203,8 @@ reads or writes.
 Each enable is an AND and OR of register outputs loaded at the edge before, so
 it settles within the cycle before the SRAM's edge. No enable passes through
 the pick's priority logic or a pin's ready. The gate is placed at its SRAM's
-clock pin, and the tree is balanced through it. Its enable is timed against
+clock pin, and its clock joins the tree at the level that brings the SRAM's
+edges nearest the registers' mean arrival. Its enable is timed against
 the gate's own clock arrival, which is earlier than that of its sinks, so the
 enable path has less than a period.
 

@@ -4,7 +4,8 @@ p0-checks-1
 The project's own checks and figures on P0, on the layouts of p0-flow-2, with ``make -k
 p0-scan-shift-core p0-scan-shift-top p0-four-state p0-f2i-reserve p0-vt p0-top-flat``,
 ``make p0-handoff-sdc-core p0-handoff-sdc-top`` after core-p0-2 and top-p0-1, and ``make
-power-figures-b0 power-figures-p0``.
+power-figures-b0 power-figures-p0``. The same checks had passed on the layouts of p0-flow-1 (flat
+timing hold +2.9 ps at SS and +7.2 ps at FF, SLVT 2.5% and 1.9%, F2I 260.6 ps).
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +23,8 @@ power-figures-b0 power-figures-p0``.
      - core 3.0% (925 of 30,841), top 1.9% (698 of 36,207)
    * - flat timing
      - met in ``func`` and ``shift`` at SS and FF: setup +37.5 ps, hold +9.2 ps (FF); spine-to-core
-       skew at most 17.7 ps; 4 to 6 links of each core end at a clock gate's enable, against 2 in
-       A0, the others at the new link data gates
+       skew at most 17.7 ps; 4 to 6 links of each core end at a clock gate's enable, against 1 to 3
+       in A0, the others at the new link data gates
    * - hand-off constraints
      - 12 of 12 figures of each level within 5 ps of core-p0-2 and top-p0-1
 
@@ -58,7 +59,10 @@ Power figures
      - 45.90 mW: SRAMs 39.66 (views 30.36), cells 6.24
      - 12.92 mW: SRAMs 10.07 (views 0.77), cells 2.84
 
-The duty is counted over 3,743 cycles from reset release on the RTL with B0's core bench. Each P0
+The SRAM duty is counted over 3,743 cycles from reset release on the RTL with B0's core bench. The
+gated flops' duties come from the sign-off's own gate-level activity, whose window differs, and
+the SRAM gates' duties read there differ from the RTL's by up to 3 points (bank 2 read 56.2%
+against 53.2%). Each P0
 SRAM pin takes as many edges as its port has enabled cycles, so the gates take away every idle
 edge and no used one. The gated flops' mean duty rises in P0 because the newly gated execute
 units run in 84% of cycles. The idle run shifts zeros through the scan chains and clears the SRAM

@@ -52,7 +52,15 @@ Sign-off power at TT over the workload (3,672 ns), against B0's core-b0-6:
 
 The SRAM gates saved 15.35 mW, as expected from the port duties (15.6 mW). The cells saved
 1.40 mW, more than the 1.0 mW expected from the register gates alone, because the clock buffers
-behind the new gates idle with them (0.41 mW less in the tree).
+behind the new gates idle with them (0.41 mW less in the tree). Of the register groups, the link
+data flops fell from 0.53 to 0.09 mW, as expected, and the lanes' and scalar unit's flops from 2.87
+to 2.55 mW, 0.32 mW against the 0.47 mW expected.
+
+The first whole run of the core's sign-off failed only its record check, because
+``runs/signoff.csv`` had no P0 row yet. A record-only run cannot record without the other checks'
+figures, so the whole sign-off ran again with ``--record`` and passed: that is core-p0-1. Before
+the make rules of P0 were committed, the same sources and flow had run in a trial folder, with a
+partial sign-off of its power alone, which gave the same 37.43 mW from an identical routed DEF.
 
 Timing and layout
 -----------------
@@ -65,16 +73,19 @@ Timing and layout
      - Top (flow's final report)
    * - worst setup, SS
      - +56.0 ps, ``u_lane2.u_mad.row_second_q1[0]`` to ``magnitude_q2[22]``
-     - +55.4 ps
+     - +55.4 ps (end not kept)
    * - worst hold, FF
      - +9.8 ps, a scan hop between two send records
-     - +16.1 ps
+     - +16.1 ps (end not kept)
    * - utilization, placed cells
      - 48.24%, 30,991 (B0 48.06%, 30,581)
      -
 
 P0 places 410 cells more than B0: 18 clock gates, 7 flops, 200 repair buffers and 250 hold cells
 more, and 23 clock buffers and 42 other logic cells fewer.
+
+The top of this round was laid out but not signed off, and its reports were overwritten by the
+next round's, so only the flow's figures above are left of it.
 
 At TT and FF the core's worst setup path is now ``pload_valid`` into the program-load link's data
 gate enable (+245 ps at TT), the one place where a core input meets logic before a register.
@@ -84,7 +95,8 @@ SRAM clock latency
 
 ``make p0-core-sram-latency`` (flow/sram_latency.tcl) at SS on the routed core: the SRAM clock
 pins arrived 29.9 to 49.9 ps after the registers' mean of 287.5 ps, where A0's arrive between
--4.3 and +18.3 ps. A gate takes 66 to 80 ps from its clock pin to the SRAM pin at SS, with an output
-slew of 107 to 132 ps, against about 40 ps for a leaf buffer, so the late SRAM edges cost hold
+-4.3 and +19.0 ps. A timing session on the routed core, not kept, gave each gate 66 to 80 ps from
+its clock pin to the SRAM pin at SS, with an output slew of 107 to 132 ps, against about 40 ps for
+a leaf buffer, so the late SRAM edges cost hold
 buffers on the SRAM inputs (250 more hold cells than B0) and setup on the SRAM reads. The next
 round (p0-flow-2) moves the gates up the tree.

@@ -4,14 +4,15 @@ p0-flow-2
 Second P0 round, on the clock tree: each SRAM gate's clock pin now joins whichever net brings its
 SRAM's edges nearest the registers' mean arrival, among the leaf buffer's input net and the nets
 above it, measured at the slow corner on the placement's wires during the tree stage
-(``b5209d5``). The sources and synthesis are those of p0-flow-1. The core was laid out again from
-its tree stage, signed off whole with ``--record`` (core-p0-2), and the top laid out on its views.
+(``b5209d5``). The core's sources and synthesis are those of p0-flow-1. The core was laid out again
+from its tree stage and signed off whole with ``--record`` (core-p0-2), and the top was
+synthesized and laid out again on its new views. Each form was first run in a trial folder.
 
 Three levels, then two
 ----------------------
 
 With up to three levels the gates came within -8.9 and +14.7 ps of the registers' mean at the tree
-stage, but the repair that follows built ``scan_en``'s buffer tree with a net of 66 loads, and the
+stage (the trial's tree stage log, since overwritten), but the repair that follows built ``scan_en``'s buffer tree with a net of 66 loads, and the
 tree stage stopped on its check of at most 64. With the old connections and the same timing
 updates the check passed (45 loads), so the cause is the changed clock arrivals at the gates'
 ``SE`` pins steering the repair, not the measuring itself. With up to two levels the check passed
@@ -53,7 +54,11 @@ Results
      - +22.7 ps, ``color_ready`` to ``u_strip.in_flight_q[9]``
    * - top worst hold, FF (flow)
      - +16.1 ps
-     - +13.2 ps
+     - +13.2 ps, the strip's program-load entry into the row 0 stage's skid register
+   * - cells placed against B0
+     - +410
+     - +260: 18 clock gates, 7 flops, 201 repair buffers and 102 hold cells more, 23 clock
+       buffers and 45 other logic cells fewer
 
 The worst core paths of both rounds are lane multiply-add paths, which the SRAM clocks do not
 touch, and their 7 ps difference is the spread of one placement and repair against another. The

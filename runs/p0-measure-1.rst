@@ -72,7 +72,8 @@ which gives the same counts:
    * - bank 0 to 3, write
      - 1,516, 1,522, 1,468, 1,564
      - 39 to 42%
-   * - bank read and write in one cycle (other addresses)
+   * - bank read and write in one cycle (other addresses, counted by the first form of the
+       monitor)
      - 1,255, 1,254, 1,208, 1,301
      -
    * - uniform SRAM, read or write
@@ -85,12 +86,16 @@ which gives the same counts:
 The workload issues 3,000 instructions. Every one of them carries a vector and a scalar operation
 slot, so gating the lanes by vector operation alone would save nothing over gating by valid.
 
+The sign-off's power window is the workload's 3,672 ns, the bench reports 3,752 cycles for its
+whole run, and the monitor counts the 3,743 cycles from reset release to the end. The duties here
+are over the monitor's window, ramp and drain included.
+
 Against the plan
 ----------------
 
-The plan's review estimated the bank write clock at about 51% of cycles and the read clock at
-about 69%. The counts above are lower, 39 to 42% and 53 to 57%, because they run over the whole
-bench from reset, ramp and drain included. Gating every SRAM port by its enable saves about
+The plan's savings rest on these counts. A bank's write clock runs in 39 to 42% of cycles, not in
+one of four as first counted (DR-23), because the scalar, dispatch and texel-return writes come
+on top of the vector results. Gating every SRAM port by its enable saves about
 15.6 mW over the workload (banks 11.3, uniform 3.9, program 0.5), well above the 8.4 mW that the
 core goal needs. The cells need 1.33 mW less, and the flop groups above that idle in part of the
 workload offer about 1.0 mW by gating alone, so the cell goal was expected to be close.

@@ -63,7 +63,7 @@ p0-bench-1,2026-12-21,7b5eb32,both,B0's benches on P0's RTL,,,,,,,,11 of 11 core
 core-p0-1,2026-12-21,242c87a,fsc_core,sign-off (whole; P0 first round; --record),0.0560,0.0,0.0098,0,0,7821,30991,SIGNOFF PASS (29 passed); power 37.43 mW; cells 12.93 mW; SRAM clocks 30 to 50 ps after the registers' mean; superseded by core-p0-2 (p0-flow-1)
 core-p0-2,2026-12-21,b5209d5,fsc_core,sign-off (whole; P0; --record),0.0491,0.0,0.0100,0,0,7810,30841,SIGNOFF PASS (29 passed; antenna rebuilt levels faults record N/A); power 37.47 mW (goal 45.8); cells 12.97 mW (goal 13.0); SRAM clocks 1 to 40 ps after the registers' mean; mutants 28 of 30 and 19 of 20 (p0-flow-2)
 top-p0-1,2026-12-21,6b3e081,fsc_top,sign-off (whole; P0; --record),0.0109,0.0,0.0102,0,0,140255,36207,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); power 306.76 mW (goal 374); own cells 7.00 mW; worst setup color_ready to the strip's fragment count +10.9 ps; levels reads core-p0-2; 49 min 10 s
-handoff-5,2026-12-21,0471883,both,make handoff and handoff-compare (working build; A0 B0 C0),,,,0,0,,,after the first tree change for gated SRAMs and the grade rules: A0's and B0's 36 files equal release 1.0's and C0's 18 equal release 1.1's
+handoff-5,2026-12-21,242c87a and 0471883,both,make handoff and handoff-compare (working build; A0 B0 C0),,,,0,0,,,after the first tree change for gated SRAMs and the grade rules: A0's and B0's 36 files equal release 1.0's and C0's 18 equal release 1.1's; the first make stopped once at C0's core parasitics (no output file; cause not found) and make handoff completed it
 handoff-6,2026-12-21,b5209d5 and 1077071,both,make handoff and handoff-compare (working build; A0 B0 C0),,,,0,0,,,after the second tree change: the same 54 files equal again; 30 core files of A0 B0 and C0 byte-identical to copies taken before both changes
 p0-checks-1,2026-12-21,b5209d5,both,own checks of P0 and power figures of B0 and P0,0.0375,0.0,0.0092,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 259.1 ps; SLVT 3.0% and 1.9%; flat timing met with skew at most 17.7 ps; hand-off constraints 24 of 24 within 5 ps; flops behind gates 58.8% to 86.4%; idle after reset 45.90 to 12.92 mW
 ci-p0-1,2026-12-21,6b3e081,both,.ci/run from a clean clone (empty HOME),,,,,,,,33 passed; 0 failed in about 22 min; with the P0 lane (p0-src and both P0 benches)

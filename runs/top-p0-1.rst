@@ -46,6 +46,6 @@ cores counts with that run's 37.47 mW.
 The flow's final report gave the ``color_ready`` end +22.7 ps; the sign-off, with its own
 extraction and 5% OCV, gives +10.9 ps. It is the thinnest top margin of any grade. The path is the
 pin ready into the strip's fragment count, which the external delay of 500 ps makes a hard limit in
-every grade (integration notes), and in p0-flow-1's top, laid out on the first P0 core's views, the
-same end had +55.4 ps in the flow's report. The top's own cells take 0.09 mW more than B0's, within
+every grade (integration notes). p0-flow-1's top, laid out on the first P0 core's views, had
++55.4 ps as its worst setup in the flow's report; its path was not kept. The top's own cells take 0.09 mW more than B0's, within
 the spread between two layouts, so the top saves only through its cores.
