@@ -66,5 +66,5 @@ against 53.2%). Each P0
 SRAM pin takes as many edges as its port has enabled cycles, so the gates take away every idle
 edge and no used one. The gated flops' mean duty rises in P0 because the newly gated execute
 units run in 84% of cycles. The idle run shifts zeros through the scan chains and clears the SRAM
-models before reset, so that no unknown value is counted as a transition; its failing cases
+models before reset, so that no unknown value is counted as a transition. Its failing cases
 (``make power-figures-bad``) are rejected as expected.

@@ -68,7 +68,7 @@ registers' but no saving, and the cell goal is met by 0.03 mW. The top's worst p
 C0's, the south pin ``color_ready`` into the strip's fragment count.
 
 core-p0-2 gave SIGNOFF PASS (29 passed; antenna, rebuilt, levels, faults and record not
-applicable). Its mutants check passes with 28 of 30 and 19 of 20 in control logic; the new
+applicable). Its mutants check passes with 28 of 30 and 19 of 20 in control logic. The new
 control survivor leaves ``vector_valid_pipe_q`` without its reset, which now feeds only the
 execute units' gate enable and the RTL's assertions, so the units are clocked in a few more cycles
 after reset and nothing at a port changes.

@@ -8,7 +8,7 @@ of it in DRC (2,939 s).
 Result
 ------
 
-SIGNOFF PASS, 30 checks passed; antenna, rebuilt, faults and record not applicable (record because
+SIGNOFF PASS, 30 checks passed, with antenna, rebuilt, faults and record not applicable (record because
 this run wrote the rows of ``runs/signoff.csv``). ``levels`` read core-p0-2, and each of the eight
 cores counts with that run's 37.47 mW.
 
@@ -43,9 +43,9 @@ cores counts with that run's 37.47 mW.
      - 233,977
      - 233,991
 
-The flow's final report gave the ``color_ready`` end +22.7 ps; the sign-off, with its own
+The flow's final report gave the ``color_ready`` end +22.7 ps, and the sign-off, with its own
 extraction and 5% OCV, gives +10.9 ps. It is the thinnest top margin of any grade. The path is the
 pin ready into the strip's fragment count, which the external delay of 500 ps makes a hard limit in
 every grade (integration notes). p0-flow-1's top, laid out on the first P0 core's views, had
-+55.4 ps as its worst setup in the flow's report; its path was not kept. The top's own cells take 0.09 mW more than B0's, within
++55.4 ps as its worst setup in the flow's report, and its path was not kept. The top's own cells take 0.09 mW more than B0's, within
 the spread between two layouts, so the top saves only through its cores.
