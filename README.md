@@ -2,7 +2,8 @@
 
 Chiffchaff-FSC is the fragment shader cluster of an automotive display GPU: eight barrel-issue shader
 cores beside a north-south spine, in ASAP7 at the slow corner (SS, 0.63 V, 100 C): revisions A0 and B0
-at 1.0 GHz, and grade C0, B0's function at 1.1 GHz in the same outline. Each core
+at 1.0 GHz, grade C0, B0's function at 1.1 GHz, and grade P0, B0's function at 1.0 GHz with clock
+gates on its SRAMs and idle registers, all in the same outline. Each core
 runs 32 fragment threads and pairs every FP16 vec4 operation with a scalar operation. The core
 (`fsc_core`, six SRAMs) is hardened once and placed eight times in the top (`fsc_top`), which holds
 dispatch, texture arbitration and return, color merge, program load and the APB registers.
@@ -12,6 +13,17 @@ dispatch, texture arbitration and return, color merge, program load and the APB 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, instruction word and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
 and the integration notes in [doc/integration.rst](doc/integration.rst).
+
+**Release 1.2, at `007ee90`.** Grade P0 passes sign-off at both levels with its power goals: at TT
+on the workload the core takes 37.5 mW against B0's 54.2 mW (at most 45.8), its cells 12.97 mW
+against 14.33 (at most 13.0), and the top 306.8 mW against 440.35 (at most 374). The SRAM part of
+these figures rests on the placeholder SRAM views, which charge every edge of an SRAM clock pin, so
+the totals are estimates. The cells' figure is not. One `make signoff-p0 RELEASE=1` from a clean
+clone of `007ee90` (run release-3) built the hand-off sets of A0, B0, C0 and P0 from their sources,
+found every A0 and B0 hand-off file byte-identical to release 1.0's and every C0 file to release
+1.1's, gave SIGNOFF PASS with the release bars for `fsc_core-p0` and `fsc_top-p0`, and passed every
+one of the project's own checks on P0 and every failing case. Nothing stands on the pending list.
+P0's checksums are kept in `signoff/release-1.2.sha256`.
 
 **Release 1.1, at `f3647ed`.** Grade C0 passes sign-off at both levels at 0.909 ns. One
 `make signoff-c0 RELEASE=1` from a clean clone of `f3647ed` (run release-2) built the hand-off sets of
@@ -24,39 +36,42 @@ the project's own checks on C0 and every failing case. Nothing stands on the pen
 made B0 by its ECO on A0's routed core, built the hand-off sets of both, gave SIGNOFF PASS with the
 release bars for `fsc_core`, `fsc_top`, `fsc_core-b0` and `fsc_top-b0`, and passed every one of the
 project's own checks on both revisions. A0's RTL is frozen at `f2dbf94`, and C0's RTL is B0's.
-The A0 and B0 figures below come from release-1 at `1c47e4c`, and the C0 figures from release-2 at
-`f3647ed`, unless a row names another run. The flow changes after release 1.0 (a shared procedure
+The A0 and B0 figures below come from release-1 at `1c47e4c`, the C0 figures from release-2 at
+`f3647ed` and the P0 figures from release-3 at `007ee90`, unless a row names another run. The flow changes after release 1.0 (a shared procedure
 for the route stage's fill and checks, the clock period and core outline as variables, paths sorted
 by slack in the flow's reports, the top's chain ends and its repair releasing `test_mode`) rebuilt
 A0's and B0's hand-off sets byte for byte (runs handoff-2, handoff-3 and release-2). The one change
 after release 1.1 (`83196cc`, one script that the layout pictures share for reading the layout)
-touches no hand-off file, and every picture redraws pixel for pixel.
+touches no hand-off file, and every picture redraws pixel for pixel. The changes that P0 shares
+with the released grades (one set of make rules for C0 and P0, and the core's clock tree stage
+learning SRAMs behind gates) rebuilt A0's, B0's and C0's hand-off sets byte for byte (runs
+handoff-5, handoff-6 and release-3).
 
 ## Targets and results
 
-| target | specification | A0 | B0 | C0 | runs |
-|---|---|---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz (C0: 1.1 GHz), setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack at 0.909 ns: core +33.3 ps, top +17.3 ps; no failing end in any mode or corner | release-1; release-2 for C0 |
-| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | worst hold slack: core +8.2 ps, top +8.0 ps (FF) | release-1; release-2 for C0 |
-| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | release-1; release-2 for C0 |
-| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | at most 21.6 ps | release-1; release-2 for C0 |
-| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | release-1; release-2 for C0 |
-| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | 13 | release-1; release-2 for C0 |
-| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added and 2 removed by the ECO) | 26,170 logic cells; 31,010 placed | release-1; release-2 for C0 |
-| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top; 233,991 over both levels | 24,492 logic cells; 233,852 over both levels | release-1; release-2 for C0 |
-| core utilisation | 48% (C0: at most 50%), cells, taps and macros over the core | 47.98% | 48.06% | 48.23% | release-1; release-2 for C0 |
-| outline | core die at most 16,800 um², top die at most 165,600 um² (C0: A0's) | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | A0's: pins, pin order and outline frozen against A0 (frozen passes), abstracts byte-identical to A0's | release-1; release-2 for C0 |
-| routing layers | core M1 to M5, top to M7 | as specified | as specified | as specified | release-1; release-2 for C0 |
-| global-route overflow | none | 0 at both levels | not counted: the ECO's incremental global route reports no overflow; its detailed route ends with 0 markers | 0 at both levels | release-1; release-2 for C0 |
-| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | core 3.2%, top 1.5% (routed) | release-1; release-2 for C0 |
-| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | core 0.88%, top 1.12% | release-1; release-2 for C0 |
-| F2I final stage | A0: at least 250 ps of setup reserve at SS; B0 and C0: positive | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | 185.4 ps with the rounding | release-1; release-2 for C0 |
-| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | not an ECO | release-1; rounds in core-eco-1; release-2 for C0 |
-| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | core chains of 1,775 flops, top 32 clk chains of 2,086 or 2,087 flops ending in the strip and one pclk chain of 113, all shift clean | release-1; release-2 for C0 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | release-1; release-2 for C0 |
-| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | release-1; release-2 for C0 |
-| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | release-1; release-2 for C0 |
-| power | | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.3 mW (estimates, as for A0) | core 59.5 mW, top 483.1 mW at TT on the workload at 1.1 GHz (estimates, with SRAM power scaled with the clock) | release-1; release-2 for C0 |
+| target | specification | A0 | B0 | C0 | P0 | runs |
+|---|---|---|---|---|---|---|
+| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz (C0: 1.1 GHz), setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack at 0.909 ns: core +33.3 ps, top +17.3 ps; no failing end in any mode or corner | worst setup slack: core +49.1 ps, top +10.9 ps; no failing end in any mode or corner | release-1; release-2 for C0; release-3 for P0 |
+| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | worst hold slack: core +8.2 ps, top +8.0 ps (FF) | worst hold slack: core +10.0 ps, top +10.2 ps (FF) | release-1; release-2 for C0; release-3 for P0 |
+| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | release-1; release-2 for C0; release-3 for P0 |
+| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | at most 21.6 ps | at most 17.7 ps | release-1; release-2 for C0; release-3 for P0 |
+| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | release-1; release-2 for C0; release-3 for P0 |
+| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | 13 | 13 | release-1; release-2 for C0; release-3 for P0 |
+| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added and 2 removed by the ECO) | 26,170 logic cells; 31,010 placed | 26,158 logic cells; 30,841 placed | release-1; release-2 for C0; release-3 for P0 |
+| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top; 233,991 over both levels | 24,492 logic cells; 233,852 over both levels | 24,713 logic cells; 233,977 over both levels | release-1; release-2 for C0; release-3 for P0 |
+| core utilisation | 48% (C0: at most 50%), cells, taps and macros over the core | 47.98% | 48.06% | 48.23% | 48.17% | release-1; release-2 for C0; release-3 for P0 |
+| outline | core die at most 16,800 um², top die at most 165,600 um² (C0: A0's) | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | A0's: pins, pin order and outline frozen against A0 (frozen passes), abstracts byte-identical to A0's | A0's: pins, pin order and outline frozen against A0 (frozen passes) | release-1; release-2 for C0; release-3 for P0 |
+| routing layers | core M1 to M5, top to M7 | as specified | as specified | as specified | as specified | release-1; release-2 for C0; release-3 for P0 |
+| global-route overflow | none | 0 at both levels | not counted: the ECO's incremental global route reports no overflow; its detailed route ends with 0 markers | 0 at both levels | 0 at both levels | release-1; release-2 for C0; release-3 for P0 |
+| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | core 3.2%, top 1.5% (routed) | core 3.0%, top 1.9% (routed) | release-1; release-2 for C0; release-3 for P0 |
+| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | core 0.88%, top 1.12% | core 0.62%, top 0.71% | release-1; release-2 for C0; release-3 for P0 |
+| F2I final stage | A0: at least 250 ps of setup reserve at SS; B0 and C0: positive | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | 185.4 ps with the rounding | 259.1 ps with the rounding | release-1; release-2 for C0; release-3 for P0 |
+| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | not an ECO | not an ECO | release-1; rounds in core-eco-1; release-2 for C0; release-3 for P0 |
+| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | core chains of 1,775 flops, top 32 clk chains of 2,086 or 2,087 flops ending in the strip and one pclk chain of 113, all shift clean | core chains of 1,776 and 1,777 flops, top 32 clk chains of 2,087 to 2,089 flops and one pclk chain of 113, all shift clean | release-1; release-2 for C0; release-3 for P0 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | release-1; release-2 for C0; release-3 for P0 |
+| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | release-1; release-2 for C0; release-3 for P0 |
+| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | release-1; release-2 for C0; release-3 for P0 |
+| power | P0: core at most 45.8 mW and its cells at most 13.0 mW, top at most 374 mW, at TT on the workload | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.35 mW (estimates, as for A0) | core 59.5 mW, top 483.1 mW at TT on the workload at 1.1 GHz (estimates, with SRAM power scaled with the clock) | core 37.5 mW (goal at most 45.8), its cells 12.97 mW (goal at most 13.0); top 306.8 mW (goal at most 374), its own cells 7.0 mW; at TT on the workload (estimates but for the cells: placeholder SRAM views) | release-1; release-2 for C0; release-3 for P0 |
 
 Figures come from the runs named in the table, recorded in [runs/runs.csv](runs/runs.csv) with a
 record of each run in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views, so
@@ -85,8 +100,20 @@ Closed:
   top-c0-2, its own checks (c0-checks-1), its hand-off set and integration notes, and release 1.1
   by one `make signoff-c0 RELEASE=1` from a clean clone (release-2), which also found A0's and B0's
   hand-off files equal to release 1.0's;
+- grade P0 at 1.0 GHz with its power cut: specification section and review rows DR-23 to DR-27,
+  B0's power split and port duties measured first (p0-measure-1), three RTL patches in `eco/p0/`
+  (SRAM clock gates without reset term, link data gates, execute unit gates), B0's benches passing
+  on P0's RTL (p0-bench-1), two layout rounds (p0-flow-1, and p0-flow-2 moving the SRAM gates up
+  the clock tree), whole sign-off runs core-p0-2 and top-p0-1, own checks and the power figures of
+  B0 and P0 (p0-checks-1), the hand-off set and integration notes, and release 1.2 by one
+  `make signoff-p0 RELEASE=1` from a clean clone (release-3), which also found A0's, B0's and C0's
+  hand-off files equal to releases 1.0 and 1.1;
+- the grades share one set of make rules (`eco/grade.mk`), and the release comparison builds the
+  hand-off set once; the failing cases of flat timing and of the release comparison are part of
+  `make checks-bad`;
 - CI (`.ci/run`) from a clean clone with an empty HOME: 27 passed, 0 failed at `1c47e4c` and at
-  `5d61049`; 30 passed, 0 failed at `97f10c0`, `8cebc26` and `83196cc`, with the C0 lane.
+  `5d61049`; 30 passed, 0 failed at `97f10c0`, `8cebc26` and `83196cc`, with the C0 lane; 33
+  passed, 0 failed at `6b3e081`, with the P0 lane.
 
 Open:
 - two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
@@ -99,6 +126,31 @@ Open:
   fragment count's subtraction (c0-flow-2), which the first layout had not done (c0-flow-1), so a
   later layout change may need the RTL fallback that the specification describes (Grade C0,
   Closure).
+- P0's top closes `color_ready` into the strip's fragment count with +10.9 ps at SS (top-p0-1), the
+  thinnest top margin of any grade; the top laid out on the first P0 core's views had +55.4 ps in
+  the flow's report on the same end, so the margin moves with the core's views.
+- P0's cells meet their goal by 0.03 mW (12.97 of 13.0 mW). Two rounds were run, the SRAM and
+  register gates, then the SRAM gates' place in the clock tree, which moved the cells' power by
+  0.04 mW, within the spread of one layout against another. Downsizing after routing, the last of
+  the means that the specification lists, was not run.
+- A new control mutant survives in P0: `vector_valid_pipe_q` left without its reset feeds only the
+  execute units' gate enable and the RTL's assertions, so the units clock in a few more cycles
+  after reset and no port changes. The benches are locked for P0, so no test was added. The check
+  passes with 28 of 30 and 19 of 20 (core-p0-2).
+- P0's link data gates take their enables straight from the `disp_valid`, `texret_valid` and
+  `pload_valid` inputs, the one place where a core input meets logic before a register. The paths
+  are timed (+255 ps at TT, the core's worst there).
+- In P0 the SRAM clocks of bank 3 and of the uniform SRAM arrive 30.5 and 39.9 ps after the
+  registers' mean at SS, the others within 13.7 ps (p0-flow-2): the clock tree stage looks two
+  levels up the tree for the gate's clock, and three levels steered the repair into a `scan_en`
+  tree that broke its own fanout check.
+- In C0 and P0 the core's four banks stand 0.048 um (one M4 pitch) lower than in A0. The floorplan
+  snaps them to that pitch from the core height, which A0 computes and the grades are given, and
+  the two differ in the last bit. The core's abstract is byte-identical to A0's in both grades, so
+  the top and the SoC see no difference. A fix would move C0's released layout.
+- The period selection is the same eight lines in both SDCs. Moving it into a shared file would
+  change the input of every synthesis of A0, B0 and C0 and rebuild them from synthesis, so it is
+  kept.
 
 Known limits of the checks:
 - CI routes only the core; the top's layout, scan shift and flat timing run in `make signoff`.
@@ -109,9 +161,13 @@ Known limits of the checks:
 - `texreq_ready` and `color_ready` at the south pins drive the output registers' load enables
   directly, and `color_ready` also feeds the strip's fragment count, the top's worst setup path
   (+28.6 ps at SS in A0, +17.3 ps in C0), so their budgets are hard limits.
-- C0 reuses A0's checks and scripts with the grade's settings. The flat timing check was seen to
-  fail once on a clock 59 ps short of C0's (c0-checks-1), and `make handoff-1.0` once on a list
-  with one checksum changed (release-2); neither bad case is part of `make checks-bad`.
+- C0 and P0 reuse A0's checks and scripts with the grade's settings.
+- The top bench runs `pclk` at one phase to `clk` (ten `clk` periods in A0, B0 and P0, eleven in
+  C0), so the APB crossing is simulated at one phase only. The bench is locked as released.
+- The power figures' idle run starts from zeros in every register and SRAM word, so it counts no
+  toggles from stale data, and covers 400 cycles after reset. Other windows were not run.
+- CI runs the failing cases that need no routed layout (`make checks-bad-unrouted`). Flat timing's
+  failing case reads A0's routed cluster and runs in `make checks-bad` and the release commands.
 
 ## Building
 
@@ -121,7 +177,7 @@ OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 kit under `$FLOW_HOME/plat
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants of both levels, unit benches and model tests, the core through placement and routing, equivalence, early sign-off of both levels, the project's own checks and their failing cases, the B0 patches with the patched model's tests and the B0 core's bench, and C0's sources with the benches of both levels at the C0 clock; ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: bench, coverage and mutants of both levels, unit benches and model tests, the core through placement and routing, equivalence, early sign-off of both levels, the project's own checks and their failing cases, the B0 patches with the patched model's tests and the B0 core's bench, C0's sources with the benches of both levels at the C0 clock, and P0's sources with the benches of both levels; the failing cases are those that need no routed layout; ends with `N passed, N failed` |
 | `make core-place`, `make core-final`, `make core-gds` | the core to global placement, to the routed database, to GDS |
 | `make top-place`, `make top-final`, `make top-gds` | the top likewise, on the core's routed views |
 | `make core-signoff`, `make top-signoff` | the `signoff` command on each level of A0 |
@@ -132,10 +188,16 @@ OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 kit under `$FLOW_HOME/plat
 | `make b0-checks`, `make b0-top-flat` | the project's own checks on B0 |
 | `make c0-src`, `make c0-core-final`, `make c0-top-gds`, `make c0-top-views` and the other `c0-` targets | grade C0: B0's sources with C0's patches, then A0's rules in C0's folders with the settings of `eco/c0/settings.mk` |
 | `make c0-signoff`, `make c0-checks`, `make c0-picture` | the `signoff` command on C0's two levels, C0's own checks, and C0's pictures |
-| `make handoff` | the hand-off sets of A0, B0 and C0 in `build/handoff/A0/`, `B0/` and `C0/`, with their checksums |
-| `make handoff-1.0` | `make handoff`, then A0's and B0's checksums compared with release 1.0's (`signoff/release-1.0.sha256`) |
+| `make p0-src`, `make p0-core-final`, `make p0-top-gds` and the other `p0-` targets | grade P0 likewise, with `eco/p0/settings.mk` |
+| `make p0-signoff`, `make p0-checks`, `make p0-picture` | the `signoff` command on P0's two levels, P0's own checks with its power figures, and P0's pictures |
+| `make power-figures-b0`, `make power-figures-p0` | SRAM clock duty, flops behind clock gates and idle power of each grade's core |
+| `make core-sram-latency` (and `p0-core-sram-latency`) | each SRAM clock pin's arrival against the registers' mean at SS |
+| `make handoff` | the hand-off sets of A0, B0, C0 and P0 in `build/handoff/A0/` to `P0/`, with their checksums |
+| `make handoff-compare` | A0's and B0's checksums compared with release 1.0's (`signoff/release-1.0.sha256`) and C0's with release 1.1's (`signoff/release-1.1.sha256`) |
+| `make handoff-1.0` | `make handoff`, then `make handoff-compare` |
 | `make signoff` | A0 and B0 of every level from a clean checkout to GDS and hand-off views, the `signoff` command on the four configurations and the project's own checks; `make signoff RELEASE=1` runs the four configurations with the release bars (`--release`) |
-| `make signoff-c0` | the hand-off sets of A0, B0 and C0 with the comparison against release 1.0, the `signoff` command on C0's two levels, C0's own checks and every failing case; `RELEASE=1` adds the release bars |
+| `make signoff-c0` | the hand-off sets with the comparison against releases 1.0 and 1.1, the `signoff` command on C0's two levels, C0's own checks and every failing case; `RELEASE=1` adds the release bars |
+| `make signoff-p0` | the same for P0, the command of release 1.2 |
 
 Build results go to `build/`, which is never committed.
 
@@ -146,12 +208,12 @@ Build results go to `build/`, which is never committed.
 | `rtl/` | SystemVerilog: `common` (clock gate and synchronizer wrappers), `arith` (FP16 lanes, scalar unit), `core`, `top` |
 | `sim/macros/` | simulation models of the three kit SRAMs |
 | `model/` | bit-exact Python reference model and instruction assembler |
-| `tb/` | self-checking benches of `fsc_top` and `fsc_core`, scan and four-state benches |
+| `tb/` | self-checking benches of `fsc_top` and `fsc_core`, scan, four-state and power figure benches |
 | `tests/` | model tests, arithmetic unit benches, generated cases with their generator, failing cases of each own check |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | layout stages (floorplan, grid, placement with scan, clock tree, routing, final), flat timing, hand-off constraints and parasitics, and the B0 ECO (`flow/eco/`) |
-| `eco/` | revision B0: patches of the RTL, model and benches, its design files and make rules; grade C0: its bench patch, design files, settings and make rules |
+| `eco/` | revision B0: patches of the RTL, model and benches, its design files and make rules; the grades' shared make rules; grade C0: its bench patch, design files and settings; grade P0: its RTL patches, design files and settings; the power figures' make rules |
 | `tools/` | synthesis script, tool calls, equivalence job, tool versions |
 | `signoff/` | sign-off configuration of each level and revision, locked limits, pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, scan shift, four-state, F2I reserve, hand-off constraints) |
+| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, scan shift, four-state, F2I reserve, hand-off constraints) and power figures |
 | `runs/` | run table and run records |
