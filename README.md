@@ -35,9 +35,11 @@ the project's own checks on C0 and every failing case. Nothing stands on the pen
 `make signoff RELEASE=1` from a clean clone of `1c47e4c` (run release-1) rebuilt A0 from its sources,
 made B0 by its ECO on A0's routed core, built the hand-off sets of both, gave SIGNOFF PASS with the
 release bars for `fsc_core`, `fsc_top`, `fsc_core-b0` and `fsc_top-b0`, and passed every one of the
-project's own checks on both revisions. A0's RTL is frozen at `f2dbf94`, and C0's RTL is B0's.
+project's own checks on both revisions. A0's RTL is frozen at `f2dbf94`, C0's RTL is B0's, and P0's is B0's with the three patches in
+`eco/p0/`.
 The A0 and B0 figures below come from release-1 at `1c47e4c`, the C0 figures from release-2 at
-`f3647ed` and the P0 figures from release-3 at `007ee90`, unless a row names another run. The flow changes after release 1.0 (a shared procedure
+`f3647ed` and the P0 figures from release-3 at `007ee90`, unless a row names another run. The flow
+changes after release 1.0 (a shared procedure
 for the route stage's fill and checks, the clock period and core outline as variables, paths sorted
 by slack in the flow's reports, the top's chain ends and its repair releasing `test_mode`) rebuilt
 A0's and B0's hand-off sets byte for byte (runs handoff-2, handoff-3 and release-2). The one change
@@ -113,7 +115,7 @@ Closed:
   `make checks-bad`;
 - CI (`.ci/run`) from a clean clone with an empty HOME: 27 passed, 0 failed at `1c47e4c` and at
   `5d61049`; 30 passed, 0 failed at `97f10c0`, `8cebc26` and `83196cc`, with the C0 lane; 33
-  passed, 0 failed at `6b3e081`, with the P0 lane.
+  passed, 0 failed at `6b3e081` and at `bc0d107` (988 s), with the P0 lane.
 
 Open:
 - two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
