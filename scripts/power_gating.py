@@ -4,120 +4,32 @@ import argparse
 import re
 import sys
 
+from scan_shift import TraceError, parse_netlist, read_instances
+
 
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SRAM_CLOCK_PINS = {"clk", "rclk", "wclk"}
-
-TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
-
-
-class NetlistError(Exception):
-    pass
-
-
-def tokens(text):
-    text = re.sub(r"//[^\n]*", "", text)
-    for escaped, name, number, mark in TOKEN.findall(text):
-        if escaped:
-            yield ("name", escaped)
-        elif name:
-            yield ("name", name)
-        elif number:
-            yield ("number", number)
-        else:
-            yield ("mark", mark)
 
 
 def read_netlist(path, top):
     """Return the top module's input ports and its instances as {name: (cell, {pin: [nets]})}."""
-    with open(path) as handle:
-        stream = list(tokens(handle.read()))
-
-    position = 0
-
-    def take(kind=None, value=None):
-        nonlocal position
-        if position >= len(stream):
-            raise NetlistError(f"{path} ends inside a statement")
-        token = stream[position]
-        if (kind and token[0] != kind) or (value and token[1] != value):
-            raise NetlistError(f"{path}: expected {value or kind}, found {token[1]}")
-        position += 1
-        return token[1]
-
-    def net_list():
-        if stream[position] == ("mark", "{"):
-            take("mark", "{")
-            nets = []
-            while stream[position] != ("mark", "}"):
-                nets += net_list()
-                if stream[position] == ("mark", ","):
-                    take("mark", ",")
-            take("mark", "}")
-            return nets
-        if stream[position] == ("mark", ")"):
-            return []
-        kind, value = stream[position]
-        take()
-        if kind == "number":
-            return [None]
-        if stream[position] == ("mark", "["):
-            take("mark", "[")
-            index = take("number")
-            take("mark", "]")
-            value = f"{value}[{index}]"
-        return [value]
-
-    inputs = set()
+    modules, pending = parse_netlist(path)
+    if top not in modules:
+        raise TraceError(f"{path} holds no module {top}")
+    read_instances([(module, statement) for module, statement in pending if module.name == top], modules)
+    module = modules[top]
+    inputs = {name for name, (direction, _, _) in module.ports.items() if direction == "input"}
     instances = {}
-    while position < len(stream):
-        if stream[position] != ("name", "module"):
-            position += 1
-            continue
-        take("name", "module")
-        module = take("name")
-        while take() != ";":
-            pass
-        if module != top:
-            while stream[position] != ("name", "endmodule"):
-                position += 1
-            continue
-        while stream[position] != ("name", "endmodule"):
-            word = take("name")
-            if word in ("input", "output", "inout", "wire"):
-                names = []
-                while stream[position] != ("mark", ";"):
-                    kind, value = stream[position]
-                    take()
-                    if kind == "name":
-                        names.append(value)
-                take("mark", ";")
-                if word == "input":
-                    inputs.update(names)
-            elif word == "assign":
-                while take() != ";":
-                    pass
-            else:
-                name = take("name")
-                take("mark", "(")
-                pins = {}
-                while stream[position] != ("mark", ")"):
-                    take("mark", ".")
-                    pin = take("name")
-                    take("mark", "(")
-                    pins[pin] = net_list()
-                    take("mark", ")")
-                    if stream[position] == ("mark", ","):
-                        take("mark", ",")
-                take("mark", ")")
-                take("mark", ";")
-                instances[name] = (word, pins)
-        return inputs, instances
-    raise NetlistError(f"{path} holds no module {top}")
+    for name, (cell, connections) in module.instances.items():
+        pins = {}
+        for pin, net in connections.items():
+            pins.setdefault(pin.split("[")[0], []).append(None if net.startswith("1'b") else net)
+        instances[name] = (cell, pins)
+    return inputs, instances
 
 
 def read_activity(path):
@@ -155,7 +67,7 @@ def main():
     try:
         inputs, instances = read_netlist(arguments.netlist, arguments.top)
         activity = read_activity(arguments.activity)
-    except (OSError, IndexError, NetlistError) as error:
+    except (OSError, IndexError, TraceError) as error:
         print(f"FAIL  input: {error or 'the netlist ends inside a module'}")
         return 1
 
