@@ -19,14 +19,14 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
 set out [open $results/reports/sram_latency.rpt w]
 puts $out [format "registers %d  earliest %.1f ps  mean %.1f ps  latest %.1f ps" [llength $arrivals] \
-  [expr {[lindex $arrivals 0]}] [expr {$mean}] [expr {[lindex $arrivals end]}]]
+  [lindex $arrivals 0] $mean [lindex $arrivals end]]
 set pins 0
 foreach inst [get_cells -hierarchical *u_macro] {
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     if {[get_property $pin is_clock]} {
       set arrival [get_property $pin arrival_max_rise]
-      puts $out [format "%-28s %.1f ps  %+.1f ps from the registers' mean" [get_full_name $pin] [expr {$arrival}] \
-        [expr {($arrival - $mean)}]]
+      puts $out [format "%-28s %.1f ps  %+.1f ps from the registers' mean" [get_full_name $pin] $arrival \
+        [expr {$arrival - $mean}]]
       incr pins
     }
   }
