@@ -69,3 +69,4 @@ p0-checks-1,2026-12-21,b5209d5,both,own checks of P0 and power figures of B0 and
 ci-p0-1,2026-12-21,6b3e081,both,.ci/run from a clean clone (empty HOME),,,,,,,,33 passed; 0 failed in about 22 min; with the P0 lane (p0-src and both P0 benches)
 release-3,2026-12-21,007ee90,both,make signoff-p0 RELEASE=1 (clean clone; A0 B0 C0 and P0 hand-off; P0 sign-off),0.0109,0.0,0.0100,0,0,140255,36207,rc 0 in 5634 s; A0's and B0's 36 hand-off files equal release 1.0's and C0's 18 equal release 1.1's; SIGNOFF PASS with the release bars for fsc_core-p0 (29 passed) and fsc_top-p0 (30); power 37.47 and 306.76 mW; cells 12.97 mW; every own check of P0 passes and every failing case is rejected; P0 hand-off set byte-identical to the working build's
 ci-p0-2,2026-12-21,bc0d107,both,.ci/run from a clean clone (empty HOME),,,,,,,,33 passed; 0 failed in 988 s; the release 1.2 commit's README and records
+ci-p0-3,2026-12-21,59a805e,both,.ci/run from a clean clone (empty HOME),,,,,,,,33 passed; 0 failed in 917 s; after the power figures' netlist reader was replaced by the scan shift script's parser

@@ -115,7 +115,7 @@ Closed:
   `make checks-bad`;
 - CI (`.ci/run`) from a clean clone with an empty HOME: 27 passed, 0 failed at `1c47e4c` and at
   `5d61049`; 30 passed, 0 failed at `97f10c0`, `8cebc26` and `83196cc`, with the C0 lane; 33
-  passed, 0 failed at `6b3e081` and at `bc0d107` (988 s), with the P0 lane.
+  passed, 0 failed at `6b3e081`, at `bc0d107` (988 s) and at `59a805e` (917 s), with the P0 lane.
 
 Open:
 - two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
