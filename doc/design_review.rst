@@ -393,3 +393,66 @@ that gating could change. The specification carries every fix.
        figure
      - four-state runs pass on P0 (p0-checks-1); idle after reset 12.9 mW against
        B0's 45.9 mW
+
+Revisions D0 and D1, spare cells and a metal-only change
+--------------------------------------------------------
+
+The findings below concern the D0 and D1 section of the specification. Each
+rests on P0's RTL, B0's ECO scripts or the sign-off's frozen-layout check, and
+the specification carries every fix. No D0 or D1 run has been made yet, so each
+result is open and names the run that will settle it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - DR-28
+     - Fill in this flow is filler and decap cells, which lie in the base
+       layers, and the sign-off's base-layer check wants the same cells in the
+       same places, fill included. B0's ECO scripts remove and re-place the
+       fillers and add hold cells, so a D1 made with them would fail that
+       check.
+     - serious
+     - D1 adds, removes, moves, resizes or re-places no cell and runs no repair
+       that adds cells. It has an ECO script of its own.
+     - the frozen base-layer check against D0's routed databases in both D1
+       sign-offs, and the comparison of D0's and D1's GDS by layer
+     - open, until the first D1 sign-off of core and top
+   * - DR-29
+     - The only saturation signal, ``f2i_saturate``, is formed in the F2I's
+       first stage and is true for infinities and for −32768.0, while the
+       overflow bit is recorded three stages later. A metal change would need
+       three spare flops in line behind the execute gate, whose clock the
+       free-running spare flops do not share, so equivalence would fail on
+       their clock enables. Tapping ``f2i_saturate`` would also flag
+       infinities and an exact −32768.
+     - serious
+     - D0 carries a finite-clip bit in kept registers behind the execute gate
+       to the stage that forms ``result_overflow``. D1 joins it there with
+       one spare gate.
+     - D1 core bench cases at ±32752, +32768, −32768.0, ±65504, ±inf and NaN,
+       each with ``rnd`` 0 and 1, and the equivalence check of D1's netlist
+       against D1's RTL
+     - open, until the D1 core bench run and the D1 core's equivalence check
+   * - DR-30
+     - A return into a full buffer opens the gate of the unread head entry and
+       advances the write pointer, so the oldest return is lost and the new
+       one is delivered twice. The netlist has no full compare, only a
+       simulation assertion. Building one with the sticky bit and its read
+       term would take about 15 spare cells, five of them XOR-like, across the
+       100 um between the buffer and the register map, where x1 spares miss
+       setup.
+     - serious
+     - D0 computes full, blocks the write and the pointer's advance, and keeps
+       a registered overrun pulse beside the register map. D1 builds only the
+       sticky bit and its read term.
+     - P0's benches unchanged on D0, and D1 top bench cases for a return
+       beyond the credits, a clear, a set in the cycle of a clear, and reset
+     - open, until P0's benches on D0's RTL and netlists and the D1 top bench
+       run

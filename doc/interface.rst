@@ -172,6 +172,23 @@ on. The cluster sends its 16 initial pulses one per cycle, and the first is
 sampled no earlier than the twelfth edge. Its own synchronizer may take one edge
 more to resolve, so the first pulse comes at the twelfth or thirteenth edge.
 
+A return beyond the credits is not allowed. While the cluster still owes
+credits, such a return finds a free entry and is taken as usual. One that
+arrives while all 16 entries are occupied overruns the buffer, with the outcome
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Return that arrives while all 16 entries are occupied
+   * - A0, B0, C0, P0
+     - undefined
+   * - D0
+     - dropped, no entry changes, and no credit pulse follows for it
+   * - D1
+     - as in D0, and ``CLUSTER[3]`` is set, `Revisions D0 and D1`_
+
 Fragment word
 ~~~~~~~~~~~~~
 
@@ -368,6 +385,10 @@ Core status word
      - ``fp16_overflow``
      - sticky
      - an FP16 overflow in a vector lane or scalar result that is written, `Revision B0`_
+   * - 15 (D1)
+     - ``fp16_overflow``
+     - sticky
+     - as in B0, and an F2I whose result is written and whose finite input clips (magnitude 32768 or more, other than exactly −32768), which leaves out NaN, infinities and −32768.0, `Revisions D0 and D1`_
 
 A sticky bit is cleared by a ``ctl_status_clr`` pulse on its bit, and a set in
 the same cycle wins over the clear. The core registers the clear pulses, so a
@@ -604,7 +625,12 @@ writes, without error.
      - ``ID``
      - RO
      - 0xCF5C_0020
-     - ``[31:16]`` 0xCF5C, ``[7:0]`` THREADS
+     - ``[31:16]`` 0xCF5C, ``[15:8]`` metal revision (0x00), ``[7:0]`` THREADS
+   * - 0x000 (D1)
+     - ``ID``
+     - RO
+     - 0xCF5C_0120
+     - ``[15:8]`` metal revision 0x01, the other fields as above, `Revisions D0 and D1`_
    * - 0x004
      - ``WINDOW``
      - RW
@@ -620,6 +646,11 @@ writes, without error.
      - RO, W1C
      - 0
      - ``[0]`` busy (live), ``[1]`` config write dropped (sticky, write one to clear), ``[2]`` load pending (live)
+   * - 0x00C (D1)
+     - ``CLUSTER``
+     - RO, W1C
+     - 0
+     - ``[2:0]`` as above, ``[3]`` return overrun (sticky, write one to clear, reads 0 before D1), `Revisions D0 and D1`_
    * - 0x010
      - ``SNAPSHOT``
      - WO
@@ -812,6 +843,87 @@ change. The external delays, which belong to the SoC, stay as they are.
 Cycle counts at the pins are the same in every revision, among them the
 credit pulses after ``rst_n``, the shortest ``rst_n`` pulse and the eight
 ``clk`` cycles after which ``CLUSTER`` bit 0 falls behind the last color.
+
+Revisions D0 and D1
+-------------------
+
+D0 has P0's function, which is B0's, with the same ports, words, registers and
+cycle behaviour at every pin. It differs only in a texture return that
+overruns the return buffer, whose outcome the earlier revisions leave
+undefined and D0 defines under `Texture return credits`_. ``ID`` reads
+0xCF5C_0020 in D0, as in every earlier revision.
+
+D1 is D0 with the three changes below. Ports, words, cycle counts and every
+other register and bit are D0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - A0 to D0
+     - D1
+   * - ``ID[15:8]``, metal revision
+     - 0x00, so ``ID`` reads 0xCF5C_0020
+     - 0x01, so ``ID`` reads 0xCF5C_0120
+   * - ``CLUSTER[3]``, return overrun
+     - reads 0
+     - set by a return that overruns the return buffer
+   * - ``fp16_overflow``, status bit 15
+     - as in B0 (A0 reads 0)
+     - also set by an F2I whose finite input clips
+
+Return overrun
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome in D1
+   * - a texture return while all 16 entries of the return buffer are occupied
+     - the return is dropped as in D0, and ``CLUSTER[3]`` is set
+   * - write one to ``CLUSTER`` bit 3
+     - cleared
+   * - a clear in the cycle of a set
+     - stays set
+   * - ``rst_n``
+     - cleared
+   * - ``presetn`` alone
+     - unchanged, because the bit is in the ``clk`` domain
+
+F2I clip
+~~~~~~~~
+
+In D1 ``fp16_overflow`` is also set by an F2I that clips a finite input, when
+its result is written. It is set, cleared and reset as under `Overflow flag`_,
+and an F2I with ``swe`` clear or with a destination at or above W does not set
+it. The integer results are B0's for both values of ``rnd``, and ``rnd`` does
+not change which inputs set the flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - F2I input a
+     - Result
+     - ``fp16_overflow`` in D1
+   * - 32768 to 65504
+     - 32767
+     - set
+   * - −32800 to −65504
+     - −32768
+     - set
+   * - −32768.0
+     - −32768
+     - not set, because the conversion is exact
+   * - magnitude of 32752 or less
+     - as in B0
+     - not set
+   * - +inf, −inf
+     - 32767, −32768
+     - not set
+   * - NaN
+     - 0
+     - not set
 
 Meeting points inside a core
 ----------------------------

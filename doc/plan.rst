@@ -1252,3 +1252,197 @@ duty of each SRAM port on the workload, the share of flops behind a clock gate
 with their clock duty, and the core's power when idle. The idle figure is
 taken with the clock running after reset and no fragment dispatched, not in
 reset, where the register gates are open.
+
+D0 and D1
+---------
+
+Release 1.2 ships A0, B0, C0 and P0. None of their base layers holds a spare
+cell, so any change after their masks would cost every layer. D0 is P0's
+function on a new all-layer base that carries spare cells, a revision field set
+in metal, and margin at P0's two thinnest points. D1 is D0 changed in metal
+alone. It makes three functional changes at the two levels on D0's routed
+databases by reconnecting spare and revision cells, and every cell of D0 stays
+in its place. A0, B0, C0 and P0 stay released as they are and rebuild byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - D0
+     - D1
+   * - function
+     - P0's, cycle for cycle at the pins, with ``ID`` reading 0xCF5C_0020 as
+       before
+     - D0's with the three changes under `Changes in D1`_
+   * - design names
+     - ``fsc_core-d0``, ``fsc_top-d0``
+     - ``fsc_core-d1``, ``fsc_top-d1``
+   * - clocks and budgets
+     - P0's, with ``clk`` at 1.0 ns, ``pclk`` and ``shift`` at 10 ns, and A0's
+       uncertainty, OCV and port budgets
+     - D0's
+   * - outline and pins
+     - A0's outline, pins and pin order, with the core's utilization at most
+       50%
+     - D0's
+   * - power goals, TT on the workload
+     - P0's, with the core at most 45.8 mW, its cells at most 13.0 mW and the
+       top at most 374 mW
+     - D0's
+   * - layout
+     - new from synthesis, on P0's floorplan and clock gates
+     - an ECO on D0's routed core and top in wires and vias only, with base
+       layers, pins and outline frozen against D0
+
+Spare cells
+~~~~~~~~~~~
+
+D0 places islands of spare cells over the standard-cell area of each level. In
+the core they lie on a grid of about 20 um over the rows, so that no register
+is more than about 15 um from an island. At the top an island stands beside
+each row of cores along the spine, and more islands stand in the south strip.
+Every island holds the 13 cells below. The core carries some 400 spare cells,
+1.3% of its placed cells, and the top some 200. The layout sets the exact
+number of islands.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Drive
+   * - ``nand2``, ``nor2``, ``inv``
+     - 2 each
+     - x1
+   * - ``aoi22``, ``oai22``, ``xor2``
+     - 1 each
+     - x1
+   * - ``buf``
+     - 1
+     - x2, the kit's smallest buffer
+   * - ``dff``, a scan flop
+     - 1
+     - x1
+   * - ``tiehi``, ``tielo``
+     - 1 each
+     - tie the inputs of the island's other cells
+
+A spare cell is named ``spare_NN_<kind>_<k>``, where NN numbers the island and
+k the cell within its kind. A spare gate has its inputs tied and its output
+open, and repair and sizing leave every spare cell alone. A spare flop is
+clocked by ``clk`` from a free-running leaf buffer near its island, has D tied
+low and is stitched into a scan chain. A change that uses one therefore keeps
+the chains whole and needs no clock wire. The clock pin of a spare flop takes
+about 0.8 uW, some 0.03 mW per core.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID[15:8]`` holds the metal revision. It is read from eight revision cells at
+the top, one for each bit. A revision cell is a tie-high and a tie-low cell
+side by side, and the bit's net is joined to one of the two on a single
+routing layer, so a metal change flips the bit. Synthesis keeps the revision
+cells and the read multiplexer they feed. D0 reads 0x00 and D1 0x01.
+
+Margins
+~~~~~~~
+
+P0's core cells came in at 12.97 mW against the goal of 13.0 mW (core-p0-2),
+which is within the spread of one layout against another, and the spare flops
+add to them. Each spare flop is a sink of a free-running clock, while 86% of
+P0's flops sit behind gates (p0-checks-1), so the spare flops may cost two to
+three times the 0.03 mW of their clock pins. D0 therefore downsizes cells after
+routing and aims at 12.8 mW or less, which keeps D1 and a later layout of D0
+inside the goal.
+
+P0's top met ``color_ready`` into the strip's fragment count at +10.9 ps in its
+sign-off (top-p0-1). The router's figure for the same end moved by 33 ps or
+more from one top layout to the next (p0-flow-1 and p0-flow-2), and D1 wires
+new logic into that strip. D0 forms the next states of the fragment count and
+of the color output entries from registers for both values of the ready, so
+that the pin only selects between them, which is the fallback given under
+`Closure`_. Every pin-visible cycle stays as in P0. D0 aims at +40 ps on that
+end.
+
+Prepared for D1
+~~~~~~~~~~~~~~~
+
+What a metal change cannot build cheaply is built into D0's base, where it
+costs nothing at the pins.
+
+The scalar unit forms a finite-clip bit in the F2I's first stage, where
+saturation is known. The bit marks an F2I whose input has exponent 30, so a
+magnitude of 32768 or more, and is not exactly −32768. Kept registers carry it
+behind the scalar unit's execute gate down to the stage that forms
+``result_overflow``, as A0 kept the F2I's rounding bits for B0. The bit has no
+load in D0. ``f2i_saturate`` cannot take its place, because it is also true for
+infinities and for −32768.0, and it is formed three stages before
+``result_overflow``.
+
+The return buffer computes full from its pointers. While it is full, a write
+and the write pointer's advance are blocked, so a return that arrives then is
+dropped and changes no entry. Only a return beyond the credits can find the
+buffer full, and legal traffic is unchanged. A registered overrun pulse, set
+by a dropped return, is kept beside the register map and has no load in D0,
+because the buffer and the register map lie about 100 um apart in the strip.
+
+Changes in D1
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Level
+     - Behaviour
+     - Made from
+   * - 1
+     - core
+     - An F2I whose finite input clips, with a magnitude of 32768 or more
+       other than exactly −32768, sets ``fp16_overflow`` (status bit 15) when
+       its result is written, as an FP16 overflow of a lane does. NaN,
+       infinite inputs and −32768.0 do not set it.
+     - D0's finite-clip bit, joined into ``result_overflow`` by one spare gate
+   * - 2
+     - top
+     - ``CLUSTER[3]``, return overrun, is set by D0's overrun pulse. It is
+       sticky and cleared by writing one, and a set wins over a clear in the
+       same cycle. D0 reads 0 there.
+     - a spare flop and spare gates for the sticky bit, and its term in the
+       register map's read data
+   * - 3
+     - top
+     - ``ID[15:8]`` reads 0x01.
+     - the revision cells
+
+With change 1 the SoC's safety monitor sees a clipped conversion on the same
+sticky flag as an FP16 overflow. The spare scan flop has no reset, so the
+sticky bit of change 2 takes its reset through its D logic.
+
+Metal ECO
+~~~~~~~~~
+
+Each change reconnects spare and revision cells with wires and vias only. Fill
+in this flow is filler and decap cells, which lie in the base layers. D1
+therefore adds, removes, moves, resizes or re-places no cell, fillers and decaps
+included, and runs no repair that adds cells. It has an ECO script of its own,
+because B0's removes and re-places the fillers and adds hold cells. A setup or
+hold fix on a new path uses spare buffers and inverters only. Timing, power, IR
+drop, DRC and LVS are judged as for D0.
+
+D1's RTL is D0's with a patch of its own, and D1's netlists are proved
+equivalent to that RTL. The scan chains keep their order and length. The top's
+frozen-layout check sees each core as one cell, so the core's claim to a
+metal-only change rests on the core's own base-layer check and on the GDS
+comparison. D1's core keeps the master name ``fsc_core``.
+
+Own figures of D0 and D1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the sign-off's figures, the project reports for D0 and D1:
+
+- the spare inventory of each level, with the islands, the cells by kind, used
+  and free, and the farthest register from a spare cell of each kind;
+- the masks that D1 changes, from a comparison of D0's and D1's GDS by layer;
+- the wire length of D1's new nets.
