@@ -10,6 +10,10 @@ TOP_DIR ?= build/fsc_top
 # a grade's own settings, which its synthesis stamps include
 GRADE_FILES ?=
 CORE_KEEP := *final_guard* *final_round* *final_sticky* *final_rnd* status_clr_q[15]* *result_overflow* *scalar_overflow_q*
+# a grade's own kept cells at each level, and the layout scripts that its settings call on
+CORE_KEEP_EXTRA ?=
+TOP_KEEP ?=
+LAYOUT_FILES ?=
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl tools/tools.mk
 CORE_FLOW := $(FLOW_COMMON) flow/fsc_core/routing.tcl
@@ -50,7 +54,7 @@ $(CORE_DIR)/synth.stamp: $(CORE_RTL) constraints/fsc_core.sdc tools/synth.tcl to
 
 $(CORE_DIR)/synth.v: $(CORE_DIR)/synth.stamp
 	@echo "synthesis of fsc_core"
-	@$(call synthesize,fsc_core,$(CORE_RTL),constraints/fsc_core.sdc,$(CORE_DIR),$(SRAM_LIBS),$(CORE_KEEP))
+	@$(call synthesize,fsc_core,$(CORE_RTL),constraints/fsc_core.sdc,$(CORE_DIR),$(SRAM_LIBS),$(strip $(CORE_KEEP) $(CORE_KEEP_EXTRA)))
 	@grep -E '^(cells|registers|area|worst slack)' $(CORE_DIR)/results.rpt
 
 # core layout
@@ -58,12 +62,18 @@ $(CORE_DIR)/1_floorplan.stamp: $(CORE_DIR)/synth.stamp $(CORE_FLOW) flow/fsc_cor
 	$(hash_inputs)
 $(CORE_DIR)/2_grid.stamp: $(CORE_DIR)/1_floorplan.stamp $(CORE_FLOW) flow/fsc_core/grid.tcl
 	$(hash_inputs)
-$(CORE_DIR)/3_place.stamp: $(CORE_DIR)/2_grid.stamp $(CORE_FLOW) flow/fsc_core/place.tcl
+$(CORE_DIR)/3_place.stamp: $(CORE_DIR)/2_grid.stamp $(CORE_FLOW) flow/fsc_core/place.tcl $(LAYOUT_FILES)
 	$(hash_inputs)
 $(CORE_DIR)/4_cts.stamp: $(CORE_DIR)/3_place.stamp $(CORE_FLOW) flow/fsc_core/cts.tcl
 	$(hash_inputs)
+ifeq ($(CORE_ECO_BASE),)
 $(CORE_DIR)/5_route.stamp: $(CORE_DIR)/4_cts.stamp $(CORE_FLOW) flow/fsc_core/route.tcl
 	$(hash_inputs)
+else
+# a metal-only change of a routed base, by the change script of a revision
+$(CORE_DIR)/5_route.stamp: $(CORE_ECO_BASE)/6_final.stamp $(CORE_FLOW) flow/metal_eco.tcl $(CORE_ECO)
+	$(hash_inputs)
+endif
 $(CORE_DIR)/6_final.stamp: $(CORE_DIR)/5_route.stamp $(CORE_FLOW) flow/fsc_core/final.tcl
 	$(hash_inputs)
 $(CORE_DIR)/netlist.stamp: $(CORE_DIR)/6_final.stamp $(CORE_FLOW) flow/netlist.tcl
@@ -73,7 +83,14 @@ $(CORE_DIR)/1_floorplan.odb: $(CORE_DIR)/1_floorplan.stamp | $(CORE_DIR)/synth.v
 $(CORE_DIR)/2_grid.odb: $(CORE_DIR)/2_grid.stamp | $(CORE_DIR)/1_floorplan.odb
 $(CORE_DIR)/3_place.odb: $(CORE_DIR)/3_place.stamp | $(CORE_DIR)/2_grid.odb
 $(CORE_DIR)/4_cts.odb: $(CORE_DIR)/4_cts.stamp | $(CORE_DIR)/3_place.odb
+ifeq ($(CORE_ECO_BASE),)
 $(CORE_DIR)/5_route.odb: $(CORE_DIR)/5_route.stamp | $(CORE_DIR)/4_cts.odb
+else
+$(CORE_DIR)/5_route.odb: $(CORE_DIR)/5_route.stamp
+	@echo "metal change of fsc_core on $(CORE_ECO_BASE)"
+	@$(call route,flow/metal_eco.tcl,$(CORE_DIR)/5_route.log,$(CORE_ROUTE) START=$(CORE_ECO_BASE) CHANGE=$(CORE_ECO),$(CORE_THREADS))
+	@grep -h '^eco:' $(CORE_DIR)/5_route.log
+endif
 $(CORE_DIR)/6_final.odb: $(CORE_DIR)/6_final.stamp | $(CORE_DIR)/5_route.odb
 
 $(CORE_DIR)/%.odb:
@@ -140,7 +157,7 @@ $(TOP_DIR)/synth.stamp: $(TOP_RTL) constraints/fsc_top.sdc tools/synth.tcl tools
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp | $(CORE_DIR)/fsc_core_slow.lib
 	@echo "synthesis of fsc_top"
-	@$(call synthesize,fsc_top,$(TOP_RTL),constraints/fsc_top.sdc,$(TOP_DIR),$(CORE_DIR)/fsc_core_slow.lib,,$(CORE_DIR)/fsc_core.lef)
+	@$(call synthesize,fsc_top,$(TOP_RTL),constraints/fsc_top.sdc,$(TOP_DIR),$(CORE_DIR)/fsc_core_slow.lib,$(TOP_KEEP),$(CORE_DIR)/fsc_core.lef)
 	@grep -E '^(cells|registers|area|worst slack)' $(TOP_DIR)/results.rpt
 
 # top layout
@@ -155,12 +172,17 @@ $(TOP_DIR)/1_floorplan.stamp: $(TOP_DIR)/synth.stamp $(TOP_FLOW) flow/fsc_top/fl
 	$(hash_inputs)
 $(TOP_DIR)/2_grid.stamp: $(TOP_DIR)/1_floorplan.stamp $(TOP_FLOW) flow/fsc_top/grid.tcl
 	$(hash_inputs)
-$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_grid.stamp $(TOP_FLOW) flow/fsc_top/place.tcl
+$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_grid.stamp $(TOP_FLOW) flow/fsc_top/place.tcl $(LAYOUT_FILES)
 	$(hash_inputs)
-$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.stamp $(TOP_LATE_FLOW) flow/fsc_top/cts.tcl
+$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.stamp $(TOP_LATE_FLOW) flow/fsc_top/cts.tcl $(LAYOUT_FILES)
 	$(hash_inputs)
+ifeq ($(TOP_ECO_BASE),)
 $(TOP_DIR)/5_route.stamp: $(TOP_DIR)/4_cts.stamp $(TOP_LATE_FLOW) flow/fsc_top/route.tcl
 	$(hash_inputs)
+else
+$(TOP_DIR)/5_route.stamp: $(TOP_ECO_BASE)/6_final.stamp $(CORE_DIR)/views.stamp $(TOP_LATE_FLOW) flow/metal_eco.tcl $(TOP_ECO)
+	$(hash_inputs)
+endif
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_route.stamp $(TOP_LATE_FLOW) flow/fsc_top/final.tcl
 	$(hash_inputs)
 
@@ -168,7 +190,14 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp | $(TOP_DIR)/synth.v $(
 $(TOP_DIR)/2_grid.odb: $(TOP_DIR)/2_grid.stamp | $(TOP_DIR)/1_floorplan.odb
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp | $(TOP_DIR)/2_grid.odb
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp | $(TOP_DIR)/3_place.odb $(CORE_DIR)/fsc_core_fast.lib
+ifeq ($(TOP_ECO_BASE),)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp | $(TOP_DIR)/4_cts.odb
+else
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp | $(CORE_VIEWS)
+	@echo "metal change of fsc_top on $(TOP_ECO_BASE)"
+	@$(call route,flow/metal_eco.tcl,$(TOP_DIR)/5_route.log,$(TOP_ROUTE) START=$(TOP_ECO_BASE) CHANGE=$(TOP_ECO),$(TOP_THREADS))
+	@grep -h '^eco:' $(TOP_DIR)/5_route.log
+endif
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp | $(TOP_DIR)/5_route.odb
 
 $(TOP_DIR)/%.odb:
@@ -267,7 +296,7 @@ $(TOP_HANDOFF_SPEF): $(TOP_DIR)/6_final.stamp $(CORE_DIR)/views.stamp flow/hando
 	@echo "parasitics of fsc_top"
 	$(call extract,$(TOP_DIR)/6_final.def,$@,$(@D)/fsc_top_spef.log,CORE_LEF=$(CORE_DIR)/fsc_core.lef)
 
-# hand-off of both levels of A0, B0, C0 and P0: GDS, abstract, timing views, netlist, parasitics and
+# hand-off of both levels of A0, B0, C0, P0, D0 and D1: GDS, abstract, timing views, netlist, parasitics and
 # the stand-alone constraints of each mode, with a list of their checksums
 HANDOFF := build/handoff
 # $(call hand_off,level,level_dir,sdc_dir,spef)
@@ -281,7 +310,7 @@ define hand_off
 endef
 
 handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-spef b0-handoff-views c0-handoff-views \
-  p0-handoff-views
+  p0-handoff-views d0-handoff-views d1-handoff-views
 	@rm -rf $(HANDOFF)
 	$(call hand_off,fsc_core,$(CORE_DIR),$(CORE_SDC_DIR),$(CORE_HANDOFF_SPEF),A0)
 	$(call hand_off,fsc_top,$(TOP_DIR),$(TOP_SDC_DIR),$(TOP_HANDOFF_SPEF),A0)
@@ -291,6 +320,10 @@ handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-sp
 	$(call hand_off,fsc_top,$(C0_TOP_DIR),$(C0_TOP_DIR),$(C0_TOP_DIR)/fsc_top.spef,C0)
 	$(call hand_off,fsc_core,$(P0_DIR),$(P0_DIR),$(P0_DIR)/fsc_core.spef,P0)
 	$(call hand_off,fsc_top,$(P0_TOP_DIR),$(P0_TOP_DIR),$(P0_TOP_DIR)/fsc_top.spef,P0)
+	$(call hand_off,fsc_core,$(D0_DIR),$(D0_DIR),$(D0_DIR)/fsc_core.spef,D0)
+	$(call hand_off,fsc_top,$(D0_TOP_DIR),$(D0_TOP_DIR),$(D0_TOP_DIR)/fsc_top.spef,D0)
+	$(call hand_off,fsc_core,$(D1_DIR),$(D1_DIR),$(D1_DIR)/fsc_core.spef,D1)
+	$(call hand_off,fsc_top,$(D1_TOP_DIR),$(D1_TOP_DIR),$(D1_TOP_DIR)/fsc_top.spef,D1)
 	@cd $(HANDOFF) && sha256sum */*/* > SHA256SUMS && cat SHA256SUMS
 
 # Each released grade's lines of a hand-off list must equal its release's list, line for line. Every
@@ -299,11 +332,12 @@ handoff: core-gds core-views core-sdc core-spef top-gds top-views top-sdc top-sp
 HANDOFF_SUMS ?= $(HANDOFF)/SHA256SUMS
 RELEASE_1_0_SUMS ?= signoff/release-1.0.sha256
 RELEASE_1_1_SUMS ?= signoff/release-1.1.sha256
+RELEASE_1_2_SUMS ?= signoff/release-1.2.sha256
 
 .PHONY: handoff-compare handoff-1.0
 handoff-compare:
 	@status=0; \
-	for release in '1.0 A0|B0 $(RELEASE_1_0_SUMS)' '1.1 C0 $(RELEASE_1_1_SUMS)'; do \
+	for release in '1.0 A0|B0 $(RELEASE_1_0_SUMS)' '1.1 C0 $(RELEASE_1_1_SUMS)' '1.2 P0 $(RELEASE_1_2_SUMS)'; do \
 	  set -- $$release; \
 	  if [ ! -s $$3 ] || [ ! -s $(HANDOFF_SUMS) ]; then \
 	    echo "FAIL  no checksums in $$3 or $(HANDOFF_SUMS)"; status=1; continue; \
@@ -338,8 +372,10 @@ SEED ?= 1
 SIM_PLUSARGS := +test=$(TEST) +seed=$(SEED)
 SRAM_MODELS := $(sort $(wildcard sim/macros/*.v))
 
-# the clock gate wrapper instantiates the kit's gate, whose model comes from the kit
-CELL_MODELS := -v $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the clock gate wrapper instantiates the kit's gate, and D0's revision and hook cells are the kit's
+# tie cells and buffer, whose models come from the kit
+CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020,\
+  -v $(ASAP7)/verilog/stdcell/asap7sc7p5t_$(group).v)
 
 sim-core:
 	@mkdir -p $(CORE_DIR)/sim
@@ -540,7 +576,7 @@ HANDOFF_COMPARE_RUN = $(MAKE) -s --no-print-directory handoff-compare HANDOFF_SU
 
 handoff-compare-bad:
 	@rm -rf $(HANDOFF_COMPARE_BAD) && mkdir -p $(HANDOFF_COMPARE_BAD)
-	@cat $(RELEASE_1_0_SUMS) $(RELEASE_1_1_SUMS) > $(HANDOFF_COMPARE_BAD)/SHA256SUMS
+	@cat $(RELEASE_1_0_SUMS) $(RELEASE_1_1_SUMS) $(RELEASE_1_2_SUMS) > $(HANDOFF_COMPARE_BAD)/SHA256SUMS
 	@sed -E '/  C0\/fsc_core\/fsc_core\.gds$$/ { s/^0/#/; s/^[1-9a-f]/0/; s/^#/1/ }' $(RELEASE_1_1_SUMS) \
 	  > $(HANDOFF_COMPARE_BAD)/release-1.1.sha256
 	@! cmp -s $(RELEASE_1_1_SUMS) $(HANDOFF_COMPARE_BAD)/release-1.1.sha256 || { echo "no checksum was changed"; exit 1; }
@@ -572,4 +608,6 @@ include eco/b0_top.mk
 include eco/grade.mk
 include eco/c0.mk
 include eco/p0.mk
+include eco/d0.mk
+include eco/d1.mk
 include eco/power.mk
