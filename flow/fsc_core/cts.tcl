@@ -35,6 +35,15 @@ foreach iterm [concat $macro_clock_pins $macro_gate_pins] {
   $iterm disconnect
 }
 
+# Spare flops wait off the clock too, so that the tree builder gives them no branches of their own.
+set spare_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match spare_*_dff_* [[$iterm getInst] getName]]} {
+    lappend spare_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # register tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 25 -max_slew 50
@@ -212,6 +221,26 @@ foreach inst [$block getInsts] {
   place_beside_pins $buffer $inst $pin_x $pin_y
   puts [format "cts: %s on %s, fed beside %s %.1f um from its pins" [$inst getName] [$buffer getName] \
     [$nearest getName] [ord::dbu_to_microns $distance]]
+}
+
+# Each spare flop gets a small buffer of its own beside it, on the input net of the free-running
+# leaf buffer nearest it, so that it is clocked with the registers around it. Hung on the leaf net
+# itself, its wire broke the clock slew limit there.
+foreach iterm $spare_clock_pins {
+  set flop [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_leaf $leaves $pin_x $pin_y] nearest distance
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clkbuf_[$flop getName]]
+  set net [odb::dbNet_create $block clknet_[$flop getName]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+}
+if {[llength $spare_clock_pins]} {
+  puts "cts: [llength $spare_clock_pins] spare flops each on a buffer beside the nearest free-running leaf"
 }
 
 # A link input that meets logic gets a buffer at the port, so that no gate of the core is driven

@@ -3,6 +3,12 @@ source flow/scan.tcl
 load_stage 2_grid
 set_dont_use $dont_use
 
+# spare islands on a grid of columns and rows, where a revision asks for them
+if {[info exists ::env(SPARE_GRID)]} {
+  source flow/spares.tcl
+  spare_islands [spare_grid {*}$::env(SPARE_GRID)] clk scan_en
+}
+
 # first placement, which orders the scan chains
 set density 0.55
 global_placement -density $density

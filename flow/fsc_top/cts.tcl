@@ -12,10 +12,13 @@ set clock_net [[$block findBTerm clk] getNet]
 set core_pins {}
 set row_pins {{} {} {} {}}
 set strip_pins {}
+set spare_pins {}
 foreach iterm [$clock_net getITerms] {
   set name [[$iterm getInst] getName]
   if {[regexp {^u_core([0-7])$} $name -> core]} {
     lappend core_pins $iterm
+  } elseif {[string match spare_*_dff_* $name]} {
+    lappend spare_pins $iterm
   } elseif {[regexp {^u_row([0-3])\.} $name -> row]} {
     lset row_pins $row [concat [lindex $row_pins $row] [list $iterm]]
   } else {
@@ -83,6 +86,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $branch_buffer -buf_list $clock_buffers -max_skew 20 -max_slew 50 -no_tree_balance
 delete_clock [get_clocks $tree_roots]
 detailed_placement
+
+# Spare flops get no branches of their own: each waits off the clock until the trees stand, and then
+# joins the free-running leaf nearest it.
+if {[llength $spare_pins]} {
+  source flow/spares.tcl
+  spare_clock_join $spare_pins [lmap root $tree_roots { [[$block findInst $root] findITerm Y] getNet }]
+}
 
 set ::clock_tree_built 1
 read_top_constraints

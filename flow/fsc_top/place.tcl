@@ -6,6 +6,14 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
 }
 
+# spare islands beside each core row in the spine and along the strip, and the revision cells, where
+# a revision asks for them
+if {[info exists ::env(SPARE_STRIP)]} {
+  source flow/spares.tcl
+  spare_islands [spare_top_points $::env(SPARE_STRIP)] clk scan_en
+  revision_cells {*}$::env(REVISION_AT)
+}
+
 # first placement, which orders the scan chains
 set density 0.6
 global_placement -density $density
