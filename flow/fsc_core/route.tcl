@@ -103,8 +103,10 @@ proc downsize_cells {margin} {
     if {$smaller eq {}} {
       continue
     }
+    # Cells that case analysis leaves untimed, such as the scan_en tree, are left as they are: their
+    # slews are not seen here.
     set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
-    if {$slack > $margin + 40} {
+    if {$slack > $margin + 40 && $slack < 1e6} {
       lappend candidates [list $slack $inst $smaller]
     }
   }
