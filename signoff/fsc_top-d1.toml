@@ -1,0 +1,102 @@
+include = "signoff/fsc_top-d1.limits.toml"
+design = "eco/d1/design.json"
+patience = 3
+
+# D1's top is D0's routed top changed by metal alone, on the D1 core's views
+[vars]
+results = "build/fsc_top_d1"
+stage = "6_final"
+core = "build/fsc_core_d1"
+
+[files]
+synth = "$results/synth.v"
+def = "$results/$stage.def"
+gds = "$results/$stage.gds"
+
+# modes, with the grade's clock period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/fsc_top.sdc"]
+vars = { CLK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsc_top.sdc"]
+vars = { CLK_PERIOD = "1000" }
+
+# hardened cores and their SRAMs
+[[macro]]
+name = "fsc_core"
+lef = "$core/fsc_core.lef"
+gds = "$core/6_final.gds"
+lib = { slow = "$core/fsc_core_slow.lib", typical = "$core/fsc_core_typical.lib", fast = "$core/fsc_core_fast.lib" }
+report = "build/signoff/fsc_core-d1/report.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the spine and strip flops are swapped for scan flops after the floorplan and stitched into the 33 chains after global placement"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at the pins and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request"]
+reason = "the APB request is held until its acknowledge returns and enters the clk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_target.acknowledge"]
+reason = "the acknowledge is held until the request falls and returns to the pclk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.held_write_q", "u_apb_slave.held_address_q", "u_apb_slave.held_write_data_q"]
+reason = "write flag, address and data are loaded in the cycle before the request rises and held until the next access starts, after the acknowledge has fallen, and the clk side takes them only in the cycle that serves its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_target.response_data", "u_apb_target.response_error"]
+reason = "the response is loaded with the acknowledge and held until the next request, and the pclk side takes it only when its synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan inputs carry data only while shifting; in func scan_en is 0, so every scan flop takes its functional input"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word aligned and the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 23 (STEER is the widest), so the top byte of the write data is never stored"
+
+# the top keeps A0's pins and outline
+[frozen]
+start = "build/fsc_top_d0/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "D1 is a metal-only change of D0: the same cells in the same places, fill included, and D0's pins and outline"
