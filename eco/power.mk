@@ -1,14 +1,14 @@
-# own power figures of B0 and P0, beside their core sign-off's; both grades run B0's locked core bench
+# own power figures of B0, P0, D0 and D1, beside their core sign-off's; all run B0's locked core bench
 POWER_BENCH := build/b0/src/tb/fsc_core_tb.sv
 POWER_LIBS := $(call asap7_libs,TT)
 
 # a grade's core sources, listed once its tree is there
 power_rtl = $(sort $(wildcard $(1)/rtl/common/*.sv $(1)/rtl/arith/*.sv $(1)/rtl/core/*.sv))
 
-.PHONY: power-figures-b0 power-figures-p0 power-figures-bad
+.PHONY: power-figures-b0 power-figures-p0 power-figures-d0 power-figures-d1 power-figures-bad
 
 # The figures read a grade's tree, routed core, parasitics and sign-off outputs, and build none of
-# them, apart from P0's tree, so that no figure can start a step of a released grade.
+# them, apart from the trees of P0, D0 and D1, so that no figure can start a step of a released grade.
 # $(call power_figures,grade,grade_name,source_stamp)
 define power_figures
 POWER_$(2) := build/$(1)/power
@@ -50,6 +50,8 @@ endef
 
 $(eval $(call power_figures,b0,B0,))
 $(eval $(call power_figures,p0,P0,build/p0/src.stamp))
+$(eval $(call power_figures,d0,D0,build/d0/src.stamp))
+$(eval $(call power_figures,d1,D1,build/d1/src.stamp))
 
 # one bad input for each script
 POWER_BAD := $(CHECKS)/power_bad
