@@ -75,7 +75,7 @@ proc spare_row_fit {row x width margin} {
 
 # one island: its cells side by side in the free row nearest to the point, inputs on the island's
 # tie-low net, outputs open, the flop on the clock net and scan enable
-proc spare_island {index x_um y_um clock_net enable_net} {
+proc spare_island {index x_um y_um clock_net enable_net {max_shift_um 1e9}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set x [expr {int($x_um * $dbu)}]
@@ -92,16 +92,22 @@ proc spare_island {index x_um y_um clock_net enable_net} {
     set box [$row getBBox]
     lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
   }
+  # Rows are cut at the macros, so the nearest row can be a piece on the far side of one: take the
+  # fit that moves the island least over the rows within 10 um.
   set place {}
+  set shift [expr {$max_shift_um * $dbu}]
   foreach item [lsort -integer -index 0 $rows] {
     lassign $item distance row
-    if {$distance > 10 * $dbu} {
+    if {$distance > 10 * $dbu || $distance > $shift} {
       break
     }
     set fit [spare_row_fit $row [expr {$x - $width / 2}] $width $margin]
     if {$fit ne {}} {
-      set place [list $row $fit]
-      break
+      set moved [expr {abs($fit + $width / 2 - $x) + $distance}]
+      if {$moved <= $shift} {
+        set place [list $row $fit]
+        set shift $moved
+      }
     }
   }
   if {$place eq {}} {
@@ -188,6 +194,67 @@ proc spare_islands {points clock_port enable_port} {
   foreach point [concat $free $covered] {
     lassign $point x y
     if {[spare_island $index $x $y $clock_net $enable_net]} {
+      incr index
+    }
+  }
+  puts "spares: $index islands, [expr {13 * $index}] cells"
+  return $index
+}
+
+# More islands, each at the point of the rows farthest from every island so far, until there are
+# count of them. Grid points that fall on macros leave the rows beside the macros far from any island.
+proc spare_fill {first count clock_port enable_port} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+
+  # samples every 2 um along every fourth row, outside macros
+  set samples {}
+  set rows [$block getRows]
+  for {set index 0} {$index < [llength $rows]} {incr index 4} {
+    set box [[lindex $rows $index] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macros {}
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && [$inst_box yMin] < $y && [$inst_box yMax] > $y} {
+        lappend macros [list [$inst_box xMin] [$inst_box xMax]]
+      }
+    }
+    for {set x [expr {[$box xMin] + $dbu}]} {$x < [$box xMax]} {incr x [expr {2 * $dbu}]} {
+      set free 1
+      foreach span $macros {
+        if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lappend samples [list $x $y]
+      }
+    }
+  }
+
+  set index $first
+  while {$index < $count && [llength $samples] > 0} {
+    set best -1
+    set far -1
+    for {set sample 0} {$sample < [llength $samples]} {incr sample} {
+      lassign [lindex $samples $sample] x y
+      set near inf
+      foreach centre $::spare_centres {
+        set near [expr {min($near, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+      }
+      if {$near > $far} {
+        set far $near
+        set best $sample
+      }
+    }
+    lassign [lindex $samples $best] x y
+    set samples [lreplace $samples $best $best]
+    if {[spare_island $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock_net $enable_net 4.0]} {
+      puts [format "spares: island %d at (%.1f, %.1f), %.1f um from the nearest" $index \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$far / $dbu}]]
       incr index
     }
   }
