@@ -88,3 +88,9 @@ reason = "clear pulses on the live fields resident and tex_pending have no effec
 what = "unread_input"
 names = ["test_mode"]
 reason = "the core's reset arrives synchronous from the spine, so the core has no reset synchronizer for test_mode to hold released"
+
+# the shortest reset from a random start, and the first fragment after it
+[[extra_bench]]
+top = "fsc_core_reset_tb"
+files = ["eco/d0/fsc_core_reset_tb.sv"]
+plusargs = ["+reset_cycles=8"]

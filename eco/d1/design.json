@@ -92,7 +92,7 @@
       "+test=pload",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=apb",
+      "+test=apb +then=d1",
       "+test=pairing",
       "+test=window",
       "+test=steer",

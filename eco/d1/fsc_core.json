@@ -67,7 +67,8 @@
       "+test=status",
       "+test=b0_round",
       "+test=b0_flag",
-      "+test=b0_reset"
+      "+test=b0_reset",
+      "+test=d1_clip"
     ]
   },
   "spec": "doc/plan.rst",
