@@ -9,6 +9,7 @@ not, 2 when a DEF cannot be read.
 
 import argparse
 import csv
+import math
 import os
 import re
 import shlex
@@ -433,6 +434,23 @@ def farthest_registers(design, registers, spares):
     return result
 
 
+def farthest_from_island(design, registers, islands):
+    """The register farthest from the centre of its nearest island (straight line, um)."""
+    centres = []
+    for spares in islands.values():
+        placed = [spare.location for spare in spares if spare.location is not None]
+        if placed:
+            centres.append((sum(x for x, _ in placed) / len(placed), sum(y for _, y in placed) / len(placed)))
+    if not centres or not registers:
+        return None
+    worst = (-1.0, None)
+    for name, (x, y) in registers:
+        nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+        if nearest > worst[0]:
+            worst = (nearest, name)
+    return design.um(worst[0]), plain(worst[1])
+
+
 # revision field
 
 def read_revision(design):
@@ -489,6 +507,7 @@ def inventory(design, arguments):
     registers = [(name, location) for name, (master, location, _) in design.components.items()
                  if REGISTER.match(master) and name not in spare_names and location is not None]
     farthest = farthest_registers(design, registers, spares)
+    island_distance = farthest_from_island(design, registers, islands)
 
     rows = []
     for kind, (master, _, _, _) in KINDS.items():
@@ -502,7 +521,7 @@ def inventory(design, arguments):
         revision, problems = read_revision(design)
         failures.extend(f"revision: {problem}" for problem in problems)
     return {"islands": islands, "island_problems": island_problems, "registers": len(registers), "rows": rows,
-            "revision": revision, "failures": failures}
+            "revision": revision, "failures": failures, "island_distance": island_distance}
 
 
 def island_rows(design, result):
@@ -522,6 +541,9 @@ def print_level(design, result):
     print(f"  {'island':<6} {'x um':>7} {'y um':>7} {'cells':>5} {'used':>5}  status")
     for island, x, y, cells, used, status in island_rows(design, result):
         print(f"  {island:<6} {x:>7.1f} {y:>7.1f} {cells:>5} {used:>5}  {status}")
+    distance = result["island_distance"]
+    if distance:
+        print(f"  farthest register from an island's centre: {distance[0]:.1f} um, {distance[1]}")
     print(f"  {'kind':<6} {'master':<20} {'total':>5} {'used':>5} {'free':>5}  {'farthest register from a free spare'}")
     for row in result["rows"]:
         farthest = f"{row['farthest'][0]:7.1f} um  {row['farthest'][1]}" if row["farthest"] else "      - "
@@ -549,6 +571,9 @@ def write_csv(path, run, levels):
             if bits is not None and len(bits) == REVISION_BITS:
                 byte = sum(bits[bit][0] << bit for bit in bits)
                 handle.write(f"# {design.name} revision byte 0x{byte:02X}\n")
+            if result["island_distance"]:
+                handle.write(f"# {design.name} farthest register from an island's centre "
+                             f"{result['island_distance'][0]:.2f} um, {result['island_distance'][1]}\n")
         table = csv.writer(handle)
         table.writerow(["level", "def", "kind", "master", "islands", "total", "used", "free", "farthest_um",
                         "farthest_register"])
