@@ -405,7 +405,7 @@ GATE_MODELS = $(sort $(wildcard $(CHECKS)/cells/*.v))
 
 checks: scan-shift-core scan-shift-top four-state f2i-reserve vt-core vt-top handoff-sdc
 checks-bad: checks-bad-unrouted flat-timing-bad
-checks-bad-unrouted: scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad handoff-compare-bad power-figures-bad revision-figures-bad
+checks-bad-unrouted: scan-shift-bad four-state-bad f2i-reserve-bad handoff-sdc-bad handoff-compare-bad power-figures-bad revision-figures-bad d1-register-map-bad
 handoff-sdc: handoff-sdc-core handoff-sdc-top
 
 # The kit models its cells in RVT only. The LVT and SLVT copies differ from them in the module names alone.

@@ -54,3 +54,17 @@ revision-figures-bad:
 	$(call expect_rejection,$(GDS_LAYERS) -rd old=$(REVISION_BAD)/bad_old.gds -rd new=$(REVISION_BAD)/bad_new.gds \
 	  -rd top=fsc_core,$(REVISION_BAD)/layers.txt,tests/revision_bad/layers_failures.txt,\
 	  s/^FAIL  [0-9]+ (placements) .*/\1/p;s/^FAIL  base layers differ: ([0-9]+\/[0-9]+) .*/\1/p)
+
+# D1's CLUSTER bit 3 at the register map's own ports, where a set and a clear can meet in one cycle;
+# D0's map, which reads 0 there, is its failing case
+.PHONY: d1-register-map d1-register-map-bad
+
+d1-register-map: build/d1/src.stamp
+	@sh eco/d1/register_map_bench.sh build/d1/src
+
+d1-register-map-bad: build/d0/src.stamp
+	@mkdir -p $(REVISION_BAD)
+	$(call expect_rejection,sh eco/d1/register_map_bench.sh build/d0/src,$(REVISION_BAD)/register_map.txt,\
+	  tests/revision_bad/register_map_failures.txt,s/.*FAIL: ([0-9]+ of [0-9]+) checks failed.*/\1/p)
+
+d1-checks: d1-register-map
