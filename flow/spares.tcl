@@ -75,7 +75,7 @@ proc spare_row_fit {row x width margin} {
 
 # one island: its cells side by side in the free row nearest to the point, inputs on the island's
 # tie-low net, outputs open, the flop on the clock net and scan enable
-proc spare_island {index x_um y_um clock_net enable_net {max_shift_um 1e9}} {
+proc spare_island {index x_um y_um clock_net enable_net {max_shift_um {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set x [expr {int($x_um * $dbu)}]
@@ -92,10 +92,11 @@ proc spare_island {index x_um y_um clock_net enable_net {max_shift_um 1e9}} {
     set box [$row getBBox]
     lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
   }
-  # Rows are cut at the macros, so the nearest row can be a piece on the far side of one: take the
-  # fit that moves the island least over the rows within 10 um.
+  # Without a bound the island takes the first row within 10 um that has room. Rows are cut at the
+  # macros, so that row can be a piece on the far side of one: with a bound, the fit that moves the
+  # island least is taken, and none beyond the bound.
   set place {}
-  set shift [expr {$max_shift_um * $dbu}]
+  set shift [expr {$max_shift_um eq {} ? inf : $max_shift_um * $dbu}]
   foreach item [lsort -integer -index 0 $rows] {
     lassign $item distance row
     if {$distance > 10 * $dbu || $distance > $shift} {
@@ -104,6 +105,10 @@ proc spare_island {index x_um y_um clock_net enable_net {max_shift_um 1e9}} {
     set fit [spare_row_fit $row [expr {$x - $width / 2}] $width $margin]
     if {$fit ne {}} {
       set moved [expr {abs($fit + $width / 2 - $x) + $distance}]
+      if {$max_shift_um eq {}} {
+        set place [list $row $fit]
+        break
+      }
       if {$moved <= $shift} {
         set place [list $row $fit]
         set shift $moved
@@ -162,7 +167,7 @@ proc spare_island {index x_um y_um clock_net enable_net {max_shift_um 1e9}} {
 }
 
 # islands at the given points, numbered from zero; the count placed is returned
-proc spare_islands {points clock_port enable_port} {
+proc spare_islands {points clock_port enable_port {max_shift_um {}}} {
   set ::spare_centres {}
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm $clock_port] getNet]
@@ -193,7 +198,7 @@ proc spare_islands {points clock_port enable_port} {
   set index 0
   foreach point [concat $free $covered] {
     lassign $point x y
-    if {[spare_island $index $x $y $clock_net $enable_net]} {
+    if {[spare_island $index $x $y $clock_net $enable_net $max_shift_um]} {
       incr index
     }
   }

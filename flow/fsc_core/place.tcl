@@ -6,7 +6,7 @@ set_dont_use $dont_use
 # spare islands on a grid of columns and rows, where a revision asks for them
 if {[info exists ::env(SPARE_GRID)]} {
   source flow/spares.tcl
-  set islands [spare_islands [spare_grid {*}$::env(SPARE_GRID)] clk scan_en]
+  set islands [spare_islands [spare_grid {*}$::env(SPARE_GRID)] clk scan_en 1e6]
   if {[info exists ::env(SPARE_FILL)]} {
     spare_fill $islands $::env(SPARE_FILL) clk scan_en
   }
