@@ -68,3 +68,15 @@ d1-register-map-bad: build/d0/src.stamp
 	  tests/revision_bad/register_map_failures.txt,s/.*FAIL: ([0-9]+ of [0-9]+) checks failed.*/\1/p)
 
 d1-checks: d1-register-map
+
+# Release command of D0 and D1: the hand-off sets of every grade, the released grades' checksums
+# against their releases, the sign-off of D0's and then D1's two levels, the own checks of both and
+# every failing case. Every step runs, and the target fails at the end if any step failed.
+.PHONY: signoff-d0-d1
+signoff-d0-d1: handoff
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-compare || status=1; \
+	$(MAKE) --no-print-directory d0-signoff || status=1; \
+	$(MAKE) --no-print-directory d1-signoff || status=1; \
+	$(MAKE) --no-print-directory -k d0-checks d1-checks checks-bad || status=1; \
+	exit $$status
