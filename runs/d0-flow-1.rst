@@ -184,3 +184,9 @@ the worst links grew, because the core's own port registers spread by 26.4 ps at
 (``u_send.u_sender.valid_q`` the latest), which leaves little of the 30 ps for the top. Round F's
 change was taken back, and round E is D0's top. The skew stays open: the next attempt is on the
 core's tree, to bring its port registers together.
+
+Round E in top-d0-2: SIGNOFF PASS, 30 checks, setup +74.4 ps at SS (``u_row0.issue_q[2]`` into the
+register map's issue counts), ``color_ready`` into the color entry's main gate +78.6 ps, hold +10.5
+ps, IR drop 0.71%, power 306.59 mW with 6.98 mW in the top's own cells, mutants 30 of 30 and 20 of
+20, frozen against A0 passing. An earlier whole run on the same layout (top-d0-1) was stopped after
+26 passed checks, once flat timing had found the skew miss.

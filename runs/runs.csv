@@ -70,3 +70,14 @@ ci-p0-1,2026-12-21,6b3e081,both,.ci/run from a clean clone (empty HOME),,,,,,,,3
 release-3,2026-12-21,007ee90,both,make signoff-p0 RELEASE=1 (clean clone; A0 B0 C0 and P0 hand-off; P0 sign-off),0.0109,0.0,0.0100,0,0,140255,36207,rc 0 in 5634 s; A0's and B0's 36 hand-off files equal release 1.0's and C0's 18 equal release 1.1's; SIGNOFF PASS with the release bars for fsc_core-p0 (29 passed) and fsc_top-p0 (30); power 37.47 and 306.76 mW; cells 12.97 mW; every own check of P0 passes and every failing case is rejected; P0 hand-off set byte-identical to the working build's
 ci-p0-2,2026-12-21,bc0d107,both,.ci/run from a clean clone (empty HOME),,,,,,,,33 passed; 0 failed in 988 s; the release 1.2 commit's README and records
 ci-p0-3,2026-12-21,59a805e,both,.ci/run from a clean clone (empty HOME),,,,,,,,33 passed; 0 failed in 917 s; after the power figures' netlist reader was replaced by the scan shift script's parser
+d0-trials,2026-12-21,79623d1,fsc_core,trial layouts of P0's RTL with D0's islands (--only power),,,,,,,,cells 13.27 mW with the spare flops as sinks of the tree builder; 12.93 and 12.83 mW with each spare flop on a buffer beside the nearest free leaf; the router's power recovery erratic
+gap-1,2026-12-21,cceeb0a,fsc_top,P0's top path color_ready to in_flight_q[9] timed in the flow's and the sign-off's sessions,0.0109,,,,,,,the flow's +22.7 ps against the sign-off's +10.9 ps: 5.09 ps from the port budgets' reference register picked before the parasitics and 7.25 ps from the router's own extraction
+core-d0-1,2026-12-21,a5484b6,fsc_core,sign-off (whole; D0 round 2; --record),0.0220,0.0,0.0083,0,0,7798,,SIGNOFF FAIL only on frozen: A0's routed core was not yet built on this machine; 28 passed; power 37.37 mW; cells 12.869 mW; 28 islands; superseded by core-d0-2
+core-d0-2,2026-12-21,ca06ea6,fsc_core,sign-off (whole; D0 round 5; --record),0.0261,0.0,0.0073,0,0,7827,32014,SIGNOFF PASS (29 passed; antenna rebuilt levels faults record N/A); power 37.45 mW (goal 45.8); cells 12.947 mW (goal 13.0; aim 12.8 missed); 38 islands of 13 cells; farthest register 15.7 um from an island; mutants 28 of 30 and 19 of 20
+top-d0-1,2026-12-21,85ab3ba,fsc_top,sign-off (whole; D0 top round E; stopped),,,,0,,,,stopped after 26 passed checks (gate simulation the last) once flat timing found the spine-to-core skew miss; color_ready into the color entry's main gate +78.6 ps at SS; frozen against A0 passes
+core-d1-1,2026-12-21,85ab3ba,fsc_core,sign-off (whole; D1 metal change; --record),0.0268,0.0,0.0072,,0,7827,32014,SIGNOFF PASS (29 passed); frozen against D0 with base layers 0 changes; equivalence 7157 of 7157 registers to D1's RTL; power 37.45 mW; cells 12.949 mW; d1_clip run passes; mutants 28 of 30 and 19 of 20
+d0-checks-1,2026-12-21,85ab3ba,both,own checks of D0 and its power and spare figures,0.0046,0.0,0.0029,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 257.1 ps; SLVT 1.5% and 0.4%; flat timing func met but spine-to-core skew 39.3 ps against 30 (six cores); hand-off constraints 24 of 24 within 5 ps (the top's after top-d0-2); flops behind gates 86.0%; idle after reset 12.85 mW; 38 and 15 islands
+d1-checks-1,2026-12-21,85ab3ba,both,own checks of D1 and its power figures and mask and net figures,-0.0085,-0.0511,0.0029,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 257.1 ps; SLVT 1.5% and 0.4%; flat timing misses setup by 8.5 ps inside the cores and the skew as D0; GDS base layers equal to D0's; 5 and 11 nets changed; CLUSTER bench 447 checks
+handoff-7,2026-12-21,85ab3ba,both,make handoff and handoff-compare (working build; A0 to D1),,,,0,0,,,A0's and B0's 36 files equal release 1.0's; C0's 18 release 1.1's; P0's 18 release 1.2's; D0's and D1's sets written (108 files in all)
+ci-d0-1,2026-12-21,0d89ed6,both,.ci/run from a clean clone (empty HOME),,,,,,,,40 passed; 0 failed in about 20.5 min; with the D0 and D1 lanes and the register map bench
+top-d0-2,2026-12-21,85ab3ba,fsc_top,sign-off (whole; D0 top round E; --record),0.0744,0.0,0.0105,0,0,140207,37879,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); power 306.59 mW (goal 374); own cells 6.98 mW; color_ready into the color entry's main gate +78.6 ps (aim +40); frozen against A0 passes; levels reads core-d0-2; 66 min

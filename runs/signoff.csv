@@ -42,6 +42,36 @@ fsc_core-c0,setup_slack_ns,0.033329
 fsc_core-c0,synth_cells,26176
 fsc_core-c0,timed_endpoints,30554
 fsc_core-c0,wire_length_um,223713
+fsc_core-d0,bench_cycles,3672
+fsc_core-d0,bench_issue_permille,1000
+fsc_core-d0,cell_area_um2,5065.28
+fsc_core-d0,cell_power_mw,12.9473
+fsc_core-d0,core_area_um2,16213.4
+fsc_core-d0,die_area_um2,16768.2
+fsc_core-d0,excepted_endpoints,0
+fsc_core-d0,exceptions,1
+fsc_core-d0,hold_slack_ns,0.007289
+fsc_core-d0,period_ns,1
+fsc_core-d0,power_mw,37.4506
+fsc_core-d0,setup_slack_ns,0.02612
+fsc_core-d0,synth_cells,26092
+fsc_core-d0,timed_endpoints,30706
+fsc_core-d0,wire_length_um,231808
+fsc_core-d1,bench_cycles,3672
+fsc_core-d1,bench_issue_permille,1000
+fsc_core-d1,cell_area_um2,5065.28
+fsc_core-d1,cell_power_mw,12.9491
+fsc_core-d1,core_area_um2,16213.4
+fsc_core-d1,die_area_um2,16768.2
+fsc_core-d1,excepted_endpoints,0
+fsc_core-d1,exceptions,1
+fsc_core-d1,hold_slack_ns,0.007174
+fsc_core-d1,period_ns,1
+fsc_core-d1,power_mw,37.4525
+fsc_core-d1,setup_slack_ns,0.026817
+fsc_core-d1,synth_cells,26076
+fsc_core-d1,timed_endpoints,30706
+fsc_core-d1,wire_length_um,231896
 fsc_core-p0,bench_cycles,3672
 fsc_core-p0,bench_issue_permille,1000
 fsc_core-p0,cell_area_um2,4970.38
@@ -108,6 +138,24 @@ fsc_top-c0,setup_slack_ns,0.017259
 fsc_top-c0,synth_cells,24526
 fsc_top-c0,timed_endpoints,45690
 fsc_top-c0,wire_length_um,498714
+fsc_top-d0,bench_cycles,6253
+fsc_top-d0,bench_issue_permille,1000
+fsc_top-d0,bench_window_end_ns,2413
+fsc_top-d0,bench_window_start_ns,1423
+fsc_top-d0,cell_area_um2,6061.47
+fsc_top-d0,core_area_um2,165503
+fsc_top-d0,die_area_um2,165582
+fsc_top-d0,excepted_endpoints,574
+fsc_top-d0,exceptions,9
+fsc_top-d0,hold_slack_ns,0.010529
+fsc_top-d0,max_delays_ns,11
+fsc_top-d0,own_cell_power_mw,6.98335
+fsc_top-d0,period_ns,1
+fsc_top-d0,power_mw,306.588
+fsc_top-d0,setup_slack_ns,0.074415
+fsc_top-d0,synth_cells,24879
+fsc_top-d0,timed_endpoints,45728
+fsc_top-d0,wire_length_um,516063
 fsc_top-p0,bench_cycles,6253
 fsc_top-p0,bench_issue_permille,1000
 fsc_top-p0,bench_window_end_ns,2413
