@@ -399,8 +399,7 @@ Revisions D0 and D1, spare cells and a metal-only change
 
 The findings below concern the D0 and D1 section of the specification. Each
 rests on P0's RTL, B0's ECO scripts or the sign-off's frozen-layout check, and
-the specification carries every fix. No D0 or D1 run has been made yet, so each
-result is open and names the run that will settle it.
+the specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +422,9 @@ result is open and names the run that will settle it.
        that adds cells. It has an ECO script of its own.
      - the frozen base-layer check against D0's routed databases in both D1
        sign-offs, and the comparison of D0's and D1's GDS by layer
-     - open, until the first D1 sign-off of core and top
+     - passed: ``[frozen]`` with base layers, 0 changes, in core-d1-1 and
+       top-d1-1; D0's and D1's GDS equal in every base layer and placement at
+       both levels, with no cell moved, added or removed (d1-flow-1)
    * - DR-29
      - The only saturation signal, ``f2i_saturate``, is formed in the F2I's
        first stage and is true for infinities and for −32768.0, while the
@@ -439,7 +440,10 @@ result is open and names the run that will settle it.
      - D1 core bench cases at ±32752, +32768, −32768.0, ±65504, ±inf and NaN,
        each with ``rnd`` 0 and 1, and the equivalence check of D1's netlist
        against D1's RTL
-     - open, until the D1 core bench run and the D1 core's equivalence check
+     - passed in core-d1-1: the core bench's ``d1_clip`` run (22 phases, the
+       listed inputs and −32800, each with ``rnd`` 0 and 1) fails on D0's RTL
+       and passes on D1's RTL and netlists, and D1's routed netlist is proved
+       equal to D1's RTL (7,157 of 7,157 registers)
    * - DR-30
      - A return into a full buffer opens the gate of the unread head entry and
        advances the write pointer, so the oldest return is lost and the new
@@ -454,5 +458,8 @@ result is open and names the run that will settle it.
        sticky bit and its read term.
      - P0's benches unchanged on D0, and D1 top bench cases for a return
        beyond the credits, a clear, a set in the cycle of a clear, and reset
-     - open, until P0's benches on D0's RTL and netlists and the D1 top bench
-       run
+     - passed: P0's benches on D0's RTL and netlists (core-d0-2, top-d0-2);
+       in top-d1-1 the top run ``apb`` with ``then=d1`` sends 96 returns beyond
+       the credits, 48 of them dropped, and checks the bit, its clear and reset;
+       the register map bench checks a set landing in the cycle of the clear
+       (``make d1-register-map``, 447 checks)

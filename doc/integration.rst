@@ -363,9 +363,8 @@ at every corner, and their timing views are estimates for the paths through the
 macros. A flat timing run reads the top's netlist and SPEF with the core's
 netlist and SPEF for each of the eight instances.
 
-``make handoff`` gathers the views in ``build/handoff/A0/<level>/``,
-``build/handoff/B0/<level>/`` and ``build/handoff/C0/<level>/`` with a list of
-their checksums. Each set is
+``make handoff`` gathers the views in ``build/handoff/A0/<level>/`` and the
+same folders of B0, C0, P0, D0 and D1, with a list of their checksums. Each set is
 signed off by its own sign-off configuration: ``signoff/fsc_core.toml`` and
 ``signoff/fsc_top.toml`` for A0, ``signoff/fsc_core-b0.toml`` and
 ``signoff/fsc_top-b0.toml`` for B0. Release 1.0 is the commit ``1c47e4c``. Its
@@ -537,6 +536,185 @@ A0 and C0, with +10.9 ps at the slow corner in top-p0-1. P0 is signed off by
 ``signoff/fsc_core-p0.toml`` and ``signoff/fsc_top-p0.toml``, whose power goals
 are those of the specification: the core at most 45.8 mW and its cells at most
 13.0 mW, the top at most 374 mW.
+
+Revisions D0 and D1
+-------------------
+
+D0 is the production base: P0's function, ports, registers and cycle behaviour
+at every pin, laid out anew at 1.0 GHz with spare cells and a metal-programmable
+revision field. D1 is D0 changed by metal alone. Both drop into the place of
+A0, B0 or P0 unchanged: every pin, its layer and its order and the die of each
+level are A0's, and the ``[frozen]`` tables of the D0 configurations hold them
+to A0's final layouts. Clocks, external delays, the core's 500 ps on each side
+of its edge and the uncertainty are A0's.
+
+What D0 adds to P0 has no effect at the pins in legal use. The finite-clip bit of the F2I
+and the return buffer's registered overrun pulse are kept registers with no
+load, and the revision field reads 0x00 in ``ID[15:8]``. A return beyond the
+credits finds the buffer full and is dropped, where P0 would overwrite the
+oldest entry, and legal traffic is unchanged. The strip's ready select forms
+the fragment count's and the color entry's next states from registers, so
+``color_ready`` only selects between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fsc_core`` D0
+     - ``fsc_top`` D0
+     - ``fsc_core`` D1
+     - ``fsc_top`` D1
+   * - worst setup slack, slow corner
+     - +26.1 ps
+     - +74.4 ps
+     - +26.8 ps
+     - +74.3 ps
+   * - worst hold slack, fast corner
+     - +7.3 ps
+     - +10.5 ps
+     - +7.2 ps
+     - +10.4 ps
+   * - ``color_ready`` into the strip, slow corner
+     -
+     - +78.6 ps
+     -
+     - +79.3 ps
+   * - utilization, cells, taps and macros over the core
+     - 48.76% (at most 50%)
+     -
+     - 48.76%
+     -
+   * - static IR drop, worse rail
+     - 0.54%
+     - 0.71%
+     - 0.54%
+     - 0.71%
+   * - power at TT on the workload
+     - 37.45 mW, cells 12.947 mW
+     - 306.59 mW, own cells 6.98 mW
+     - 37.45 mW, cells 12.949 mW
+     - 306.60 mW, own cells 6.98 mW
+   * - signed off by
+     - core-d0-2
+     - top-d0-2
+     - core-d1-1
+     - top-d1-1
+
+Spare cells
+~~~~~~~~~~~
+
+Each island holds two NAND2, two NOR2 and two inverters, an AOI22, an OAI22,
+an XOR2, a BUFx2 and a scan flop at x1, with a tie-high and a tie-low cell that
+tie the other cells' inputs. The gates' outputs are open. The flop is clocked
+from a free-running leaf buffer near its island, has D tied low and is a link
+of a scan chain, so a change that uses it keeps the chains whole and needs no
+clock wire. ``make d0-figures`` writes the inventory of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fsc_core``
+     - ``fsc_top``
+   * - islands, cells
+     - 38, 494: a 6 by 6 grid over the rows, 28 of its points placed, and ten
+       more where the rows were farthest from an island
+     - 15, 195: two beside each row of cores in the spine, seven along the
+       strip
+   * - farthest register from an island's centre
+     - 15.7 um
+     - 71.1 um (the APB reset synchronizer)
+   * - farthest register from a free spare of one kind, Manhattan
+     - 21.7 to 24.0 um
+     - 89.4 to 94.2 um in D0
+   * - used by D1
+     - one ``nand2``, one ``inv`` (island 08)
+     - one ``dff``, one ``oai22``, one ``nor2``, two ``inv`` (island 01)
+
+The figures are those of ``make d0-figures`` and ``make d1-figures`` on the
+routed layouts of d0-flow-1 and d1-flow-1. A spare of each kind lies within
+about 24 um of every core register, and the islands' flops each add a clock
+sink, some 2.7 uW an island with its clock buffer.
+
+A later metal change takes the nearest free cells of the kinds it needs, joins
+them by wires and vias, cuts their inputs from the island's tie net, and uses
+spare buffers and inverters for any setup or hold fix. The kept hooks for such
+a change are the finite-clip bit in the core, and at the top the registered
+overrun pulse, the buffered clear of ``CLUSTER[3]``, the buffered reset and the
+tie cell that ``CLUSTER[3]`` reads in D0, all beside the register map.
+
+.. figure:: images/fsc_core_d0.png
+   :width: 320px
+
+   The routed D0 core of d0-flow-1, round 5. The spare islands stand in the
+   rows between and beside the SRAMs, too small to show at this scale; the
+   spare inventory gives their places.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID[15:8]`` reads eight revision cells in the spine beside the register map,
+each a tie-high and a tie-low cell whose bit net is joined to one of the two.
+D0 reads 0x00 and D1 0x01. The spare inventory reads the byte from the routed
+DEF of each revision.
+
+What D1 changes
+~~~~~~~~~~~~~~~
+
+D1 has three changes, given in the interface document (Revision D1): status
+bit 15 is also set by an F2I that clips a finite input, ``CLUSTER[3]`` is the
+sticky return overrun, and ``ID[15:8]`` reads 0x01. D1 adds, removes, moves or
+resizes no cell, fill and decap cells included, and the scan chains keep their
+order and length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells used
+     - Nets changed
+     - Layers that differ from D0's GDS
+   * - ``fsc_core``
+     - a NAND2 and an inverter of island 08, 10 um from the flag's flop
+     - 5 (141.6 um)
+     - M2 to M5, V1 to V4
+   * - ``fsc_top``
+     - a scan flop, an OAI22, a NOR2 and two inverters of island 01, 30 um
+       from the overrun register, and revision cell 0
+     - 11 (556.2 um)
+     - M2 to M7, V1 to V6, the core's included
+
+M1 differs only in the via cells' enclosures, with no area in the flattened
+comparison. The base layers and every placement equal D0's at both levels
+(``make d1-figures``, d1-flow-1). In the core the detailed router also moved
+118 other nets near the island, with their pins unchanged. The revision bit's
+net was routed again whole, over M1 to M7, so a change of the revision alone
+would touch more layers than the one the specification intends.
+
+The D1 core keeps the master name ``fsc_core``, its abstract and its pins. The
+top's frozen check sees each core as one cell, so the core's claim rests on its
+own base-layer check and on the GDS comparison above.
+
+D0 is signed off by ``signoff/fsc_core-d0.toml`` and ``signoff/fsc_top-d0.toml``,
+D1 by ``signoff/fsc_core-d1.toml`` and ``signoff/fsc_top-d1.toml``, whose
+``[frozen]`` tables hold D1 to D0's routed layouts, base layers included. The
+power goals are P0's, and the SRAM part of the power is an estimate that rests
+on the placeholder views, as for P0.
+
+The top's flat timing meets setup and hold at both corners, but the skew between
+a spine stage and a core's port registers reaches 39.3 ps at the slow corner,
+against the project's limit of 30 ps (d0-flow-1). The spine stages are clocked
+19.5 to 27.9 ps after the cores' port registers there, and the D0 core's own
+port registers spread by 26.4 ps. The flat run meets setup and hold with that
+skew (+4.6 ps and +2.9 ps at the slow corner, +8.1 ps of hold at the fast one),
+and an SoC that times the cluster flat sees the same. The item stays open.
+
+D1's flat run misses setup by 8.5 ps at the slow corner on six paths inside
+the cores, from ``u_send.read_thread_q`` to bank 3's read address, where D0 has
++4.6 ps. The core's metal change joins the clip register to the flag 56 um away,
+and the router moved 118 other nets near the new wire, this path's among them
+(d1-flow-1). The core's own sign-off passes with +26.8 ps, because it times the
+core with an ideal clock at its pin. This item also stays open.
 
 Hand-off constraints
 --------------------

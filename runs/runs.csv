@@ -81,3 +81,4 @@ d1-checks-1,2026-12-21,85ab3ba,both,own checks of D1 and its power figures and m
 handoff-7,2026-12-21,85ab3ba,both,make handoff and handoff-compare (working build; A0 to D1),,,,0,0,,,A0's and B0's 36 files equal release 1.0's; C0's 18 release 1.1's; P0's 18 release 1.2's; D0's and D1's sets written (108 files in all)
 ci-d0-1,2026-12-21,0d89ed6,both,.ci/run from a clean clone (empty HOME),,,,,,,,40 passed; 0 failed in about 20.5 min; with the D0 and D1 lanes and the register map bench
 top-d0-2,2026-12-21,85ab3ba,fsc_top,sign-off (whole; D0 top round E; --record),0.0744,0.0,0.0105,0,0,140207,37879,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); power 306.59 mW (goal 374); own cells 6.98 mW; color_ready into the color entry's main gate +78.6 ps (aim +40); frozen against A0 passes; levels reads core-d0-2; 66 min
+top-d1-1,2026-12-21,85ab3ba,fsc_top,sign-off (whole; D1 metal change; --record),0.0743,0.0,0.0104,,0,140207,37879,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); frozen against D0 with base layers 0 changes; power 306.60 mW (goal 374); own cells 6.98 mW; color_ready +79.3 ps; levels reads core-d1-1

@@ -2,8 +2,10 @@
 
 Chiffchaff-FSC is the fragment shader cluster of an automotive display GPU: eight barrel-issue shader
 cores beside a north-south spine, in ASAP7 at the slow corner (SS, 0.63 V, 100 C): revisions A0 and B0
-at 1.0 GHz, grade C0, B0's function at 1.1 GHz, and grade P0, B0's function at 1.0 GHz with clock
-gates on its SRAMs and idle registers, all in the same outline. Each core
+at 1.0 GHz, grade C0, B0's function at 1.1 GHz, grade P0, B0's function at 1.0 GHz with clock
+gates on its SRAMs and idle registers, and revisions D0 and D1: D0 is P0's function on a production
+base with spare cells and a metal-programmable revision field, D1 is D0 changed by metal alone, all
+in the same outline. Each core
 runs 32 fragment threads and pairs every FP16 vec4 operation with a scalar operation. The core
 (`fsc_core`, six SRAMs) is hardened once and placed eight times in the top (`fsc_top`), which holds
 dispatch, texture arbitration and return, color merge, program load and the APB registers.
@@ -14,6 +16,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, instruction word a
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
 and the integration notes in [doc/integration.rst](doc/integration.rst).
 
+**Revisions D0 and D1, not yet released.** D0 and D1 pass sign-off at both levels in the working
+build of `85ab3ba` (runs core-d0-2, top-d0-2, core-d1-1 and top-d1-1), with P0's power goals: the D0
+core takes 37.45 mW, its cells 12.947 mW (at most 13.0), and the top 306.59 mW (at most 374).
+D1 is D0's routed core and top changed in metal and vias alone, with every cell of D0 in its place
+and D0's base layers frozen; it sets status bit 15 on an F2I that clips a finite input, adds the
+sticky return overrun in `CLUSTER[3]`, and reads 0x01 in `ID[15:8]`. The same build rebuilt the
+hand-off sets of A0, B0, C0 and P0 with the D0 flow changes and found them equal to releases 1.0,
+1.1 and 1.2 (handoff-7). Release 1.3, a clean-checkout run of `make signoff-d0-d1 RELEASE=1`, has
+not been run, and five items stand on the pending list: the cells' aim of 12.8 mW, the spine-to-core
+skew of D0's top (39.3 ps against 30), D1's flat setup (8.5 ps short inside the cores), P0's reset
+mutant, and the layers of D1's revision change.
+
 **Release 1.2, at `007ee90`.** Grade P0 passes sign-off at both levels with its power goals: at TT
 on the workload the core takes 37.5 mW against B0's 54.2 mW (at most 45.8), its cells 12.97 mW
 against 14.33 (at most 13.0), and the top 306.8 mW against 440.35 (at most 374). The SRAM part of
@@ -22,7 +36,7 @@ the totals are estimates. The cells' figure is not. One `make signoff-p0 RELEASE
 clone of `007ee90` (run release-3) built the hand-off sets of A0, B0, C0 and P0 from their sources,
 found every A0 and B0 hand-off file byte-identical to release 1.0's and every C0 file to release
 1.1's, gave SIGNOFF PASS with the release bars for `fsc_core-p0` and `fsc_top-p0`, and passed every
-one of the project's own checks on P0 and every failing case. Nothing stands on the pending list.
+one of the project's own checks on P0 and every failing case, with nothing on the pending list then.
 P0's checksums are kept in `signoff/release-1.2.sha256`.
 
 **Release 1.1, at `f3647ed`.** Grade C0 passes sign-off at both levels at 0.909 ns. One
@@ -51,29 +65,29 @@ handoff-5, handoff-6 and release-3).
 
 ## Targets and results
 
-| target | specification | A0 | B0 | C0 | P0 | runs |
-|---|---|---|---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz (C0: 1.1 GHz), setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack at 0.909 ns: core +33.3 ps, top +17.3 ps; no failing end in any mode or corner | worst setup slack: core +49.1 ps, top +10.9 ps; no failing end in any mode or corner | release-1; release-2 for C0; release-3 for P0 |
-| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | worst hold slack: core +8.2 ps, top +8.0 ps (FF) | worst hold slack: core +10.0 ps, top +10.2 ps (FF) | release-1; release-2 for C0; release-3 for P0 |
-| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | release-1; release-2 for C0; release-3 for P0 |
-| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | at most 21.6 ps | at most 17.7 ps | release-1; release-2 for C0; release-3 for P0 |
-| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | release-1; release-2 for C0; release-3 for P0 |
-| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | 13 | 13 | release-1; release-2 for C0; release-3 for P0 |
-| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added and 2 removed by the ECO) | 26,170 logic cells; 31,010 placed | 26,158 logic cells; 30,841 placed | release-1; release-2 for C0; release-3 for P0 |
-| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top; 233,991 over both levels | 24,492 logic cells; 233,852 over both levels | 24,713 logic cells; 233,977 over both levels | release-1; release-2 for C0; release-3 for P0 |
-| core utilisation | 48% (C0: at most 50%), cells, taps and macros over the core | 47.98% | 48.06% | 48.23% | 48.17% | release-1; release-2 for C0; release-3 for P0 |
-| outline | core die at most 16,800 um², top die at most 165,600 um² (C0: A0's) | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | A0's: pins, pin order and outline frozen against A0 (frozen passes), abstracts byte-identical to A0's | A0's: pins, pin order and outline frozen against A0 (frozen passes) | release-1; release-2 for C0; release-3 for P0 |
-| routing layers | core M1 to M5, top to M7 | as specified | as specified | as specified | as specified | release-1; release-2 for C0; release-3 for P0 |
-| global-route overflow | none | 0 at both levels | not counted: the ECO's incremental global route reports no overflow; its detailed route ends with 0 markers | 0 at both levels | 0 at both levels | release-1; release-2 for C0; release-3 for P0 |
-| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | core 3.2%, top 1.5% (routed) | core 3.0%, top 1.9% (routed) | release-1; release-2 for C0; release-3 for P0 |
-| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | core 0.88%, top 1.12% | core 0.62%, top 0.71% | release-1; release-2 for C0; release-3 for P0 |
-| F2I final stage | A0: at least 250 ps of setup reserve at SS; B0 and C0: positive | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | 185.4 ps with the rounding | 259.1 ps with the rounding | release-1; release-2 for C0; release-3 for P0 |
-| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | not an ECO | not an ECO | release-1; rounds in core-eco-1; release-2 for C0; release-3 for P0 |
-| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | core chains of 1,775 flops, top 32 clk chains of 2,086 or 2,087 flops ending in the strip and one pclk chain of 113, all shift clean | core chains of 1,776 and 1,777 flops, top 32 clk chains of 2,087 to 2,089 flops and one pclk chain of 113, all shift clean | release-1; release-2 for C0; release-3 for P0 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | release-1; release-2 for C0; release-3 for P0 |
-| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | release-1; release-2 for C0; release-3 for P0 |
-| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | release-1; release-2 for C0; release-3 for P0 |
-| power | P0: core at most 45.8 mW and its cells at most 13.0 mW, top at most 374 mW, at TT on the workload | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.35 mW (estimates, as for A0) | core 59.5 mW, top 483.1 mW at TT on the workload at 1.1 GHz (estimates, with SRAM power scaled with the clock) | core 37.5 mW (goal at most 45.8), its cells 12.97 mW (goal at most 13.0); top 306.8 mW (goal at most 374), its own cells 7.0 mW; at TT on the workload (estimates but for the cells: placeholder SRAM views) | release-1; release-2 for C0; release-3 for P0 |
+| target | specification | A0 | B0 | C0 | P0 | D0 | D1 | runs |
+|---|---|---|---|---|---|---|---|---|
+| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz (C0: 1.1 GHz), setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack at 0.909 ns: core +33.3 ps, top +17.3 ps; no failing end in any mode or corner | worst setup slack: core +49.1 ps, top +10.9 ps; no failing end in any mode or corner | worst setup slack: core +26.1 ps, top +74.4 ps; no failing end in any mode or corner | worst setup slack: core +26.8 ps, top +74.3 ps; no failing end in any mode or corner | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | worst hold slack: core +8.2 ps, top +8.0 ps (FF) | worst hold slack: core +10.0 ps, top +10.2 ps (FF) | worst hold slack: core +7.3 ps, top +10.5 ps (FF) | worst hold slack: core +7.2 ps, top +10.4 ps (FF) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | func met at SS and FF (setup +4.6 ps, hold +2.9 ps); shift not run, since the skew miss stops the check first | func misses setup by 8.5 ps at SS on six ends inside the cores (pending), hold met; shift not run, since the miss stops the check first | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | at most 21.6 ps | at most 17.7 ps | 39.3 ps at SS, over the limit at six cores (pending) | 39.3 ps at SS, as D0 (pending) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | 13 | 13 | 13 | 13 | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added and 2 removed by the ECO) | 26,170 logic cells; 31,010 placed | 26,158 logic cells; 30,841 placed | 26,086 logic cells; 32,014 placed, 494 of them spare | the same cells; 2 spares used | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top; 233,991 over both levels | 24,492 logic cells; 233,852 over both levels | 24,713 logic cells; 233,977 over both levels | 24,826 logic cells, 195 of them spare; 37,879 placed; 233,514 over both levels | the same cells; 5 spares used | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| core utilisation | 48% (C0: at most 50%), cells, taps and macros over the core | 47.98% | 48.06% | 48.23% | 48.17% | 48.76% | 48.76% | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| outline | core die at most 16,800 um², top die at most 165,600 um² (C0: A0's) | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | A0's: pins, pin order and outline frozen against A0 (frozen passes), abstracts byte-identical to A0's | A0's: pins, pin order and outline frozen against A0 (frozen passes) | A0's: pins, pin order and outline frozen against A0 (frozen passes) | D0's: pins, pin order, outline and base layers frozen against D0 (frozen passes) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| routing layers | core M1 to M5, top to M7 | as specified | as specified | as specified | as specified | as specified | as specified | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| global-route overflow | none | 0 at both levels | not counted: the ECO's incremental global route reports no overflow; its detailed route ends with 0 markers | 0 at both levels | 0 at both levels | 0 at both levels | not counted: the metal change routes only the changed nets; 0 router markers | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | core 3.2%, top 1.5% (routed) | core 3.0%, top 1.9% (routed) | core 1.5%, top 0.4% (routed) | core 1.5%, top 0.4% (routed) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | core 0.88%, top 1.12% | core 0.62%, top 0.71% | core 0.54%, top 0.71% | core 0.54%, top 0.71% | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| F2I final stage | A0: at least 250 ps of setup reserve at SS; B0 and C0: positive | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | 185.4 ps with the rounding | 259.1 ps with the rounding | 257.1 ps with the rounding | 257.1 ps with the rounding | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | not an ECO | not an ECO | not an ECO | metal only: no cell added, removed, moved or resized; 2 spare cells in each core and 5 at the top joined, 16 nets changed | release-1; rounds in core-eco-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | core chains of 1,775 flops, top 32 clk chains of 2,086 or 2,087 flops ending in the strip and one pclk chain of 113, all shift clean | core chains of 1,776 and 1,777 flops, top 32 clk chains of 2,087 to 2,089 flops and one pclk chain of 113, all shift clean | core 4 chains (7,148 flops), top 33 chains (67,294 flops with the cores), the clk chains ending in the strip, all shift clean | D0's chains in their order and length, all shift clean | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| power | P0: core at most 45.8 mW and its cells at most 13.0 mW, top at most 374 mW, at TT on the workload | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.35 mW (estimates, as for A0) | core 59.5 mW, top 483.1 mW at TT on the workload at 1.1 GHz (estimates, with SRAM power scaled with the clock) | core 37.5 mW (goal at most 45.8), its cells 12.97 mW (goal at most 13.0); top 306.8 mW (goal at most 374), its own cells 7.0 mW; at TT on the workload (estimates but for the cells: placeholder SRAM views) | core 37.45 mW (goal at most 45.8), its cells 12.947 mW (goal at most 13.0, aim 12.8 missed); top 306.59 mW (goal at most 374), its own cells 6.98 mW; at TT on the workload (estimates but for the cells: placeholder SRAM views) | core 37.45 mW, its cells 12.949 mW; top 306.60 mW (goal at most 374), its own cells 6.98 mW | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
 
 Figures come from the runs named in the table, recorded in [runs/runs.csv](runs/runs.csv) with a
 record of each run in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views, so
@@ -110,12 +124,27 @@ Closed:
   B0 and P0 (p0-checks-1), the hand-off set and integration notes, and release 1.2 by one
   `make signoff-p0 RELEASE=1` from a clean clone (release-3), which also found A0's, B0's and C0's
   hand-off files equal to releases 1.0 and 1.1;
+- revisions D0 and D1: specification and interface sections, review rows DR-28 to DR-30, D0's five
+  RTL patches in `eco/d0/` (finite-clip bit, return buffer full compare and overrun pulse, revision
+  cells, the strip's ready select, hook cells), spare islands and revision cells in the layout
+  (`flow/spares.tcl`), D0's layout rounds (d0-flow-1), D1's RTL, model and bench patches in
+  `eco/d1/` with the register map bench, the metal-only change stage (`flow/metal_eco.tcl`,
+  d1-flow-1), whole sign-off runs core-d0-2, top-d0-2, core-d1-1 and top-d1-1, the spare, mask and
+  net figures (`make d0-figures`, `make d1-figures`) with their failing cases, the power figures of
+  D0 and D1, the hand-off sets of D0 and D1 and their integration notes; D0's top closes
+  `color_ready` into the color entry's gates with +78.6 ps at SS in the sign-off (top-d0-2),
+  against P0's +10.9 ps and the aim of +40 ps;
+- the flow's top figure reads about 12 ps kinder than the sign-off's at the port paths, because the
+  port budgets' reference register is picked before the parasitics are read and the router's own
+  extraction differs from the sign-off's (gap-1); rounds since are judged on the sign-off's figures;
 - the grades share one set of make rules (`eco/grade.mk`), and the release comparison builds the
   hand-off set once; the failing cases of flat timing and of the release comparison are part of
   `make checks-bad`;
 - CI (`.ci/run`) from a clean clone with an empty HOME: 27 passed, 0 failed at `1c47e4c` and at
   `5d61049`; 30 passed, 0 failed at `97f10c0`, `8cebc26` and `83196cc`, with the C0 lane; 33
-  passed, 0 failed at `6b3e081`, at `bc0d107` (988 s) and at `59a805e` (917 s), with the P0 lane.
+  passed, 0 failed at `6b3e081`, at `bc0d107` (988 s) and at `59a805e` (917 s), with the P0 lane;
+  40 passed, 0 failed at `0d89ed6` (about 20.5 min), with the D0 and D1 lanes and the register map
+  bench.
 
 Open:
 - two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
@@ -128,17 +157,27 @@ Open:
   fragment count's subtraction (c0-flow-2), which the first layout had not done (c0-flow-1), so a
   later layout change may need the RTL fallback that the specification describes (Grade C0,
   Closure).
-- P0's top closes `color_ready` into the strip's fragment count with +10.9 ps at SS (top-p0-1), the
-  thinnest top margin of any grade; the top laid out on the first P0 core's views had +55.4 ps in
-  the flow's report on the same end, so the margin moves with the core's views.
-- P0's cells meet their goal by 0.03 mW (12.97 of 13.0 mW). Two rounds were run, the SRAM and
-  register gates, then the SRAM gates' place in the clock tree, which moved the cells' power by
-  0.04 mW, within the spread of one layout against another. Downsizing after routing, the last of
-  the means that the specification lists, was not run.
-- A new control mutant survives in P0: `vector_valid_pipe_q` left without its reset feeds only the
-  execute units' gate enable and the RTL's assertions, so the units clock in a few more cycles
-  after reset and no port changes. The benches are locked for P0, so no test was added. The check
-  passes with 28 of 30 and 19 of 20 (core-p0-2).
+- release 1.3: the clean-checkout run of `make signoff-d0-d1 RELEASE=1` that would declare D0 and
+  D1 released has not been run. The figures of D0 and D1 come from the working build.
+- D0's top misses the spine-to-core skew limit: 39.3 ps at SS against 30 ps at six cores (flat
+  timing, d0-flow-1). The core view's clock tree paths put their middle 28 ps above the D0 core's
+  port registers, so the top clocks the spine stages late; aiming at the port registers measured on
+  the routed core gave 47.7 ps, because those registers spread by 26.4 ps. The next attempt is on
+  the core's tree. D1 has the same tree.
+- D0's cells take 12.947 mW against the aim of 12.8 mW; the goal of 13.0 mW is met. The router's
+  power recovery and D0's own downsizing at two floors were tried (d0-trials, d0-flow-1). The clock
+  tree and flops are out of reach of downsizing, and layouts of the same netlist differ by up to
+  0.27 mW.
+- P0's control mutant, `vector_valid_pipe_q` without its reset, survives in D0 and D1 (19 of 20).
+  With the shortest legal reset of 8 cycles the pipe is flushed before any pin can show it; D0's
+  reset bench (`eco/d0/fsc_core_reset_tb.sv`) catches it only through an RTL assertion from an
+  all-ones start, which the mutant runs leave out.
+- D1's flat timing misses setup by 8.5 ps at SS on six ends inside the cores, where D0 has +4.6 ps
+  on the same path. The core's metal change joins the clip register to the flag 56 um away, and
+  the router moved 118 other nets near the new wire, this path's among them (d1-flow-1). The core's
+  own sign-off passes with +26.8 ps.
+- D1's revision bit was routed again whole over M1 to M7, where the specification joins it on one
+  layer (d1-flow-1).
 - P0's link data gates take their enables straight from the `disp_valid`, `texret_valid` and
   `pload_valid` inputs, the one place where a core input meets logic before a register. The paths
   are timed (+255 ps at TT, the core's worst there).
@@ -163,7 +202,7 @@ Known limits of the checks:
 - `texreq_ready` and `color_ready` at the south pins drive the output registers' load enables
   directly, and `color_ready` also feeds the strip's fragment count, the top's worst setup path
   (+28.6 ps at SS in A0, +17.3 ps in C0), so their budgets are hard limits.
-- C0 and P0 reuse A0's checks and scripts with the grade's settings.
+- C0, P0, D0 and D1 reuse A0's checks and scripts with the grade's settings. D0's reset bench runs only as an extra bench of D0's core sign-off, which counts it for coverage and mutants but not at a release.
 - The top bench runs `pclk` at one phase to `clk` (ten `clk` periods in A0, B0 and P0, eleven in
   C0), so the APB crossing is simulated at one phase only. The bench is locked as released.
 - The power figures' idle run starts from zeros in every register and SRAM word, so it counts no
@@ -179,7 +218,7 @@ OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 kit under `$FLOW_HOME/plat
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants of both levels, unit benches and model tests, the core through placement and routing, equivalence, early sign-off of both levels, the project's own checks and their failing cases, the B0 patches with the patched model's tests and the B0 core's bench, C0's sources with the benches of both levels at the C0 clock, and P0's sources with the benches of both levels; the failing cases are those that need no routed layout; ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: bench, coverage and mutants of both levels, unit benches and model tests, the core through placement and routing, equivalence, early sign-off of both levels, the project's own checks and their failing cases, the B0 patches with the patched model's tests and the B0 core's bench, C0's sources with the benches of both levels at the C0 clock, P0's, D0's and D1's sources with the benches of both levels, and D1's register map bench; the failing cases are those that need no routed layout; ends with `N passed, N failed` |
 | `make core-place`, `make core-final`, `make core-gds` | the core to global placement, to the routed database, to GDS |
 | `make top-place`, `make top-final`, `make top-gds` | the top likewise, on the core's routed views |
 | `make core-signoff`, `make top-signoff` | the `signoff` command on each level of A0 |
@@ -194,12 +233,17 @@ OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 kit under `$FLOW_HOME/plat
 | `make p0-signoff`, `make p0-checks`, `make p0-picture` | the `signoff` command on P0's two levels, P0's own checks with its power figures, and P0's pictures |
 | `make power-figures-b0`, `make power-figures-p0` | SRAM clock duty, flops behind clock gates and idle power of each grade's core |
 | `make core-sram-latency` (and `p0-core-sram-latency`) | each SRAM clock pin's arrival against the registers' mean at SS |
-| `make handoff` | the hand-off sets of A0, B0, C0 and P0 in `build/handoff/A0/` to `P0/`, with their checksums |
-| `make handoff-compare` | A0's and B0's checksums compared with release 1.0's (`signoff/release-1.0.sha256`) and C0's with release 1.1's (`signoff/release-1.1.sha256`) |
+| `make d0-src`, `make d0-core-final`, `make d0-top-gds` and the other `d0-` targets | revision D0 likewise, with `eco/d0/settings.mk`: P0's patches and D0's, spare islands, revision cells |
+| `make d1-src`, `make d1-core-gds`, `make d1-top-gds` and the other `d1-` targets | revision D1: D0's sources with D1's patches, and the metal-only change of D0's routed core and top (`flow/metal_eco.tcl`, `eco/d1/core.tcl`, `eco/d1/top.tcl`) |
+| `make d0-signoff`, `make d1-signoff`, `make d0-checks`, `make d1-checks`, `make d0-picture`, `make d1-picture` | the `signoff` command on each revision's two levels, its own checks with its power figures and spare figures, and its pictures |
+| `make d0-figures`, `make d1-figures`, `make d1-register-map` | the spare inventory of each level, D0's and D1's GDS compared layer by layer, D1's changed nets, and D1's `CLUSTER[3]` at the register map's ports |
+| `make handoff` | the hand-off sets of A0, B0, C0, P0, D0 and D1 in `build/handoff/A0/` to `D1/`, with their checksums |
+| `make handoff-compare` | A0's and B0's checksums compared with release 1.0's (`signoff/release-1.0.sha256`), C0's with release 1.1's (`signoff/release-1.1.sha256`) and P0's with release 1.2's (`signoff/release-1.2.sha256`) |
 | `make handoff-1.0` | `make handoff`, then `make handoff-compare` |
 | `make signoff` | A0 and B0 of every level from a clean checkout to GDS and hand-off views, the `signoff` command on the four configurations and the project's own checks; `make signoff RELEASE=1` runs the four configurations with the release bars (`--release`) |
 | `make signoff-c0` | the hand-off sets with the comparison against releases 1.0 and 1.1, the `signoff` command on C0's two levels, C0's own checks and every failing case; `RELEASE=1` adds the release bars |
 | `make signoff-p0` | the same for P0, the command of release 1.2 |
+| `make signoff-d0-d1` | the hand-off sets with the comparison against releases 1.0 to 1.2, the `signoff` command on D0's and D1's two levels, the own checks of both and every failing case; `RELEASE=1` adds the release bars |
 
 Build results go to `build/`, which is never committed.
 
@@ -213,9 +257,9 @@ Build results go to `build/`, which is never committed.
 | `tb/` | self-checking benches of `fsc_top` and `fsc_core`, scan, four-state and power figure benches |
 | `tests/` | model tests, arithmetic unit benches, generated cases with their generator, failing cases of each own check |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | layout stages (floorplan, grid, placement with scan, clock tree, routing, final), flat timing, hand-off constraints and parasitics, and the B0 ECO (`flow/eco/`) |
-| `eco/` | revision B0: patches of the RTL, model and benches, its design files and make rules; the grades' shared make rules; grade C0: its bench patch, design files and settings; grade P0: its RTL patches, design files and settings; the power figures' make rules |
+| `flow/` | layout stages (floorplan, grid, placement with scan, clock tree, routing, final), flat timing, hand-off constraints and parasitics, the B0 ECO (`flow/eco/`), spare islands and revision cells (`flow/spares.tcl`) and the metal-only change stage (`flow/metal_eco.tcl`) |
+| `eco/` | revision B0: patches of the RTL, model and benches, its design files and make rules; the grades' shared make rules; grade C0: its bench patch, design files and settings; grade P0: its RTL patches, design files and settings; revision D0: its RTL patches, reset bench and settings; revision D1: its RTL, model and bench patches, its metal change scripts and the register map bench; the power figures' and spare figures' make rules |
 | `tools/` | synthesis script, tool calls, equivalence job, tool versions |
 | `signoff/` | sign-off configuration of each level and revision, locked limits, pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, scan shift, four-state, F2I reserve, hand-off constraints) and power figures |
+| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, scan shift, four-state, F2I reserve, hand-off constraints), power figures and spare figures (spare inventory, GDS layers, changed nets) |
 | `runs/` | run table and run records |
