@@ -77,7 +77,7 @@ core-d0-2,2026-12-21,ca06ea6,fsc_core,sign-off (whole; D0 round 5; --record),0.0
 top-d0-1,2026-12-21,85ab3ba,fsc_top,sign-off (whole; D0 top round E; stopped),,,,0,,,,stopped after 26 passed checks (gate simulation the last) once flat timing found the spine-to-core skew miss; color_ready into the color entry's main gate +78.6 ps at SS; frozen against A0 passes
 core-d1-1,2026-12-21,85ab3ba,fsc_core,sign-off (whole; D1 metal change; --record),0.0268,0.0,0.0072,,0,7827,32014,SIGNOFF PASS (29 passed); frozen against D0 with base layers 0 changes; equivalence 7157 of 7157 registers to D1's RTL; power 37.45 mW; cells 12.949 mW; d1_clip run passes; mutants 28 of 30 and 19 of 20
 d0-checks-1,2026-12-21,85ab3ba,both,own checks of D0 and its power and spare figures,0.0046,0.0,0.0029,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 257.1 ps; SLVT 1.5% and 0.4%; flat timing func met but spine-to-core skew 39.3 ps against 30 (six cores); hand-off constraints 24 of 24 within 5 ps (the top's after top-d0-2); flops behind gates 86.0%; idle after reset 12.85 mW; 38 and 15 islands
-d1-checks-1,2026-12-21,85ab3ba,both,own checks of D1 and its power figures and mask and net figures,-0.0085,-0.0511,0.0029,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 257.1 ps; SLVT 1.5% and 0.4%; flat timing misses setup by 8.5 ps inside the cores and the skew as D0; GDS base layers equal to D0's; 5 and 11 nets changed; CLUSTER bench 447 checks
+d1-checks-1,2026-12-21,85ab3ba,both,own checks of D1 and its power figures and mask and net figures,-0.0085,-0.0511,0.0029,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 257.1 ps; SLVT 1.5% and 0.4%; flat timing misses setup by 8.5 ps inside the cores and the skew as D0; hand-off constraints 24 of 24 within 5 ps (the top's after top-d1-1); GDS base layers equal to D0's; 5 and 11 nets changed; CLUSTER bench 447 checks
 handoff-7,2026-12-21,85ab3ba,both,make handoff and handoff-compare (working build; A0 to D1),,,,0,0,,,A0's and B0's 36 files equal release 1.0's; C0's 18 release 1.1's; P0's 18 release 1.2's; D0's and D1's sets written (108 files in all)
 ci-d0-1,2026-12-21,0d89ed6,both,.ci/run from a clean clone (empty HOME),,,,,,,,40 passed; 0 failed in about 20.5 min; with the D0 and D1 lanes and the register map bench
 top-d0-2,2026-12-21,85ab3ba,fsc_top,sign-off (whole; D0 top round E; --record),0.0744,0.0,0.0105,0,0,140207,37879,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); power 306.59 mW (goal 374); own cells 6.98 mW; color_ready into the color entry's main gate +78.6 ps (aim +40); frozen against A0 passes; levels reads core-d0-2; 66 min
