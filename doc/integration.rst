@@ -713,8 +713,8 @@ D1's flat run misses setup by 8.5 ps at the slow corner on six paths inside
 the cores, from ``u_send.read_thread_q`` to bank 3's read address, where D0 has
 +4.6 ps. The core's metal change joins the clip register to the flag 56 um away,
 and the router moved 118 other nets near the new wire, this path's among them
-(d1-flow-1). The core's own sign-off passes with +26.8 ps, because it times the
-core with an ideal clock at its pin. This item also stays open.
+(d1-flow-1). The core's own sign-off, which times the core alone from its
+clock pin, passes with +26.8 ps. This item also stays open.
 
 Hand-off constraints
 --------------------

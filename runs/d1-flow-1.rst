@@ -87,9 +87,11 @@ Flat timing
 
 Flat timing of D1's two netlists (``make d1-top-flat``) misses setup by 8.5 ps at SS on six ends,
 all inside the cores. The worst is ``u_core5/u_send.read_thread_q[29]`` into bank 3's read address,
-captured on the bank's gated read clock; D0's flat run has +4.6 ps on the same path and the core's
-own sign-off +26.8 ps (core-d1-1), which times the core with an ideal clock at its pin. The clip
+captured on the bank's gated read clock; D0's flat run has +4.6 ps on the same path, and the core's
+own sign-off, which times the core alone from its clock pin, has +26.8 ps at its worst end
+(core-d1-1). The clip
 register and the flag's flop stand 56 um apart in D0's core, so the new wire crosses the scalar
-unit, and the 118 nets that the router moved to make room include this path's. The miss stays open
+unit, and the 118 nets that the router moved to make room include one of this path's: ``net2512``,
+from ``rebuffer2512`` to ``hold3254``, which grew from 36.1 to 41.1 um. The miss stays open
 with the spine-to-core skew that D1 shares with D0. A metal change that keeps the other nets'
 wires where they stand is the next attempt.
