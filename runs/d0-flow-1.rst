@@ -190,3 +190,21 @@ register map's issue counts), ``color_ready`` into the color entry's main gate +
 ps, IR drop 0.71%, power 306.59 mW with 6.98 mW in the top's own cells, mutants 30 of 30 and 20 of
 20, frozen against A0 passing. An earlier whole run on the same layout (top-d0-1) was stopped after
 26 passed checks, once flat timing had found the skew miss.
+
+Sign-off excerpts, core-d0-2 and top-d0-2::
+
+    PASS  frozen       4 of 4 items passed, 180 s
+    PASS  slack        36 of 36 items passed, 404 s
+    PASS  power        3 of 3 items passed, 841 s
+    PASS  ir           2 of 2 items passed, 1145 s
+    PASS  drc          3 of 3 items passed, 1314 s
+    PASS  mutants      2 of 2 items passed, 1374 s
+    SIGNOFF PASS fsc_core-d0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    PASS  slack        36 of 36 items passed, 247 s
+    PASS  frozen       4 of 4 items passed, 255 s
+    PASS  power        4 of 4 items passed, 980 s
+    PASS  ir           2 of 2 items passed, 1440 s
+    PASS  mutants      2 of 2 items passed, 2519 s
+    PASS  drc          3 of 3 items passed, 3794 s
+    SIGNOFF PASS fsc_top-d0: 30 passed; not applicable: antenna, rebuilt, faults, record

@@ -95,3 +95,21 @@ unit, and the 118 nets that the router moved to make room include one of this pa
 from ``rebuffer2512`` to ``hold3254``, which grew from 36.1 to 41.1 um. The miss stays open
 with the spine-to-core skew that D1 shares with D0. A metal change that keeps the other nets'
 wires where they stand is the next attempt.
+
+Sign-off excerpts, core-d1-1 and top-d1-1::
+
+    PASS  frozen       5 of 5 items passed, 189 s
+    PASS  slack        36 of 36 items passed, 240 s
+    PASS  power        3 of 3 items passed, 948 s
+    PASS  drc          3 of 3 items passed, 1138 s
+    PASS  ir           2 of 2 items passed, 1188 s
+    PASS  mutants      2 of 2 items passed, 1214 s
+    SIGNOFF PASS fsc_core-d1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    PASS  slack        36 of 36 items passed, 272 s
+    PASS  frozen       5 of 5 items passed, 331 s
+    PASS  power        4 of 4 items passed, 898 s
+    PASS  ir           2 of 2 items passed, 1195 s
+    PASS  mutants      2 of 2 items passed, 2683 s
+    PASS  drc          3 of 3 items passed, 4329 s
+    SIGNOFF PASS fsc_top-d1: 30 passed; not applicable: antenna, rebuilt, faults, record
