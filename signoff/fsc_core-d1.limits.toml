@@ -1,7 +1,7 @@
 # Chiffchaff-FSC shader core (hardened partition), revision D1 (metal-only change of D0, 1.0 GHz), limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 26000
 
 [routing]
 top_layer = "M5"

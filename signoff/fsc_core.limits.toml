@@ -1,7 +1,7 @@
 # Chiffchaff-FSC shader core (hardened partition), limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 26000
 
 [routing]
 top_layer = "M5"
