@@ -89,7 +89,8 @@ Clocks
 The cluster is timed with 30 ps of setup and 8 ps of hold uncertainty on both
 clocks, which must cover the jitter of the clocks that the SoC delivers. The
 delay from the ``clk`` pin to the registers is given in the Liberty views of
-``fsc_top``. No clock is divided or generated inside the cluster.
+``fsc_top``. No clock is divided or generated inside the cluster. ``pclk`` may
+stop between APB accesses.
 
 Resets
 ------
@@ -147,12 +148,15 @@ control.
 Dispatch and colors
 -------------------
 
-A fragment is taken when ``disp_valid`` and ``disp_ready`` are both high.
-Fragments are served in arrival order. A fragment whose core has no free
-context, or already runs a thread of the same pixel, holds ``disp_ready`` low
-and so holds back every later fragment. Colors of one pixel leave in dispatch
-order, and colors of different pixels in any order. The tile buffer may hold
-``color_ready`` low for as long as it needs.
+A fragment is taken when ``disp_valid`` and ``disp_ready`` are both high. A
+core cannot take a fragment while it has no free context or already runs a
+thread of the same pixel. Fragments leave the south strip in arrival order, and
+each core takes its own fragments in that order; the order between cores is
+free. A fragment that its core cannot take waits in the spine stage of its
+core's row and holds back later fragments for that row and the rows above;
+``disp_ready`` falls once the stages and the strip's queue behind it are full.
+Colors of one pixel leave in dispatch order, and colors of different pixels in
+any order. The tile buffer may hold ``color_ready`` low for as long as it needs.
 
 Program load
 ------------
@@ -168,11 +172,12 @@ count and the target RAM (*Interfaces and registers*, section Program load).
 Addresses increment and wrap. A header with an empty mask is consumed with its
 data beats and writes nothing.
 
-A load may run alongside a workload. Each program RAM write takes one issue
-slot of every selected core, and a beat is passed on only when every selected
-core can take it, so a busy core slows the load for the others in its mask. A
-fetch reads the program word as it stands in that cycle, so words that resident
-threads may still fetch must not be overwritten. A uniform read in the cycle of
+A load may run alongside a workload. Each program RAM write, one instruction
+word of two beats, takes one issue slot of each selected core, and a beat is
+passed on only when every selected core can take it, so a busy core slows the
+load for the others in its mask. A fetch reads the program word as it stands in
+that cycle, so words that resident threads may still fetch must not be
+overwritten. A uniform read in the cycle of
 a write to the same register returns the old value. The specification does not
 order a load against fragments dispatched after it.
 
@@ -198,8 +203,9 @@ After reset the window is 16 registers, which runs all 32 threads, and the
 steering table is the identity. A core that no steering entry names receives no
 fragments. Status words are cleared by writing one to their bits at any time.
 
-An APB access ends with ``apb_pready`` about five ``pclk`` cycles after its
-setup phase. Undefined addresses read zero and ignore writes.
+At the rated clocks an APB access has five wait states: ``apb_pready`` is high
+in the sixth ``pclk`` cycle after the setup phase. Undefined addresses read zero
+and ignore writes.
 
 Scan
 ----

@@ -125,12 +125,12 @@ table.
      - in
      - 1 each
      - 
-     - core clock and its reset, asynchronous assertion, active low
+     - core clock and its reset, active low; may be asserted at any time, sampled by a two-flop synchronizer
    * - ``pclk``, ``presetn``
      - in
      - 1 each
      - 
-     - APB clock and its reset, asynchronous assertion, active low
+     - APB clock and its reset, active low; may be asserted at any time, sampled by a two-flop synchronizer
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -215,8 +215,11 @@ Fragment word
      - program address of the first instruction
 
 The steering index of a fragment is ``{y[0], x[1:0]}``. The steering table maps
-it to a core. Fragments leave the south strip in arrival order, so a fragment
-whose core cannot take it holds back every later fragment.
+it to a core. Fragments leave the south strip in arrival order, and each core
+takes its own fragments in that order; the order between cores is free. A
+fragment that its core cannot take waits in the spine stage of its core's row
+and holds back later fragments for that row and the rows above; ``disp_ready``
+falls once the stages and the strip's queue behind it are full.
 
 Color word
 ~~~~~~~~~~
@@ -264,9 +267,9 @@ and ``[127:64]`` second. For the uniform RAM each beat is one uniform register,
 address bits ``[7:6]`` are ignored, and so is the upper-half flag on the core's
 load port. Addresses increment by one and wrap. A
 header with an empty core mask is consumed with its data beats and writes
-nothing. The load runs alongside a workload: each program RAM write takes one
-issue slot of that core, as the specification's section on the program RAM port
-describes.
+nothing. The load runs alongside a workload: each program RAM write, one
+instruction word of two beats, takes one issue slot of each selected core, as
+the specification's section on the program RAM port describes.
 
 Core ports
 ----------
@@ -493,9 +496,10 @@ Source layout (bit offsets within the 17-bit field):
 The modifiers act on bit 15 of each 16-bit component and on nothing else, so
 they apply to integers as well. A scalar operand takes component ``comp`` of
 source ``src`` after the modifiers and without the swizzle; ``src`` 3 gives +0.
-At most one source of an instruction may be uniform. With two or more, the
-instruction sets ``illegal``, its uniform sources after the first read zero, and
-it otherwise executes.
+A source that reads zero reads +0 before its modifiers. At most one source of an
+instruction may be uniform. With two or more, the instruction sets ``illegal``,
+its uniform sources after the first in the order ``src0``, ``src1``, ``src2``
+read zero, and it otherwise executes.
 
 Vector operations, lane by lane on the swizzled sources a, b and c:
 
@@ -603,15 +607,16 @@ must be below the window size W. An operand at or above W reads zero, a write to
 it is dropped, and ``window_fault`` is set. The three source fields are checked
 whether or not the operations use them; ``vdst`` is checked when ``vop`` is 1 to
 11, ``sdst`` when ``swe`` is set and ``sop`` is 1 to 8, and ``tdst`` for TEX.
-Uniform indexes are not checked.
+Uniform indexes are not checked. A TEX whose ``tdst`` is at or above W still
+sends its request, and its return wakes the thread without a write.
 
 APB registers
 -------------
 
-The APB slave is APB3 with wait states. An access ends with ``apb_pready``
-about five ``pclk`` cycles after its setup phase, the exact count depending on
-the phase of the two clocks. Undefined addresses read zero and ignore
-writes, without error.
+The APB slave is APB3 with wait states. At the rated clocks an access has five
+wait states: ``apb_pready`` is high in the sixth ``pclk`` cycle after the setup
+phase. Undefined addresses read zero and ignore writes, without error. Bits
+outside a register's fields, and ``SNAPSHOT``, read zero.
 
 .. list-table::
    :header-rows: 1

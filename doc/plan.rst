@@ -168,10 +168,10 @@ passed by SEL are not changed.
 
 Results of MAD, MUL, ADD and the scalar MAD are computed exactly and rounded once
 to 11 significant bits, nearest even, with an unbounded exponent. A rounded
-magnitude of 2^16 or more becomes infinity, and a nonzero magnitude below 2^-14
-becomes zero of the result's sign. An exact zero sum is +0, except that the sum
-of two −0 is −0. Every NaN result is 0x7E00. Infinity times zero gives NaN, and
-so does the sum of opposite infinities.
+magnitude of 2^16 or more becomes infinity, and a nonzero rounded magnitude
+below 2^-14 becomes zero of the result's sign. An exact zero sum is +0, except
+that the sum of two −0 is −0. Every NaN result is 0x7E00. Infinity times zero
+gives NaN, and so does the sum of opposite infinities.
 
 An FP16 overflow is a result that becomes infinity by this rule, or an EX2 of a
 finite input of 16 or more, while no operand that the operation uses is
@@ -322,9 +322,12 @@ Clocks and resets
 
 Uncertainty is 30 ps for setup and 8 ps for hold in both modes.
 
-``rst_n`` and ``presetn`` are asserted asynchronously at the pins and released
-through two-flop synchronizers, each in its own domain. After that they act as
-synchronous resets, because the ASAP7 scan flops have no asynchronous reset. The
+``rst_n`` and ``presetn`` may be asserted at any time. Each is sampled by a
+two-flop synchronizer in its own domain, assertion like release, and then acts
+as a synchronous reset, because the ASAP7 scan flops have no asynchronous reset:
+the first registers behind the synchronizer take the reset at the third rising
+edge of their clock after the pin falls, and leave it at the third after it
+rises. The
 synchronized ``rst_n`` resets the south strip directly and climbs the spine with
 one register per row; each core registers it once more.
 

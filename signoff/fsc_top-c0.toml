@@ -56,7 +56,7 @@ reason = "the spine and strip flops are swapped for scan flops after the floorpl
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously at the pins and released through a two-flop synchronizer in their own domain"
+reason = "either reset may be asserted at any time; each is sampled, assertion like release, by a two-flop synchronizer in its own domain, and only the first flop of that synchronizer sees the pin"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -71,7 +71,7 @@ reason = "the acknowledge is held until the request falls and returns to the pcl
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.held_write_q", "u_apb_slave.held_address_q", "u_apb_slave.held_write_data_q"]
-reason = "write flag, address and data are loaded in the cycle before the request rises and held until the next access starts, after the acknowledge has fallen, and the clk side takes them only in the cycle that serves its synchronized request"
+reason = "write flag, address and data are loaded on the pclk edge that raises the request and held until the next access starts, after the acknowledge has fallen; the clk side takes them only in the cycle that serves its synchronized request, at least one clk period after the first synchronizer flop sees the request, and every path from pclk to clk is bounded to one clk period"
 
 [[crossing]]
 scheme = "qualified"
