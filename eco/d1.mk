@@ -8,3 +8,6 @@ $(eval $(call grade,d1,D1,$(D1_PATCHES)))
 # the change stands on D0's routed databases
 $(addprefix d1-,$(filter-out core-synth,$(GRADE_RULES))): d0-core-final
 $(addprefix d1-,$(filter top-% scan-shift-top four-state handoff-sdc-top,$(GRADE_RULES))): d0-top-final
+
+# the sign-off compares the changed layouts with D1's RTL synthesized anew
+d1-signoff: d1-core-synth d1-top-synth
