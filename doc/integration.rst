@@ -109,9 +109,11 @@ must run while its reset is asserted. ``rst_n`` must stay low for at least 8
    * - ``rst_n``
      - Everything in the ``clk`` domain is reset, except the ``clk`` end of the
        APB handshake. Fragments, colors, requests and returns in flight are
-       lost. ``disp_ready`` and ``pload_ready`` stay low until every core has
-       left reset. APB accesses in the meantime complete with
-       ``apb_pslverr`` and no effect.
+       lost. ``disp_ready`` and ``pload_ready`` are high at most at the first
+       two rising edges of ``clk`` after ``rst_n`` falls, and at the third too
+       in A0, B0, C0 and P0; a beat taken at any of them is lost. From then on
+       they stay low until every core has left reset. APB accesses in the
+       meantime complete with ``apb_pslverr`` and no effect.
    * - ``presetn``
      - The APB side returns to idle. An access that the ``clk`` domain has
        already seen completes there, and its response is dropped. Nothing else
@@ -554,7 +556,9 @@ level are A0's, and the ``[frozen]`` tables of the D0 configurations hold them
 to A0's final layouts. Clocks, external delays, the core's 500 ps on each side
 of its edge and the uncertainty are A0's.
 
-What D0 adds to P0 has no effect at the pins in legal use. The finite-clip bit of the F2I
+What D0 adds to P0 has no effect at the pins in legal use, except that
+``disp_ready`` and ``pload_ready`` are low from the third ``clk`` edge after
+``rst_n`` falls (Resets). The finite-clip bit of the F2I
 and the return buffer's registered overrun pulse are kept registers with no
 load, and the revision field reads 0x00 in ``ID[15:8]``. A return beyond the
 credits finds the buffer full and is dropped, where P0 would overwrite the

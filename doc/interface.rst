@@ -146,15 +146,20 @@ Every south-edge input is captured in a register before any logic, and every
 output comes from a register. The exceptions are ``texreq_ready`` and
 ``color_ready``, which drive only the load enable of their output register,
 because a registered copy would arrive one cycle too late to stop a second
-transfer.
+transfer. From D0 on, ``disp_ready`` and ``pload_ready`` leave their ready
+registers through a gate that the synchronized ``rst_n`` closes.
 
 Valid and ready at the south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``disp``, ``pload``, ``texreq`` and ``color`` use valid and ready. A transfer
 happens in every cycle in which both are high at the pins. The sender must hold
-valid and data until the transfer. ``disp_ready`` and ``pload_ready`` are low
-while ``rst_n`` is asserted and until every core has left reset.
+valid and data until the transfer. After ``rst_n`` falls, ``disp_ready`` and
+``pload_ready`` are high at most at the first two rising edges of ``clk``, and a
+beat taken there is lost with the other work in flight; from the third edge
+they are low until every core has left reset. In A0, B0, C0 and P0 they can
+also be high at the third edge, where the strip is already in reset, and a beat
+taken there is lost.
 
 Texture return credits
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1276,7 +1276,7 @@ byte.
      - D1
    * - function
      - P0's, cycle for cycle at the pins, with ``ID`` reading 0xCF5C_0020 as
-       before
+       before, except for the ready pins in reset (`Ready pins in reset`_)
      - D0's with the three changes under `Changes in D1`_
    * - design names
      - ``fsc_core-d0``, ``fsc_top-d0``
@@ -1367,6 +1367,18 @@ of the color output entries from registers for both values of the ready, so
 that the pin only selects between them, which is the fallback given under
 `Closure`_. Every pin-visible cycle stays as in P0. D0 aims at +40 ps on that
 end.
+
+Ready pins in reset
+~~~~~~~~~~~~~~~~~~~
+
+In A0, B0, C0 and P0 the ready registers of ``disp`` and ``pload`` are cleared
+by the strip's synchronized reset, so the pins can still be high at the third
+rising edge of ``clk`` after ``rst_n`` falls, where the strip is already in
+reset, and a beat taken there is lost. In D0 each pin is its ready register
+ANDed with the inverted synchronized reset, which rises after the second edge,
+so both pins are low from the third edge on. The synchronizer's first flop
+still feeds only its second, as the crossing scheme of the reset requires, and
+the release is as before.
 
 Prepared for D1
 ~~~~~~~~~~~~~~~
