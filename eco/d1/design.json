@@ -90,7 +90,7 @@
       "+test=texture",
       "+test=backpressure",
       "+test=pload",
-      "+test=reset_core",
+      "+test=reset_core +then=reset_ready",
       "+test=reset_apb",
       "+test=apb +then=d1",
       "+test=pairing",
