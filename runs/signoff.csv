@@ -142,20 +142,20 @@ fsc_top-d0,bench_cycles,6253
 fsc_top-d0,bench_issue_permille,1000
 fsc_top-d0,bench_window_end_ns,2413
 fsc_top-d0,bench_window_start_ns,1423
-fsc_top-d0,cell_area_um2,6061.47
+fsc_top-d0,cell_area_um2,6057.14
 fsc_top-d0,core_area_um2,165503
 fsc_top-d0,die_area_um2,165582
 fsc_top-d0,excepted_endpoints,574
 fsc_top-d0,exceptions,9
-fsc_top-d0,hold_slack_ns,0.010529
+fsc_top-d0,hold_slack_ns,0.006513
 fsc_top-d0,max_delays_ns,11
-fsc_top-d0,own_cell_power_mw,6.98335
+fsc_top-d0,own_cell_power_mw,6.7975
 fsc_top-d0,period_ns,1
-fsc_top-d0,power_mw,306.588
-fsc_top-d0,setup_slack_ns,0.074415
-fsc_top-d0,synth_cells,24879
-fsc_top-d0,timed_endpoints,45728
-fsc_top-d0,wire_length_um,516063
+fsc_top-d0,power_mw,306.402
+fsc_top-d0,setup_slack_ns,0.025759
+fsc_top-d0,synth_cells,24909
+fsc_top-d0,timed_endpoints,45724
+fsc_top-d0,wire_length_um,507963
 fsc_top-d1,bench_cycles,6253
 fsc_top-d1,bench_issue_permille,1000
 fsc_top-d1,bench_window_end_ns,2413
