@@ -423,8 +423,10 @@ the specification carries every fix.
      - the frozen base-layer check against D0's routed databases in both D1
        sign-offs, and the comparison of D0's and D1's GDS by layer
      - passed: ``[frozen]`` with base layers, 0 changes, in core-d1-1 and
-       top-d1-1; D0's and D1's GDS equal in every base layer and placement at
-       both levels, with no cell moved, added or removed (d1-flow-1)
+       top-d1-1, and in core-d1-2 and top-d1-2 on D0's top with the ready
+       mend; D0's and D1's GDS equal in every base layer and placement at
+       both levels, with no cell moved, added or removed (d1-flow-1,
+       d1-flow-2)
    * - DR-29
      - The only saturation signal, ``f2i_saturate``, is formed in the F2I's
        first stage and is true for infinities and for −32768.0, while the
@@ -440,7 +442,7 @@ the specification carries every fix.
      - D1 core bench cases at ±32752, +32768, −32768.0, ±65504, ±inf and NaN,
        each with ``rnd`` 0 and 1, and the equivalence check of D1's netlist
        against D1's RTL
-     - passed in core-d1-1: the core bench's ``d1_clip`` run (22 phases, the
+     - passed in core-d1-1 and core-d1-2: the core bench's ``d1_clip`` run (22 phases, the
        listed inputs and −32800, each with ``rnd`` 0 and 1) fails on D0's RTL
        and passes on D1's RTL and netlists, and D1's routed netlist is proved
        equal to D1's RTL (7,157 of 7,157 registers)
@@ -458,8 +460,9 @@ the specification carries every fix.
        sticky bit and its read term.
      - P0's benches unchanged on D0, and D1 top bench cases for a return
        beyond the credits, a clear, a set in the cycle of a clear, and reset
-     - passed: P0's benches on D0's RTL and netlists (core-d0-2, top-d0-2);
-       in top-d1-1 the top run ``apb`` with ``then=d1`` sends 96 returns beyond
+     - passed: P0's benches on D0's RTL and netlists (core-d0-2, top-d0-2,
+       and core-d0-3, top-d0-4 with D0's bench patch); in top-d1-1 and
+       top-d1-2 the top run ``apb`` with ``then=d1`` sends 96 returns beyond
        the credits, 48 of them dropped, and checks the bit, its clear and reset;
        the register map bench checks a set landing in the cycle of the clear
        (``make d1-register-map``, 447 checks)

@@ -576,19 +576,19 @@ the fragment count's and the color entry's next states from registers, so
      - ``fsc_top`` D1
    * - worst setup slack, slow corner
      - +26.1 ps
-     - +74.4 ps
+     - +25.8 ps
      - +26.8 ps
-     - +74.3 ps
+     - +26.0 ps
    * - worst hold slack, fast corner
      - +7.3 ps
-     - +10.5 ps
+     - +6.5 ps
      - +7.2 ps
-     - +10.4 ps
+     - +6.5 ps
    * - ``color_ready`` into the strip, slow corner
      -
-     - +78.6 ps
+     - +86.9 ps
      -
-     - +79.3 ps
+     - +87.5 ps
    * - utilization, cells, taps and macros over the core
      - 48.76% (at most 50%)
      -
@@ -601,14 +601,14 @@ the fragment count's and the color entry's next states from registers, so
      - 0.71%
    * - power at TT on the workload
      - 37.45 mW, cells 12.947 mW
-     - 306.59 mW, own cells 6.98 mW
+     - 306.40 mW, own cells 6.80 mW
      - 37.45 mW, cells 12.949 mW
-     - 306.60 mW, own cells 6.98 mW
+     - 306.42 mW, own cells 6.80 mW
    * - signed off by
-     - core-d0-2
-     - top-d0-2
-     - core-d1-1
-     - top-d1-1
+     - core-d0-3
+     - top-d0-4
+     - core-d1-2
+     - top-d1-2
 
 Spare cells
 ~~~~~~~~~~~
@@ -633,16 +633,18 @@ clock wire. ``make d0-figures`` writes the inventory of both levels.
        strip
    * - farthest register from an island's centre
      - 15.7 um
-     - 71.1 um (the APB reset synchronizer)
+     - 78.1 um (an APB request field register)
    * - farthest register from a free spare of one kind, Manhattan
      - 21.7 to 24.0 um
-     - 89.4 to 94.2 um in D0
+     - 103.2 to 108.1 um in D0
    * - used by D1
      - one ``nand2``, one ``inv`` (island 08)
-     - one ``dff``, one ``oai22``, one ``nor2``, two ``inv`` (island 01)
+     - one ``dff``, one ``oai22``, one ``nor2``, one ``inv`` and one ``buf``
+       (island 01), one ``inv`` (island 03)
 
 The figures are those of ``make d0-figures`` and ``make d1-figures`` on the
-routed layouts of d0-flow-1 and d1-flow-1. A spare of each kind lies within
+routed cores of d0-flow-1 and d1-flow-1 and the routed tops of d0-flow-2 and
+d1-flow-2. A spare of each kind lies within
 about 24 um of every core register, and the islands' flops each add a clock
 sink, some 2.7 uW an island with its clock buffer.
 
@@ -689,17 +691,22 @@ order and length.
      - 5 (141.6 um)
      - M2 to M5, V1 to V4
    * - ``fsc_top``
-     - a scan flop, an OAI22, a NOR2 and two inverters of island 01, 30 um
-       from the overrun register, and revision cell 0
-     - 11 (556.2 um)
+     - a scan flop, an OAI22, a NOR2, an inverter and a buffer of island 01,
+       25 to 28 um from the overrun register, an inverter of island 03 beside
+       the ``CLUSTER[3]`` read term, and revision cell 0
+     - 13 (585.2 um)
      - M2 to M7, V1 to V6, the core's included
 
 M1 differs only in the via cells' enclosures, with no area in the flattened
 comparison. The base layers and every placement equal D0's at both levels
-(``make d1-figures``, d1-flow-1). In the core the detailed router also moved
-118 other nets near the island, with their pins unchanged. The revision bit's
-net was routed again whole, over M1 to M7, so a change of the revision alone
-would touch more layers than the one the specification intends.
+(``make d1-figures``, d1-flow-1 for the core, d1-flow-2 for the top). In the
+core the detailed router also moved 118 other nets near the island, at the top
+2, with their pins unchanged. The register map's read term for ``CLUSTER[3]``
+stands 121 um from the overrun register, so the sticky bit's state crosses
+that distance from a spare buffer to a spare inverter beside the read term.
+The revision bit's net was routed again whole, over M1 to M5, so a change of
+the revision alone would touch more layers than the one the specification
+intends.
 
 The D1 core keeps the master name ``fsc_core``, its abstract and its pins. The
 top's frozen check sees each core as one cell, so the core's claim rests on its
@@ -712,12 +719,13 @@ power goals are P0's, and the SRAM part of the power is an estimate that rests
 on the placeholder views, as for P0.
 
 The top's flat timing meets setup and hold at both corners, but the skew between
-a spine stage and a core's port registers reaches 39.3 ps at the slow corner,
-against the project's limit of 30 ps (d0-flow-1). The spine stages are clocked
-19.5 to 27.9 ps after the cores' port registers there, and the D0 core's own
-port registers spread by 26.4 ps. The flat run meets setup and hold with that
-skew (+4.6 ps and +2.9 ps at the slow corner, +8.1 ps of hold at the fast one),
-and an SoC that times the cluster flat sees the same. The item stays open.
+a spine stage and a core's port registers reaches 40.0 ps at the slow corner,
+over the project's limit of 30 ps at all eight cores (d0-checks-2, on the top of
+d0-flow-2). The spine stages are clocked 20.7 to 28.5 ps after the cores' port
+registers there, and the D0 core's own port registers spread by 26.4 ps
+(d0-flow-1). The flat run meets setup and hold with that skew (+4.6 ps of setup
+and +19.8 ps of hold at the slow corner, +8.1 ps of hold at the fast one), and
+an SoC that times the cluster flat sees the same. The item stays open.
 
 D1's flat run misses setup by 8.5 ps at the slow corner on six paths inside
 the cores, from ``u_send.read_thread_q`` to bank 3's read address, where D0 has

@@ -17,16 +17,24 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, instruction word a
 and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 **Revisions D0 and D1, not yet released.** D0 and D1 pass sign-off at both levels in the working
-build of `85ab3ba` (runs core-d0-2, top-d0-2, core-d1-1 and top-d1-1), with P0's power goals: the D0
-core takes 37.45 mW, its cells 12.947 mW (at most 13.0), and the top 306.59 mW (at most 374).
+build of `cf9cfbd` (runs core-d0-3, top-d0-4, core-d1-2 and top-d1-2), with P0's power goals: the
+D0 core takes 37.45 mW, its cells 12.947 mW (at most 13.0), and the top 306.40 mW (at most 374).
 D1 is D0's routed core and top changed in metal and vias alone, with every cell of D0 in its place
 and D0's base layers frozen; it sets status bit 15 on an F2I that clips a finite input, adds the
-sticky return overrun in `CLUSTER[3]`, and reads 0x01 in `ID[15:8]`. The same build rebuilt the
-hand-off sets of A0, B0, C0 and P0 with the D0 flow changes and found them equal to releases 1.0,
-1.1 and 1.2 (handoff-7). Release 1.3, a clean-checkout run of `make signoff-d0-d1 RELEASE=1`, has
-not been run, and five items stand on the pending list: the cells' aim of 12.8 mW, the spine-to-core
-skew of D0's top (39.3 ps against 30), D1's flat setup (8.5 ps short inside the cores), P0's reset
-mutant, and the layers of D1's revision change.
+sticky return overrun in `CLUSTER[3]`, and reads 0x01 in `ID[15:8]`. In D0 and D1, `disp_ready` and
+`pload_ready` are low from the third rising edge of `clk` after `rst_n` falls, the first at which
+the south strip is in reset, so no beat is taken into a strip in reset (runs/reset-ready-1.rst); D0's
+top was laid out again with that change (d0-flow-2) and D1's metal change made again on it
+(d1-flow-2). The same build rebuilt the hand-off sets of A0, B0, C0 and P0 and found them equal to
+releases 1.0, 1.1 and 1.2 (handoff-8). Release 1.3 has not been run, and six items stand on the
+pending list: the cells' aim of 12.8 mW, the spine-to-core skew of D0's top (40.0 ps against 30),
+D1's flat setup (8.5 ps short inside the cores), P0's reset mutant, the layers of D1's revision
+change, and one figure of D0's stand-alone top constraints (6.27 ps from the sign-off's, against a
+tolerance of 5 ps).
+
+**A0, B0, C0 and P0 at reset.** As released, their `disp_ready` and `pload_ready` can still be high at
+the third rising edge of `clk` after `rst_n` falls, where the south strip is already in reset, and a
+beat taken there is lost. They stay as released; the integration notes (Resets) give the edges.
 
 **Release 1.2, at `007ee90`.** Grade P0 passes sign-off at both levels with its power goals: at TT
 on the workload the core takes 37.5 mW against B0's 54.2 mW (at most 45.8), its cells 12.97 mW
@@ -67,27 +75,27 @@ handoff-5, handoff-6 and release-3).
 
 | target | specification | A0 | B0 | C0 | P0 | D0 | D1 | runs |
 |---|---|---|---|---|---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz (C0: 1.1 GHz), setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack at 0.909 ns: core +33.3 ps, top +17.3 ps; no failing end in any mode or corner | worst setup slack: core +49.1 ps, top +10.9 ps; no failing end in any mode or corner | worst setup slack: core +26.1 ps, top +74.4 ps; no failing end in any mode or corner | worst setup slack: core +26.8 ps, top +74.3 ps; no failing end in any mode or corner | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | worst hold slack: core +8.2 ps, top +8.0 ps (FF) | worst hold slack: core +10.0 ps, top +10.2 ps (FF) | worst hold slack: core +7.3 ps, top +10.5 ps (FF) | worst hold slack: core +7.2 ps, top +10.4 ps (FF) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | func met at SS and FF (setup +4.6 ps, hold +2.9 ps); shift not run, since the skew miss stops the check first | func misses setup by 8.5 ps at SS on six ends inside the cores (pending), hold met; shift not run, since the miss stops the check first | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | at most 21.6 ps | at most 17.7 ps | 39.3 ps at SS, over the limit at six cores (pending) | 39.3 ps at SS, as D0 (pending) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | 13 | 13 | 13 | 13 | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| cells per core | about 26,000 (THREADS 24 to 40) | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added and 2 removed by the ECO) | 26,170 logic cells; 31,010 placed | 26,158 logic cells; 30,841 placed | 26,086 logic cells; 32,014 placed, 494 of them spare | the same cells; 2 spares used | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top; 233,991 over both levels | 24,492 logic cells; 233,852 over both levels | 24,713 logic cells; 233,977 over both levels | 24,826 logic cells, 195 of them spare; 37,879 placed; 233,514 over both levels | the same cells; 5 spares used | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| core utilisation | 48% (C0: at most 50%), cells, taps and macros over the core | 47.98% | 48.06% | 48.23% | 48.17% | 48.76% | 48.76% | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| outline | core die at most 16,800 um², top die at most 165,600 um² (C0: A0's) | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | A0's: pins, pin order and outline frozen against A0 (frozen passes), abstracts byte-identical to A0's | A0's: pins, pin order and outline frozen against A0 (frozen passes) | A0's: pins, pin order and outline frozen against A0 (frozen passes) | D0's: pins, pin order, outline and base layers frozen against D0 (frozen passes) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| routing layers | core M1 to M5, top to M7 | as specified | as specified | as specified | as specified | as specified | as specified | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| global-route overflow | none | 0 at both levels | not counted: the ECO's incremental global route reports no overflow; its detailed route ends with 0 markers | 0 at both levels | 0 at both levels | 0 at both levels | not counted: the metal change routes only the changed nets; 0 router markers | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | core 3.2%, top 1.5% (routed) | core 3.0%, top 1.9% (routed) | core 1.5%, top 0.4% (routed) | core 1.5%, top 0.4% (routed) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | core 0.88%, top 1.12% | core 0.62%, top 0.71% | core 0.54%, top 0.71% | core 0.54%, top 0.71% | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| F2I final stage | A0: at least 250 ps of setup reserve at SS; B0 and C0: positive | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | 185.4 ps with the rounding | 259.1 ps with the rounding | 257.1 ps with the rounding | 257.1 ps with the rounding | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | not an ECO | not an ECO | not an ECO | metal only: no cell added, removed, moved or resized; 2 spare cells in each core and 5 at the top joined, 16 nets changed | release-1; rounds in core-eco-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | core chains of 1,775 flops, top 32 clk chains of 2,086 or 2,087 flops ending in the strip and one pclk chain of 113, all shift clean | core chains of 1,776 and 1,777 flops, top 32 clk chains of 2,087 to 2,089 flops and one pclk chain of 113, all shift clean | core 4 chains (7,148 flops), top 33 chains (67,294 flops with the cores), the clk chains ending in the strip, all shift clean | D0's chains in their order and length, all shift clean | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
-| power | P0: core at most 45.8 mW and its cells at most 13.0 mW, top at most 374 mW, at TT on the workload | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.35 mW (estimates, as for A0) | core 59.5 mW, top 483.1 mW at TT on the workload at 1.1 GHz (estimates, with SRAM power scaled with the clock) | core 37.5 mW (goal at most 45.8), its cells 12.97 mW (goal at most 13.0); top 306.8 mW (goal at most 374), its own cells 7.0 mW; at TT on the workload (estimates but for the cells: placeholder SRAM views) | core 37.45 mW (goal at most 45.8), its cells 12.947 mW (goal at most 13.0, aim 12.8 missed); top 306.59 mW (goal at most 374), its own cells 6.98 mW; at TT on the workload (estimates but for the cells: placeholder SRAM views) | core 37.45 mW, its cells 12.949 mW; top 306.60 mW (goal at most 374), its own cells 6.98 mW | release-1; release-2 for C0; release-3 for P0; core-d0-2, top-d0-2, core-d1-1 and top-d1-1 for D0 and D1 |
+| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz (C0: 1.1 GHz), setup uncertainty 30 ps | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack: core +56.1 ps, top +28.6 ps; no failing end in any mode or corner | worst setup slack at 0.909 ns: core +33.3 ps, top +17.3 ps; no failing end in any mode or corner | worst setup slack: core +49.1 ps, top +10.9 ps; no failing end in any mode or corner | worst setup slack: core +26.1 ps, top +25.8 ps; no failing end in any mode or corner | worst setup slack: core +26.8 ps, top +26.0 ps; no failing end in any mode or corner | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| hold, every corner | uncertainty 8 ps | worst hold slack: core +8.8 ps, top +8.2 ps (FF) | worst hold slack: core +8.7 ps, top +8.2 ps (FF) | worst hold slack: core +8.2 ps, top +8.0 ps (FF) | worst hold slack: core +10.0 ps, top +10.2 ps (FF) | worst hold slack: core +7.3 ps, top +6.5 ps (FF) | worst hold slack: core +7.2 ps, top +6.5 ps (FF) | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| flat timing across the hierarchy | met at both corners | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | met in func and shift at SS and FF | func met at SS and FF (setup +4.6 ps at SS, hold +8.1 ps at FF, d0-checks-2); shift not run, since the skew miss stops the check first | func misses setup by 8.5 ps at SS on six ends inside the cores (pending), hold met (d1-checks-2); shift not run, since the miss stops the check first | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| spine-to-core clock skew | at most 30 ps, both corners | at most 17.7 ps | at most 17.6 ps | at most 21.6 ps | at most 17.7 ps | 40.0 ps at SS, over the limit at all eight cores (pending, d0-checks-2) | 40.0 ps at SS, as D0 (pending, d1-checks-2) | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| throughput | one instruction a cycle per core, four ready threads per bank | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | `issue_permille` 1000 | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| pick to last register write | at most 14 cycles | 13 (assertion in every bench run) | 13 | 13 | 13 | 13 | 13 | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| cells per core | about 26,000 (THREADS 24 to 40); the size check allows 1.5 times 26,000, 39,000 cells | 26,028 logic cells at THREADS = 32; 30,448 placed | 26,147 logic cells; 30,581 placed (135 added and 2 removed by the ECO) | 26,170 logic cells; 31,010 placed | 26,158 logic cells; 30,841 placed | 26,086 logic cells; 32,014 placed, 494 of them spare | the same cells; 2 spares used | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1; size-1 for the size check of all six core configurations, each within 39,000 |
+| cells of the top | about 12,000 (derived again in the specification, Size of the top) | 24,815 logic cells; 233,039 over both levels | the same top; 233,991 over both levels | 24,492 logic cells; 233,852 over both levels | 24,713 logic cells; 233,977 over both levels | 24,856 logic cells, 195 of them spare; 37,908 placed; 233,544 over both levels | the same placed cells; 6 spares used | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| core utilisation | 48% (C0: at most 50%), cells, taps and macros over the core | 47.98% | 48.06% | 48.23% | 48.17% | 48.76% | 48.76% | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| outline | core die at most 16,800 um², top die at most 165,600 um² (C0: A0's) | core 129.384 x 129.600 um (16,768 um²); top 294.84 x 561.60 um (165,582 um²), channels and strip 10.8 um, spine 36.07 um | unchanged (frozen) | A0's: pins, pin order and outline frozen against A0 (frozen passes), abstracts byte-identical to A0's | A0's: pins, pin order and outline frozen against A0 (frozen passes) | A0's: pins, pin order and outline frozen against A0 (frozen passes) | D0's: pins, pin order, outline and base layers frozen against D0 (frozen passes) | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| routing layers | core M1 to M5, top to M7 | as specified | as specified | as specified | as specified | as specified | as specified | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| global-route overflow | none | 0 at both levels | not counted: the ECO's incremental global route reports no overflow; its detailed route ends with 0 markers | 0 at both levels | 0 at both levels | 0 at both levels | not counted: the metal change routes only the changed nets; 0 router markers | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| SLVT share | at most 35% of cells | core 2.8% (routed), top 1.0% (synthesis), 1.7% (routed) | core 2.8% (routed) | core 3.2%, top 1.5% (routed) | core 3.0%, top 1.9% (routed) | core 1.5%, top 0.6% (routed) | core 1.5%, top 0.6% (routed) | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| static IR drop | 3% per rail: 1% core, 2% top | core 0.73%, top 1.02% | core 0.73%, top 1.02% | core 0.88%, top 1.12% | core 0.62%, top 0.71% | core 0.54%, top 0.71% | core 0.54%, top 0.71% | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| F2I final stage | A0: at least 250 ps of setup reserve at SS; B0 and C0: positive | 544.3 ps; all 27 kept registers present | 156.4 ps after the rounding | 185.4 ps with the rounding | 259.1 ps with the rounding | 257.1 ps with the rounding | 257.1 ps with the rounding | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| ECO size | at most 300 cells added or moved per core; SRAMs, pins, clock tree unchanged | | 135 cells added, 2 removed, none moved or resized; SRAMs, pins, outline, placement and clock tree unchanged but the listed cells (frozen passes) | not an ECO | not an ECO | not an ECO | metal only: no cell added, removed, moved or resized; 2 spare cells in each core and 6 at the top joined, 18 nets changed | release-1; rounds in core-eco-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| scan | 4 chains per core, 33 at the top | core chains of 1,774 and 1,775 flops, top 32 clk chains and one pclk chain of 113, all shift clean | one core chain one flop longer (7,100 flops), all shift clean at both levels | core chains of 1,775 flops, top 32 clk chains of 2,086 or 2,087 flops ending in the strip and one pclk chain of 113, all shift clean | core chains of 1,776 and 1,777 flops, top 32 clk chains of 2,087 to 2,089 flops and one pclk chain of 113, all shift clean | core 4 chains (7,148 flops), top 33 chains (67,293 flops with the cores), the clk chains ending in the strip, all shift clean | D0's chains in their order and length, all shift clean | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | 0 judged markers and 0 router markers at both levels; LVS passes | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| coverage | 90% of lines and branches | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | core 99.4% / 98.6%, top 99.5% / 99.1% | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| mutants | 85% of 30, 70% of 20 in control | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (20 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | core 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
+| power | P0: core at most 45.8 mW and its cells at most 13.0 mW, top at most 374 mW, at TT on the workload | core 54.1 mW at TT on the workload; top 440.5 mW, nearly all in the cores (estimates: typical-only SRAM views) | core 54.2 mW, top 440.35 mW (estimates, as for A0) | core 59.5 mW, top 483.1 mW at TT on the workload at 1.1 GHz (estimates, with SRAM power scaled with the clock) | core 37.5 mW (goal at most 45.8), its cells 12.97 mW (goal at most 13.0); top 306.8 mW (goal at most 374), its own cells 7.0 mW; at TT on the workload (estimates but for the cells: placeholder SRAM views) | core 37.45 mW (goal at most 45.8), its cells 12.947 mW (goal at most 13.0, aim 12.8 missed); top 306.40 mW (goal at most 374), its own cells 6.80 mW; at TT on the workload (estimates but for the cells: placeholder SRAM views) | core 37.45 mW, its cells 12.949 mW; top 306.42 mW (goal at most 374), its own cells 6.80 mW | release-1; release-2 for C0; release-3 for P0; core-d0-3, top-d0-4, core-d1-2 and top-d1-2 for D0 and D1 |
 
 Figures come from the runs named in the table, recorded in [runs/runs.csv](runs/runs.csv) with a
 record of each run in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views, so
@@ -124,16 +132,26 @@ Closed:
   B0 and P0 (p0-checks-1), the hand-off set and integration notes, and release 1.2 by one
   `make signoff-p0 RELEASE=1` from a clean clone (release-3), which also found A0's, B0's and C0's
   hand-off files equal to releases 1.0 and 1.1;
-- revisions D0 and D1: specification and interface sections, review rows DR-28 to DR-30, D0's five
+- revisions D0 and D1: specification and interface sections, review rows DR-28 to DR-30, D0's six
   RTL patches in `eco/d0/` (finite-clip bit, return buffer full compare and overrun pulse, revision
-  cells, the strip's ready select, hook cells), spare islands and revision cells in the layout
+  cells, the strip's ready select, hook cells, the ready pins in reset) and its bench patch, spare islands and revision cells in the layout
   (`flow/spares.tcl`), D0's layout rounds (d0-flow-1), D1's RTL, model and bench patches in
   `eco/d1/` with the register map bench, the metal-only change stage (`flow/metal_eco.tcl`,
-  d1-flow-1), whole sign-off runs core-d0-2, top-d0-2, core-d1-1 and top-d1-1, the spare, mask and
+  d1-flow-1), whole sign-off runs core-d0-2, top-d0-2, core-d1-1 and top-d1-1, and after the ready
+  mend core-d0-3, top-d0-4, core-d1-2 and top-d1-2 (d0-flow-2, d1-flow-2), the spare, mask and
   net figures (`make d0-figures`, `make d1-figures`) with their failing cases, the power figures of
   D0 and D1, the hand-off sets of D0 and D1 and their integration notes; D0's top closes
-  `color_ready` into the color entry's gates with +78.6 ps at SS in the sign-off (top-d0-2),
+  `color_ready` into the color entry's gates with +86.9 ps at SS on the layout of top-d0-4,
   against P0's +10.9 ps and the aim of +40 ps;
+- the ready pins of D0 and D1 in reset: `disp_ready` and `pload_ready` are low from the third
+  rising edge of `clk` after `rst_n` falls, with the top bench test `reset_ready` (after
+  `reset_core`) that fails on D0's sources without the mend and passes with it (reset-ready-1);
+- the core limits' cell count from the specification (`cells = 26000`, a size bar of 39,000):
+  the size check passes in all six core configurations, with 26,028 to 26,170 cells (size-1);
+- the documents on dispatch order between cores, reset sampling, the APB request fields' crossing
+  reason, the APB wait states, zero sources before modifiers, flushing after rounding, unused
+  register bits, a TEX beyond the window, a program write's issue slots, `pclk` stopping between
+  accesses and the order of uniform sources;
 - the flow's top figure reads about 12 ps kinder than the sign-off's at the port paths, because the
   port budgets' reference register is picked before the parasitics are read and the router's own
   extraction differs from the sign-off's (gap-1); rounds since are judged on the sign-off's figures;
@@ -159,8 +177,9 @@ Open:
   Closure).
 - release 1.3: the clean-checkout run of `make signoff-d0-d1 RELEASE=1` that would declare D0 and
   D1 released has not been run. The figures of D0 and D1 come from the working build.
-- D0's top misses the spine-to-core skew limit: 39.3 ps at SS against 30 ps at six cores (flat
-  timing, d0-flow-1). The core view's clock tree paths put their middle 28 ps above the D0 core's
+- D0's top misses the spine-to-core skew limit: 40.0 ps at SS against 30 ps, at all eight cores
+  on the top laid out with the ready mend (flat timing, d0-checks-2; 39.3 ps at six cores in
+  d0-flow-1). The core view's clock tree paths put their middle 28 ps above the D0 core's
   port registers, so the top clocks the spine stages late; aiming at the port registers measured on
   the routed core gave 47.7 ps, because those registers spread by 26.4 ps. The next attempt is on
   the core's tree. D1 has the same tree.
@@ -174,10 +193,18 @@ Open:
   all-ones start, which the mutant runs leave out.
 - D1's flat timing misses setup by 8.5 ps at SS on six ends inside the cores, where D0 has +4.6 ps
   on the same path. The core's metal change joins the clip register to the flag 56 um away, and
-  the router moved 118 other nets near the new wire, this path's among them (d1-flow-1). The core's
-  own sign-off passes with +26.8 ps.
-- D1's revision bit was routed again whole over M1 to M7, where the specification joins it on one
-  layer (d1-flow-1).
+  the router moved 118 other nets near the new wire, this path's among them (d1-flow-1; the same
+  figure on the mended top, d1-checks-2). The core's own sign-off passes with +26.8 ps.
+- D0's stand-alone constraints of the top give one figure 6.27 ps away from the sign-off's, against
+  the project's tolerance of 5 ps: `rst_n` into its synchronizer in `shift` at SS (5178.90 against
+  5172.63 ps, d0-checks-2). The file names one register as the port delays' reference for every
+  corner, 6.2 ps earlier at SS than the register that the sign-off takes there; the other 23
+  figures agree within 5 ps. The constraint writer is shared with the released revisions.
+- A0, B0, C0 and P0 keep their ready pins as released: `disp_ready` and `pload_ready` can take a
+  beat at the third `clk` edge after `rst_n` falls, where the strip is in reset, and the beat is
+  lost.
+- D1's revision bit was routed again whole over M1 to M5 (d1-flow-2), where the specification
+  joins it on one layer.
 - P0's link data gates take their enables straight from the `disp_valid`, `texret_valid` and
   `pload_valid` inputs, the one place where a core input meets logic before a register. The paths
   are timed (+255 ps at TT, the core's worst there).
@@ -209,6 +236,10 @@ Known limits of the checks:
   toggles from stale data, and covers 400 cycles after reset. Other windows were not run.
 - CI runs the failing cases that need no routed layout (`make checks-bad-unrouted`). Flat timing's
   failing case reads A0's routed cluster and runs in `make checks-bad` and the release commands.
+- The benches print BENCH PASS or BENCH FAIL and always end with `$finish`, so a failing run exits
+  0: `make sim-core` and `make sim-top` go by the exit status and report a failing run as passing.
+  The sign-off reads the last line and is not affected. The top bench's own reset checks start
+  after 6 cycles of `rst_n` low; `reset_ready` covers the edges before.
 
 ## Building
 
