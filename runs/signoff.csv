@@ -160,20 +160,20 @@ fsc_top-d1,bench_cycles,6253
 fsc_top-d1,bench_issue_permille,1000
 fsc_top-d1,bench_window_end_ns,2413
 fsc_top-d1,bench_window_start_ns,1423
-fsc_top-d1,cell_area_um2,6061.47
+fsc_top-d1,cell_area_um2,6057.14
 fsc_top-d1,core_area_um2,165503
 fsc_top-d1,die_area_um2,165582
 fsc_top-d1,excepted_endpoints,578
 fsc_top-d1,exceptions,9
-fsc_top-d1,hold_slack_ns,0.010405
+fsc_top-d1,hold_slack_ns,0.006504
 fsc_top-d1,max_delays_ns,11
-fsc_top-d1,own_cell_power_mw,6.98355
+fsc_top-d1,own_cell_power_mw,6.798
 fsc_top-d1,period_ns,1
-fsc_top-d1,power_mw,306.603
-fsc_top-d1,setup_slack_ns,0.074314
-fsc_top-d1,synth_cells,24817
-fsc_top-d1,timed_endpoints,45730
-fsc_top-d1,wire_length_um,516525
+fsc_top-d1,power_mw,306.418
+fsc_top-d1,setup_slack_ns,0.025952
+fsc_top-d1,synth_cells,25121
+fsc_top-d1,timed_endpoints,45726
+fsc_top-d1,wire_length_um,508454
 fsc_top-p0,bench_cycles,6253
 fsc_top-p0,bench_issue_permille,1000
 fsc_top-p0,bench_window_end_ns,2413
