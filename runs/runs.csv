@@ -82,3 +82,13 @@ handoff-7,2026-12-21,85ab3ba,both,make handoff and handoff-compare (working buil
 ci-d0-1,2026-12-21,0d89ed6,both,.ci/run from a clean clone (empty HOME),,,,,,,,40 passed; 0 failed in about 20.5 min; with the D0 and D1 lanes and the register map bench
 top-d0-2,2026-12-21,85ab3ba,fsc_top,sign-off (whole; D0 top round E; --record),0.0744,0.0,0.0105,0,0,140207,37879,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); power 306.59 mW (goal 374); own cells 6.98 mW; color_ready into the color entry's main gate +78.6 ps (aim +40); frozen against A0 passes; levels reads core-d0-2; 66 min
 top-d1-1,2026-12-21,85ab3ba,fsc_top,sign-off (whole; D1 metal change; --record),0.0743,0.0,0.0104,,0,140207,37879,SIGNOFF PASS (30 passed; antenna rebuilt faults record N/A); frozen against D0 with base layers 0 changes; power 306.60 mW (goal 374); own cells 6.98 mW; color_ready +79.3 ps; levels reads core-d1-1
+handoff-8,2026-12-22,7863494,both,make handoff and handoff-compare (new machine; empty build folder),,,,0,0,,,A0's and B0's 36 files equal release 1.0's; C0's 18 release 1.1's; P0's 18 release 1.2's; D0's set with the ready mend and D1's written
+core-d0-3,2026-12-22,f71517e,fsc_core,sign-off (whole; D0 core as d0-flow-1 round 5; core limits cells 26000),0.0261,0.0,0.0073,0,0,7827,32014,SIGNOFF PASS (30 passed; antenna rebuilt levels faults N/A); size 26086 cells (at most 39000); figures as core-d0-2: 37.45 mW; cells 12.947 mW; mutants 28 of 30 and 19 of 20
+core-d1-2,2026-12-22,bf9acbe,fsc_core,sign-off (whole; D1 metal change as d1-flow-1),0.0268,0.0,0.0072,,0,7827,32014,SIGNOFF PASS (30 passed); size 26070 cells (at most 39000); frozen against D0 with base layers 0 changes; equivalence to D1's RTL; 37.45 mW; cells 12.949 mW; a first run failed size equiv and gatesim with no D1 synthesized netlist in the build (make rule mended in bf9acbe)
+size-1,2026-12-22,bf9acbe,fsc_core,size check of A0 B0 C0 and P0 cores (--only size),,,,,,,,26028 / 26147 / 26170 / 26158 cells against at most 39000; D0 26086 and D1 26070 in core-d0-3 and core-d1-2; all pass
+top-d0-3,2026-12-22,7863494,fsc_top,sign-off (whole; D0 top laid out again with the ready mend; --record),0.0258,0.0,0.0065,0,0,140207,37908,SIGNOFF PASS (30 passed); bench without reset_ready; figures written to runs/signoff.csv
+reset-ready-1,2026-12-22,31e7dc9,fsc_top,top bench reset_ready on D0 and D1 RTL (simulator and Verilator),,,,,,,,fails on D0 without the mend with 6 errors all at edge 3; passes on D0 and D1; workload reset_core reset_apb pload apb backpressure pass
+top-d0-4,2026-12-22,31e7dc9,fsc_top,sign-off (whole; D0 top of d0-flow-2 with the reset_ready bench),0.0258,0.0,0.0065,0,0,140207,37908,SIGNOFF PASS (31 passed; antenna rebuilt faults N/A); 306.40 mW (goal 374); own cells 6.80 mW; color_ready +86.9 ps; frozen against A0 0 changes; mutants 30 of 30 and 20 of 20; a first run with reset_ready as a 13th bench run failed design and was stopped
+d0-checks-2,2026-12-22,31e7dc9,both,own checks of D0 on the top of d0-flow-2,0.0046,0.0,0.0081,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 257.1 ps; SLVT 1.5% and 0.6%; flat timing func met but spine-to-core skew 40.0 ps against 30 at all eight cores; hand-off constraints 23 of 24 within 5 ps (top shift SS +6.27 ps); flops behind gates 86.0%; idle after reset 12.85 mW
+top-d1-2,2026-12-22,cf9cfbd,fsc_top,sign-off (whole; D1 metal change on the top of d0-flow-2; --record),0.0260,0.0,0.0065,,0,140207,37908,SIGNOFF PASS (30 passed; record written); frozen against D0 with base layers 0 changes; 306.42 mW; own cells 6.80 mW; color_ready +87.5 ps; a run of the first metal change failed electrical (slew 0.346 ns against 0.32) and was stopped (d1-flow-2)
+d1-checks-2,2026-12-22,346a070,both,own checks of D1 on the top of d1-flow-2,-0.0085,-0.0511,0.0080,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 257.1 ps; SLVT 1.5% and 0.6%; flat timing misses setup by 8.5 ps inside the cores and the skew as D0; hand-off constraints 23 of 24 within 5 ps (top shift SS +5.76 ps); 13 top nets changed; CLUSTER bench 447 checks; idle after reset 12.85 mW

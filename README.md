@@ -29,8 +29,8 @@ top was laid out again with that change (d0-flow-2) and D1's metal change made a
 releases 1.0, 1.1 and 1.2 (handoff-8). Release 1.3 has not been run, and six items stand on the
 pending list: the cells' aim of 12.8 mW, the spine-to-core skew of D0's top (40.0 ps against 30),
 D1's flat setup (8.5 ps short inside the cores), P0's reset mutant, the layers of D1's revision
-change, and one figure of D0's stand-alone top constraints (6.27 ps from the sign-off's, against a
-tolerance of 5 ps).
+change, and one figure of the stand-alone top constraints of D0 and D1 (6.27 and 5.76 ps from the
+sign-off's, against a tolerance of 5 ps).
 
 **A0, B0, C0 and P0 at reset.** As released, their `disp_ready` and `pload_ready` can still be high at
 the third rising edge of `clk` after `rst_n` falls, where the south strip is already in reset, and a
@@ -197,7 +197,7 @@ Open:
   figure on the mended top, d1-checks-2). The core's own sign-off passes with +26.8 ps.
 - D0's stand-alone constraints of the top give one figure 6.27 ps away from the sign-off's, against
   the project's tolerance of 5 ps: `rst_n` into its synchronizer in `shift` at SS (5178.90 against
-  5172.63 ps, d0-checks-2). The file names one register as the port delays' reference for every
+  5172.63 ps, d0-checks-2; D1 +5.76 ps, d1-checks-2). The file names one register as the port delays' reference for every
   corner, 6.2 ps earlier at SS than the register that the sign-off takes there; the other 23
   figures agree within 5 ps. The constraint writer is shared with the released revisions.
 - A0, B0, C0 and P0 keep their ready pins as released: `disp_ready` and `pload_ready` can take a
