@@ -162,7 +162,8 @@ Closed:
   `5d61049`; 30 passed, 0 failed at `97f10c0`, `8cebc26` and `83196cc`, with the C0 lane; 33
   passed, 0 failed at `6b3e081`, at `bc0d107` (988 s) and at `59a805e` (917 s), with the P0 lane;
   40 passed, 0 failed at `0d89ed6` (about 20.5 min), with the D0 and D1 lanes and the register map
-  bench.
+  bench; 40 passed, 0 failed at `346a070` (about 16 min), with `reset_ready` in the D0 and D1
+  lanes.
 
 Open:
 - two mutants of the core survive its benches. A stuck pop in the program-load link receiver acts
