@@ -179,9 +179,9 @@ word of two beats, takes one issue slot of each selected core, and a beat is
 passed on only when every selected core can take it, so a busy core slows the
 load for the others in its mask. A fetch reads the program word as it stands in
 that cycle, so words that resident threads may still fetch must not be
-overwritten. A uniform read in the cycle of
-a write to the same register returns the old value. The specification does not
-order a load against fragments dispatched after it.
+overwritten. A uniform read in the cycle of a write to the same register returns
+the old value. The specification does not order a load against fragments
+dispatched after it.
 
 Registers while the cluster is busy
 -----------------------------------
@@ -558,13 +558,13 @@ of its edge and the uncertainty are A0's.
 
 What D0 adds to P0 has no effect at the pins in legal use, except that
 ``disp_ready`` and ``pload_ready`` are low from the third ``clk`` edge after
-``rst_n`` falls (Resets). The finite-clip bit of the F2I
-and the return buffer's registered overrun pulse are kept registers with no
-load, and the revision field reads 0x00 in ``ID[15:8]``. A return beyond the
-credits finds the buffer full and is dropped, where P0 would overwrite the
-oldest entry, and legal traffic is unchanged. The strip's ready select forms
-the fragment count's and the color entry's next states from registers, so
-``color_ready`` only selects between them.
+``rst_n`` falls (Resets). The finite-clip bit of the F2I and the return buffer's
+registered overrun pulse are kept registers with no load, and the revision field
+reads 0x00 in ``ID[15:8]``. A return beyond the credits finds the buffer full
+and is dropped, where P0 would overwrite the oldest entry, and legal traffic is
+unchanged. The strip's ready select forms the fragment count's and the color
+entry's next states from registers, so ``color_ready`` only selects between
+them.
 
 .. list-table::
    :header-rows: 1

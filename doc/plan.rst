@@ -327,9 +327,8 @@ two-flop synchronizer in its own domain, assertion like release, and then acts
 as a synchronous reset, because the ASAP7 scan flops have no asynchronous reset:
 the first registers behind the synchronizer take the reset at the third rising
 edge of their clock after the pin falls, and leave it at the third after it
-rises. The
-synchronized ``rst_n`` resets the south strip directly and climbs the spine with
-one register per row; each core registers it once more.
+rises. The synchronized ``rst_n`` resets the south strip directly and climbs the
+spine with one register per row; each core registers it once more.
 
 ``rst_n`` alone resets every register of the ``clk`` domain (the cores, spine,
 strip, APB registers, counters and the return buffer) except the ``clk`` end of
