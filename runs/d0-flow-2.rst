@@ -67,3 +67,13 @@ chains (67,293 flops with the cores) clean; four-state after reset clean in 3 ru
   ``u_strip.u_disp_port.u_fifo.g_entry[2].data_q[120]`` (610.1 ps).
 
 Both stand in ``signoff/pending``.
+
+Excerpts of the sign-off reports::
+
+    SIGNOFF PASS fsc_core-d0: 30 passed; not applicable: antenna, rebuilt, levels, faults      (core-d0-3)
+    FAIL  design       13 of 14 items passed                                                   (first top-d0-4, stopped)
+            fail bench/runs: 13 runs (at most 12)
+    setup/func/SS: 0.025759 ns (at least 0), u_row0.issue_q[0]$_SDFF_PP0_/QN to u_registers.issue_count_q[31]$_DFF_P_/D
+    slew/func/SS: 0 pins over; worst hold7356/A 0.2662 ns (at most 0.32)
+    total: 306.4 mW on the run test=workload, mode func, corner TT
+    SIGNOFF PASS fsc_top-d0: 31 passed; not applicable: antenna, rebuilt, faults               (top-d0-4)

@@ -70,3 +70,12 @@ netlists, which the sign-off compares the metal change with. ``d1-signoff`` now 
 ``d1-core-synth`` and ``d1-top-synth`` (``bf9acbe``), and the run was repeated.
 
 Own checks (d1-checks-2) are in runs/runs.csv.
+
+Excerpts of the sign-off reports::
+
+    FAIL  electrical   11 of 13 items passed                                                   (first pass, stopped)
+            fail slew/func/SS: 2 pins over; worst _28693_/B 0.3459 ns (at most 0.32), spare_01_inv_1/Y 0.328 ns (at most 0.32)
+    SIGNOFF PASS fsc_core-d1: 30 passed; not applicable: antenna, rebuilt, levels, faults      (core-d1-2)
+    setup/func/SS: 0.025952 ns (at least 0), u_row0.issue_q[0]$_SDFF_PP0_/QN to u_registers.issue_count_q[31]$_DFF_P_/D
+    slew/func/SS: 0 pins over; worst hold7356/A 0.2662 ns (at most 0.32)
+    SIGNOFF PASS fsc_top-d1: 30 passed; not applicable: antenna, rebuilt, faults, record       (top-d1-2)
