@@ -822,10 +822,15 @@ reads the Liberty that the sign-off timed with, which is the kit's with the
 sign-off run's own copies of the sequential libraries in their place, taken from
 that run's folder. The check fails on a figure more than 5 ps from the
 sign-off's, on a figure missing on either side, on a constraint that does not
-read cleanly, on a session that breaks and on a missing Liberty copy. The 5 ps
-cover the choice of reference register, since the sign-off takes the register
-nearest the mean arrival at each corner and a stand-alone file names one for all
-three. ``make handoff-sdc-bad`` runs the check on a small case whose ``func``
+read cleanly, on a session that breaks and on a missing Liberty copy. The
+sign-off takes the register nearest the mean arrival at each corner as the port
+delays' reference, and a stand-alone file names one for all three. The 5 ps
+cover that choice in every revision but D0 and D1, whose top's ``shift`` setup
+at SS on ``rst_n`` reads 6.27 and 5.76 ps above the sign-off's (d0-checks-2
+against top-d0-4, d1-checks-2 against top-d1-2). D0's file names
+``u_row0.status_q[98]``, whose clock arrives at SS 6.2 ps before that of the
+register the sign-off takes there. The other 23 figures of each lie within
+5 ps. ``make handoff-sdc-bad`` runs the check on a small case whose ``func``
 period is 10 ps short, which must fail on its three ``func`` setup figures and
 on nothing else.
 
