@@ -93,3 +93,4 @@ d0-checks-2,2026-12-22,31e7dc9,both,own checks of D0 on the top of d0-flow-2,0.0
 top-d1-2,2026-12-22,cf9cfbd,fsc_top,sign-off (whole; D1 metal change on the top of d0-flow-2; --record),0.0260,0.0,0.0065,,0,140207,37908,SIGNOFF PASS (30 passed; record written); frozen against D0 with base layers 0 changes; 306.42 mW; own cells 6.80 mW; color_ready +87.5 ps; a run of the first metal change failed electrical (slew 0.346 ns against 0.32) and was stopped (d1-flow-2)
 d1-checks-2,2026-12-22,346a070,both,own checks of D1 on the top of d1-flow-2,-0.0085,-0.0511,0.0080,,,,,scan shift of 4 and 33 chains clean; four-state clean; F2I 257.1 ps; SLVT 1.5% and 0.6%; flat timing misses setup by 8.5 ps inside the cores and the skew as D0; hand-off constraints 23 of 24 within 5 ps (top shift SS +5.76 ps); 13 top nets changed; CLUSTER bench 447 checks; idle after reset 12.85 mW
 ci-reset-1,2026-12-22,346a070,both,.ci/run from a clean clone (empty HOME),,,,,,,,40 passed; 0 failed in about 16 min; the D0 and D1 top benches run reset_core then reset_ready
+ci-doc-1,2026-12-22,3169e8b,both,.ci/run from a clean clone (empty HOME),,,,,,,,40 passed; 0 failed in about 18 min; after the integration notes' hand-off constraints tolerance paragraph was corrected (documents only)
